@@ -1,0 +1,737 @@
+======================
+Seeder specification
+======================
+
+1 Design
+========
+
+The seeder builds track seeds for one readout sector of the TPC tracking
+ASIC. It takes the clusters of the sector as hit words from the cluster
+finder on its west edge, links the hits of neighboring pad rows by a
+cellular automaton, fits every chain of sufficient length and sends a 64-bit
+seed word to the track follower on its east edge. The cluster finder's
+128-bit raw-cluster bus passes through the block in two register stages,
+from the west edge to the east edge, on its own clock. A slow-control
+register port on the south edge holds the configuration and the counters.
+
+The block is one flat hardened macro with top module ``seeder`` on IHP
+SG13G2, built from the kit's standard cells and nine of its SRAM macros. It
+is not partitioned, because the evolution loop spans all four link banks and
+a partition boundary would cut the tightest path of the block. All seeding
+logic runs on ``clk`` at 137 MHz. The ports, the registers and the resets
+are specified in the Seeder interface.
+
+Work is done slice by slice. A slice is the sequence of hit words up to and
+including one marked last, at most 1,024 stored hits in 32 pad rows. Each
+slice passes through four phases:
+
+#. Load. The hit loader stores the hits in four hit banks and writes the
+   bin index. The neighbor finder follows the loader row by row and writes a
+   link entry for every stored hit.
+#. Evolve. The evolution unit runs one to four passes over the link
+   entries. A pass drops every down link that is not reciprocal and sets the
+   chain length of each hit.
+#. Sweep. The top sweep finds the chain tops of sufficient length and
+   writes them to the start list.
+#. Fit. The fitter walks each listed chain, fits pad and time against the
+   row and queues one seed per chain for the output.
+
+The next slice is loaded as soon as the fitter has issued its last memory
+read, so the fit arithmetic and the seed output of one slice overlap the
+load of the next.
+
+The units are one module per file. Their cell counts below are estimates for
+the first synthesis at four slots.
+
+==================  ==================================================  ===================================================  ======
+Unit                Modules                                             Work                                                 Cells
+==================  ==================================================  ===================================================  ======
+Hit loader          ``hit_loader``                                      accepts and drops hits, writes banks and bin index   1,800
+Bin crossbar        ``bin_crossbar``                                    maps rows onto hit banks, holds the read registers   1,500
+Neighbor finder     ``neighbor_finder``                                 candidate windows, slot control, link writes         3,200
+Pair array          ``pair_array``, ``pair_evaluator``                  SLOTS x SLOTS pair costs and the best-pair tree      14,000
+Evolution unit      ``link_evolution``                                  passes, forwarding, top sweep, start list            2,600
+Fitter              ``chain_fitter``, ``row_table``,                    chain walkers, tables, fit, seed buffer              5,000
+                    ``shared_multiplier``
+Register port       ``reg_port``, ``reg_file``                          handshake, configuration, counters                   2,400
+Slice control       ``slice_control``                                   phase sequencing, configuration snapshot             600
+Pass-through        ``raw_passthrough``                                 two ``link_clk`` register stages                     400
+Wrappers            ``sram_1p_256x32``, ``sram_1p_256x16``,             kit macros and cells                                 500
+                    ``sram_2p_256x32``, ``clock_gate``,
+                    ``sync_2ff``, ``reset_sync``
+Total                                                                                                                        32,000
+==================  ==================================================  ===================================================  ======
+
+The parameter ``SLOTS`` sets the candidate slots per side of the finder. It
+is 4 by default and legal from 3 to 5. It is chosen after the first
+synthesis to bring the logic cells, buffers and ties aside, nearest to
+32,000.
+
+
+2 Data formats
+==============
+
+Bit 0 is the least significant bit of every format. Bits marked zero are
+written as zero and ignored on reading.
+
+2.1 Hit word
+------------
+
+The hit word is the 48-bit ``hit_data`` of one cluster.
+
+=======  ==========  =============================================
+Bits     Field       Content
+=======  ==========  =============================================
+47       last        last hit of the slice
+46:42    row         pad row, 0 to 31
+41:34    pad         pad, 0 to 255
+33:24    time        time bin, 0 to 1023
+23:12    charge      charge, 0 to 4095
+11:8     flags       cluster flags
+7:0      reserved    ignored
+=======  ==========  =============================================
+
+2.2 Stored hit
+--------------
+
+A stored hit is one 32-bit entry of a hit bank. Only the top four bits of
+the charge are kept, as the charge class.
+
+=======  ==============  ============================
+Bits     Field           Content
+=======  ==============  ============================
+31:24    pad             from the hit word
+23:14    time            from the hit word
+13:10    charge class    charge[11:8]
+9:6      flags           from the hit word
+5:1      row             from the hit word
+0        zero
+=======  ==============  ============================
+
+2.3 Link entry
+--------------
+
+A link entry is one 32-bit entry of a link bank, at the same bank and
+address as its hit. The up neighbor lies in the bank of row r+1 and the down
+neighbor in the bank of row r-1, so an 8-bit address suffices for each.
+
+=======  ============  ==================================================
+Bits     Field         Content
+=======  ============  ==================================================
+31       up_valid      the up pointer is set
+30:23    up            address of the up neighbor in the bank of row r+1
+22       down_valid    the down pointer is set
+21:14    down          address of the down neighbor in the bank of row r-1
+13:8     length        chain length, 1 to 32
+7        covered       a hit of row r+1 keeps this hit as its down neighbor
+6:2      row           row of the hit
+1:0      zero
+=======  ============  ==================================================
+
+2.4 Bin index entry
+-------------------
+
+The bin index holds one 16-bit entry for every row and angular bin, at
+address row x 8 + bin, where bin is pad[7:5]. An entry gives the first and
+the last bank address of the row's hits in that bin. An empty bin is written
+as first = 0xFF and last = 0x00, so that first is greater than last. A bin
+of all 256 hits of a bank is then held exactly (first 0x00, last 0xFF).
+
+=======  =======  ======================================
+Bits     Field    Content
+=======  =======  ======================================
+15:8     first    address of the first hit of the bin
+7:0      last     address of the last hit of the bin
+=======  =======  ======================================
+
+2.5 Start list entry
+--------------------
+
+After the last evolution pass the start list overwrites the bin index from
+address 0 upward, one 16-bit entry per chain top. Entries above the last
+top keep their bin index content.
+
+=======  ========  =============================
+Bits     Field     Content
+=======  ========  =============================
+15:10    length    chain length of the top
+9:8      bank      bank of the top
+7:0      address   address of the top
+=======  ========  =============================
+
+2.6 Seed word
+-------------
+
+The seed word is the 64-bit ``seed_data`` of one chain. Slopes are signed
+Q5.6 numbers in units of 1/64 pad or time bin per row, counted upward.
+
+=======  ==============  ===========================================================
+Bits     Field           Content
+=======  ==============  ===========================================================
+63:59    row             row of the start hit, the top of the chain
+58:57    bank            bank of the start hit
+56:49    address         address of the start hit
+48:43    length          chain length n, 4 to 32
+42:34    x               centred pad of the start hit, pad - CENTRE[row], signed
+33:24    time            time of the start hit
+23:12    pad slope       signed Q5.6, saturated to -2048 to 2047
+11:0     time slope      signed Q5.6, saturated to -2048 to 2047
+=======  ==============  ===========================================================
+
+
+3 Hit loader
+============
+
+The hit loader accepts one hit word per cycle. The source must send the hits
+of a slice row-ascending and, within a row, with the pad non-decreasing.
+Bank b (0 to 3) holds the rows with row % 4 = b, and the hits of a bank are
+stored consecutively in acceptance order from address 0. Every accepted hit
+is either stored at its bank's fill pointer (counted in ``HIT_COUNT``) or
+dropped (counted in ``DROP_COUNT``). A hit is dropped when one of the
+following holds:
+
+* its bank already holds 256 hits,
+* its row is lower than the row of the previous stored hit of the slice,
+* its row equals that row and its pad is lower than the previous stored
+  hit's pad.
+
+A dropped hit marked last still ends the slice. The loader keeps the hit
+count of every row (the row table, 32 entries of 9 bits) and the fill level
+of each bank for the later phases.
+
+During the load every entry of the bin index for rows 0 to 31 is written,
+including the empty bins and the rows without hits. No entry of an earlier
+slice is therefore ever read.
+
+The finder needs rows c-1, c and c+1 to handle center row c, and row c+3
+shares a bank with row c-1. The loader and the finder are held in step by
+the following rules:
+
+* Row k is complete when the word waiting at the input belongs to a later
+  row, or when the slice's last hit has been accepted.
+* The finder starts center row c once row c+1 is complete. Row 31 is
+  started after the last hit.
+* The loader accepts a hit of row k only while the finder has no read left
+  to issue on a row of k-4 or below.
+
+A hit of a later row waiting at the input completes the earlier rows, so the
+two never wait for each other. The source must hold a word offered at the
+input until it is accepted, because the waiting word is what completes a
+row.
+
+
+4 Neighbor finder
+=================
+
+4.1 Link rule
+-------------
+
+The finder writes one link entry for every stored hit of rows 0 to 31. The
+windows are the registers ``PAD_WINDOW`` (Wp) and ``TIME_WINDOW`` (Wt). For
+a center hit c of row r with pad pc and time tc, the up candidates are the
+hits u of row r+1 with \|pu - pc\| <= Wp and \|tu - tc\| <= Wt. The down
+candidates are the hits d of row r-1 within the same two windows. Row 31 has
+no up candidates and row 0 no down candidates.
+
+When both sides have candidates, the finder picks the pair (u, d) closest to
+a straight line, that is, with the smallest cost
+
+    \|pu - 2 pc + pd\| + \|tu - 2 tc + td\|.
+
+A tie goes to the smaller u address and then to the smaller d address. Both
+pointers are written valid.
+
+When only one side has candidates, the one-sided rule applies. The finder
+picks the candidate with the smallest first difference \|p - pc\| + \|t - tc\|,
+a tie going to the smaller address. Only that side's pointer is written
+valid. The rule is the same in every row, so a hit of row 0 with up
+candidates gets an up pointer and a hit of row 31 with down candidates gets
+a down pointer. Without it the end hits of a track would carry no link, and
+a track of four rows would leave a chain of two.
+
+When neither side has candidates, both pointers are invalid.
+
+Every link entry is written with length 1, covered 0 and its row, in every
+slice. The finder's tail therefore includes center row 31, and no link entry
+of an earlier slice is read by the evolution unit.
+
+As an example, take one isolated track with hits in rows 10 to 13 at pads
+100, 102, 104 and 106 and equal times. The row 10 hit gets only an up
+pointer, the row 13 hit only a down pointer, and the hits of rows 11 and 12
+both. After evolution the row 13 hit is an uncovered top of length 4, which
+gives one seed of length 4 with a pad slope of 128 (2.0 pads per row).
+
+4.2 Rate and slots
+------------------
+
+Each side window slides along its pad-sorted row by one read per cycle. A
+center row c of n(c) hits takes max(n(c-1), n(c), n(c+1)) cycles, which is
+one center hit per cycle when the rows are equal. A slice of 32 rows of 32
+hits with no hit over its slots loads in exactly 1,024 cycles without a
+loader stall.
+
+The pair array evaluates SLOTS up candidates against SLOTS down candidates
+in one cycle. A center hit is over its slots when more than SLOTS hits of
+the row above, or of the row below, lie inside its pad window (before the
+time check). ``OVER_COUNT`` counts such center hits once each. A hit over
+its slots takes extra cycles, in which every group of SLOTS up candidates is
+compared with every group of SLOTS down candidates, the side window being
+re-read and then restored for the next center hit. Its choice is exactly the
+link rule above, so the result never depends on SLOTS or on timing. The
+number of extra cycles for a crowded hit is not yet measured.
+
+
+5 Evolution unit
+================
+
+5.1 Pass rule
+-------------
+
+``PASS_COUNT`` (P, 1 to 4) passes are run. Each pass walks every stored hit
+in row order, row 0 first and ascending address within a row, which is pad
+order. The pass works in place, so a hit sees the values written earlier in
+the same pass. For a hit h of row r:
+
+* If h has a valid down pointer to d, h keeps the link when d's up pointer
+  is valid and equals the address of h. A kept link sets the length of h to
+  d's length plus one, using d's length as already updated in this pass, and
+  sets d's covered flag. A link that is not kept is dropped (down_valid
+  cleared) and the length of h is set to 1.
+* If h has no valid down pointer, its length is set to 1.
+* The write of h clears its own covered flag. The hit above sets it again
+  later in the same pass if it keeps h.
+* Up pointers are never changed.
+
+``LINK_COUNT`` adds the number of links kept in the last pass of each slice.
+
+5.2 What a pass changes
+-----------------------
+
+The first pass removes every down link that is not reciprocal. A kept link
+is reciprocal by the rule, and it stays so because up pointers never change.
+The lengths are final after the first pass too, because the walk is in row
+order and each length is taken from the lower hit's length already updated.
+A second pass thus finds every down link reciprocal, keeps it, writes the
+same length and sets the same covered flags, so it changes nothing. The
+same holds for any pass on a slice whose links are already reciprocal and
+whose lengths are already set. Passes 2 to P only cost cycles.
+
+Because a hit keeps at most one down link and only its down neighbor's up
+pointer can point to it, each hit is covered by at most one hit. The kept
+links therefore form disjoint chains, each with exactly one uncovered top.
+
+5.3 Pipeline
+------------
+
+The walk takes one hit per cycle. For the hit h whose own read is issued in
+cycle t, the pipeline runs as follows:
+
+=========  =============================================================================
+Cycle      Action
+=========  =============================================================================
+t          own read of h on port B of the bank of row r
+t+2        h's entry captured, down read of d on port B of the bank of row r-1
+t+4        d's entry captured, keep decision, length, forwarding, write of h on port A
+           of bank r and covered write of d (bit mask on bit 7) on port A of bank r-1
+=========  =============================================================================
+
+The path from the registered read of d through the crossbar, the down
+pointer compare, the length increment and the forwarding into the write port
+is one cycle and cannot be pipelined further without a bubble. The walk
+takes no bubble at a row boundary, and the passes run back to back.
+
+Three hazards are handled in the pipeline:
+
+* A down neighbor written in either of the two cycles before t+4 is not yet
+  in the bank when its read is issued. Its entry is forwarded from the
+  write.
+* A down read issued in the same cycle as a covered write to the same bank
+  and address returns undefined data from the two-port bank, and forwarding
+  cannot repair it. The collision is detected by address compare and h then
+  drops its down link. This equals the rule, because the covered write means
+  that d already points up to another hit.
+* When the own read of the next hit would fall on the bank of a down read
+  issued in the same cycle, the own read waits one cycle. This happens only
+  where the walk skips rows (for example a down read of row 4 against an own
+  read of row 8), at most once for each skipped row.
+
+
+6 Top sweep and start list
+==========================
+
+After the last pass the sweep reads the four link banks in parallel at
+address a = 0, 1, and so on up to the highest bank fill level less one. The
+hit at bank b and address a, with a below bank b's fill level, is a top when
+its covered flag is 0 and its length is at least ``MIN_LENGTH``. Tops are
+appended to the start list in order of address and, within one address, of
+bank 0 to 3. A four-entry buffer takes the tops of one sweep cycle, the
+sweep waits while it is full, and one start-list entry is written per cycle.
+
+Because the chains are disjoint and ``MIN_LENGTH`` is at least 4, a slice of
+at most 1,024 hits has at most 256 tops, which fits the 256 entries of the
+bin index.
+
+
+7 Fitter
+========
+
+7.1 Chain walk
+--------------
+
+Seeds are produced in start-list order. Two walkers take alternate entries
+(entry 0 walker A, entry 1 walker B, and so on), and the fit stage takes
+their results in the same alternation. A walker follows the chain from its
+top T (row R, bank b, address a, length n) along the down pointers for n
+hits, reading the stored hit and the link entry of each. Each walker issues
+one read every two cycles, and the two together walk one hit per cycle.
+
+7.2 Fit arithmetic
+------------------
+
+The row table holds CENTRE[row] = 33 + 2 x row. For each walked hit, top
+first, the fitter forms x = pad - CENTRE[row] (signed) and t = time. It keeps
+the running sum S of x and the sum B of the running sums (B += S after x is
+added to S), and St and Bt likewise for the time. After n hits B - S equals
+the sum of x_i x i, with i the row offset from the bottom of the chain, so
+no multiply per hit is needed. The per-length tables hold
+
+    K(n) = floor(12 x 2^24 / (n (n^2 - 1)) + 1/2)
+
+    K'(n) = floor(6 x 2^24 / (n (n + 1)) + 1/2)
+
+and the slope is computed in exact integers as
+
+    P = K(n) (B - S) - K'(n) S
+
+    slope = floor((P + 2^17) / 2^18), saturated to -2048 to 2047.
+
+The same is done for the time with St and Bt. The result is the
+least-squares slope of x against the row in Q5.6, rounded half up. For n
+from 4 to 32 \|P\| stays below 2^34, and K(4) = 3,355,443 and
+K'(4) = 5,033,165 are the largest constants. The shared pipelined multiplier
+does the four multiplies of a chain and none per hit, and works on one chain
+while the walkers follow the next.
+
+As a worked example, a chain of four hits whose x values are 16, 14, 12 and
+10 from the top gives S = 52, B = 140 and B - S = 88. Then
+P = 3,355,443 x 88 - 5,033,165 x 52 = 33,554,404 and the pad slope is
+floor(33,685,476 / 262,144) = 128, that is, 2.0 pads per row. Times of 700,
+705, 710 and 715 from the top give a time slope of -320.
+
+The seed carries the row, bank and address of T, the length n, the x and
+the time of T and the two slopes. A four-entry seed buffer drives
+``seed_valid`` and ``seed_data`` from registers.
+
+
+8 Register port
+===============
+
+The register port is a four-phase handshake on ``sc_clk``. The registers
+behind it are in the ``clk`` domain. The request crosses to ``clk`` through a
+two-flop synchronizer while the master holds address and data, so the
+crossing is qualified by the request. The ``clk`` side performs the access
+in one cycle and raises its acknowledge, which crosses back through a
+two-flop synchronizer. Read data are loaded into an ``sc_clk`` register when
+the synchronized acknowledge rises.
+
+Each side's handshake logic is also cleared by the other domain's reset.
+That reset is synchronized into the side's own clock on assertion and on
+release and is used as a synchronous clear, so a write strobe is never cut
+in the middle of a cycle. The register map, the handshake and the reset
+behavior are specified in the Seeder interface, sections 5 to 7.
+
+
+9 Pass-through
+==============
+
+The raw-cluster bus passes through two ``link_clk`` register stages. Stage 1
+loads ``raw_in_data`` when ``raw_in_valid`` is 1, and stage 2 loads stage 1
+when stage 1 is valid. Each data stage is clock-gated by the valid bit at
+its own input, so a burst of any length and with any gaps leaves unchanged,
+two ``link_clk`` edges after it entered. Stage 1 is placed at the west edge
+and stage 2 at the east edge, with the stage 2 clock gate beside stage 2, so
+the stage 1 valid bit crosses the die like the data.
+
+
+10 Memories
+===========
+
+The nine macros are the kit's, each behind a wrapper module. The sizes are
+those of the kit's abstracts.
+
+======================  ==================================  ================  ===========================
+Instance                Macro                               Size (um)         Ports used
+======================  ==================================  ================  ===========================
+``u_hit_bank[0..3]``    RM_IHPSG13_1P_256x32_c2_bm_bist     416.64 x 118.78   one read or write a cycle
+``u_bin_index``         RM_IHPSG13_1P_256x16_c2_bm_bist     236.80 x 118.78   one read or write a cycle
+``u_link_bank[0..3]``   RM_IHPSG13_2P_256x32_c2_bm_bist     702.83 x 136.97   port A writes, port B reads
+======================  ==================================  ================  ===========================
+
+Each wrapper registers the macro's data output in a flop placed at the
+macro's pins. A read whose address is driven in cycle t is therefore usable
+in cycle t+2. The link banks' port A takes a bit mask, used for the covered
+write. A read and a write of one address in the same cycle of a two-port
+bank give undefined data, and the design never depends on such a read. The
+delay inputs are tied high, the bit masks of the single-port macros are all
+ones and the BIST inputs are inactive.
+
+
+11 Pipeline and cycle budget
+============================
+
+11.1 Memory owners
+------------------
+
+Slice control moves through the phases LOAD, EVOLVE, SWEEP and FIT, and the
+top multiplexes the memory requests by phase. The owners are given below.
+The register port's bin read uses the bin index in any cycle in which the
+owner leaves it idle.
+
+=========================  ================  ================  ================  ================
+Memory                     LOAD              EVOLVE            SWEEP             FIT
+=========================  ================  ================  ================  ================
+Hit banks                  bin crossbar                                          fitter
+Bin index                  bin crossbar                        evolution unit    fitter
+Link banks, port A         neighbor finder   evolution unit
+Link banks, port B                           evolution unit    evolution unit    fitter
+=========================  ================  ================  ================  ================
+
+The LOAD phase of the next slice starts when the fitter has issued all its
+memory reads. The fitter's arithmetic and seed buffer may still be busy then,
+and the next FIT phase waits until they are idle, so the seeds of each slice
+leave in order.
+
+11.2 Cycle budget
+-----------------
+
+The budget runs from the acceptance of a slice's last hit to the acceptance
+of its last seed, for a slice of at most 1,024 hits with no hit over its
+slots, four passes and ``seed_ready`` high. It must not exceed 6,400
+cycles. The worst case has 256 hits in each of rows 28 to 31. The workload
+has 32 rows of 32 hits. The figures are estimates from the design, and the
+measured column is filled from the testbench runs.
+
+=============  =========================================  =================================  =========================  ==================
+Phase          Rate                                       Worst case                         Workload                   Measured
+=============  =========================================  =================================  =========================  ==================
+Finder tail    center rows 30 and 31, pipeline 40         256 + 256 + 40 = 552               32 + 32 + 40 = 104         not yet measured
+Evolution      one hit a cycle, one stall a skipped row   4 x (1,024 + 8 + 31) = 4,252       4 x (1,024 + 8) = 4,128    not yet measured
+Top sweep      four reads, one start-list write a cycle   300                                260                        not yet measured
+Fitter         one walked hit a cycle, last chain alone   1,024 + 64 + 16 = 1,104            1,104                      not yet measured
+Seed output    one seed a cycle                           20                                 20                         not yet measured
+Total                                                     6,228                              5,616                      not yet measured
+=============  =========================================  =================================  =========================  ==================
+
+In the worst case center row 30 can start only after the last hit, and
+center row 31 follows it, so the tail holds 512 center hits. The worst case
+still leaves 172 cycles of the 6,400.
+
+The testbench's workload run prints ``FIGURE slice_cycles N``, the cycles
+from the acceptance of the slice's last hit to that of its last seed, and
+``FIGURE load_cycles N``, the cycles from the first hit accepted to the
+last, both ends counted. The specification's limits hold them at 6,400 and
+1,024.
+
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The outline is a 2:1 rectangle with its long side east-west, fixed at RTL
+freeze. Its core area follows from the starting utilization of 52%, counted
+as standard cells and macros over the core area at global placement.
+
+=====================================  ==========================
+Quantity                               Value
+=====================================  ==========================
+Macros (nine, from the abstracts)      611,200 um2
+Standard cells, after scan and repair  680,000 um2 (estimate)
+Cells and macros                       1,291,200 um2
+Core area at 52%                       2,483,000 um2
+Core, 2:1                              2,230 x 1,115 um
+=====================================  ==========================
+
+The width is the square root of twice the area (2,228.5 um), rounded up to
+2,230 um. The macros take 24.6% of the core and the cells 27.4%. The first
+synthesis replaces the cell estimate before the outline is fixed.
+
+12.2 Macro placement
+--------------------
+
+The macros stand along the north and south core edges and in a link column
+near the east edge, with their pins toward the logic. Their placement is
+given below.
+
+=================================  =====================================================  ==================
+Place                              Macros, west to east or north to south                 Orientation
+=================================  =====================================================  ==================
+North row, flush with the core     ``u_bin_index``, ``u_hit_bank[0]``, ``u_hit_bank[1]``  R0, pins south
+South row, flush with the core     ``u_hit_bank[2]``, ``u_hit_bank[3]``                   MX, pins north
+Link column, east face 200 um      ``u_link_bank[0]`` flush north, channel A,             R0, MX, R0, MX
+from the core's east edge          ``u_link_bank[1]``, gap of 60 um, ``u_link_bank[2]``,
+                                   channel B, ``u_link_bank[3]`` flush south
+=================================  =====================================================  ==================
+
+The north row is 1,070 um long and the south row 833 um, and the link
+column spans x = 1,327 to 2,030 um. The four link banks stand 548 um tall,
+so with the 60 um gap each of channels A and B is about 253 um high. Banks 0
+and 1 face each other across channel A, banks 2 and 3 across channel B, and
+banks 1 and 2 stand back to back at the gap, whose center is at the core's
+mid-height.
+
+The loader sits by the west pins, the crossbar along the hit banks' pin
+edges and the pair array in the middle of the band between the rows. The
+evolution unit sits at the west face of the link column at mid-height, with
+its read registers in channels A and B at the bank pins. The fitter sits
+beside the evolution unit, and the seed buffer and the second pass-through
+stage in the 200 um band east of the link column. The register port logic
+sits by its south pins, between ``u_hit_bank[3]`` and the link column.
+
+12.3 Pins
+---------
+
+The pins are placed by interface, as given below.
+
+==========  ==========================================================  ======
+Edge        Interfaces                                                  Pins
+==========  ==========================================================  ======
+West        hit input (50), pass-through in (129)                       179
+East        seed output (66), pass-through out (129)                    195
+South       register port (75), clocks and resets (6), test (22)        103
+==========  ==========================================================  ======
+
+The 1,115 um west and east edges give about 6 um per pin and the south edge
+far more, so the pin count does not constrain the outline.
+
+12.4 Pass-through route
+-----------------------
+
+The pass-through bus runs at mid-height. Its first stage is placed by region
+within 100 um of the west edge and its second within 100 um of the east
+edge. The macros block Metal1 to Metal4, so the bus crosses the link column
+in the 60 um gap on Metal3 and Metal5, which run east-west at a 0.42 um
+pitch. The gap holds 142 tracks on each layer, 284 in all, for the 129
+signals of the bus, less the Metal5 power straps that fall into it.
+
+12.5 Power
+----------
+
+The standard-cell rails are on Metal1. Metal5 straps run east-west and cross
+the macros' Metal4 supply strips at their east ends. TopMetal1 straps run
+north-south over the whole core and are the block's supply pins, onto which
+the chip's TopMetal2 grid drops. The block draws nothing on TopMetal2 and
+routes on Metal1 to TopMetal1. Static IR drop is at most 3% on each rail.
+
+
+13 Clocking, resets and scan
+============================
+
+The block has three clocks, asynchronous to each other.
+
+============  =====================  ===========  ==========================================
+Clock         Period                 Setup        Sinks
+                                     uncertainty
+============  =====================  ===========  ==========================================
+``clk``       7.30 ns (137 MHz)      0.22 ns      seeding logic, nine SRAMs, register file
+``link_clk``  6.237 ns (160.32 MHz)  0.19 ns      the two pass-through stages
+``sc_clk``    24.95 ns (40.08 MHz)   0.50 ns      register port front end
+============  =====================  ===========  ==========================================
+
+Hold uncertainty is 50 ps on each clock. Mode ``func`` runs the clocks
+above. Mode ``shift`` runs every clock at 50 ns (20 MHz) with ``scan_en``
+and ``test_mode`` high.
+
+Slow-corner setup carries the long-life derate. Late cell delays are derated
+by 1.05 x 1.06 = 1.113 at the slow corner (1.08 V, 125 C) and by 1.05
+elsewhere, net delays by 1.05, and every early derate is 0.95. Hold is
+checked at the fast corner on fresh parts, without the end-of-life factor.
+The maximum transition is 0.9 ns on data nets and 0.4 ns on clock nets.
+
+The ``clk`` root enters on the south edge. Its trunk, from the root to the
+last buffer before the leaves, runs on Metal4 and Metal5 at twice the
+minimum width and spacing (0.40 um and 0.42 um) and feeds about 16 clusters.
+The SRAM clock pins are balanced against their read registers. The
+``link_clk`` root enters mid-south and splits into equal west and east
+branches. Leaves use the default rule with at most 8 sinks a buffer. Clock
+gates (``sg13g2_slgcp_1`` in ``clock_gate``) stop the loader, finder,
+evolution unit and fitter when their phase is idle, and gate the two
+pass-through data stages.
+
+Each domain's reset is asserted asynchronously and released through a
+two-flop reset synchronizer, which ``test_mode`` bypasses. The behavior of
+each reset alone and the minimum lengths are given in the Seeder interface,
+section 7.
+
+Full scan uses ten chains. Chains 0 to 7 hold the ``clk`` flops, chain 8 the
+``link_clk`` flops and chain 9 the ``sc_clk`` flops, so no chain mixes
+clocks or needs a lockup latch. The chains of one clock are balanced, and no
+chain ends on the first stage of a synchronizer. The scan ports stand in the
+RTL with their outputs tied low, and the flow stitches the chains.
+
+
+14 Sizes and margins
+====================
+
+14.1 SRAM read margin
+---------------------
+
+The link banks have the slowest clock-to-output time of the three macro
+types, 5.25 ns at the slow corner for the lightest load and sharpest clock
+edge of the kit's model. With the derate it
+becomes 5.25 x 1.113 = 5.84 ns. The clock leaves 7.30 - 0.22 = 7.08 ns, so
+1.24 ns remain for the wire from the macro's output to its capture flop and
+that flop's setup. At the clock slew limit of 0.4 ns the kit's table gives
+about 5.39 ns, or 6.00 ns derated, which leaves about 1.08 ns. Every read is
+therefore captured by a flop at the macro's output pins with no logic in
+between, and the data are used in the next cycle. The macro inputs have hold
+times of 0.85 ns at the slow corner and 0.34 ns at the fast corner, so the
+SRAM inputs need hold buffering.
+
+14.2 Evolution loop
+-------------------
+
+The loop of section 5.3 starts at a read register at a link bank's pins and
+ends at a write port of another link bank. It has the full 7.08 ns less the
+register's clock-to-output and the macro's input setup. Cell delays are
+derated by 1.113, so the loop has about 6.36 ns of underated delay. The read
+registers stand in channels A and B. The pin edges of banks 1 and 2 are
+334 um apart, those of banks 0 and 3 841 um. The evolution unit at
+mid-height halves the longest wire into two legs of about 420 um. The
+loop's slack is not yet measured.
+
+14.3 Pass-through across the die
+--------------------------------
+
+The path from stage 1 at the west edge to stage 2 at the east edge spans
+about 2,000 um. It has the whole ``link_clk`` period less the uncertainty,
+6.237 - 0.19 = 6.05 ns, for clock-to-output, the buffered wire and setup.
+With the derate this is about 5.43 ns underated, or about 2.7 ns per mm.
+The stage 2 clock gate's enable takes the same route from the stage 1 valid
+flop. The equal west and east branches of the ``link_clk`` tree keep the
+skew between the two stages small. The path's slack is not yet measured.
+
+14.4 Port budgets
+-----------------
+
+The port delays are the specification's limits. A port budget counts from
+the mean clock arrival at the port registers, so the clock insertion delay
+is not charged to it. The internal budget is the period less the setup
+uncertainty and the external delay.
+
+=======================  ============  =========  ============  ===============  ================
+Ports                    Clock         Period     Uncertainty   External delay   Internal budget
+=======================  ============  =========  ============  ===============  ================
+``hit_*`` in and out     ``clk``       7.30 ns    0.22 ns       3.3 ns           3.78 ns
+``seed_*`` in and out    ``clk``       7.30 ns    0.22 ns       4.0 ns           3.08 ns
+``raw_*`` in and out     ``link_clk``  6.237 ns   0.19 ns       2.5 ns           3.55 ns
+``sc_*`` in and out      ``sc_clk``    24.95 ns   0.50 ns       12.5 ns          11.95 ns
+all ports, shift mode    each clock    50 ns      0.19 to 0.50  10.0 ns          39.5 to 39.81 ns
+=======================  ============  =========  ============  ===============  ================
+
+Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. The seed
+outputs have the tightest budget, 3.08 ns, or 2.77 ns underated. They are
+driven by registers at the east pins with no logic after them, and
+``seed_ready`` enters a register at the same pins. The hit input and
+``hit_ready`` are registered at the west pins in the same way.
