@@ -1,0 +1,348 @@
+==================
+Seeder interface
+==================
+
+1 Ports
+=======
+
+The seeder has three clock domains and a test interface. Its ports are
+listed below. Every transfer on a valid/ready pair takes place at a rising
+edge of its clock at which valid and ready are both 1. A valid output never
+depends combinationally on the matching ready input.
+
+==================  =====  =====  ============  ==================================================
+Port                Dir    Width  Clock         Function
+==================  =====  =====  ============  ==================================================
+``clk``             in     1                    core clock, 137 MHz
+``rst_n``           in     1                    core reset, active low
+``link_clk``        in     1                    pass-through clock, 160.32 MHz
+``link_rst_n``      in     1                    pass-through reset, active low
+``sc_clk``          in     1                    slow-control clock, 40.08 MHz
+``sc_rst_n``        in     1                    slow-control reset, active low
+``hit_valid``       in     1      ``clk``       hit word offered
+``hit_ready``       out    1      ``clk``       hit word accepted, driven by a register
+``hit_data``        in     48     ``clk``       hit word
+``seed_valid``      out    1      ``clk``       seed word offered, driven by a register
+``seed_ready``      in     1      ``clk``       seed word taken
+``seed_data``       out    64     ``clk``       seed word, driven by a register
+``raw_in_valid``    in     1      ``link_clk``  raw-cluster word valid
+``raw_in_data``     in     128    ``link_clk``  raw-cluster word
+``raw_out_valid``   out    1      ``link_clk``  raw-cluster word valid, two edges later
+``raw_out_data``    out    128    ``link_clk``  raw-cluster word, two edges later
+``sc_req``          in     1      ``sc_clk``    register request
+``sc_write``        in     1      ``sc_clk``    1 for a write, 0 for a read
+``sc_addr``         in     8      ``sc_clk``    register index
+``sc_wdata``        in     32     ``sc_clk``    write data
+``sc_ack``          out    1      ``sc_clk``    register acknowledge
+``sc_rdata``        out    32     ``sc_clk``    read data
+``scan_en``         in     1                    scan shift enable
+``test_mode``       in     1                    bypasses the reset synchronizers, enables the
+                                                clock gates' test input
+``scan_in``         in     10                   scan chain inputs
+``scan_out``        out    10                   scan chain outputs
+==================  =====  =====  ============  ==================================================
+
+In functional operation ``scan_en`` and ``test_mode`` are held low.
+
+
+2 Hit input
+===========
+
+The hit word format and the slice are defined in the Seeder specification,
+sections 2.1 and 3. Once ``hit_valid`` is raised, ``hit_valid`` and
+``hit_data`` must stay unchanged until the word is accepted, because a word
+waiting at the input is what completes the rows before it.
+
+Every accepted word is either stored or dropped, and each increments exactly
+one of ``HIT_COUNT`` and ``DROP_COUNT``. The drop rules compare with the
+previous stored hit of the slice. After an overflow drop, a later hit of a
+lower row than the dropped one can therefore be stored, and its links are
+then not defined, because the finder may already have treated its row as
+complete. A source that keeps the order never meets this case.
+
+``hit_ready`` is low while ``rst_n`` or its synchronizer holds the core in
+reset, while the finder lags the loader by the rules of the Seeder
+specification, section 3, and from the acceptance of a word marked last
+until the fitter of that slice has issued its last memory read. A slice of
+32 rows of 32 hits, none over its slots, is accepted in 1,024 consecutive
+cycles.
+
+
+3 Seed output
+=============
+
+Seeds leave in start-list order within a slice, and every seed of a slice
+leaves before the first seed of the next. Once ``seed_valid`` is high it
+stays high, with ``seed_data`` unchanged, until the seed is taken.
+``SEED_COUNT`` increments at each transfer. A slice without any chain of
+``MIN_LENGTH`` hits produces no seed.
+
+
+4 Pass-through
+==============
+
+A word offered with ``raw_in_valid`` high at ``link_clk`` edge k appears on
+``raw_out_data`` with ``raw_out_valid`` high after edge k+2. A word is never
+lost, repeated or reordered, for bursts of any length and with gaps of any
+length. There is no ready signal, so the path accepts one word at every edge.
+``raw_out_data`` is defined only while ``raw_out_valid`` is high. The
+pass-through is independent of ``rst_n`` and ``sc_rst_n``.
+
+
+5 Register port handshake
+=========================
+
+The register port uses a four-phase handshake, every signal sampled at the
+rising edge of ``sc_clk``:
+
+#. The master raises ``sc_req`` with ``sc_write``, ``sc_addr`` and, for a
+   write, ``sc_wdata`` valid.
+#. The block performs the access and raises ``sc_ack``. For a read
+   ``sc_rdata`` is valid from the same edge and is held while ``sc_ack`` is
+   high.
+#. The master lowers ``sc_req``.
+#. The block lowers ``sc_ack``. The master starts a new request only after
+   it has seen ``sc_ack`` low.
+
+``sc_write``, ``sc_addr`` and ``sc_wdata`` must stay stable while ``sc_req``
+is high and for one ``sc_clk`` cycle after it falls. The ``clk`` side reads
+them directly, qualified by the synchronized request, and can still be
+performing the access for up to three ``clk`` cycles after ``sc_req`` falls
+when a reset cuts the handshake short.
+
+The request takes two ``clk`` edges to cross, the access one ``clk`` cycle,
+and the acknowledge two ``sc_clk`` edges and one register to return. By
+design ``sc_ack`` rises four to five ``sc_clk`` cycles after ``sc_req``, and a
+whole access with its return to idle takes about ten. The master must wait
+for ``sc_ack`` and not count cycles.
+
+
+6 Registers
+===========
+
+The registers are 32 bits wide and live in the ``clk`` domain. ``sc_addr``
+is the register index. The register map is given below. Unused bits of a
+register read 0.
+
+=====  ===============  ======  ============  =======  ===================================================
+Index  Name             Access  Reset         Bits     Content
+=====  ===============  ======  ============  =======  ===================================================
+0x00   ``ID``           RO      0x5EED0100    31:0     block identifier
+0x01   ``PAD_WINDOW``   RW      8             7:0      pad window Wp
+0x02   ``TIME_WINDOW``  RW      16            9:0      time window Wt
+0x03   ``PASS_COUNT``   RW      4             2:0      evolution passes P, 1 to 4
+0x04   ``MIN_LENGTH``   RW      4             5:0      minimum chain length of a seed, 4 to 32
+0x05   ``STATUS``       RO      0             4:0      phase, slice in progress, bin data valid
+0x06   ``BIN_ADDR``     RW      0             7:0      bin index address for a register read
+0x07   ``BIN_DATA``     RO      0             15:0     bin index entry read at ``BIN_ADDR``
+0x08   ``HIT_COUNT``    RO      0             31:0     hits stored
+0x09   ``DROP_COUNT``   RO      0             31:0     hits accepted and dropped
+0x0A   ``OVER_COUNT``   RO      0             31:0     center hits over their slots
+0x0B   ``LINK_COUNT``   RO      0             31:0     links kept in the last pass of each slice
+0x0C   ``SEED_COUNT``   RO      0             31:0     seeds taken at the output
+0x0D   ``SLICE_COUNT``  RO      0             31:0     slices finished
+=====  ===============  ======  ============  =======  ===================================================
+
+Indices 0x0E to 0xFF read 0. Writes to read-only or unmapped indices are
+ignored and acknowledged like any other write.
+
+``PAD_WINDOW`` and ``TIME_WINDOW`` keep the low 8 and 10 bits of the written
+value. ``PASS_COUNT`` and ``MIN_LENGTH`` compare the whole 32-bit written
+value with their range and clamp it, as listed below.
+
+===============  =========================  ===========
+Register         Written value              Read back
+===============  =========================  ===========
+``PASS_COUNT``   0                          1
+``PASS_COUNT``   1 to 4                     as written
+``PASS_COUNT``   5 to 0xFFFFFFFF            4
+``MIN_LENGTH``   0 to 3                     4
+``MIN_LENGTH``   4 to 32                    as written
+``MIN_LENGTH``   33 to 0xFFFFFFFF           32
+===============  =========================  ===========
+
+A slice uses the configuration (the two windows, the pass count and the
+minimum length) sampled when its first hit is accepted. A register read
+returns the written value at once, while a slice already begun keeps its
+sampled values.
+
+``STATUS`` has the following fields:
+
+=====  ==============================================================================
+Bits   Content
+=====  ==============================================================================
+1:0    phase of slice control: 0 load, 1 evolve, 2 sweep, 3 fit
+2      reads 0
+3      1 while a slice is between the acceptance of its first hit and its finish
+4      1 when ``BIN_DATA`` holds the entry at ``BIN_ADDR``
+=====  ==============================================================================
+
+A write to ``BIN_ADDR`` clears ``STATUS[4]`` and requests a read of that bin
+index entry. The read is made in the first cycle in which the phase owner of
+the bin index leaves its port idle. ``BIN_DATA`` then holds the entry and
+``STATUS[4]`` is set. Between a slice's load and its sweep the bin index
+holds the bin directory of the slice, and after the sweep the start list in
+the entries from 0 to the number of tops less one. Software reads
+``BIN_DATA`` after it has seen ``STATUS[4]`` set, and writes ``BIN_ADDR``
+again only then.
+
+The counters are 32 bits, wrap, and are cleared only by ``rst_n``. Their
+increments are made as follows:
+
+=================  ==================================================================
+Counter            Increment
+=================  ==================================================================
+``HIT_COUNT``      one at the acceptance of each stored hit
+``DROP_COUNT``     one at the acceptance of each dropped hit
+``OVER_COUNT``     one when the finder handles a center hit over its slots
+``LINK_COUNT``     one for each link kept during the last pass of a slice
+``SEED_COUNT``     one at each seed transfer
+``SLICE_COUNT``    one when the last seed of a slice is taken, or when its fit ends
+                   without a seed
+=================  ==================================================================
+
+The counter values after a slice has finished depend only on the hit words,
+the configuration and ``SLOTS``, never on timing.
+
+
+7 Resets
+========
+
+7.1 Reset of each domain
+------------------------
+
+Each domain's reset is asserted asynchronously and released through a
+two-flop reset synchronizer in its own clock. ``test_mode`` bypasses the
+synchronizers. The handshake logic on each side of the register port is also
+cleared by the other domain's reset, which is synchronized into its own
+clock on assertion and release and applied as a synchronous clear. The
+effect of each reset alone is given below.
+
+================  =======================================================  ==================================================
+Reset alone       Cleared                                                  Unaffected
+================  =======================================================  ==================================================
+``rst_n``         slice in progress and its seeds, all registers and       pass-through, ``sc_clk`` registers other than the
+                  counters (reset values of section 6), ``hit_ready`` and  handshake
+                  ``seed_valid`` low, register handshake restarted
+``sc_rst_n``      register handshake on both sides, ``sc_ack`` low         seeding, registers and counters, pass-through
+``link_rst_n``    pass-through valid bits, ``raw_out_valid`` low           seeding, register port
+================  =======================================================  ==================================================
+
+The memories are not cleared. Every entry that a slice reads is written by
+that slice first, so no content survives a reset in a visible way.
+
+7.2 Minimum reset lengths
+-------------------------
+
+A reset must be held low for the lengths given below, in functional mode.
+
+================  ============================  ==============================================================
+Reset             Minimum length                Reason
+================  ============================  ==============================================================
+``rst_n``         100 ns (4 ``sc_clk`` cycles)  the ``sc_clk`` side must sample it low at two successive edges
+``sc_rst_n``      100 ns (4 ``sc_clk`` cycles)  the same length, which also spans 13 ``clk`` cycles for the
+                                                ``clk`` side's synchronizer
+``link_rst_n``    4 ``link_clk`` cycles         covers both pass-through stages and the reset synchronizer
+================  ============================  ==============================================================
+
+A pulse of four ``sc_clk`` periods spans four ``sc_clk`` edges. Even if the
+first sample is lost to metastability, the synchronizer then sees the reset
+at two edges and the synchronous clear acts at one edge at least. Inside the
+``clk`` domain ``rst_n`` clears at once, so any length clears the core
+itself.
+
+7.3 Reset in the middle of a transfer
+-------------------------------------
+
+The outcome of each reset alone during a transfer is given below. A transfer
+between clocks is a register access.
+
+================  ==================  =====================================================================
+Reset             Transfer            Outcome
+================  ==================  =====================================================================
+``rst_n``         hit words           Words accepted before the reset are lost. The first word accepted
+                                      afterwards starts a new slice, whatever its row.
+``rst_n``         seed words          Seeds not yet taken are lost and ``seed_valid`` falls at once.
+``rst_n``         register access     The access is restarted. A request still high when both domains are
+                                      out of reset is served then, on the reset register values. See the
+                                      note below for an acknowledge already on its way.
+``sc_rst_n``      register access     The access is abandoned and ``sc_ack`` falls. A write is done whole or
+                                      not at all, so the register holds either its old value or the
+                                      written one. A request still high after the reset is served again.
+``link_rst_n``    pass-through words  Words inside the two stages are lost and ``raw_out_valid`` falls at
+                                      once. Data bits are not cleared.
+================  ==================  =====================================================================
+
+Note that the synchronized ``rst_n`` reaches the ``sc_clk`` side two
+``sc_clk`` edges after its assertion. In that time an acknowledge already on
+its way can still raise ``sc_ack``. It belongs to an access done before the reset,
+and for a read its ``sc_rdata`` is not defined. From then on ``sc_ack``
+stays low until both domains are out of reset.
+
+7.4 First access after a reset
+------------------------------
+
+An access may be offered in the first cycle after any reset ends. It is held
+off, never lost, except on the pass-through, which has no ready. Let edge e
+be the first edge of the domain's clock at which its reset is sampled high.
+
+================  =====================================================================================
+Reset             First access
+================  =====================================================================================
+``rst_n``         ``hit_ready`` stays low at least until edge e+2, so the first word is accepted at
+                  edge e+3 at the earliest. A word offered earlier waits at the input.
+``sc_rst_n``      ``sc_ack`` stays low until the ``sc_clk`` synchronizer has released (edge e+1) and the
+                  ``clk`` side has released its synchronized clear. A request raised earlier is then
+                  served once.
+``link_rst_n``    Words offered at edges e and e+1 are discarded. From edge e+2 every word passes.
+================  =====================================================================================
+
+After ``rst_n`` a register request is served in the same way once both sides
+have released their synchronized clears.
+
+
+8 Requests that meet
+====================
+
+Wherever two requests can meet on one address or resource, the outcome is
+given below, or it is stated that their order is free.
+
+=======================================  ===========================================================================
+Case                                     Outcome
+=======================================  ===========================================================================
+Register bin read against the loader's   Order free. ``BIN_DATA`` gets the entry's old or new content. The bin read
+directory write of the same entry        waits for a cycle in which the loader leaves the bin index idle.
+Register bin read against the sweep's    Order free, with the old or the new content, as above.
+start-list write of the same entry
+Register bin read against the fitter's   The fitter goes first and the bin read waits. Neither result changes.
+start-list read
+Configuration write during a slice       The register reads back the new value at once. A write acknowledged
+                                         before a slice's first hit is accepted applies to that slice. A write
+                                         requested after the first hit was accepted applies to the next slice.
+                                         A write in flight while the first hit is accepted may apply to either.
+Counter read while it counts             The 32 bits are taken in one ``clk`` cycle and never mix two counts.
+                                         The value lies between the count when ``sc_req`` rose and the count
+                                         when ``sc_ack`` rose.
+Next slice while the fitter still        The next slice waits at the input (``hit_ready`` low) until the fitter
+reads the hit banks                      has issued its last memory read. Its seeds follow every seed of the
+                                         earlier slice.
+``seed_ready`` held low                  ``seed_valid`` and ``seed_data`` hold. The four-entry seed buffer fills
+                                         and the fitter stops. The next slice is accepted only once the fitter
+                                         has issued its last read, which may wait for ``seed_ready``. Nothing is
+                                         lost, and the register port and pass-through keep working.
+Write to ``BIN_ADDR`` before             Not allowed. Software waits for ``STATUS[4]``.
+``STATUS[4]`` is set
+Each reset alone during a transfer       As given in section 7.3.
+=======================================  ===========================================================================
+
+
+9 Scan and test mode
+====================
+
+With ``test_mode`` high the reset synchronizers pass the reset inputs
+straight through and the clock gates are enabled by their test input. With
+``scan_en`` high as well, every flop shifts. Chains 0 to 7 hold the ``clk``
+flops, chain 8 the ``link_clk`` flops and chain 9 the ``sc_clk`` flops, each
+from ``scan_in[i]`` to ``scan_out[i]`` and shifted by its own clock at up to
+20 MHz. In the RTL the chain outputs are tied low, and the flow stitches the
+chains.
