@@ -54,11 +54,11 @@ sections 2.1 and 3. Once ``hit_valid`` is raised, ``hit_valid`` and
 waiting at the input is what completes the rows before it.
 
 Every accepted word is either stored or dropped, and each increments exactly
-one of ``HIT_COUNT`` and ``DROP_COUNT``. The drop rules compare with the
-previous stored hit of the slice. After an overflow drop, a later hit of a
-lower row than the dropped one can therefore be stored, and its links are
-then not defined, because the finder may already have treated its row as
-complete. A source that keeps the order never meets this case.
+one of ``HIT_COUNT`` and ``DROP_COUNT``. The order rules compare with the
+previous in-order hit, which includes a hit dropped because its bank was
+full. After such a drop of a row k hit, a later hit of a row below k is
+dropped too, so every stored hit belongs to a row that the finder has not
+yet passed.
 
 ``hit_ready`` is low while ``rst_n`` or its synchronizer holds the core in
 reset, while the finder lags the loader by the rules of the Seeder

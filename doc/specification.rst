@@ -191,11 +191,14 @@ dropped (counted in ``DROP_COUNT``). A hit is dropped when one of the
 following holds:
 
 * its bank already holds 256 hits,
-* its row is lower than the row of the previous stored hit of the slice,
-* its row equals that row and its pad is lower than the previous stored
+* its row is lower than the row of the previous in-order hit of the slice,
+* its row equals that row and its pad is lower than the previous in-order
   hit's pad.
 
-A dropped hit marked last still ends the slice. The loader keeps the hit
+The previous in-order hit is the latest accepted hit of the slice that was
+not dropped for its order. A hit dropped because its bank is full still
+counts as in order, so its row is taken as reached and a later hit of a
+lower row is dropped. A dropped hit marked last still ends the slice. The loader keeps the hit
 count of every row (the row table, 32 entries of 9 bits) and the fill level
 of each bank for the later phases.
 
