@@ -1,0 +1,874 @@
+// ======================================================================
+//  neighbor_finder.v    row streams, candidate windows, link writes
+// ======================================================================
+
+module neighbor_finder #(
+    parameter SLOTS = 4
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [5:0]   rows_complete,
+    input  wire [287:0] row_count,
+    input  wire         slice_loaded,
+    input  wire [7:0]   cfg_pad_window,
+    input  wire [9:0]   cfg_time_window,
+
+    output reg  [2:0]   fr_en,
+    output reg  [14:0]  fr_row,
+    output reg  [23:0]  fr_addr,
+    input  wire [95:0]  fr_rdata,
+    output reg  [5:0]   finder_row_floor,
+
+    output reg  [3:0]   lb_wr_en,
+    output wire [31:0]  lb_wr_addr,
+    output wire [127:0] lb_wr_data,
+    output wire [127:0] lb_wr_mask,
+
+    output reg          over_slot,
+    output reg          finder_done
+);
+
+    // roles: 0 down (row c-1), 1 center (row c), 2 up (row c+1)
+    // sides: 0 down, 1 up
+    localparam DEPTH     = 8;
+    localparam CW        = 4;
+    localparam EW        = 31;
+    localparam TAG_WIDTH = 31;
+
+    localparam [CW-1:0] DEPTH_COUNT = DEPTH;
+    localparam integer  SLOTS_INT   = SLOTS;
+    localparam [8:0]    SLOT_STEP   = SLOTS_INT[8:0];
+    localparam [2:0]    SLOT_COUNT  = SLOTS_INT[2:0];
+
+    integer i;
+    integer k;
+    integer s;
+
+    // the row floor and row completion carry the slice's end
+    wire unused_slice_loaded = slice_loaded;
+
+    // ------------------------------------------------------------------
+    //  Row classes seen from a center row
+    // ------------------------------------------------------------------
+
+    // rows before the candidate row of the side
+    function row_older;
+        input       up_side;
+        input [4:0] row;
+        input [5:0] center;
+        begin
+            if (up_side) begin
+                row_older = ({1'b0, row} <= center);
+            end else begin
+                row_older = ({1'b0, row} + 6'd2 <= center);
+            end
+        end
+    endfunction
+
+    function row_match;
+        input       up_side;
+        input [4:0] row;
+        input [5:0] center;
+        begin
+            if (up_side) begin
+                row_match = ({1'b0, row} == center + 6'd1);
+            end else begin
+                row_match = ({1'b0, row} + 6'd1 == center);
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    //  Slice state
+    // ------------------------------------------------------------------
+
+    reg         active;
+    wire        restart = ~active & (rows_complete != 6'd32);
+    wire        done_now;
+
+    // ------------------------------------------------------------------
+    //  Row sequencer
+    // ------------------------------------------------------------------
+
+    // Each slot streams rows c-1, c and c+1 from their bases, one read a
+    // cycle a role. The next slot is entered in the cycle that the last
+    // read of the current one is driven, so a row of n hits costs n cycles.
+    reg         entered;
+    reg  [5:0]  up_row;
+    reg  [8:0]  n_p;
+    reg  [8:0]  n_d;
+    reg  [8:0]  n_c;
+    reg  [8:0]  n_u;
+    reg  [8:0]  base_p;
+    reg  [8:0]  base_d;
+    reg  [8:0]  base_c;
+    reg  [8:0]  base_u;
+    reg  [8:0]  left [0:2];
+    reg  [7:0]  ptr [0:2];
+    reg  [CW-1:0] credit [0:2];
+    reg  [10:0] center_total;
+    reg  [10:0] center_before;
+    reg  [10:0] centers_done;
+    reg  [10:0] links_written;
+
+    reg         ovs_busy;
+    reg  [4:0]  cur_row;
+
+    wire [5:0]  target       = entered ? up_row + 6'd1 : 6'd0;
+    wire        all_issued   = (left[0] == 9'd0) & (left[1] == 9'd0) & (left[2] == 9'd0);
+    wire        seq_finished = entered & (up_row == 6'd33);
+    wire        complete_ok  = (rows_complete > target) | (rows_complete == 6'd32);
+    wire        lead_ok      = (centers_done >= center_before);
+    wire        advance      = active & ~seq_finished & all_issued & complete_ok & lead_ok & ~ovs_busy;
+
+    wire [8:0]  target_count = target[5] ? 9'd0 : row_count[target[4:0]*9 +: 9];
+    wire [8:0]  target_base  = (target < 6'd4) ? 9'd0 : base_p + n_p;
+    wire        has_center   = (n_u != 9'd0);
+
+    reg  [8:0]  left_new [0:2];
+    reg  [7:0]  ptr_new [0:2];
+    reg  [8:0]  left_eff [0:2];
+    reg  [7:0]  ptr_eff [0:2];
+    reg  [2:0]  issue;
+    wire [2:0]  pop;
+
+    wire [5:0]  up_eff = advance ? target : up_row;
+    wire [4:0]  row_eff [0:2];
+
+    assign row_eff[0] = up_eff[4:0] - 5'd2;
+    assign row_eff[1] = up_eff[4:0] - 5'd1;
+    assign row_eff[2] = up_eff[4:0];
+
+    always @* begin
+        left_new[0] = has_center ? n_c : 9'd0;
+        left_new[1] = n_u;
+        left_new[2] = has_center ? target_count : 9'd0;
+        ptr_new[0]  = base_c[7:0];
+        ptr_new[1]  = base_u[7:0];
+        ptr_new[2]  = target_base[7:0];
+        for (i = 0; i < 3; i = i + 1) begin
+            left_eff[i] = advance ? left_new[i] : left[i];
+            ptr_eff[i]  = advance ? ptr_new[i] : ptr[i];
+            issue[i]    = active & ~ovs_busy & (left_eff[i] != 9'd0) & (credit[i] != DEPTH_COUNT);
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entered       <= 1'b0;
+            up_row        <= 6'd0;
+            n_p           <= 9'd0;
+            n_d           <= 9'd0;
+            n_c           <= 9'd0;
+            n_u           <= 9'd0;
+            base_p        <= 9'd0;
+            base_d        <= 9'd0;
+            base_c        <= 9'd0;
+            base_u        <= 9'd0;
+            center_total  <= 11'd0;
+            center_before <= 11'd0;
+            for (i = 0; i < 3; i = i + 1) begin
+                left[i]   <= 9'd0;
+                ptr[i]    <= 8'd0;
+                credit[i] <= {CW{1'b0}};
+            end
+        end else if (restart) begin
+            entered       <= 1'b0;
+            up_row        <= 6'd0;
+            n_p           <= 9'd0;
+            n_d           <= 9'd0;
+            n_c           <= 9'd0;
+            n_u           <= 9'd0;
+            base_p        <= 9'd0;
+            base_d        <= 9'd0;
+            base_c        <= 9'd0;
+            base_u        <= 9'd0;
+            center_total  <= 11'd0;
+            center_before <= 11'd0;
+            for (i = 0; i < 3; i = i + 1) begin
+                left[i]   <= 9'd0;
+                ptr[i]    <= 8'd0;
+                credit[i] <= {CW{1'b0}};
+            end
+        end else begin
+            if (advance) begin
+                entered       <= 1'b1;
+                up_row        <= target;
+                n_p           <= n_d;
+                n_d           <= n_c;
+                n_c           <= n_u;
+                n_u           <= target_count;
+                base_p        <= base_d;
+                base_d        <= base_c;
+                base_c        <= base_u;
+                base_u        <= target_base;
+                center_before <= center_total;
+                center_total  <= center_total + {2'b00, n_u};
+            end
+            for (i = 0; i < 3; i = i + 1) begin
+                left[i]   <= left_eff[i] - {8'd0, issue[i]};
+                ptr[i]    <= ptr_eff[i] + {7'd0, issue[i]};
+                credit[i] <= credit[i] + {{(CW-1){1'b0}}, issue[i]} - {{(CW-1){1'b0}}, pop[i]};
+            end
+        end
+    end
+
+    // Per role, the last slot whose reads on that role have all been
+    // driven, plus one, delayed to the cycle its data is queued. A side
+    // with an empty queue and a mark past the center row is exhausted,
+    // and no center below the center role's mark is still to come.
+    reg  [5:0]  issued_mark [0:2];
+    reg  [5:0]  mark_1 [0:2];
+    reg  [5:0]  mark_2 [0:2];
+    reg  [5:0]  arrived_mark [0:2];
+
+    always @* begin
+        for (i = 0; i < 3; i = i + 1) begin
+            issued_mark[i] = ~entered ? 6'd0 : (left[i] == 9'd0) ? up_row : up_row - 6'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (i = 0; i < 3; i = i + 1) begin
+                mark_1[i]       <= 6'd0;
+                mark_2[i]       <= 6'd0;
+                arrived_mark[i] <= 6'd0;
+            end
+        end else begin
+            for (i = 0; i < 3; i = i + 1) begin
+                mark_1[i]       <= issued_mark[i];
+                mark_2[i]       <= mark_1[i];
+                arrived_mark[i] <= mark_2[i];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    //  Bank reads
+    // ------------------------------------------------------------------
+
+    reg  [1:0]  ovs_issue;
+    reg  [7:0]  ovs_read_addr [0:1];
+    reg  [2:0]  rd_en_1;
+    reg  [2:0]  rd_en_2;
+    reg  [2:0]  rd_ovs_0;
+    reg  [2:0]  rd_ovs_1;
+    reg  [2:0]  rd_ovs_2;
+    reg  [23:0] rd_addr_1;
+    reg  [23:0] rd_addr_2;
+
+    wire [2:0]  read_next = issue | {ovs_issue[1], 1'b0, ovs_issue[0]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fr_en    <= 3'd0;
+            rd_en_1  <= 3'd0;
+            rd_en_2  <= 3'd0;
+            rd_ovs_0 <= 3'd0;
+            rd_ovs_1 <= 3'd0;
+            rd_ovs_2 <= 3'd0;
+        end else begin
+            fr_en    <= read_next;
+            rd_en_1  <= fr_en;
+            rd_en_2  <= rd_en_1;
+            rd_ovs_0 <= {ovs_issue[1], 1'b0, ovs_issue[0]};
+            rd_ovs_1 <= rd_ovs_0;
+            rd_ovs_2 <= rd_ovs_1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ovs_issue[0]) begin
+            fr_row[4:0]  <= cur_row - 5'd1;
+            fr_addr[7:0] <= ovs_read_addr[0];
+        end else if (issue[0]) begin
+            fr_row[4:0]  <= row_eff[0];
+            fr_addr[7:0] <= ptr_eff[0];
+        end
+        if (issue[1]) begin
+            fr_row[9:5]   <= row_eff[1];
+            fr_addr[15:8] <= ptr_eff[1];
+        end
+        if (ovs_issue[1]) begin
+            fr_row[14:10]  <= cur_row + 5'd1;
+            fr_addr[23:16] <= ovs_read_addr[1];
+        end else if (issue[2]) begin
+            fr_row[14:10]  <= row_eff[2];
+            fr_addr[23:16] <= ptr_eff[2];
+        end
+        rd_addr_1 <= fr_addr;
+        rd_addr_2 <= rd_addr_1;
+    end
+
+    // read data as queue entries: row, pad, time, address
+    wire [EW-1:0] read_entry [0:2];
+    wire [2:0]    push    = rd_en_2 & ~rd_ovs_2;
+    wire [1:0]    arrival = {rd_en_2[2] & rd_ovs_2[2], rd_en_2[0] & rd_ovs_2[0]};
+
+    genvar r;
+    generate
+        for (r = 0; r < 3; r = r + 1) begin : g_entry
+            wire [31:0] word = fr_rdata[r*32 +: 32];
+            assign read_entry[r] = {word[5:1], word[31:24], word[23:14], rd_addr_2[r*8 +: 8]};
+            wire unused_word_bits = ^{word[13:6], word[0]};
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    //  Stream queues
+    // ------------------------------------------------------------------
+
+    // Shift-register queues with the oldest entry at index 0. Credits
+    // count entries and reads in flight, so a queue never overflows.
+    reg  [EW-1:0] queue [0:3*DEPTH-1];
+    reg  [CW-1:0] queue_count [0:2];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (i = 0; i < 3; i = i + 1) begin
+                queue_count[i] <= {CW{1'b0}};
+            end
+        end else if (restart) begin
+            for (i = 0; i < 3; i = i + 1) begin
+                queue_count[i] <= {CW{1'b0}};
+            end
+        end else begin
+            for (i = 0; i < 3; i = i + 1) begin
+                queue_count[i] <= queue_count[i] + {{(CW-1){1'b0}}, push[i]} - {{(CW-1){1'b0}}, pop[i]};
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < 3; i = i + 1) begin
+            for (k = 0; k < DEPTH; k = k + 1) begin
+                if (pop[i]) begin
+                    if (push[i] & (queue_count[i] == k[CW-1:0] + 1'b1)) begin
+                        queue[i*DEPTH+k] <= read_entry[i];
+                    end else if (k < DEPTH - 1) begin
+                        queue[i*DEPTH+k] <= queue[i*DEPTH+k+1];
+                    end
+                end else if (push[i] & (queue_count[i] == k[CW-1:0])) begin
+                    queue[i*DEPTH+k] <= read_entry[i];
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    //  Current center
+    // ------------------------------------------------------------------
+
+    reg           cur_valid;
+    reg  [7:0]    cur_pad;
+    reg  [9:0]    cur_time;
+    reg  [7:0]    cur_addr;
+    reg  [7:0]    cur_low;
+    reg  [8:0]    cur_high;
+
+    wire [EW-1:0] center_head  = queue[DEPTH];
+    wire          center_ready = (queue_count[1] != {CW{1'b0}});
+    wire [7:0]    head_pad     = center_head[25:18];
+    wire          consume_cur;
+    wire          cur_load     = active & center_ready & (~cur_valid | consume_cur);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cur_valid <= 1'b0;
+        end else if (restart) begin
+            cur_valid <= 1'b0;
+        end else begin
+            cur_valid <= cur_load | (cur_valid & ~consume_cur);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (cur_load) begin
+            cur_row  <= center_head[30:26];
+            cur_pad  <= head_pad;
+            cur_time <= center_head[17:8];
+            cur_addr <= center_head[7:0];
+            cur_low  <= (head_pad > cfg_pad_window) ? head_pad - cfg_pad_window : 8'd0;
+            cur_high <= {1'b0, head_pad} + {1'b0, cfg_pad_window};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    //  Side windows
+    // ------------------------------------------------------------------
+
+    // Each side keeps SLOTS consecutive hits of its stream, oldest at
+    // slot 0. A hit enters whenever slot 0 is free or stale for the
+    // current center, so the window runs ahead of the centers.
+    reg  [EW-1:0] window [0:2*SLOTS-1];
+    reg  [2*SLOTS-1:0] window_valid;
+
+    // lowest row a center still to come can have
+    wire [5:0]    next_center_row = center_ready ? {1'b0, center_head[30:26]} : arrived_mark[1];
+
+    reg  [1:0]    shift;
+    reg  [1:0]    side_complete;
+    reg  [1:0]    side_over;
+    reg  [1:0]    head_valid;
+    reg  [EW-1:0] head [0:1];
+    reg  [8:0]    row_end [0:1];
+
+    always @* begin
+        for (s = 0; s < 2; s = s + 1) begin : side_state
+            reg [4:0]    oldest_row;
+            reg [7:0]    oldest_pad;
+            reg          oldest_stale;
+            reg          head_older;
+            reg          head_need;
+            reg          head_beyond;
+            head[s]       = queue[(2*s)*DEPTH];
+            head_valid[s] = (queue_count[2*s] != {CW{1'b0}});
+            oldest_row    = window[s*SLOTS][30:26];
+            oldest_pad    = window[s*SLOTS][25:18];
+            oldest_stale  = row_older(s == 1, oldest_row, {1'b0, cur_row})
+                          | (row_match(s == 1, oldest_row, {1'b0, cur_row}) & (oldest_pad < cur_low));
+            head_older    = row_older(s == 1, head[s][30:26], {1'b0, cur_row});
+            head_need     = head_valid[s] & row_match(s == 1, head[s][30:26], {1'b0, cur_row})
+                          & ({1'b0, head[s][25:18]} <= cur_high);
+            head_beyond   = head_valid[s] & ~head_older & ~head_need;
+            shift[s]         = active & head_valid[s]
+                             & (~window_valid[s*SLOTS] | (cur_valid ? oldest_stale : row_older(s == 1, oldest_row, next_center_row)));
+            side_complete[s] = head_beyond | (~head_valid[s] & (arrived_mark[2*s] > {1'b0, cur_row}));
+            side_over[s]     = window_valid[s*SLOTS] & ~oldest_stale & head_need;
+        end
+    end
+
+    assign pop = {shift[1], cur_load, shift[0]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_valid <= {2*SLOTS{1'b0}};
+        end else if (restart) begin
+            window_valid <= {2*SLOTS{1'b0}};
+        end else begin
+            for (s = 0; s < 2; s = s + 1) begin
+                if (shift[s]) begin
+                    for (k = 0; k < SLOTS - 1; k = k + 1) begin
+                        window_valid[s*SLOTS+k] <= window_valid[s*SLOTS+k+1];
+                    end
+                    window_valid[s*SLOTS+SLOTS-1] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (s = 0; s < 2; s = s + 1) begin
+            if (shift[s]) begin
+                for (k = 0; k < SLOTS - 1; k = k + 1) begin
+                    window[s*SLOTS+k] <= window[s*SLOTS+k+1];
+                end
+                window[s*SLOTS+SLOTS-1] <= head[s];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    //  Center decision
+    // ------------------------------------------------------------------
+
+    wire evaluate = active & cur_valid & ~ovs_busy & side_complete[0] & side_complete[1];
+    wire ovs_go   = active & cur_valid & ~ovs_busy & ~evaluate
+                  & (side_over[0] | side_over[1])
+                  & (side_complete[0] | side_over[0])
+                  & (side_complete[1] | side_over[1]);
+
+    // ------------------------------------------------------------------
+    //  Over-slot groups
+    // ------------------------------------------------------------------
+
+    // A center over its slots re-reads its candidates from the banks in
+    // groups of SLOTS, every up group against every down group, while
+    // the row streams wait. The row floor drops to row c-1 a cycle before
+    // the first read, so a loader write never meets one.
+    reg  [1:0]    ovs_over;
+    reg  [7:0]    ovs_start [0:1];
+    reg  [8:0]    ovs_end [0:1];
+    reg  [8:0]    ovs_ptr [0:1];
+    reg  [2:0]    ovs_need [0:1];
+    reg  [2:0]    ovs_issued [0:1];
+    reg  [2:0]    ovs_arrived [0:1];
+    reg  [1:0]    ovs_beyond;
+    reg           ovs_first;
+
+    wire          seq_ahead = (up_row != {1'b0, cur_row} + 6'd1);
+
+    always @* begin
+        row_end[0] = seq_ahead ? base_p + n_p : base_d + n_d;
+        row_end[1] = seq_ahead ? base_c + n_c : base_u + n_u;
+    end
+
+    reg  [1:0]    side_final;
+    reg  [8:0]    next_ptr [0:1];
+    reg  [8:0]    next_span [0:1];
+    reg  [8:0]    start_span [0:1];
+
+    always @* begin
+        for (s = 0; s < 2; s = s + 1) begin
+            ovs_issue[s]     = ovs_busy & (ovs_issued[s] != ovs_need[s]);
+            ovs_read_addr[s] = ovs_ptr[s][7:0] + {5'd0, ovs_issued[s]};
+            next_ptr[s]      = ovs_ptr[s] + SLOT_STEP;
+            next_span[s]     = ovs_end[s] - next_ptr[s];
+            start_span[s]    = ovs_end[s] - {1'b0, ovs_start[s]};
+            side_final[s]    = ~ovs_over[s] | ovs_beyond[s] | (next_ptr[s] >= ovs_end[s]);
+        end
+    end
+
+    wire ovs_fire = ovs_busy
+                  & (ovs_arrived[0] == ovs_need[0]) & (ovs_issued[0] == ovs_need[0])
+                  & (ovs_arrived[1] == ovs_need[1]) & (ovs_issued[1] == ovs_need[1]);
+    wire ovs_last = side_final[0] & side_final[1];
+
+    // down groups are the inner loop
+    wire next_down = ovs_fire & ~ovs_last & ~side_final[0];
+    wire next_up   = ovs_fire & ~ovs_last & side_final[0];
+
+    assign consume_cur = evaluate | (ovs_fire & ovs_last);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ovs_busy  <= 1'b0;
+            ovs_over  <= 2'd0;
+            ovs_first <= 1'b0;
+            for (s = 0; s < 2; s = s + 1) begin
+                ovs_need[s]    <= 3'd0;
+                ovs_issued[s]  <= 3'd0;
+                ovs_arrived[s] <= 3'd0;
+            end
+        end else if (restart) begin
+            ovs_busy <= 1'b0;
+            for (s = 0; s < 2; s = s + 1) begin
+                ovs_need[s]    <= 3'd0;
+                ovs_issued[s]  <= 3'd0;
+                ovs_arrived[s] <= 3'd0;
+            end
+        end else if (ovs_go) begin
+            ovs_busy  <= 1'b1;
+            ovs_over  <= side_over;
+            ovs_first <= 1'b1;
+            for (s = 0; s < 2; s = s + 1) begin
+                ovs_need[s]    <= side_over[s] ? SLOT_COUNT : 3'd0;
+                ovs_issued[s]  <= 3'd0;
+                ovs_arrived[s] <= 3'd0;
+            end
+        end else if (ovs_fire) begin
+            ovs_busy  <= ~ovs_last;
+            ovs_first <= 1'b0;
+            for (s = 0; s < 2; s = s + 1) begin
+                ovs_issued[s]  <= 3'd0;
+                ovs_arrived[s] <= 3'd0;
+            end
+            if (next_down) begin
+                ovs_need[0] <= (next_span[0] > SLOT_STEP) ? SLOT_COUNT : next_span[0][2:0];
+                ovs_need[1] <= 3'd0;
+            end else if (next_up) begin
+                ovs_need[1] <= (next_span[1] > SLOT_STEP) ? SLOT_COUNT : next_span[1][2:0];
+                ovs_need[0] <= ~ovs_over[0] ? 3'd0 :
+                               (start_span[0] > SLOT_STEP) ? SLOT_COUNT : start_span[0][2:0];
+            end
+        end else begin
+            for (s = 0; s < 2; s = s + 1) begin
+                ovs_issued[s]  <= ovs_issued[s] + {2'd0, ovs_issue[s]};
+                ovs_arrived[s] <= ovs_arrived[s] + {2'd0, arrival[s]};
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ovs_go) begin
+            for (s = 0; s < 2; s = s + 1) begin
+                ovs_start[s]  <= window[s*SLOTS][7:0];
+                ovs_ptr[s]    <= {1'b0, window[s*SLOTS][7:0]};
+                ovs_end[s]    <= row_end[s];
+                ovs_beyond[s] <= 1'b0;
+            end
+        end else if (ovs_fire) begin
+            if (next_down) begin
+                ovs_ptr[0]    <= next_ptr[0];
+                ovs_beyond[0] <= 1'b0;
+            end else if (next_up) begin
+                ovs_ptr[1]    <= next_ptr[1];
+                ovs_beyond[1] <= 1'b0;
+                ovs_ptr[0]    <= {1'b0, ovs_start[0]};
+                ovs_beyond[0] <= 1'b0;
+            end
+        end else begin
+            for (s = 0; s < 2; s = s + 1) begin
+                if (arrival[s] & ({1'b0, read_entry[2*s][25:18]} > cur_high)) begin
+                    ovs_beyond[s] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    //  Snapshot for the pair array
+    // ------------------------------------------------------------------
+
+    // Hits are held as pad and time differences to the center. Candidates
+    // of one side sit at consecutive addresses in slot order, so one
+    // virtual base per side (address of slot 0) gives every address.
+    reg  [2*SLOTS*9-1:0]  snap_pad;
+    reg  [2*SLOTS*11-1:0] snap_time;
+    reg  [2*SLOTS-1:0]    snap_cand;
+    reg  [7:0]            snap_base [0:1];
+    reg  [7:0]            snap_addr;
+    reg  [4:0]            snap_row;
+    reg                   snap_fire;
+
+    reg  [8:0]            win_pad [0:2*SLOTS-1];
+    reg  [10:0]           win_time [0:2*SLOTS-1];
+    reg  [2*SLOTS-1:0]    win_cand;
+    reg  [7:0]            win_base [0:1];
+    reg  [8:0]            arrival_pad [0:1];
+    reg  [10:0]           arrival_time [0:1];
+
+    always @* begin
+        for (s = 0; s < 2; s = s + 1) begin
+            win_base[s] = 8'd0;
+            for (k = SLOTS - 1; k >= 0; k = k - 1) begin
+                win_pad[s*SLOTS+k]  = {1'b0, window[s*SLOTS+k][25:18]} - {1'b0, cur_pad};
+                win_time[s*SLOTS+k] = {1'b0, window[s*SLOTS+k][17:8]} - {1'b0, cur_time};
+                win_cand[s*SLOTS+k] = window_valid[s*SLOTS+k] & row_match(s == 1, window[s*SLOTS+k][30:26], {1'b0, cur_row});
+                if (win_cand[s*SLOTS+k]) begin
+                    win_base[s] = window[s*SLOTS+k][7:0] - k[7:0];
+                end
+            end
+            arrival_pad[s]  = {1'b0, read_entry[2*s][25:18]} - {1'b0, cur_pad};
+            arrival_time[s] = {1'b0, read_entry[2*s][17:8]} - {1'b0, cur_time};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            snap_fire <= 1'b0;
+        end else begin
+            snap_fire <= evaluate & ~restart;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (evaluate | ovs_go) begin
+            snap_addr <= cur_addr;
+            snap_row  <= cur_row;
+        end
+        for (s = 0; s < 2; s = s + 1) begin
+            if (evaluate | (ovs_go & ~side_over[s])) begin
+                snap_base[s] <= win_base[s];
+                for (k = 0; k < SLOTS; k = k + 1) begin
+                    snap_pad[(s*SLOTS+k)*9 +: 9]   <= win_pad[s*SLOTS+k];
+                    snap_time[(s*SLOTS+k)*11 +: 11] <= win_time[s*SLOTS+k];
+                    snap_cand[s*SLOTS+k]            <= win_cand[s*SLOTS+k];
+                end
+            end else if (ovs_go) begin
+                snap_base[s] <= window[s*SLOTS][7:0];
+                for (k = 0; k < SLOTS; k = k + 1) begin
+                    snap_cand[s*SLOTS+k] <= 1'b0;
+                end
+            end else if ((s == 0) ? (next_down | (next_up & ovs_over[0])) : next_up) begin
+                snap_base[s] <= (next_up & (s == 0)) ? ovs_start[0] : next_ptr[s][7:0];
+                for (k = 0; k < SLOTS; k = k + 1) begin
+                    snap_cand[s*SLOTS+k] <= 1'b0;
+                end
+            end else if (arrival[s]) begin
+                for (k = 0; k < SLOTS; k = k + 1) begin
+                    if (ovs_arrived[s] == k[2:0]) begin
+                        snap_pad[(s*SLOTS+k)*9 +: 9]    <= arrival_pad[s];
+                        snap_time[(s*SLOTS+k)*11 +: 11] <= arrival_time[s];
+                        snap_cand[s*SLOTS+k]            <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    //  Pair array
+    // ------------------------------------------------------------------
+
+    wire                 array_in_valid = snap_fire | ovs_fire;
+    wire                 tag_first      = ~ovs_busy | ovs_first;
+    wire                 tag_last       = ~ovs_busy | ovs_last;
+    wire [TAG_WIDTH-1:0] array_in_tag   = {tag_first, tag_last, snap_row, snap_addr, snap_base[1], snap_base[0]};
+
+    wire                 array_valid;
+    wire [TAG_WIDTH-1:0] array_tag;
+    wire                 pair_found;
+    wire [11:0]          pair_cost;
+    wire [2:0]           pair_up;
+    wire [2:0]           pair_down;
+    wire                 up_found;
+    wire [10:0]          up_cost;
+    wire [2:0]           up_index;
+    wire                 down_found;
+    wire [10:0]          down_cost;
+    wire [2:0]           down_index;
+
+    pair_array #(
+        .SLOTS     (SLOTS),
+        .TAG_WIDTH (TAG_WIDTH)
+    ) u_pair_array (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .cfg_pad_window  (cfg_pad_window),
+        .cfg_time_window (cfg_time_window),
+        .in_valid        (array_in_valid),
+        .in_tag          (array_in_tag),
+        .up_pad_diff     (snap_pad[SLOTS*18-1:SLOTS*9]),
+        .up_time_diff    (snap_time[SLOTS*22-1:SLOTS*11]),
+        .up_cand         (snap_cand[2*SLOTS-1:SLOTS]),
+        .down_pad_diff   (snap_pad[SLOTS*9-1:0]),
+        .down_time_diff  (snap_time[SLOTS*11-1:0]),
+        .down_cand       (snap_cand[SLOTS-1:0]),
+        .out_valid       (array_valid),
+        .out_tag         (array_tag),
+        .pair_found      (pair_found),
+        .pair_cost       (pair_cost),
+        .pair_up         (pair_up),
+        .pair_down       (pair_down),
+        .up_found        (up_found),
+        .up_cost         (up_cost),
+        .up_index        (up_index),
+        .down_found      (down_found),
+        .down_cost       (down_cost),
+        .down_index      (down_index)
+    );
+
+    // ------------------------------------------------------------------
+    //  Merge of groups and link write
+    // ------------------------------------------------------------------
+
+    wire        res_first = array_tag[30];
+    wire        res_last  = array_tag[29];
+    wire [4:0]  res_row   = array_tag[28:24];
+    wire [7:0]  res_addr  = array_tag[23:16];
+    wire [7:0]  res_up_base   = array_tag[15:8];
+    wire [7:0]  res_down_base = array_tag[7:0];
+
+    wire [7:0]  new_pair_up   = res_up_base + {5'd0, pair_up};
+    wire [7:0]  new_pair_down = res_down_base + {5'd0, pair_down};
+    wire [7:0]  new_up        = res_up_base + {5'd0, up_index};
+    wire [7:0]  new_down      = res_down_base + {5'd0, down_index};
+
+    reg         acc_pair_found;
+    reg  [11:0] acc_pair_cost;
+    reg  [7:0]  acc_pair_up;
+    reg  [7:0]  acc_pair_down;
+    reg         acc_up_found;
+    reg  [10:0] acc_up_cost;
+    reg  [7:0]  acc_up;
+    reg         acc_down_found;
+    reg  [10:0] acc_down_cost;
+    reg  [7:0]  acc_down;
+
+    // full order across groups: cost, then up address, then down address
+    wire take_pair = res_first | (pair_found & (~acc_pair_found
+                   | ({pair_cost, new_pair_up, new_pair_down} < {acc_pair_cost, acc_pair_up, acc_pair_down})));
+    wire take_up   = res_first | (up_found & (~acc_up_found | ({up_cost, new_up} < {acc_up_cost, acc_up})));
+    wire take_down = res_first | (down_found & (~acc_down_found | ({down_cost, new_down} < {acc_down_cost, acc_down})));
+
+    wire        m_pair_found = take_pair ? pair_found : acc_pair_found;
+    wire [11:0] m_pair_cost  = take_pair ? pair_cost : acc_pair_cost;
+    wire [7:0]  m_pair_up    = take_pair ? new_pair_up : acc_pair_up;
+    wire [7:0]  m_pair_down  = take_pair ? new_pair_down : acc_pair_down;
+    wire        m_up_found   = take_up ? up_found : acc_up_found;
+    wire [10:0] m_up_cost    = take_up ? up_cost : acc_up_cost;
+    wire [7:0]  m_up         = take_up ? new_up : acc_up;
+    wire        m_down_found = take_down ? down_found : acc_down_found;
+    wire [10:0] m_down_cost  = take_down ? down_cost : acc_down_cost;
+    wire [7:0]  m_down       = take_down ? new_down : acc_down;
+
+    wire        link_up_valid   = m_pair_found | m_up_found;
+    wire [7:0]  link_up_addr    = m_pair_found ? m_pair_up : m_up_found ? m_up : 8'd0;
+    wire        link_down_valid = m_pair_found | (~m_up_found & m_down_found);
+    wire [7:0]  link_down_addr  = m_pair_found ? m_pair_down : (~m_up_found & m_down_found) ? m_down : 8'd0;
+    wire [31:0] link_entry      = {link_up_valid, link_up_addr, link_down_valid, link_down_addr,
+                                   6'd1, 1'b0, res_row, 2'b00};
+    wire        link_write      = array_valid & res_last;
+
+    reg  [7:0]  link_addr;
+    reg  [31:0] link_data;
+
+    always @(posedge clk) begin
+        if (array_valid) begin
+            acc_pair_found <= m_pair_found;
+            acc_pair_cost  <= m_pair_cost;
+            acc_pair_up    <= m_pair_up;
+            acc_pair_down  <= m_pair_down;
+            acc_up_found   <= m_up_found;
+            acc_up_cost    <= m_up_cost;
+            acc_up         <= m_up;
+            acc_down_found <= m_down_found;
+            acc_down_cost  <= m_down_cost;
+            acc_down       <= m_down;
+        end
+        if (link_write) begin
+            link_addr <= res_addr;
+            link_data <= link_entry;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lb_wr_en <= 4'd0;
+        end else begin
+            for (i = 0; i < 4; i = i + 1) begin
+                lb_wr_en[i] <= link_write & (res_row[1:0] == i[1:0]);
+            end
+        end
+    end
+
+    assign lb_wr_addr = {4{link_addr}};
+    assign lb_wr_data = {4{link_data}};
+    assign lb_wr_mask = {128{1'b1}};
+
+    // ------------------------------------------------------------------
+    //  Counters, row floor and completion
+    // ------------------------------------------------------------------
+
+    assign done_now = active & seq_finished & ~ovs_busy & (links_written == center_total)
+                    & (lb_wr_en == 4'd0) & (fr_en == 3'd0) & (rd_en_1 == 3'd0) & (rd_en_2 == 3'd0);
+
+    // lowest row with a read still to issue, counting the reads driven now
+    wire        active_next  = (active | restart) & ~done_now;
+    wire        entered_next = ~restart & (entered | advance);
+    wire [5:0]  up_next      = restart ? 6'd0 : up_eff;
+    wire        down_pending = ~restart & ((left_eff[0] - {8'd0, issue[0]}) != 9'd0);
+    wire [5:0]  seq_floor    = ~active_next                      ? 6'd32 :
+                               (~entered_next | (up_next == 6'd0)) ? 6'd0 :
+                               down_pending                      ? up_next - 6'd2 :
+                                                                   up_next - 6'd1;
+    wire        ovs_next     = ~restart & (ovs_go | (ovs_busy & ~(ovs_fire & ovs_last)));
+    wire [5:0]  ovs_floor    = (cur_row == 5'd0) ? 6'd0 : {1'b0, cur_row} - 6'd1;
+    wire [5:0]  floor_next   = (ovs_next & (ovs_floor < seq_floor)) ? ovs_floor : seq_floor;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active           <= 1'b1;
+            centers_done     <= 11'd0;
+            links_written    <= 11'd0;
+            finder_row_floor <= 6'd0;
+            over_slot        <= 1'b0;
+            finder_done      <= 1'b0;
+        end else begin
+            active           <= active_next;
+            finder_row_floor <= floor_next;
+            over_slot        <= ovs_go & ~restart;
+            finder_done      <= done_now;
+            if (restart) begin
+                centers_done  <= 11'd0;
+                links_written <= 11'd0;
+            end else begin
+                centers_done  <= centers_done + {10'd0, consume_cur};
+                links_written <= links_written + {10'd0, link_write};
+            end
+        end
+    end
+
+endmodule
