@@ -33,9 +33,9 @@ specification unless the Seeder interface is named.
        rate rule is stated (section 4.2), the workload slice runs one center
        hit a cycle, and the 6,400-cycle bound is derived for every slice of
        at most 1,024 hits with no hit over its slots.
-     - Uneven-rows run, with the 28 and 36 phase turned every four rows so
-       that no bank exceeds 256 hits, held to 6,400 cycles. Workload run,
-       ``load_cycles`` held to 1,024.
+     - ``+test=uneven``, with the 28 and 36 phase turned every four rows
+       so that no bank exceeds 256 hits, held to 6,400 cycles.
+       ``+test=workload``, ``load_cycles`` held to 1,024.
    * - R2
      - Both pass-through data stages gated by ``raw_in_valid``. A burst of
        W1 to W4 leaves as W1, W2, W3, W3, and a one-cycle gap corrupts a
@@ -44,8 +44,9 @@ specification unless the Seeder interface is named.
      - serious
      - Each data stage is gated by the valid bit at its own input, stage 2
        by stage 1's registered valid (section 9).
-     - Bursts of 1, 2 and 4 words with gaps, compared word by word with the
-       input two ``link_clk`` edges earlier.
+     - ``+test=registers`` and ``+test=resets``, bursts of 1, 2 and 4
+       words with gaps, compared word by word with the input two
+       ``link_clk`` edges earlier.
    * - R3
      - A scan of row r-2 during the last pass never reaches rows 30 and 31,
        so a track through all 32 rows gets no seed. A scan read of a hit
@@ -55,9 +56,8 @@ specification unless the Seeder interface is named.
      - Covered flags are written in every pass, and a separate top sweep
        reads the four link banks in parallel after the last pass
        (section 6).
-     - A track through all 32 rows gives exactly one seed. A track ending
-       on the last hit of a row, between full and nearly empty rows, gives
-       exactly one seed.
+     - ``+test=sparse``. A track through all 32 rows gives exactly one
+       seed, and so does a track ending on the last hit of a row.
    * - R4
      - Row 5 ends with hit A, row 6 holds one hit, row 7 is empty and row 8
        starts with hit C. A's down read (row 4) and C's own read (row 8)
@@ -65,15 +65,16 @@ specification unless the Seeder interface is named.
      - serious
      - The own read waits one cycle on a bank match, at most once for each
        skipped row, counted in the cycle budget (section 5.3).
-     - Slice with empty and one-hit rows, compared with the model.
+     - ``+test=sparse`` and ``+test=rowwait``, with empty and one-hit
+       rows, compared with the model.
    * - R5
      - ``MIN_LENGTH`` written as 1 and a slice of 1,024 unlinked noise hits
        give 1,024 tops for a start list of 256 entries.
      - serious
      - ``MIN_LENGTH`` holds 4 to 32 and a write outside is clamped
        (Seeder interface, section 6). At most 256 tops then qualify.
-     - Writes of 1 and 40 read back 4 and 32. The noise slice gives no seed
-       and no error.
+     - ``+test=config``. Writes of 1 and 40 read back 4 and 32, and the
+       noise slice gives no seed and no error.
    * - R6
      - 256 hits in each of rows 28 to 31. Center row 30 can start only after
        the last hit, so the finder tail is far longer than the 100 cycles
@@ -81,8 +82,8 @@ specification unless the Seeder interface is named.
      - serious
      - The budget is derived for this case with center rows 30 and 31 in
        the tail, 552 cycles, giving 6,228 of 6,400 (section 11.2).
-     - Worst-case run (pad window 1, so no hit is over its slots), held to
-       6,400 cycles.
+     - ``+test=uneven``, second case (pad window 1, so no hit is over its
+       slots), held to 6,400 cycles.
    * - R7
      - Two least-squares slopes need the centering term (n-1)/2 times each
        sum, which two multiplies a chain cannot give. With per-hit products
@@ -92,8 +93,8 @@ specification unless the Seeder interface is named.
        row-weighted sum without a multiply. Two per-length constants give
        each slope, four multiplies a chain, overlapped with the next walk
        (section 7.2).
-     - Every run compares the seeds bit for bit with the model. A slice of
-       256 four-hit chains is held to 6,400 cycles.
+     - Every run compares the seeds bit for bit with the model. The 256
+       four-hit chains of ``+test=uneven`` are held to 6,400 cycles.
    * - R8
      - The finder waits for row 2 to complete, where completion meant the
        acceptance of a later row's word, and the loader refuses that word
@@ -101,8 +102,8 @@ specification unless the Seeder interface is named.
      - minor
      - A row is complete when the word waiting at the input belongs to a
        later row, or after the slice's last hit (section 3).
-     - Slice whose row c+3 word waits at the input while the finder works
-       on row c.
+     - ``+test=rowwait``, where a row c+3 word waits at the input while the
+       finder works on row c.
    * - R9
      - The seed outputs have 7.30 - 0.22 - 4.0 = 3.08 ns. Counted from the
        clock port, an insertion delay of about 1.8 ns would leave about
@@ -124,17 +125,17 @@ specification unless the Seeder interface is named.
        trip. The remaining window of two ``sc_clk`` edges, in which an
        acknowledge of an access done before the reset can still appear, is
        specified (Seeder interface, section 7.3).
-     - Each reset alone and both together, at the minimum length, in each
-       cycle of a register access, then an access in the first cycle after
-       the reset.
+     - ``+test=reset_loop``, each reset alone and both together at the
+       minimum length in each cycle of a register access.
+       ``+test=resets``, an access in the first cycle after each reset.
    * - R11
      - 256 hits of row 6, all in angular bin 3. An 8-bit count stores 0, so
        the finder sees the bin as empty and the hits are lost silently.
      - serious
      - A bin index entry holds the first and last hit addresses, with first
        greater than last for an empty bin (section 2.4).
-     - Slice with one row of 256 hits in one bin, compared with the model,
-       and the entry read back through ``BIN_ADDR`` and ``BIN_DATA``.
+     - ``+test=dense``, one row of 256 hits in one bin, compared with the
+       model.
 
 
 2 Further cases
@@ -161,8 +162,8 @@ are listed below.
      - The collision is detected by address compare and h2 drops its down
        link. This equals the rule, because d already points up to h0
        (section 5.3).
-     - Evolution-hazard case run with a stricter SRAM model that corrupts
-       the read data on a collision, compared with the model.
+     - ``+test=passes``, run with a link bank model that inverts the read
+       data on a collision, compared with the model.
    * - R13
      - The link entries of row 31 are never written in a slice, so the
        evolution unit reads entries left by an earlier slice.
@@ -170,8 +171,9 @@ are listed below.
      - The finder writes every link entry of rows 0 to 31, with the covered
        flag cleared, in every slice. Its tail includes center row 31
        (section 4.1).
-     - A slice with linked hits in row 31 followed by one whose row 31 hits
-       have no candidates, compared with the model.
+     - ``+test=stall`` and ``+test=sparse``, several slices in one run. An
+       entry left from an earlier slice would change the seeds or
+       ``LINK_COUNT``.
    * - R14
      - No rule covers a hit with candidates on one side only, so the end
        hits of a track carry no link and a track's ends are ambiguous.
@@ -179,8 +181,8 @@ are listed below.
      - The one-sided rule picks the candidate with the smallest first
        difference, in every row including rows 0 and 31. A four-row track
        gives one seed of length 4 (section 4.1).
-     - Four-row tracks in rows 0 to 3, in rows 28 to 31 and in the middle,
-       each giving one seed of length 4.
+     - ``+test=sparse``, four-row chains in rows 0 to 3 and 28 to 31, each
+       giving one seed of length 4.
    * - R15
      - An asynchronous reset from the other domain cuts a configuration
        write in the middle of its cycle and leaves a register partly
@@ -190,9 +192,9 @@ are listed below.
        and release and used as a synchronous clear, so a write is done whole
        or not at all. The minimum reset length lets both sides see it
        (Seeder interface, section 7).
-     - ``sc_rst_n`` and ``rst_n`` pulses at the minimum length in each cycle
-       of a configuration write. The register reads back the old or the
-       written value, never a mix.
+     - ``+test=reset_loop``, ``sc_rst_n`` and ``rst_n`` at the minimum
+       length in each cycle of a configuration write. The register reads
+       back the old or the written value, never a mix.
    * - R16
      - A hit over its slots was given one extra cycle for each further
        group of SLOTS candidates. That pairs each up group with one down
@@ -202,5 +204,5 @@ are listed below.
        candidates, with the side window re-read and restored. The choice
        equals the link rule. The extra cycles per crowded hit are not yet
        measured (section 4.2).
-     - Crowded slice with hits over their slots at ``SLOTS`` 3, 4 and 5,
-       compared with the model, and ``OVER_COUNT`` checked.
+     - ``+test=dense``, crowded hits whose best pair lies beyond the first
+       slot group, compared with the model, with ``OVER_COUNT`` checked.

@@ -114,6 +114,7 @@ Bits     Field           Content
 A link entry is one 32-bit entry of a link bank, at the same bank and
 address as its hit. The up neighbor lies in the bank of row r+1 and the down
 neighbor in the bank of row r-1, so an 8-bit address suffices for each.
+An invalid pointer is written with address 0.
 
 =======  ============  ==================================================
 Bits     Field         Content
@@ -198,9 +199,10 @@ following holds:
 The previous in-order hit is the latest accepted hit of the slice that was
 not dropped for its order. A hit dropped because its bank is full still
 counts as in order, so its row is taken as reached and a later hit of a
-lower row is dropped. A dropped hit marked last still ends the slice. The loader keeps the hit
-count of every row (the row table, 32 entries of 9 bits) and the fill level
-of each bank for the later phases.
+lower row is dropped. A dropped hit marked last still ends the slice.
+
+The loader keeps the hit count of every row (the row table, 32 entries of
+9 bits) and the fill level of each bank for the later phases.
 
 During the load every entry of the bin index for rows 0 to 31 is written,
 including the empty bins and the rows without hits. No entry of an earlier
