@@ -553,7 +553,7 @@ def hazard_scene(rng):
     return scene
 
 
-def hazard_checks(piece, slots):
+def hazard_checks(piece):
     # collision groups: exactly one of three keeps d
     for number, base in enumerate((20, 60, 100)):
         row6 = [address_of(piece, 6, base + 3 * i, 300 + 6 * i)
@@ -589,7 +589,7 @@ def hazards(slots, pass_count):
         piece = run_slice(words, config, slots)
         if track_seeds(piece, scene.tracks, config.min_length):
             break
-    hazard_checks(piece, slots)
+    hazard_checks(piece)
 
     # pass counts 1 and 4 must give the same seeds and kept links
     other = config.copy()
@@ -754,12 +754,15 @@ def main():
                "pass_count_read", "min_length_read")
     print("%-14s %s" % ("case", " ".join("%6s" % c.split("_")[0][:6]
                                          for c in columns)))
+    covers = []
     for make in CASES:
         case = make(arguments.slots)
         meta = emit(case, arguments.slots, arguments.out)
         print("%-14s %s  %s" % (case.name, " ".join("%6d" % meta[c]
                                                     for c in columns),
                                 "; ".join(case.notes)))
+        covers.append("%-14s %s" % (case.name, case.covers))
+    print("\n" + "\n".join(covers))
     return 0
 
 

@@ -605,6 +605,13 @@ def selftest():
     assert seed["x"] == 40 + 15 - centre(5)
     assert seed["pad_slope"] == 3 * 64 - 2 * 64
     assert seed["time_slope"] == 64
+    piece = seeder.slices[0]
+    directory = piece.bin_directory()
+    assert directory[0 * 8 + 1] == 0x0000 and directory[5 * 8 + 1] == 0x0101
+    assert directory[0] == 0xFF00 and directory[31 * 8 + 7] == 0xFF00
+    assert piece.bin_index_after_sweep()[:2] == [6 << 10 | 1 << 8 | 1, 0x0000]
+    assert piece.link(5, 1).word() == 1 << 22 | 1 << 14 | 6 << 8 | 5 << 2
+    assert piece.hit(0, 0).stored_word() >> 14 == 40 << 10 | 100
 
     # one-sided rule at both edges, the noise hit left alone
     words = [encode_hit(row, 100, 500 + 2 * row) for row in range(4)]
