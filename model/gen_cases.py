@@ -341,10 +341,10 @@ def sparse(slots):
 
     # empty rows and one-hit rows
     scene = Scene(rng)
-    scene.add_track(line(range(2, 7), 150, 2, 400, 3))
-    scene.add_track(line(range(8, 13), 10, 1, 700, -2))
-    scene.add_track(line(range(15, 19), 220, 0, 100, 0))
-    scene.add_track(line(range(23, 32), 120, -3, 900, 5))
+    assert scene.add_track(line(range(2, 7), 150, 2, 400, 3))
+    assert scene.add_track(line(range(8, 13), 10, 1, 700, -2))
+    assert scene.add_track(line(range(15, 19), 220, 0, 100, 0))
+    assert scene.add_track(line(range(23, 32), 120, -3, 900, 5))
     noise = {0: 3, 4: 1, 5: 2, 8: 2, 20: 1, 22: 1, 24: 1, 27: 4}
     for row, count in noise.items():
         assert scene.add_noise(row, count, pads=(0, 140) if row == 5
