@@ -214,13 +214,15 @@ class Slice:
         row = hit["row"]
         bank = row % BANKS
         reason = None
-        if len(self.banks[bank]) >= BANK_DEPTH:
-            reason = "overflow"
-        elif self.previous is not None and row < self.previous[0]:
+        if self.previous is not None and row < self.previous[0]:
             reason = "row order"
         elif (self.previous is not None and row == self.previous[0]
               and hit["pad"] < self.previous[1]):
             reason = "pad order"
+        elif len(self.banks[bank]) >= BANK_DEPTH:
+            reason = "overflow"
+        if reason != "row order" and reason != "pad order":
+            self.previous = (row, hit["pad"])
         if reason:
             self.dropped += 1
             self.drop_log.append((word, reason))
@@ -233,7 +235,6 @@ class Slice:
         if self.row_count[row] == 0:
             self.row_first[row] = address
         self.row_count[row] += 1
-        self.previous = (row, hit["pad"])
         self.stored += 1
         return True
 
