@@ -1,0 +1,619 @@
+// ======================================================================
+//  link_evolution.v    evolution passes, top sweep and start list
+// ======================================================================
+
+module link_evolution (
+    input  wire          clk,
+    input  wire          rst_n,
+
+    input  wire          start_evolve,
+    input  wire [2:0]    cfg_pass_count,
+    input  wire [5:0]    cfg_min_length,
+    input  wire [287:0]  row_count,
+    input  wire [35:0]   bank_fill,
+
+    output reg  [3:0]    lb_wr_en,
+    output reg  [31:0]   lb_wr_addr,
+    output reg  [127:0]  lb_wr_data,
+    output reg  [127:0]  lb_wr_mask,
+    output reg  [3:0]    lb_rd_en,
+    output reg  [31:0]   lb_rd_addr,
+    input  wire [127:0]  lb_rd_data,
+
+    output wire          bi_en,
+    output wire          bi_we,
+    output wire [7:0]    bi_addr,
+    output wire [15:0]   bi_wdata,
+
+    output reg           link_kept,
+    output reg           evolve_done,
+    output reg           sweep_done,
+    output reg  [8:0]    top_count
+);
+
+    localparam [2:0] IDLE   = 3'd0;
+    localparam [2:0] SEEK   = 3'd1;
+    localparam [2:0] FIRST  = 3'd2;
+    localparam [2:0] WALK   = 3'd3;
+    localparam [2:0] SWEEP  = 3'd4;
+
+    localparam [31:0] COVERED_BIT = 32'h0000_0080;
+
+    integer r;
+    integer b;
+
+    reg  [2:0]   mode;
+    reg  [2:0]   pass_limit;
+    reg  [2:0]   pass_index;
+    reg          final_pass;
+    reg  [5:0]   min_length;
+
+    // ------------------------------------------------------------------
+    //  Next occupied row
+    // ------------------------------------------------------------------
+    // The next occupied row is held one-hot one step ahead, so empty rows
+    // are skipped without an issue slot and no search sits in the issue
+    // path. The wrap registers restart a pass without a bubble.
+    reg  [4:0]   issue_row;
+    reg  [8:0]   issue_left;
+    reg          issue_pending;
+    reg  [31:0]  bank_pointer;
+    reg  [31:0]  next_row_onehot;
+    reg  [31:0]  rows_later;
+    reg  [4:0]   wrap_row;
+    reg  [8:0]   wrap_left;
+    reg  [31:0]  wrap_next;
+    reg  [31:0]  wrap_later;
+
+    reg  [31:0]  occupied_now;
+    wire [31:0]  occupied_lowest;
+    wire [31:0]  later_lowest;
+    reg  [4:0]   next_row;
+    reg  [8:0]   next_left;
+    wire         next_found;
+
+    always @(*) begin
+        for (r = 0; r < 32; r = r + 1) begin
+            occupied_now[r] = |row_count[r*9 +: 9];
+        end
+    end
+
+    // lowest set bit through a five-level prefix OR
+    wire [31:0]  occupied_or_1;
+    wire [31:0]  occupied_or_2;
+    wire [31:0]  occupied_or_4;
+    wire [31:0]  occupied_or_8;
+    wire [31:0]  occupied_or_16;
+    wire [31:0]  later_or_1;
+    wire [31:0]  later_or_2;
+    wire [31:0]  later_or_4;
+    wire [31:0]  later_or_8;
+    wire [31:0]  later_or_16;
+
+    assign occupied_or_1   = occupied_now | (occupied_now << 1);
+    assign occupied_or_2   = occupied_or_1 | (occupied_or_1 << 2);
+    assign occupied_or_4   = occupied_or_2 | (occupied_or_2 << 4);
+    assign occupied_or_8   = occupied_or_4 | (occupied_or_4 << 8);
+    assign occupied_or_16  = occupied_or_8 | (occupied_or_8 << 16);
+    assign occupied_lowest = occupied_now & ~(occupied_or_16 << 1);
+
+    assign later_or_1      = rows_later | (rows_later << 1);
+    assign later_or_2      = later_or_1 | (later_or_1 << 2);
+    assign later_or_4      = later_or_2 | (later_or_2 << 4);
+    assign later_or_8      = later_or_4 | (later_or_4 << 8);
+    assign later_or_16     = later_or_8 | (later_or_8 << 16);
+    assign later_lowest    = rows_later & ~(later_or_16 << 1);
+    assign next_found      = |next_row_onehot;
+
+    always @(*) begin
+        next_row  = 5'd0;
+        next_left = 9'd0;
+        for (r = 0; r < 32; r = r + 1) begin
+            next_row  = next_row | ({5{next_row_onehot[r]}} & r[4:0]);
+            next_left = next_left | ({9{next_row_onehot[r]}} & row_count[r*9 +: 9]);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    //  Pipeline registers
+    // ------------------------------------------------------------------
+    reg          s1_valid;
+    reg  [4:0]   s1_row;
+    reg  [7:0]   s1_address;
+    reg          s1_final;
+
+    reg          s2_valid;
+    reg  [4:0]   s2_row;
+    reg  [7:0]   s2_address;
+    reg          s2_final;
+
+    reg          s3_valid;
+    reg  [4:0]   s3_row;
+    reg  [7:0]   s3_address;
+    reg          s3_final;
+    reg          s3_up_valid;
+    reg  [7:0]   s3_up;
+    reg          s3_down_valid;
+    reg  [7:0]   s3_down;
+    reg          s3_collided;
+
+    reg          s4_valid;
+    reg  [4:0]   s4_row;
+    reg  [7:0]   s4_address;
+    reg          s4_final;
+    reg          s4_up_valid;
+    reg  [7:0]   s4_up;
+    reg          s4_down_valid;
+    reg  [7:0]   s4_down;
+    reg          s4_collided;
+    reg          s4_forward_recent;
+    reg          s4_forward_older;
+
+    reg          fw1_valid;
+    reg  [1:0]   fw1_bank;
+    reg  [7:0]   fw1_address;
+    reg          fw1_up_valid;
+    reg  [7:0]   fw1_up;
+    reg  [5:0]   fw1_length;
+
+    reg          fw2_up_valid;
+    reg  [7:0]   fw2_up;
+    reg  [5:0]   fw2_length;
+
+    // ------------------------------------------------------------------
+    //  Stage 4: keep decision and the two writes
+    // ------------------------------------------------------------------
+    wire [1:0]   own_bank;
+    wire [1:0]   below_bank;
+    wire         below_up_valid;
+    wire [7:0]   below_up;
+    wire [5:0]   below_length;
+    wire         neighbor_up_valid;
+    wire [7:0]   neighbor_up;
+    wire [5:0]   neighbor_length;
+    wire         points_back;
+    wire         trusted;
+    wire         keep;
+    wire [5:0]   new_length;
+    wire [31:0]  own_word_new;
+
+    assign own_bank   = s4_row[1:0];
+    assign below_bank = s4_row[1:0] - 2'd1;
+    assign below_up_valid = lb_rd_data[below_bank*32 + 31];
+    assign below_up       = lb_rd_data[below_bank*32 + 23 +: 8];
+    assign below_length   = lb_rd_data[below_bank*32 + 8 +: 6];
+
+    assign neighbor_up_valid = s4_forward_recent ? fw1_up_valid :
+                               s4_forward_older  ? fw2_up_valid : below_up_valid;
+    assign neighbor_up       = s4_forward_recent ? fw1_up :
+                               s4_forward_older  ? fw2_up : below_up;
+    assign neighbor_length   = s4_forward_recent ? fw1_length :
+                               s4_forward_older  ? fw2_length : below_length;
+
+    // A down read that met a covered write is garbage, but that write came
+    // from another hit keeping the neighbor, so the link is dropped. A
+    // forwarded word is exact and wins over the collision.
+    assign trusted      = s4_forward_recent | s4_forward_older | ~s4_collided;
+    assign points_back  = neighbor_up_valid & (neighbor_up == s4_address);
+    assign keep         = s4_valid & s4_down_valid & points_back & trusted;
+    assign new_length   = keep ? (neighbor_length + 6'd1) : 6'd1;
+    assign own_word_new = {s4_up_valid, s4_up, keep, s4_down, new_length, 1'b0, s4_row, 2'b00};
+
+    always @(*) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            if (own_bank == b[1:0]) begin
+                lb_wr_en[b]          = s4_valid;
+                lb_wr_addr[b*8 +: 8]  = s4_address;
+                lb_wr_data[b*32 +: 32] = own_word_new;
+                lb_wr_mask[b*32 +: 32] = 32'hFFFF_FFFF;
+            end else begin
+                lb_wr_en[b]          = keep & (below_bank == b[1:0]);
+                lb_wr_addr[b*8 +: 8]  = s4_down;
+                lb_wr_data[b*32 +: 32] = COVERED_BIT;
+                lb_wr_mask[b*32 +: 32] = COVERED_BIT;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    //  Stage 2: own word and the down read
+    // ------------------------------------------------------------------
+    wire         own_up_valid;
+    wire [7:0]   own_up;
+    wire         own_down_flag;
+    wire         own_down_valid;
+    wire         down_read;
+    wire [1:0]   down_bank;
+    wire [7:0]   down_address;
+    wire         collided;
+
+    assign own_up_valid   = lb_rd_data[s2_row[1:0]*32 + 31];
+    assign own_up         = lb_rd_data[s2_row[1:0]*32 + 23 +: 8];
+    assign own_down_flag  = lb_rd_data[s2_row[1:0]*32 + 22];
+    assign down_address   = lb_rd_data[s2_row[1:0]*32 + 14 +: 8];
+    assign own_down_valid = own_down_flag & (s2_row != 5'd0);
+    assign down_read      = s2_valid & own_down_valid;
+    assign down_bank      = s2_row[1:0] - 2'd1;
+    assign collided       = down_read & keep & (down_bank == below_bank) & (down_address == s4_down);
+
+    // ------------------------------------------------------------------
+    //  Issue of the own read
+    // ------------------------------------------------------------------
+    // The own read waits one cycle when the down read of this cycle uses
+    // its bank (after skipped rows), or when a write of this cycle hits
+    // its address (across a pass boundary of a small slice).
+    wire [1:0]   issue_bank;
+    wire [7:0]   issue_address;
+    wire         port_conflict;
+    wire         write_conflict;
+    wire         issue_now;
+
+    assign issue_bank     = issue_row[1:0];
+    assign issue_address  = bank_pointer[issue_bank*8 +: 8];
+    assign port_conflict  = down_read & (down_bank == issue_bank);
+    assign write_conflict = s4_valid & (((own_bank == issue_bank) & (s4_address == issue_address)) |
+                                        (s4_down_valid & (below_bank == issue_bank) & (s4_down == issue_address)));
+    assign issue_now      = (mode == WALK) & issue_pending & ~port_conflict & ~write_conflict;
+
+    wire         pipeline_empty;
+    wire [3:0]   pass_next;
+
+    assign pipeline_empty = ~(s1_valid | s2_valid | s3_valid | s4_valid);
+    assign pass_next      = {1'b0, pass_index} + 4'd2;
+
+    // ------------------------------------------------------------------
+    //  Sweep reads
+    // ------------------------------------------------------------------
+    reg  [8:0]   sweep_address;
+    reg  [8:0]   sweep_end;
+    reg          sw1_valid;
+    reg  [7:0]   sw1_address;
+    reg          sw2_valid;
+    reg  [7:0]   sw2_address;
+
+    reg  [1:0]   queue_head;
+    reg  [1:0]   queue_tail;
+    reg  [2:0]   queue_count;
+    reg  [3:0]   queue_mask    [0:3];
+    reg  [23:0]  queue_length  [0:3];
+    reg  [7:0]   queue_address [0:3];
+
+    wire [8:0]   fill_0;
+    wire [8:0]   fill_1;
+    wire [8:0]   fill_2;
+    wire [8:0]   fill_3;
+    wire [8:0]   fill_high_01;
+    wire [8:0]   fill_high_23;
+    wire [8:0]   fill_highest;
+    wire [3:0]   in_flight;
+    wire         sweep_issue;
+
+    assign fill_0       = bank_fill[8:0];
+    assign fill_1       = bank_fill[17:9];
+    assign fill_2       = bank_fill[26:18];
+    assign fill_3       = bank_fill[35:27];
+    assign fill_high_01 = (fill_0 > fill_1) ? fill_0 : fill_1;
+    assign fill_high_23 = (fill_2 > fill_3) ? fill_2 : fill_3;
+    assign fill_highest = (fill_high_01 > fill_high_23) ? fill_high_01 : fill_high_23;
+
+    assign in_flight   = {1'b0, queue_count} + {3'd0, sw1_valid} + {3'd0, sw2_valid};
+    assign sweep_issue = (mode == SWEEP) & (sweep_address < sweep_end) & (in_flight < 4'd4);
+
+    always @(*) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            if (mode == SWEEP) begin
+                lb_rd_en[b]         = sweep_issue & ({1'b0, sweep_address[7:0]} < bank_fill[b*9 +: 9]);
+                lb_rd_addr[b*8 +: 8] = sweep_address[7:0];
+            end else if (down_read & (down_bank == b[1:0])) begin
+                lb_rd_en[b]         = 1'b1;
+                lb_rd_addr[b*8 +: 8] = down_address;
+            end else begin
+                lb_rd_en[b]         = issue_now & (issue_bank == b[1:0]);
+                lb_rd_addr[b*8 +: 8] = issue_address;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    //  Top detection
+    // ------------------------------------------------------------------
+    reg  [3:0]   top_found;
+    reg  [23:0]  top_length;
+
+    always @(*) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            top_length[b*6 +: 6] = lb_rd_data[b*32 + 8 +: 6];
+            top_found[b]         = sw2_valid
+                                 & ({1'b0, sw2_address} < bank_fill[b*9 +: 9])
+                                 & ~lb_rd_data[b*32 + 7]
+                                 & (lb_rd_data[b*32 + 8 +: 6] >= min_length);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    //  Start-list writes
+    // ------------------------------------------------------------------
+    wire [3:0]   head_mask;
+    wire [1:0]   head_bank;
+    wire [3:0]   head_rest;
+    wire [23:0]  head_lengths;
+    wire         list_write;
+    wire         queue_push;
+    wire         queue_pop;
+
+    assign head_mask    = queue_mask[queue_head];
+    assign head_lengths = queue_length[queue_head];
+    assign head_bank    = head_mask[0] ? 2'd0 :
+                          head_mask[1] ? 2'd1 :
+                          head_mask[2] ? 2'd2 : 2'd3;
+    assign head_rest    = head_mask & ~(4'd1 << head_bank);
+    assign list_write   = (queue_count != 3'd0);
+    assign queue_push   = |top_found;
+    assign queue_pop    = list_write & (head_rest == 4'd0);
+
+    assign bi_en    = list_write;
+    assign bi_we    = list_write;
+    assign bi_addr  = top_count[7:0];
+    assign bi_wdata = {head_lengths[head_bank*6 +: 6], head_bank, queue_address[queue_head]};
+
+    // ------------------------------------------------------------------
+    //  Control
+    // ------------------------------------------------------------------
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mode            <= IDLE;
+            pass_limit      <= 3'd1;
+            pass_index      <= 3'd0;
+            final_pass      <= 1'b0;
+            min_length      <= 6'd4;
+            issue_row       <= 5'd0;
+            issue_left      <= 9'd0;
+            issue_pending   <= 1'b0;
+            bank_pointer    <= 32'd0;
+            next_row_onehot <= 32'd0;
+            rows_later      <= 32'd0;
+            wrap_row        <= 5'd0;
+            wrap_left       <= 9'd0;
+            wrap_next       <= 32'd0;
+            wrap_later      <= 32'd0;
+            sweep_address   <= 9'd0;
+            sweep_end       <= 9'd0;
+            evolve_done     <= 1'b0;
+            sweep_done      <= 1'b0;
+        end else begin
+            evolve_done <= 1'b0;
+            sweep_done  <= 1'b0;
+
+            case (mode)
+                IDLE: begin
+                    if (start_evolve) begin
+                        mode         <= SEEK;
+                        pass_limit   <= cfg_pass_count;
+                        pass_index   <= 3'd0;
+                        final_pass   <= (cfg_pass_count <= 3'd1);
+                        min_length   <= cfg_min_length;
+                        bank_pointer <= 32'd0;
+                    end
+                end
+
+                // lowest occupied row
+                SEEK: begin
+                    mode            <= FIRST;
+                    next_row_onehot <= occupied_lowest;
+                    rows_later      <= occupied_now & ~occupied_lowest;
+                end
+
+                // step onto it and note the pass start
+                FIRST: begin
+                    mode            <= WALK;
+                    issue_row       <= next_row;
+                    issue_left      <= next_left;
+                    issue_pending   <= next_found;
+                    next_row_onehot <= later_lowest;
+                    rows_later      <= rows_later & ~later_lowest;
+                    wrap_row        <= next_row;
+                    wrap_left       <= next_left;
+                    wrap_next       <= later_lowest;
+                    wrap_later      <= rows_later & ~later_lowest;
+                end
+
+                WALK: begin
+                    if (issue_now) begin
+                        bank_pointer[issue_bank*8 +: 8] <= issue_address + 8'd1;
+                        if (issue_left != 9'd1) begin
+                            issue_left <= issue_left - 9'd1;
+                        end else if (next_found) begin
+                            issue_row       <= next_row;
+                            issue_left      <= next_left;
+                            next_row_onehot <= later_lowest;
+                            rows_later      <= rows_later & ~later_lowest;
+                        end else if (!final_pass) begin
+                            pass_index      <= pass_index + 3'd1;
+                            final_pass      <= (pass_next >= {1'b0, pass_limit});
+                            issue_row       <= wrap_row;
+                            issue_left      <= wrap_left;
+                            next_row_onehot <= wrap_next;
+                            rows_later      <= wrap_later;
+                            bank_pointer    <= 32'd0;
+                        end else begin
+                            issue_pending <= 1'b0;
+                        end
+                    end
+                    if (!issue_pending && pipeline_empty) begin
+                        mode          <= SWEEP;
+                        evolve_done   <= 1'b1;
+                        sweep_address <= 9'd0;
+                        sweep_end     <= fill_highest;
+                    end
+                end
+
+                SWEEP: begin
+                    if (sweep_issue) begin
+                        sweep_address <= sweep_address + 9'd1;
+                    end
+                    if ((sweep_address >= sweep_end) && !sw1_valid && !sw2_valid && (queue_count == 3'd0)) begin
+                        mode       <= IDLE;
+                        sweep_done <= 1'b1;
+                    end
+                end
+
+                default: begin
+                    mode <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------
+    //  Pipeline and forwarding
+    // ------------------------------------------------------------------
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s1_valid          <= 1'b0;
+            s1_row            <= 5'd0;
+            s1_address        <= 8'd0;
+            s1_final          <= 1'b0;
+            s2_valid          <= 1'b0;
+            s2_row            <= 5'd0;
+            s2_address        <= 8'd0;
+            s2_final          <= 1'b0;
+            s3_valid          <= 1'b0;
+            s3_row            <= 5'd0;
+            s3_address        <= 8'd0;
+            s3_final          <= 1'b0;
+            s3_up_valid       <= 1'b0;
+            s3_up             <= 8'd0;
+            s3_down_valid     <= 1'b0;
+            s3_down           <= 8'd0;
+            s3_collided       <= 1'b0;
+            s4_valid          <= 1'b0;
+            s4_row            <= 5'd0;
+            s4_address        <= 8'd0;
+            s4_final          <= 1'b0;
+            s4_up_valid       <= 1'b0;
+            s4_up             <= 8'd0;
+            s4_down_valid     <= 1'b0;
+            s4_down           <= 8'd0;
+            s4_collided       <= 1'b0;
+            s4_forward_recent <= 1'b0;
+            s4_forward_older  <= 1'b0;
+            fw1_valid         <= 1'b0;
+            fw1_bank          <= 2'd0;
+            fw1_address       <= 8'd0;
+            fw1_up_valid      <= 1'b0;
+            fw1_up            <= 8'd0;
+            fw1_length        <= 6'd0;
+            fw2_up_valid      <= 1'b0;
+            fw2_up            <= 8'd0;
+            fw2_length        <= 6'd0;
+            link_kept         <= 1'b0;
+        end else begin
+            s1_valid   <= issue_now;
+            s1_row     <= issue_row;
+            s1_address <= issue_address;
+            s1_final   <= final_pass;
+
+            s2_valid   <= s1_valid;
+            s2_row     <= s1_row;
+            s2_address <= s1_address;
+            s2_final   <= s1_final;
+
+            s3_valid      <= s2_valid;
+            s3_row        <= s2_row;
+            s3_address    <= s2_address;
+            s3_final      <= s2_final;
+            s3_up_valid   <= own_up_valid;
+            s3_up         <= own_up;
+            s3_down_valid <= own_down_valid;
+            s3_down       <= down_address;
+            s3_collided   <= collided;
+
+            // neighbor written in this cycle or in the previous one
+            s4_valid          <= s3_valid;
+            s4_row            <= s3_row;
+            s4_address        <= s3_address;
+            s4_final          <= s3_final;
+            s4_up_valid       <= s3_up_valid;
+            s4_up             <= s3_up;
+            s4_down_valid     <= s3_down_valid;
+            s4_down           <= s3_down;
+            s4_collided       <= s3_collided;
+            s4_forward_recent <= s3_down_valid & s4_valid & (s3_row[1:0] - 2'd1 == s4_row[1:0]) & (s3_down == s4_address);
+            s4_forward_older  <= s3_down_valid & fw1_valid & (s3_row[1:0] - 2'd1 == fw1_bank) & (s3_down == fw1_address);
+
+            fw1_valid    <= s4_valid;
+            fw1_bank     <= own_bank;
+            fw1_address  <= s4_address;
+            fw1_up_valid <= s4_up_valid;
+            fw1_up       <= s4_up;
+            fw1_length   <= new_length;
+
+            fw2_up_valid <= fw1_up_valid;
+            fw2_up       <= fw1_up;
+            fw2_length   <= fw1_length;
+
+            link_kept <= keep & s4_final;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    //  Sweep pipeline, top queue and start-list count
+    // ------------------------------------------------------------------
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sw1_valid   <= 1'b0;
+            sw1_address <= 8'd0;
+            sw2_valid   <= 1'b0;
+            sw2_address <= 8'd0;
+            queue_head  <= 2'd0;
+            queue_tail  <= 2'd0;
+            queue_count <= 3'd0;
+            top_count   <= 9'd0;
+            for (r = 0; r < 4; r = r + 1) begin
+                queue_mask[r]    <= 4'd0;
+                queue_length[r]  <= 24'd0;
+                queue_address[r] <= 8'd0;
+            end
+        end else begin
+            sw1_valid   <= sweep_issue;
+            sw1_address <= sweep_address[7:0];
+            sw2_valid   <= sw1_valid;
+            sw2_address <= sw1_address;
+
+            if (list_write) begin
+                queue_mask[queue_head] <= head_rest;
+                top_count              <= top_count + 9'd1;
+            end
+            if (queue_pop) begin
+                queue_head <= queue_head + 2'd1;
+            end
+            if (queue_push) begin
+                queue_mask[queue_tail]    <= top_found;
+                queue_length[queue_tail]  <= top_length;
+                queue_address[queue_tail] <= sw2_address;
+                queue_tail                <= queue_tail + 2'd1;
+            end
+            queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+
+            if (start_evolve && (mode == IDLE)) begin
+                top_count <= 9'd0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    //  Checks
+    // ------------------------------------------------------------------
+    always @(posedge clk) begin
+        if (issue_now) begin
+            assert (!(lb_wr_en[issue_bank] && (lb_wr_addr[issue_bank*8 +: 8] == issue_address)));
+        end
+        if (down_read && lb_wr_en[down_bank] && (lb_wr_addr[down_bank*8 +: 8] == down_address)) begin
+            assert (collided || (own_bank == down_bank));
+        end
+        if (queue_push) begin
+            assert (queue_count != 3'd4 || queue_pop);
+        end
+    end
+
+endmodule
