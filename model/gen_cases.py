@@ -700,9 +700,53 @@ def rowwait(slots):
     return case
 
 
+def tiny(slots):
+    case = Case("tiny", "slices shorter than the evolution pipeline at pass "
+                "count 4, and row 31 entries left by an earlier slice")
+    config = case.config()
+    rng = random.Random(1201)
+
+    # one four-row track alone
+    scene = Scene(rng)
+    scene.add_track(line(range(10, 14), 100, 1, 400, 2), check=False)
+    words = scene.words()
+    piece = run_slice(words, config, slots)
+    assert track_seeds(piece, scene.tracks, config.min_length)
+    case.slices.append(words)
+
+    # two adjacent rows of four hits, linked in pairs
+    scene = Scene(rng)
+    for pad in (30, 90, 150, 210):
+        scene.add_track(line(range(7, 9), pad, 1, 500, 3), check=False)
+    words = scene.words()
+    piece = run_slice(words, config, slots)
+    assert not piece.seeds and piece.kept == 4
+    case.slices.append(words)
+
+    # row 31 linked, then the same row 31 addresses with no candidates
+    scene = Scene(rng)
+    for pad in (40, 120, 200):
+        scene.add_track(line(range(26, 32), pad, 0, 700, 1), check=False)
+    words = scene.words()
+    piece = run_slice(words, config, slots)
+    assert track_seeds(piece, scene.tracks, config.min_length)
+    case.slices.append(words)
+
+    scene = Scene(rng)
+    for pad in (40, 120, 200):
+        scene.add_track(line(range(24, 30), pad, 0, 700, 1), check=False)
+        scene.rows[31].append((pad, 100))
+    words = scene.words()
+    piece = run_slice(words, config, slots)
+    assert track_seeds(piece, scene.tracks, config.min_length)
+    case.slices.append(words)
+    return case
+
+
 CASES = (workload, uneven, worstcase, sparse, dense, config_min1,
          config_min40, lambda slots: hazards(slots, 1),
-         lambda slots: hazards(slots, 4), edges, back_to_back, rowwait)
+         lambda slots: hazards(slots, 4), edges, back_to_back, rowwait,
+         tiny)
 
 
 # ----------------------------------------------------------------------
