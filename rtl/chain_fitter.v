@@ -201,7 +201,6 @@ module chain_fitter (
     // ------------------------------------------------------------------
     wire         fit_next;
     wire [2:0]   seed_room;
-    wire         top_queue_room;
     wire         fit_start;
     wire [5:0]   fit_length;
     wire [21:0]  slope_factor;
@@ -212,18 +211,15 @@ module chain_fitter (
     reg  [39:0]  top_queue [0:1];
     reg          top_queue_head;
     reg          top_queue_tail;
-    reg  [1:0]   top_queue_count;
 
     reg  [63:0]  seed_entry [0:3];
     reg  [2:0]   seed_count;
 
     assign fit_next       = fit_busy ? ~fit_walker : fit_walker;
     assign seed_room      = seed_count + chains_in_fit;
-    assign top_queue_room = (top_queue_count != 2'd2);
     assign fit_start      = (~fit_busy | (fit_op == 2'd3))
                           & result_valid[fit_next]
-                          & (seed_room < 3'd4)
-                          & top_queue_room;
+                          & (seed_room < 3'd4);
     assign fit_length     = result_top[fit_walker][24:19];
 
     length_table u_length_table (
@@ -550,7 +546,6 @@ module chain_fitter (
             top_queue[1]     <= 40'd0;
             top_queue_head   <= 1'b0;
             top_queue_tail   <= 1'b0;
-            top_queue_count  <= 2'd0;
             product_op       <= 2'd0;
             product_held     <= 38'd0;
             difference       <= 38'd0;
@@ -574,14 +569,15 @@ module chain_fitter (
 
             chains_in_fit <= chains_in_fit + {2'd0, fit_start} - {2'd0, seed_push};
 
-            if (fit_start) begin
-                top_queue[top_queue_tail] <= result_top[fit_next];
+            // the top fields leave with the last multiply, four cycles before
+            // the seed, so two entries cover chains four cycles apart
+            if (fit_busy && (fit_op == 2'd3)) begin
+                top_queue[top_queue_tail] <= result_top[fit_walker];
                 top_queue_tail            <= ~top_queue_tail;
             end
             if (seed_push) begin
                 top_queue_head <= ~top_queue_head;
             end
-            top_queue_count <= top_queue_count + {1'b0, fit_start} - {1'b0, seed_push};
 
             // products arrive in issue order, four a chain
             if (product_valid) begin
