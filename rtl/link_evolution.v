@@ -385,17 +385,6 @@ module link_evolution (
             sweep_done  <= 1'b0;
 
             case (mode)
-                IDLE: begin
-                    if (start_evolve) begin
-                        mode         <= SEEK;
-                        pass_limit   <= cfg_pass_count;
-                        pass_index   <= 3'd0;
-                        final_pass   <= (cfg_pass_count <= 3'd1);
-                        min_length   <= cfg_min_length;
-                        bank_pointer <= 32'd0;
-                    end
-                end
-
                 // lowest occupied row
                 SEEK: begin
                     mode            <= FIRST;
@@ -457,8 +446,17 @@ module link_evolution (
                     end
                 end
 
+                // idle, and any unused state code
                 default: begin
                     mode <= IDLE;
+                    if (start_evolve) begin
+                        mode         <= SEEK;
+                        pass_limit   <= cfg_pass_count;
+                        pass_index   <= 3'd0;
+                        final_pass   <= (cfg_pass_count <= 3'd1);
+                        min_length   <= cfg_min_length;
+                        bank_pointer <= 32'd0;
+                    end
                 end
             endcase
         end
@@ -595,7 +593,7 @@ module link_evolution (
             end
             queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
 
-            if (start_evolve && (mode == IDLE)) begin
+            if (mode == SEEK) begin
                 top_count <= 9'd0;
             end
         end
