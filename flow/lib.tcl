@@ -1,0 +1,251 @@
+# ============================================================================
+# lib.tcl  Shared procedures of the OpenROAD stages
+# ============================================================================
+
+set_thread_count $::env(NUM_THREADS)
+set out $::env(OUT)
+file mkdir $out/reports $out/images
+
+# ---- Views ---------------------------------------------------------------------
+# Liberty of one corner only, because the long-life derate differs by corner
+# and set_timing_derate has no corner argument.
+proc read_views {{lefs 1}} {
+  set corners {
+    slow    {slow_1p08V_125C slow_1p08V_125C}
+    typical {typ_1p20V_25C   typ_1p20V_25C}
+    fast    {fast_1p32V_m40C fast_1p32V_m55C}
+  }
+  lassign [dict get $corners $::env(FLOW_CORNER)] cell_corner sram_corner
+  if {$lefs} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach macro $::env(MACROS) { read_lef $::env(SRAM_DIR)/lef/$macro.lef }
+  }
+  read_liberty $::env(STDCELL_DIR)/lib/sg13g2_stdcell_${cell_corner}.lib
+  foreach macro $::env(MACROS) {
+    read_liberty $::env(SRAM_DIR)/lib/${macro}_${sram_corner}.lib
+  }
+}
+
+proc open_stage {name} {
+  read_views 0
+  read_db $::out/$name.odb
+}
+
+proc save_stage {name} {
+  write_db $::out/$name.odb
+}
+
+# Functional constraints and the kit flow's wire parasitics.
+proc read_constraints {{mode func}} {
+  read_sdc constraints/$mode.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# ---- Queries -------------------------------------------------------------------
+proc block {} {
+  return [[[ord::get_db] getChip] getBlock]
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+# The one macro of a master whose name matches a pattern, such as
+# u_hit_bank[2].u_macro or u_hit_bank_2.u_macro for {hit_bank 2}.
+proc macro_instance {master role {index ""}} {
+  if {$index eq ""} {
+    set pattern "${role}"
+  } else {
+    set pattern "${role}\[^0-9a-zA-Z\]*${index}\[^0-9\]"
+  }
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {[regexp $pattern [$inst getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} {
+    error "macro $role $index of $master: [llength $found] instances match"
+  }
+  return [lindex $found 0]
+}
+
+# Registers of the pass-through. The second stage drives the raw_out ports,
+# and every other register in u_raw_passthrough belongs to the first stage.
+# Synthesis names a register after the wire it drives, so the second stage
+# carries the port names and is found by connection.
+proc pass_through_stages {} {
+  set first {}
+  set second {}
+  set gates {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set inside [string match *u_raw_passthrough* [$inst getName]]
+    if {$inside && [string match *lgcp* [$master getName]]} {
+      lappend gates $inst
+      continue
+    }
+    if {![$master isSequential]} continue
+    set drives_port 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach bterm [[$iterm getNet] getBTerms] {
+        if {[string match raw_out_* [$bterm getName]]} { set drives_port 1 }
+      }
+    }
+    if {$drives_port} {
+      lappend second $inst
+    } elseif {$inside} {
+      lappend first $inst
+    }
+  }
+  foreach gate $gates {
+    set feeds_second 0
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach sink [[$iterm getNet] getITerms] {
+        if {[lsearch -exact $second [$sink getInst]] >= 0} { set feeds_second 1 }
+      }
+    }
+    if {$feeds_second} { lappend second $gate } else { lappend first $gate }
+  }
+  return [list $first $second]
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+    }
+  }
+  return $names
+}
+
+# ---- Pins ----------------------------------------------------------------------
+# Pin bands follow the macros: west and east pins sit between the macro rows
+# at mid-height, south pins in the free stretch between u_hit_bank[3] and the
+# link column.
+proc constrain_pins {} {
+  set core [[block] getCoreArea]
+  set middle [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+  set halo $::env(MACRO_HALO)
+
+  set bank3 [[macro_instance RM_IHPSG13_1P_256x32_c2_bm_bist hit_bank 3] getBBox]
+  set link3 [[macro_instance RM_IHPSG13_2P_256x32_c2_bm_bist link_bank 3] getBBox]
+  set south_lo [expr {[microns [$bank3 xMax]] + $halo}]
+  set south_hi [expr {[microns [$link3 xMin]] - $halo}]
+  set south_mid [expr {($south_lo + $south_hi) / 2}]
+
+  set passing [expr {$middle - 100}]:[expr {$middle + 100}]
+  set above   [expr {$middle + 110}]:[expr {$middle + 230}]
+  regsub : $passing - passing
+  regsub : $above - above
+
+  set_io_pin_constraint -region left:$passing  -pin_names [port_names {raw_in_*}]
+  set_io_pin_constraint -region left:$above    -pin_names [port_names {hit_*}]
+  set_io_pin_constraint -region right:$passing -pin_names [port_names {raw_out_*}]
+  set_io_pin_constraint -region right:$above   -pin_names [port_names {seed_*}]
+
+  set test_hi  [expr {$south_lo + 70}]
+  set clock_lo [expr {$south_mid - 15}]
+  set clock_hi [expr {$south_mid + 15}]
+  set_io_pin_constraint -region bottom:$south_lo-$test_hi \
+    -pin_names [port_names {scan_* test_mode}]
+  set_io_pin_constraint -region bottom:$clock_lo-$clock_hi \
+    -pin_names [port_names {clk rst_n link_clk link_rst_n sc_clk sc_rst_n}]
+  set_io_pin_constraint -region bottom:[expr {$clock_hi + 5}]-$south_hi \
+    -pin_names [port_names {sc_req sc_write sc_addr* sc_wdata* sc_ack sc_rdata*}]
+}
+
+proc place_block_pins {} {
+  constrain_pins
+  place_pins -hor_layers $::env(PIN_HOR_LAYER) -ver_layers $::env(PIN_VER_LAYER) \
+    -corner_avoidance 5 -min_distance 1
+}
+
+# ---- Reports -------------------------------------------------------------------
+# Worst setup slack of each clock, design totals and utilization, one value a
+# line, for the run table.
+proc report_stage {stage} {
+  estimate_parasitics -placement
+  set handle [open $::out/reports/$stage.metrics w]
+  foreach clock {clk link_clk sc_clk} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 \
+                 -sort_by_slack -to [all_registers -clock $clock -data_pins]]
+    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    puts $handle [format "%-20s %s" wns_$clock $slack]
+  }
+  puts $handle [format "%-20s %.3f" wns [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  puts $handle [format "%-20s %.3f" tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $handle [format "%-20s %.3f" hold [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} { set macros [expr {$macros + $area}] } else { set cells [expr {$cells + $area}] }
+  }
+  set core [[block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  puts $handle [format "%-20s %.0f" cell_area_um2 $cells]
+  puts $handle [format "%-20s %.0f" macro_area_um2 $macros]
+  puts $handle [format "%-20s %.0f" core_area_um2 $core_area]
+  puts $handle [format "%-20s %.1f" utilization_pct [expr {100 * ($cells + $macros) / $core_area}]]
+  puts $handle [format "%-20s %d" instances [llength [[block] getInsts]]]
+  close $handle
+  puts [exec cat $::out/reports/$stage.metrics]
+
+  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} \
+    -digits 3 > $::out/reports/$stage.setup.txt
+}
+
+proc save_picture {stage} {
+  if {[catch {save_image -width 2000 $::out/images/$stage.png} message]} {
+    puts "no picture of $stage: $message"
+  }
+}
+
+# Failing setup paths grouped by the units at their two ends. Registers that
+# drive a unit's output port carry the parent net's name after synthesis, so
+# those show as top-level signal names.
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  regsub {/[^/]*$} $name {} name
+  regsub -all {\\} $name {} name
+  if {[regexp {^([^.]+)\.} $name -> unit]} {
+    regsub -all {\[[0-9]+\]} $unit {} unit
+    return $unit
+  }
+  regsub -all {\[[0-9]+\].*$|\$.*$} $name {} name
+  return "top:$name"
+}
+
+proc report_units {stage {count 2000}} {
+  set paths [find_timing_paths -path_delay max -group_path_count $count \
+               -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+  set table [dict create]
+  foreach path $paths {
+    set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
+    set slack [get_property $path slack]
+    if {[dict exists $table $key]} {
+      lassign [dict get $table $key] number worst
+      dict set table $key [list [incr number] [expr {min($worst, $slack)}]]
+    } else {
+      dict set table $key [list 1 $slack]
+    }
+  }
+  set rows {}
+  dict for {key value} $table { lappend rows [list $key {*}$value] }
+  set handle [open $::out/reports/$stage.units.txt w]
+  puts $handle [format "%-60s %9s %10s" "start unit -> end unit" endpoints worst_ns]
+  foreach row [lsort -real -index 2 $rows] {
+    puts $handle [format "%-60s %9d %10.3f" {*}$row]
+  }
+  close $handle
+}

@@ -1,0 +1,18 @@
+# ============================================================================
+# repair.tcl  Port buffers and electrical repair after placement
+# ============================================================================
+
+source $::env(FLOW_DIR)/lib.tcl
+
+open_stage 5_1_global_place
+read_constraints
+estimate_parasitics -placement
+
+buffer_ports -inputs -outputs
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# New buffers join the supply nets by the rules stored with the grid.
+global_connect
+
+report_stage 5_2_repair
+save_stage 5_2_repair

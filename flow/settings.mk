@@ -1,0 +1,56 @@
+# ============================================================================
+# settings.mk  Flow settings of the seeder, by stage
+# ============================================================================
+
+# ---- Kit ---------------------------------------------------------------------
+KIT           := $(PDK_ROOT)/ihp-sg13g2
+STDCELL_DIR   := $(KIT)/libs.ref/sg13g2_stdcell
+SRAM_DIR      := $(KIT)/libs.ref/sg13g2_sram
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF      := $(STDCELL_DIR)/lef/sg13g2_tech.lef
+CELL_LEF      := $(STDCELL_DIR)/lef/sg13g2_stdcell.lef
+MACROS        := RM_IHPSG13_1P_256x32_c2_bm_bist \
+                 RM_IHPSG13_1P_256x16_c2_bm_bist \
+                 RM_IHPSG13_2P_256x32_c2_bm_bist
+FLOW_CORNER   ?= slow
+
+# ---- Synthesis ---------------------------------------------------------------
+ABC_PERIOD_PS := 7300
+ABC_DRIVER    := sg13g2_buf_4
+ABC_LOAD      := 6.0
+# Clock gates stay as instantiated. Scan flops come only from scan_replace.
+DONT_USE      := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 \
+                 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+TIE_HIGH      := sg13g2_tiehi L_HI
+TIE_LOW       := sg13g2_tielo L_LO
+
+# ---- Floorplan ---------------------------------------------------------------
+# DIE_SIZE (width height, um) is empty until RTL freeze, and the die is then
+# sized from the synthesized area at CORE_UTILIZATION.
+DIE_SIZE          ?=
+CORE_UTILIZATION  := 52
+DIE_MARGIN        := 10
+DIE_ROUNDING      := 10
+MACRO_HALO        := 20
+MACRO_GAP         := 40
+LINK_EAST_BAND    := 200
+LINK_MIDDLE_GAP   := 60
+PASS_DEPTH        := 100
+PASS_HEIGHT       := 240
+PIN_HOR_LAYER     := Metal3
+PIN_VER_LAYER     := Metal2
+
+# ---- Power grid --------------------------------------------------------------
+RAIL_WIDTH        := 0.44
+STRAP_TM1_WIDTH   := 4.0
+STRAP_TM1_PITCH   := 75.6
+MACRO_M5_WIDTH    := 2.0
+MACRO_M5_PITCH    := 12.0
+
+# ---- Placement ---------------------------------------------------------------
+PLACE_DENSITY     := 0.60
+MIN_ROUTING_LAYER := Metal2
+MAX_ROUTING_LAYER := TopMetal1
+SLEW_MARGIN       := 10
+CAP_MARGIN        := 10
