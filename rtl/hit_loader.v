@@ -39,7 +39,6 @@ module hit_loader (
 
     localparam [15:0] EMPTY_BIN = 16'hFF00;
 
-    integer i;
 
     // ------------------------------------------------------------------
     //  Input word
@@ -214,20 +213,20 @@ module hit_loader (
         if (!rst_n) begin
             ld_we      <= 1'b0;
             prev_valid <= 1'b0;
-            for (i = 0; i < 4; i = i + 1) begin
+            for (integer i = 0; i < 4; i = i + 1) begin
                 fill[i] <= 9'd0;
             end
-            for (i = 0; i < 32; i = i + 1) begin
+            for (integer i = 0; i < 32; i = i + 1) begin
                 count[i] <= 9'd0;
             end
         end else begin
             ld_we <= store;
             if (first_accept) begin
                 prev_valid <= 1'b0;
-                for (i = 0; i < 4; i = i + 1) begin
+                for (integer i = 0; i < 4; i = i + 1) begin
                     fill[i] <= 9'd0;
                 end
-                for (i = 0; i < 32; i = i + 1) begin
+                for (integer i = 0; i < 32; i = i + 1) begin
                     count[i] <= 9'd0;
                 end
             end else if (store) begin

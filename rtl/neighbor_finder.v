@@ -40,9 +40,6 @@ module neighbor_finder #(
     localparam [8:0]    SLOT_STEP   = SLOTS_INT[8:0];
     localparam [2:0]    SLOT_COUNT  = SLOTS_INT[2:0];
 
-    integer i;
-    integer k;
-    integer s;
 
     // the row floor and row completion carry the slice's end
     wire unused_slice_loaded = slice_loaded;
@@ -51,8 +48,27 @@ module neighbor_finder #(
     //  Row classes seen from a center row
     // ------------------------------------------------------------------
 
+    // hit row against the candidate row of a side
+    function automatic class_older;
+        input [4:0] row;
+        input [5:0] cand;
+        input       none;
+        begin
+            class_older = ~none & ({1'b0, row} < cand);
+        end
+    endfunction
+
+    function automatic class_match;
+        input [4:0] row;
+        input [5:0] cand;
+        input       none;
+        begin
+            class_match = ~none & ({1'b0, row} == cand);
+        end
+    endfunction
+
     // rows before the candidate row of the side
-    function row_older;
+    function automatic row_older;
         input       up_side;
         input [4:0] row;
         input [5:0] center;
@@ -61,19 +77,6 @@ module neighbor_finder #(
                 row_older = ({1'b0, row} <= center);
             end else begin
                 row_older = ({1'b0, row} + 6'd2 <= center);
-            end
-        end
-    endfunction
-
-    function row_match;
-        input       up_side;
-        input [4:0] row;
-        input [5:0] center;
-        begin
-            if (up_side) begin
-                row_match = ({1'b0, row} == center + 6'd1);
-            end else begin
-                row_match = ({1'b0, row} + 6'd1 == center);
             end
         end
     endfunction
@@ -95,6 +98,7 @@ module neighbor_finder #(
     // read of the current one is driven, so a row of n hits costs n cycles.
     reg         entered;
     reg  [5:0]  up_row;
+    reg  [5:0]  target;
     reg  [8:0]  n_p;
     reg  [8:0]  n_d;
     reg  [8:0]  n_c;
@@ -104,21 +108,24 @@ module neighbor_finder #(
     reg  [8:0]  base_c;
     reg  [8:0]  base_u;
     reg  [8:0]  left [0:2];
+    reg  [2:0]  left_zero;
+    reg         down_one;
     reg  [7:0]  ptr [0:2];
     reg  [CW-1:0] credit [0:2];
     reg  [10:0] center_total;
-    reg  [10:0] center_before;
-    reg  [10:0] centers_done;
+    reg  [11:0] lead;
     reg  [10:0] links_written;
 
     reg         ovs_busy;
     reg  [4:0]  cur_row;
+    wire        consume_cur;
 
-    wire [5:0]  target       = entered ? up_row + 6'd1 : 6'd0;
-    wire        all_issued   = (left[0] == 9'd0) & (left[1] == 9'd0) & (left[2] == 9'd0);
+    // lead is centers done minus the centers of rows below the current
+    // slot, so the streams run at most one slot ahead of the centers
+    wire        all_issued   = &left_zero;
     wire        seq_finished = entered & (up_row == 6'd33);
     wire        complete_ok  = (rows_complete > target) | (rows_complete == 6'd32);
-    wire        lead_ok      = (centers_done >= center_before);
+    wire        lead_ok      = ~lead[11];
     wire        advance      = active & ~seq_finished & all_issued & complete_ok & lead_ok & ~ovs_busy;
 
     wire [8:0]  target_count = target[5] ? 9'd0 : row_count[target[4:0]*9 +: 9];
@@ -127,17 +134,19 @@ module neighbor_finder #(
 
     reg  [8:0]  left_new [0:2];
     reg  [7:0]  ptr_new [0:2];
-    reg  [8:0]  left_eff [0:2];
+    reg  [8:0]  left_next [0:2];
     reg  [7:0]  ptr_eff [0:2];
+    reg  [2:0]  new_any;
+    reg  [2:0]  credit_ok;
     reg  [2:0]  issue;
     wire [2:0]  pop;
 
-    wire [5:0]  up_eff = advance ? target : up_row;
+    wire [4:0]  up_eff = advance ? target[4:0] : up_row[4:0];
     wire [4:0]  row_eff [0:2];
 
-    assign row_eff[0] = up_eff[4:0] - 5'd2;
-    assign row_eff[1] = up_eff[4:0] - 5'd1;
-    assign row_eff[2] = up_eff[4:0];
+    assign row_eff[0] = up_eff - 5'd2;
+    assign row_eff[1] = up_eff - 5'd1;
+    assign row_eff[2] = up_eff;
 
     always @* begin
         left_new[0] = has_center ? n_c : 9'd0;
@@ -146,69 +155,90 @@ module neighbor_finder #(
         ptr_new[0]  = base_c[7:0];
         ptr_new[1]  = base_u[7:0];
         ptr_new[2]  = target_base[7:0];
-        for (i = 0; i < 3; i = i + 1) begin
-            left_eff[i] = advance ? left_new[i] : left[i];
-            ptr_eff[i]  = advance ? ptr_new[i] : ptr[i];
-            issue[i]    = active & ~ovs_busy & (left_eff[i] != 9'd0) & (credit[i] != DEPTH_COUNT);
+        for (integer i = 0; i < 3; i = i + 1) begin
+            new_any[i]   = (left_new[i] != 9'd0);
+            credit_ok[i] = (credit[i] != DEPTH_COUNT);
+            issue[i]     = active & ~ovs_busy & credit_ok[i] & (advance ? new_any[i] : ~left_zero[i]);
+            ptr_eff[i]   = advance ? ptr_new[i] : ptr[i];
+            if (advance) begin
+                left_next[i] = issue[i] ? left_new[i] - 9'd1 : left_new[i];
+            end else begin
+                left_next[i] = issue[i] ? left[i] - 9'd1 : left[i];
+            end
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            entered       <= 1'b0;
-            up_row        <= 6'd0;
-            n_p           <= 9'd0;
-            n_d           <= 9'd0;
-            n_c           <= 9'd0;
-            n_u           <= 9'd0;
-            base_p        <= 9'd0;
-            base_d        <= 9'd0;
-            base_c        <= 9'd0;
-            base_u        <= 9'd0;
-            center_total  <= 11'd0;
-            center_before <= 11'd0;
-            for (i = 0; i < 3; i = i + 1) begin
+            entered      <= 1'b0;
+            up_row       <= 6'd0;
+            target       <= 6'd0;
+            n_p          <= 9'd0;
+            n_d          <= 9'd0;
+            n_c          <= 9'd0;
+            n_u          <= 9'd0;
+            base_p       <= 9'd0;
+            base_d       <= 9'd0;
+            base_c       <= 9'd0;
+            base_u       <= 9'd0;
+            center_total <= 11'd0;
+            lead         <= 12'd0;
+            left_zero    <= 3'b111;
+            down_one     <= 1'b0;
+            for (integer i = 0; i < 3; i = i + 1) begin
                 left[i]   <= 9'd0;
                 ptr[i]    <= 8'd0;
                 credit[i] <= {CW{1'b0}};
             end
         end else if (restart) begin
-            entered       <= 1'b0;
-            up_row        <= 6'd0;
-            n_p           <= 9'd0;
-            n_d           <= 9'd0;
-            n_c           <= 9'd0;
-            n_u           <= 9'd0;
-            base_p        <= 9'd0;
-            base_d        <= 9'd0;
-            base_c        <= 9'd0;
-            base_u        <= 9'd0;
-            center_total  <= 11'd0;
-            center_before <= 11'd0;
-            for (i = 0; i < 3; i = i + 1) begin
+            entered      <= 1'b0;
+            up_row       <= 6'd0;
+            target       <= 6'd0;
+            n_p          <= 9'd0;
+            n_d          <= 9'd0;
+            n_c          <= 9'd0;
+            n_u          <= 9'd0;
+            base_p       <= 9'd0;
+            base_d       <= 9'd0;
+            base_c       <= 9'd0;
+            base_u       <= 9'd0;
+            center_total <= 11'd0;
+            lead         <= 12'd0;
+            left_zero    <= 3'b111;
+            down_one     <= 1'b0;
+            for (integer i = 0; i < 3; i = i + 1) begin
                 left[i]   <= 9'd0;
                 ptr[i]    <= 8'd0;
                 credit[i] <= {CW{1'b0}};
             end
         end else begin
             if (advance) begin
-                entered       <= 1'b1;
-                up_row        <= target;
-                n_p           <= n_d;
-                n_d           <= n_c;
-                n_c           <= n_u;
-                n_u           <= target_count;
-                base_p        <= base_d;
-                base_d        <= base_c;
-                base_c        <= base_u;
-                base_u        <= target_base;
-                center_before <= center_total;
-                center_total  <= center_total + {2'b00, n_u};
+                entered      <= 1'b1;
+                up_row       <= target;
+                target       <= target + 6'd1;
+                n_p          <= n_d;
+                n_d          <= n_c;
+                n_c          <= n_u;
+                n_u          <= target_count;
+                base_p       <= base_d;
+                base_d       <= base_c;
+                base_c       <= base_u;
+                base_u       <= target_base;
+                center_total <= center_total + {2'b00, n_u};
+                lead         <= lead - {3'b000, n_c} + {11'd0, consume_cur};
+            end else begin
+                lead         <= lead + {11'd0, consume_cur};
             end
-            for (i = 0; i < 3; i = i + 1) begin
-                left[i]   <= left_eff[i] - {8'd0, issue[i]};
-                ptr[i]    <= ptr_eff[i] + {7'd0, issue[i]};
-                credit[i] <= credit[i] + {{(CW-1){1'b0}}, issue[i]} - {{(CW-1){1'b0}}, pop[i]};
+            down_one <= (left_next[0] == 9'd1);
+            for (integer i = 0; i < 3; i = i + 1) begin
+                left[i]      <= left_next[i];
+                left_zero[i] <= (left_next[i] == 9'd0);
+                ptr[i]       <= ptr_eff[i] + {7'd0, issue[i]};
+                if (issue[i] & ~pop[i]) begin
+                    credit[i] <= credit[i] + {{(CW-1){1'b0}}, 1'b1};
+                end else if (~issue[i] & pop[i]) begin
+                    credit[i] <= credit[i] - {{(CW-1){1'b0}}, 1'b1};
+                end
             end
         end
     end
@@ -223,20 +253,20 @@ module neighbor_finder #(
     reg  [5:0]  arrived_mark [0:2];
 
     always @* begin
-        for (i = 0; i < 3; i = i + 1) begin
-            issued_mark[i] = ~entered ? 6'd0 : (left[i] == 9'd0) ? up_row : up_row - 6'd1;
+        for (integer i = 0; i < 3; i = i + 1) begin
+            issued_mark[i] = ~entered ? 6'd0 : left_zero[i] ? up_row : up_row - 6'd1;
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (i = 0; i < 3; i = i + 1) begin
+            for (integer i = 0; i < 3; i = i + 1) begin
                 mark_1[i]       <= 6'd0;
                 mark_2[i]       <= 6'd0;
                 arrived_mark[i] <= 6'd0;
             end
         end else begin
-            for (i = 0; i < 3; i = i + 1) begin
+            for (integer i = 0; i < 3; i = i + 1) begin
                 mark_1[i]       <= issued_mark[i];
                 mark_2[i]       <= mark_1[i];
                 arrived_mark[i] <= mark_2[i];
@@ -326,23 +356,23 @@ module neighbor_finder #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (i = 0; i < 3; i = i + 1) begin
+            for (integer i = 0; i < 3; i = i + 1) begin
                 queue_count[i] <= {CW{1'b0}};
             end
         end else if (restart) begin
-            for (i = 0; i < 3; i = i + 1) begin
+            for (integer i = 0; i < 3; i = i + 1) begin
                 queue_count[i] <= {CW{1'b0}};
             end
         end else begin
-            for (i = 0; i < 3; i = i + 1) begin
+            for (integer i = 0; i < 3; i = i + 1) begin
                 queue_count[i] <= queue_count[i] + {{(CW-1){1'b0}}, push[i]} - {{(CW-1){1'b0}}, pop[i]};
             end
         end
     end
 
     always @(posedge clk) begin
-        for (i = 0; i < 3; i = i + 1) begin
-            for (k = 0; k < DEPTH; k = k + 1) begin
+        for (integer i = 0; i < 3; i = i + 1) begin
+            for (integer k = 0; k < DEPTH; k = k + 1) begin
                 if (pop[i]) begin
                     if (push[i] & (queue_count[i] == k[CW-1:0] + 1'b1)) begin
                         queue[i*DEPTH+k] <= read_entry[i];
@@ -366,11 +396,12 @@ module neighbor_finder #(
     reg  [7:0]    cur_addr;
     reg  [7:0]    cur_low;
     reg  [8:0]    cur_high;
+    reg  [5:0]    cand_row [0:1];
+    reg  [1:0]    cand_none;
 
     wire [EW-1:0] center_head  = queue[DEPTH];
     wire          center_ready = (queue_count[1] != {CW{1'b0}});
     wire [7:0]    head_pad     = center_head[25:18];
-    wire          consume_cur;
     wire          cur_load     = active & center_ready & (~cur_valid | consume_cur);
 
     always @(posedge clk or negedge rst_n) begin
@@ -386,6 +417,10 @@ module neighbor_finder #(
     always @(posedge clk) begin
         if (cur_load) begin
             cur_row  <= center_head[30:26];
+            cand_row[0]  <= {1'b0, center_head[30:26]} - 6'd1;
+            cand_row[1]  <= {1'b0, center_head[30:26]} + 6'd1;
+            cand_none[0] <= (center_head[30:26] == 5'd0);
+            cand_none[1] <= 1'b0;
             cur_pad  <= head_pad;
             cur_time <= center_head[17:8];
             cur_addr <= center_head[7:0];
@@ -415,7 +450,7 @@ module neighbor_finder #(
     reg  [8:0]    row_end [0:1];
 
     always @* begin
-        for (s = 0; s < 2; s = s + 1) begin : side_state
+        for (integer s = 0; s < 2; s = s + 1) begin : side_state
             reg [4:0]    oldest_row;
             reg [7:0]    oldest_pad;
             reg          oldest_stale;
@@ -426,10 +461,10 @@ module neighbor_finder #(
             head_valid[s] = (queue_count[2*s] != {CW{1'b0}});
             oldest_row    = window[s*SLOTS][30:26];
             oldest_pad    = window[s*SLOTS][25:18];
-            oldest_stale  = row_older(s == 1, oldest_row, {1'b0, cur_row})
-                          | (row_match(s == 1, oldest_row, {1'b0, cur_row}) & (oldest_pad < cur_low));
-            head_older    = row_older(s == 1, head[s][30:26], {1'b0, cur_row});
-            head_need     = head_valid[s] & row_match(s == 1, head[s][30:26], {1'b0, cur_row})
+            oldest_stale  = class_older(oldest_row, cand_row[s], cand_none[s])
+                          | (class_match(oldest_row, cand_row[s], cand_none[s]) & (oldest_pad < cur_low));
+            head_older    = class_older(head[s][30:26], cand_row[s], cand_none[s]);
+            head_need     = head_valid[s] & class_match(head[s][30:26], cand_row[s], cand_none[s])
                           & ({1'b0, head[s][25:18]} <= cur_high);
             head_beyond   = head_valid[s] & ~head_older & ~head_need;
             shift[s]         = active & head_valid[s]
@@ -447,9 +482,9 @@ module neighbor_finder #(
         end else if (restart) begin
             window_valid <= {2*SLOTS{1'b0}};
         end else begin
-            for (s = 0; s < 2; s = s + 1) begin
+            for (integer s = 0; s < 2; s = s + 1) begin
                 if (shift[s]) begin
-                    for (k = 0; k < SLOTS - 1; k = k + 1) begin
+                    for (integer k = 0; k < SLOTS - 1; k = k + 1) begin
                         window_valid[s*SLOTS+k] <= window_valid[s*SLOTS+k+1];
                     end
                     window_valid[s*SLOTS+SLOTS-1] <= 1'b1;
@@ -459,9 +494,9 @@ module neighbor_finder #(
     end
 
     always @(posedge clk) begin
-        for (s = 0; s < 2; s = s + 1) begin
+        for (integer s = 0; s < 2; s = s + 1) begin
             if (shift[s]) begin
-                for (k = 0; k < SLOTS - 1; k = k + 1) begin
+                for (integer k = 0; k < SLOTS - 1; k = k + 1) begin
                     window[s*SLOTS+k] <= window[s*SLOTS+k+1];
                 end
                 window[s*SLOTS+SLOTS-1] <= head[s];
@@ -489,13 +524,15 @@ module neighbor_finder #(
     // the first read, so a loader write never meets one.
     reg  [1:0]    ovs_over;
     reg  [7:0]    ovs_start [0:1];
-    reg  [8:0]    ovs_end [0:1];
+    reg  [8:0]    ovs_rest [0:1];
+    reg  [8:0]    ovs_down_rest;
     reg  [8:0]    ovs_ptr [0:1];
     reg  [2:0]    ovs_need [0:1];
     reg  [2:0]    ovs_issued [0:1];
     reg  [2:0]    ovs_arrived [0:1];
     reg  [1:0]    ovs_beyond;
     reg           ovs_first;
+    reg           ovs_begin;
 
     wire          seq_ahead = (up_row != {1'b0, cur_row} + 6'd1);
 
@@ -506,17 +543,17 @@ module neighbor_finder #(
 
     reg  [1:0]    side_final;
     reg  [8:0]    next_ptr [0:1];
-    reg  [8:0]    next_span [0:1];
-    reg  [8:0]    start_span [0:1];
+    reg  [8:0]    next_rest [0:1];
+    reg  [2:0]    next_need [0:1];
 
     always @* begin
-        for (s = 0; s < 2; s = s + 1) begin
+        for (integer s = 0; s < 2; s = s + 1) begin
             ovs_issue[s]     = ovs_busy & (ovs_issued[s] != ovs_need[s]);
             ovs_read_addr[s] = ovs_ptr[s][7:0] + {5'd0, ovs_issued[s]};
             next_ptr[s]      = ovs_ptr[s] + SLOT_STEP;
-            next_span[s]     = ovs_end[s] - next_ptr[s];
-            start_span[s]    = ovs_end[s] - {1'b0, ovs_start[s]};
-            side_final[s]    = ~ovs_over[s] | ovs_beyond[s] | (next_ptr[s] >= ovs_end[s]);
+            next_rest[s]     = ovs_rest[s] - SLOT_STEP;
+            next_need[s]     = (ovs_rest[s] > 2 * SLOT_STEP) ? SLOT_COUNT : next_rest[s][2:0];
+            side_final[s]    = ~ovs_over[s] | ovs_beyond[s] | (ovs_rest[s] <= SLOT_STEP);
         end
     end
 
@@ -536,44 +573,48 @@ module neighbor_finder #(
             ovs_busy  <= 1'b0;
             ovs_over  <= 2'd0;
             ovs_first <= 1'b0;
-            for (s = 0; s < 2; s = s + 1) begin
+            ovs_begin <= 1'b0;
+            for (integer s = 0; s < 2; s = s + 1) begin
                 ovs_need[s]    <= 3'd0;
                 ovs_issued[s]  <= 3'd0;
                 ovs_arrived[s] <= 3'd0;
             end
         end else if (restart) begin
-            ovs_busy <= 1'b0;
-            for (s = 0; s < 2; s = s + 1) begin
+            ovs_busy  <= 1'b0;
+            ovs_begin <= 1'b0;
+            for (integer s = 0; s < 2; s = s + 1) begin
                 ovs_need[s]    <= 3'd0;
                 ovs_issued[s]  <= 3'd0;
                 ovs_arrived[s] <= 3'd0;
             end
         end else if (ovs_go) begin
             ovs_busy  <= 1'b1;
+            ovs_begin <= 1'b1;
             ovs_over  <= side_over;
             ovs_first <= 1'b1;
-            for (s = 0; s < 2; s = s + 1) begin
+            for (integer s = 0; s < 2; s = s + 1) begin
                 ovs_need[s]    <= side_over[s] ? SLOT_COUNT : 3'd0;
                 ovs_issued[s]  <= 3'd0;
                 ovs_arrived[s] <= 3'd0;
             end
         end else if (ovs_fire) begin
+            ovs_begin <= 1'b0;
             ovs_busy  <= ~ovs_last;
             ovs_first <= 1'b0;
-            for (s = 0; s < 2; s = s + 1) begin
+            for (integer s = 0; s < 2; s = s + 1) begin
                 ovs_issued[s]  <= 3'd0;
                 ovs_arrived[s] <= 3'd0;
             end
             if (next_down) begin
-                ovs_need[0] <= (next_span[0] > SLOT_STEP) ? SLOT_COUNT : next_span[0][2:0];
+                ovs_need[0] <= next_need[0];
                 ovs_need[1] <= 3'd0;
             end else if (next_up) begin
-                ovs_need[1] <= (next_span[1] > SLOT_STEP) ? SLOT_COUNT : next_span[1][2:0];
-                ovs_need[0] <= ~ovs_over[0] ? 3'd0 :
-                               (start_span[0] > SLOT_STEP) ? SLOT_COUNT : start_span[0][2:0];
+                ovs_need[1] <= next_need[1];
+                ovs_need[0] <= ovs_over[0] ? SLOT_COUNT : 3'd0;
             end
         end else begin
-            for (s = 0; s < 2; s = s + 1) begin
+            ovs_begin <= 1'b0;
+            for (integer s = 0; s < 2; s = s + 1) begin
                 ovs_issued[s]  <= ovs_issued[s] + {2'd0, ovs_issue[s]};
                 ovs_arrived[s] <= ovs_arrived[s] + {2'd0, arrival[s]};
             end
@@ -582,24 +623,28 @@ module neighbor_finder #(
 
     always @(posedge clk) begin
         if (ovs_go) begin
-            for (s = 0; s < 2; s = s + 1) begin
+            ovs_down_rest <= row_end[0] - {1'b0, window[0][7:0]};
+            for (integer s = 0; s < 2; s = s + 1) begin
                 ovs_start[s]  <= window[s*SLOTS][7:0];
                 ovs_ptr[s]    <= {1'b0, window[s*SLOTS][7:0]};
-                ovs_end[s]    <= row_end[s];
+                ovs_rest[s]   <= row_end[s] - {1'b0, window[s*SLOTS][7:0]};
                 ovs_beyond[s] <= 1'b0;
             end
         end else if (ovs_fire) begin
             if (next_down) begin
                 ovs_ptr[0]    <= next_ptr[0];
+                ovs_rest[0]   <= next_rest[0];
                 ovs_beyond[0] <= 1'b0;
             end else if (next_up) begin
                 ovs_ptr[1]    <= next_ptr[1];
+                ovs_rest[1]   <= next_rest[1];
                 ovs_beyond[1] <= 1'b0;
                 ovs_ptr[0]    <= {1'b0, ovs_start[0]};
+                ovs_rest[0]   <= ovs_down_rest;
                 ovs_beyond[0] <= 1'b0;
             end
         end else begin
-            for (s = 0; s < 2; s = s + 1) begin
+            for (integer s = 0; s < 2; s = s + 1) begin
                 if (arrival[s] & ({1'b0, read_entry[2*s][25:18]} > cur_high)) begin
                     ovs_beyond[s] <= 1'b1;
                 end
@@ -630,12 +675,12 @@ module neighbor_finder #(
     reg  [10:0]           arrival_time [0:1];
 
     always @* begin
-        for (s = 0; s < 2; s = s + 1) begin
+        for (integer s = 0; s < 2; s = s + 1) begin
             win_base[s] = 8'd0;
-            for (k = SLOTS - 1; k >= 0; k = k - 1) begin
+            for (integer k = SLOTS - 1; k >= 0; k = k - 1) begin
                 win_pad[s*SLOTS+k]  = {1'b0, window[s*SLOTS+k][25:18]} - {1'b0, cur_pad};
                 win_time[s*SLOTS+k] = {1'b0, window[s*SLOTS+k][17:8]} - {1'b0, cur_time};
-                win_cand[s*SLOTS+k] = window_valid[s*SLOTS+k] & row_match(s == 1, window[s*SLOTS+k][30:26], {1'b0, cur_row});
+                win_cand[s*SLOTS+k] = window_valid[s*SLOTS+k] & class_match(window[s*SLOTS+k][30:26], cand_row[s], cand_none[s]);
                 if (win_cand[s*SLOTS+k]) begin
                     win_base[s] = window[s*SLOTS+k][7:0] - k[7:0];
                 end
@@ -653,31 +698,34 @@ module neighbor_finder #(
         end
     end
 
+    // The snapshot follows the windows in every cycle without an
+    // over-slot center, so the center decision only has to raise
+    // snap_fire. An over-slot center clears its over sides a cycle later.
     always @(posedge clk) begin
-        if (evaluate | ovs_go) begin
+        if (~ovs_busy) begin
             snap_addr <= cur_addr;
             snap_row  <= cur_row;
         end
-        for (s = 0; s < 2; s = s + 1) begin
-            if (evaluate | (ovs_go & ~side_over[s])) begin
+        for (integer s = 0; s < 2; s = s + 1) begin
+            if (~ovs_busy) begin
                 snap_base[s] <= win_base[s];
-                for (k = 0; k < SLOTS; k = k + 1) begin
-                    snap_pad[(s*SLOTS+k)*9 +: 9]   <= win_pad[s*SLOTS+k];
+                for (integer k = 0; k < SLOTS; k = k + 1) begin
+                    snap_pad[(s*SLOTS+k)*9 +: 9]    <= win_pad[s*SLOTS+k];
                     snap_time[(s*SLOTS+k)*11 +: 11] <= win_time[s*SLOTS+k];
                     snap_cand[s*SLOTS+k]            <= win_cand[s*SLOTS+k];
                 end
-            end else if (ovs_go) begin
-                snap_base[s] <= window[s*SLOTS][7:0];
-                for (k = 0; k < SLOTS; k = k + 1) begin
+            end else if (ovs_begin & ovs_over[s]) begin
+                snap_base[s] <= ovs_start[s];
+                for (integer k = 0; k < SLOTS; k = k + 1) begin
                     snap_cand[s*SLOTS+k] <= 1'b0;
                 end
             end else if ((s == 0) ? (next_down | (next_up & ovs_over[0])) : next_up) begin
                 snap_base[s] <= (next_up & (s == 0)) ? ovs_start[0] : next_ptr[s][7:0];
-                for (k = 0; k < SLOTS; k = k + 1) begin
+                for (integer k = 0; k < SLOTS; k = k + 1) begin
                     snap_cand[s*SLOTS+k] <= 1'b0;
                 end
             end else if (arrival[s]) begin
-                for (k = 0; k < SLOTS; k = k + 1) begin
+                for (integer k = 0; k < SLOTS; k = k + 1) begin
                     if (ovs_arrived[s] == k[2:0]) begin
                         snap_pad[(s*SLOTS+k)*9 +: 9]    <= arrival_pad[s];
                         snap_time[(s*SLOTS+k)*11 +: 11] <= arrival_time[s];
@@ -818,7 +866,7 @@ module neighbor_finder #(
         if (!rst_n) begin
             lb_wr_en <= 4'd0;
         end else begin
-            for (i = 0; i < 4; i = i + 1) begin
+            for (integer i = 0; i < 4; i = i + 1) begin
                 lb_wr_en[i] <= link_write & (res_row[1:0] == i[1:0]);
             end
         end
@@ -835,23 +883,29 @@ module neighbor_finder #(
     assign done_now = active & seq_finished & ~ovs_busy & (links_written == center_total)
                     & (lb_wr_en == 4'd0) & (fr_en == 3'd0) & (rd_en_1 == 3'd0) & (rd_en_2 == 3'd0);
 
-    // lowest row with a read still to issue, counting the reads driven now
-    wire        active_next  = (active | restart) & ~done_now;
-    wire        entered_next = ~restart & (entered | advance);
-    wire [5:0]  up_next      = restart ? 6'd0 : up_eff;
-    wire        down_pending = ~restart & ((left_eff[0] - {8'd0, issue[0]}) != 9'd0);
-    wire [5:0]  seq_floor    = ~active_next                      ? 6'd32 :
-                               (~entered_next | (up_next == 6'd0)) ? 6'd0 :
-                               down_pending                      ? up_next - 6'd2 :
-                                                                   up_next - 6'd1;
-    wire        ovs_next     = ~restart & (ovs_go | (ovs_busy & ~(ovs_fire & ovs_last)));
-    wire [5:0]  ovs_floor    = (cur_row == 5'd0) ? 6'd0 : {1'b0, cur_row} - 6'd1;
-    wire [5:0]  floor_next   = (ovs_next & (ovs_floor < seq_floor)) ? ovs_floor : seq_floor;
+    // Lowest row with a read still to issue, counting the reads driven
+    // now. Both cases of the slot advance are formed from registers and
+    // picked last, because the loader needs the floor without delay.
+    wire        active_next   = (active | restart) & ~done_now;
+    wire        stay_pending  = ~left_zero[0] & ~(down_one & issue[0]);
+    wire [5:0]  floor_stay    = ~entered     ? 6'd0 :
+                                stay_pending ? up_row - 6'd2 :
+                                (up_row == 6'd0) ? 6'd0 : up_row - 6'd1;
+    wire        new_pending   = has_center & (n_c != 9'd0) & ~((n_c == 9'd1) & credit_ok[0]);
+    wire [5:0]  floor_advance = (target == 6'd0) ? 6'd0 :
+                                new_pending      ? target - 6'd2 :
+                                                   target - 6'd1;
+    wire [5:0]  seq_floor     = restart      ? 6'd0 :
+                                ~active_next ? 6'd32 :
+                                advance      ? floor_advance :
+                                               floor_stay;
+    wire        ovs_next      = ~restart & (ovs_go | (ovs_busy & ~(ovs_fire & ovs_last)));
+    wire [5:0]  ovs_floor     = (cur_row == 5'd0) ? 6'd0 : {1'b0, cur_row} - 6'd1;
+    wire [5:0]  floor_next    = (ovs_next & (ovs_floor < seq_floor)) ? ovs_floor : seq_floor;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active           <= 1'b1;
-            centers_done     <= 11'd0;
             links_written    <= 11'd0;
             finder_row_floor <= 6'd0;
             over_slot        <= 1'b0;
@@ -862,10 +916,8 @@ module neighbor_finder #(
             over_slot        <= ovs_go & ~restart;
             finder_done      <= done_now;
             if (restart) begin
-                centers_done  <= 11'd0;
                 links_written <= 11'd0;
             end else begin
-                centers_done  <= centers_done + {10'd0, consume_cur};
                 links_written <= links_written + {10'd0, link_write};
             end
         end
