@@ -143,9 +143,13 @@ module seeder_tb;
     real         clk_period = 7.30;
     real         timeout_us = 4000.0;
     int unsigned random_state = 32'h2545_F491;
-    int          error_count;
-    bit          random_phase;
-    bit          checks_on;
+    int          error_count = '0;
+    bit          random_phase = '0;
+    bit          checks_on = '0;
+    real         core_asserted_at = 0.0;
+    real         core_released_at = 0.0;
+    real         slow_asserted_at = 0.0;
+    real         link_asserted_at = 0.0;
 
     function automatic int unsigned next_random();
         random_state ^= random_state << 13;
@@ -162,7 +166,7 @@ module seeder_tb;
         return {next_random(), next_random(), next_random(), next_random()};
     endfunction
 
-    bit stop_request;
+    bit stop_request = '0;
 
     task automatic fail(input string message);
         error_count++;
@@ -187,10 +191,10 @@ module seeder_tb;
     //  Clocks
     // =======================================================================
 
-    bit  clocks_go;
-    real clk_phase;
-    real link_phase;
-    real sc_phase;
+    bit  clocks_go = '0;
+    real clk_phase = 0.0;
+    real link_phase = 0.0;
+    real sc_phase = 0.0;
 
     // Each clock runs from absolute edge times, so the rounding of half
     // periods to the time precision never accumulates.
@@ -235,9 +239,9 @@ module seeder_tb;
     logic [63:0] seed_mem [0:MAX_SEEDS-1];
     logic [31:0] meta     [0:15];
     string       case_name;
-    int          case_hits;
-    int          case_seeds;
-    int          case_slices;
+    int          case_hits = '0;
+    int          case_seeds = '0;
+    int          case_slices = '0;
 
     task automatic load_case(input string name);
         int lasts;
@@ -295,18 +299,18 @@ module seeder_tb;
     //  Core clock monitors
     // =======================================================================
 
-    int unsigned clk_cycle;
-    int          core_resets;
-    bit          work_pending;
-    int          stuck_cycles;
+    int unsigned clk_cycle = '0;
+    int          core_resets = '0;
+    bit          work_pending = '0;
+    int          stuck_cycles = '0;
 
-    bit          seed_expecting;
-    int          seed_expected;
-    int          seed_received;
-    int unsigned seed_cycle_last;
-    bit          seed_waiting;
-    logic [63:0] seed_waiting_data;
-    int          seeds_total;
+    bit          seed_expecting = '0;
+    int          seed_expected = '0;
+    int          seed_received = '0;
+    int unsigned seed_cycle_last = '0;
+    bit          seed_waiting = '0;
+    logic [63:0] seed_waiting_data = '0;
+    int          seeds_total = '0;
 
     always @(posedge clk) clk_cycle <= clk_cycle + 1;
 
@@ -338,8 +342,11 @@ module seeder_tb;
     always @(posedge clk) begin
         if (checks_on) begin
             if (!rst_n) begin
-                if (hit_ready)  fail("hit_ready high while rst_n is asserted");
-                if (seed_valid) fail("seed_valid high while rst_n is asserted");
+                // an edge at the very instant of the assertion still shows the old outputs
+                if ($realtime > core_asserted_at) begin
+                    if (hit_ready)  fail("hit_ready high while rst_n is asserted");
+                    if (seed_valid) fail("seed_valid high while rst_n is asserted");
+                end
                 seed_waiting = 1'b0;
             end else begin
                 if (seed_waiting && (!seed_valid || seed_data != seed_waiting_data))
@@ -371,7 +378,7 @@ module seeder_tb;
     // =======================================================================
 
     int ready_mode = READY_HIGH;
-    int ready_hold;
+    int ready_hold = '0;
 
     always @(posedge clk) begin
         #(SKEW);
@@ -397,17 +404,17 @@ module seeder_tb;
     //  Hit feed
     // =======================================================================
 
-    bit          feed_abort;
-    bit          hold_last;
-    int          hits_accepted;
-    int          slice_now;
-    int          slice_hits;
-    int unsigned slice_first_cycle [0:MAX_SLICES-1];
-    int unsigned slice_last_cycle  [0:MAX_SLICES-1];
-    int          slice_seeds_before [0:MAX_SLICES-1];
-    int          slice_seed_count [0:MAX_SLICES-1];
-    int unsigned slice_seed_last [0:MAX_SLICES-1];
-    int          slice_base;
+    bit          feed_abort = '0;
+    bit          hold_last = '0;
+    int          hits_accepted = '0;
+    int          slice_now = '0;
+    int          slice_hits = '0;
+    int unsigned slice_first_cycle [0:MAX_SLICES-1] = '{default: '0};
+    int unsigned slice_last_cycle  [0:MAX_SLICES-1] = '{default: '0};
+    int          slice_seeds_before [0:MAX_SLICES-1] = '{default: '0};
+    int          slice_seed_count [0:MAX_SLICES-1] = '{default: '0};
+    int unsigned slice_seed_last [0:MAX_SLICES-1] = '{default: '0};
+    int          slice_base = '0;
 
     always @(posedge clk) begin
         #(SKEW);
@@ -434,7 +441,9 @@ module seeder_tb;
     // Called at a clk edge, and returns a little after one
     task automatic feed_hits(input int gap_mode, input int options);
         int index;
+        int slice_start;
         index = 0;
+        slice_start = 0;
         #(SKEW);
         while (index < case_hits && !feed_abort) begin
             if (gap_mode == GAPS_RANDOM && pick(5) == 0) begin
@@ -461,8 +470,12 @@ module seeder_tb;
                 @(posedge clk);
                 slice_seed_count[slice_now-1] = seed_received - slice_seeds_before[slice_now-1];
                 slice_seed_last[slice_now-1] = seed_cycle_last;
+                if ((options & OPT_BINS) != 0)
+                    check_bins(slice_start, index, slice_seeds_before[slice_now-1], slice_seed_count[slice_now-1]);
+                @(posedge clk);
                 #(SKEW);
             end
+            if (hit_mem[index][47]) slice_start = index + 1;
             index++;
         end
         #(SKEW);
@@ -474,12 +487,12 @@ module seeder_tb;
     //  Register port master
     // =======================================================================
 
-    int    reg_tickets;
-    int    reg_serving;
-    bit    reg_abandon;
-    real   reg_ack_time;
+    int    reg_tickets = '0;
+    int    reg_serving = '0;
+    bit    reg_abandon = '0;
+    real   reg_ack_time = 0.0;
     event  reg_request_raised;
-    int    reg_transfers;
+    int    reg_transfers = '0;
 
     always @(posedge sc_clk) begin
         #(SKEW);
@@ -499,12 +512,12 @@ module seeder_tb;
         reg_abandon = 1'b1;
     end
 
-    bit          request_write;
-    logic [7:0]  request_index;
-    logic [31:0] request_data;
-    logic [31:0] request_result;
-    int          request_outcome;
-    bit          request_open;
+    bit          request_write = '0;
+    logic [7:0]  request_index = '0;
+    logic [31:0] request_data = '0;
+    logic [31:0] request_result = '0;
+    int          request_outcome = '0;
+    bit          request_open = '0;
 
     // One process drives every transfer, and clients are served in order
     initial begin : register_master
@@ -622,12 +635,12 @@ module seeder_tb;
     //  Register handshake checker
     // =======================================================================
 
-    bit          sc_history;
-    logic        sc_last_req;
-    logic        sc_last_ack;
-    logic [31:0] sc_last_rdata;
-    int          core_low_edges;
-    int          core_recent;
+    bit          sc_history = '0;
+    logic        sc_last_req = '0;
+    logic        sc_last_ack = '0;
+    logic [31:0] sc_last_rdata = '0;
+    int          core_low_edges = '0;
+    int          core_recent = '0;
 
     always @(posedge sc_clk) begin
         if (checks_on) begin
@@ -637,7 +650,7 @@ module seeder_tb;
 
             // An acknowledge may still leave the synchronizer in the first
             // three sc_clk edges of rst_n, before the synchronized reset clears it.
-            if (!sc_rst_n && sc_ack)
+            if (!sc_rst_n && sc_ack && $realtime > slow_asserted_at)
                 fail("sc_ack high while sc_rst_n is asserted");
             else if (core_low_edges > 3 && sc_ack)
                 fail("sc_ack high while rst_n is asserted");
@@ -662,16 +675,16 @@ module seeder_tb;
     //  Pass-through driver and checker
     // =======================================================================
 
-    bit           raw_bursts;
-    int           raw_left;
-    int           raw_gap;
-    int           raw_length_index;
-    int           raw_words_in;
-    int           raw_words_checked;
-    int           raw_bursts_sent [0:2];
-    logic [128:0] raw_stage [0:1];
-    int           link_quiet;
-    bit           link_fell;
+    bit           raw_bursts = '0;
+    int           raw_left = '0;
+    int           raw_gap = '0;
+    int           raw_length_index = '0;
+    int           raw_words_in = '0;
+    int           raw_words_checked = '0;
+    int           raw_bursts_sent [0:2] = '{default: '0};
+    logic [128:0] raw_stage [0:1] = '{default: '0};
+    int           link_quiet = '0;
+    bit           link_fell = '0;
 
     always @(posedge link_clk) begin
         #(SKEW);
@@ -705,7 +718,8 @@ module seeder_tb;
     always @(posedge link_clk) begin
         if (checks_on) begin
             if (!link_rst_n) begin
-                if (raw_out_valid) fail("raw_out_valid high while link_rst_n is asserted");
+                if (raw_out_valid && $realtime > link_asserted_at)
+                    fail("raw_out_valid high while link_rst_n is asserted");
             end else if (link_quiet > 0) begin
                 if (raw_out_valid && !(raw_stage[1][128] && raw_out_data == raw_stage[1][127:0]))
                     fail($sformatf("pass-through word %h invented or altered after a link reset", raw_out_data));
@@ -738,9 +752,6 @@ module seeder_tb;
     //  Resets
     // =======================================================================
 
-    real core_asserted_at;
-    real core_released_at;
-
     task automatic idle_inputs();
         random_phase = 1'b0;
         hit_valid = 1'b0;
@@ -754,8 +765,14 @@ module seeder_tb;
             rst_n = 1'b0;
             core_asserted_at = $realtime;
         end
-        if (slow) sc_rst_n = 1'b0;
-        if (link) link_rst_n = 1'b0;
+        if (slow) begin
+            sc_rst_n = 1'b0;
+            slow_asserted_at = $realtime;
+        end
+        if (link) begin
+            link_rst_n = 1'b0;
+            link_asserted_at = $realtime;
+        end
         if (core || slow) #(CORE_RESET_NS);
         else #(LINK_RESET_NS);
         if (core) core_released_at = $realtime;
@@ -797,8 +814,8 @@ module seeder_tb;
     //  Case runner
     // =======================================================================
 
-    bit   case_done;
-    logic [31:0] counters_expected [0:5];
+    bit   case_done = '0;
+    logic [31:0] counters_expected [0:5] = '{default: '0};
 
     task automatic configure_case();
         reg_write(REG_PAD_WINDOW, meta[0]);
@@ -859,40 +876,44 @@ module seeder_tb;
                            seen[0], seen[1], seen[2], seen[3]));
     endtask
 
-    // Bin directory of the case's last slice after its sweep, with the
-    // start list over its first entries
-    task automatic check_bins();
+    // Bin directory of a finished slice, with its start list over the
+    // first entries
+    task automatic check_bins(input int first, input int last, input int first_seed, input int seeds);
         logic [15:0] expected [0:255];
         logic [31:0] value;
         int fill [0:3];
-        int first;
         int row, pad, last_row, last_pad, bank;
-        bit stored_any;
+        bit in_order_seen;
+        bit pending;
 
-        first = 0;
-        for (int i = 0; i < case_hits - 1; i++)
-            if (hit_mem[i][47]) first = i + 1;
+        pending = work_pending;
+        work_pending = 1'b0;
         for (int a = 0; a < 256; a++) expected[a] = 16'hFF00;
         fill = '{0, 0, 0, 0};
-        stored_any = 1'b0;
+        in_order_seen = 1'b0;
         last_row = 0;
         last_pad = 0;
-        for (int i = first; i < case_hits; i++) begin
+        for (int i = first; i <= last; i++) begin
             row = hit_mem[i][46:42];
             pad = hit_mem[i][41:34];
             bank = row % 4;
-            if (fill[bank] == 256 || (stored_any && (row < last_row || (row == last_row && pad < last_pad))))
+
+            // an out-of-order hit is dropped, and a hit dropped on a full bank still counts as in order
+            if (in_order_seen && (row < last_row || (row == last_row && pad < last_pad)))
+                continue;
+            in_order_seen = 1'b1;
+            last_row = row;
+            last_pad = pad;
+            if (fill[bank] == 256)
                 continue;
             if (expected[row * 8 + pad / 32] == 16'hFF00)
                 expected[row * 8 + pad / 32][15:8] = fill[bank];
             expected[row * 8 + pad / 32][7:0] = fill[bank];
             fill[bank]++;
-            stored_any = 1'b1;
-            last_row = row;
-            last_pad = pad;
         end
-        for (int s = 0; s < case_seeds; s++)
-            expected[s] = {seed_mem[s][48:43], seed_mem[s][58:57], seed_mem[s][56:49]};
+        for (int s = 0; s < seeds; s++)
+            expected[s] = {seed_mem[first_seed + s][48:43], seed_mem[first_seed + s][58:57],
+                           seed_mem[first_seed + s][56:49]};
 
         reg_read(REG_STATUS, value);
         if (value[3:0] != 0) fail($sformatf("STATUS %h after the slice", value));
@@ -904,17 +925,18 @@ module seeder_tb;
             end
             reg_read(REG_BIN_DATA, value);
             if (value != {16'h0, expected[a]})
-                fail($sformatf("case %s: BIN_DATA at %0d reads %h, expected %h (%0s)", case_name, a, value,
-                               expected[a], a < case_seeds ? "start list" : "bin directory"));
+                fail($sformatf("case %s slice %0d: BIN_DATA at %0d reads %h, expected %h (%0s)", case_name,
+                               slice_now - 1, a, value, expected[a], a < seeds ? "start list" : "bin directory"));
         end
         reg_expect(REG_BIN_ADDR, 32'd255, "BIN_ADDR read back");
+        work_pending = pending;
     endtask
 
     string case_request_name;
-    int    case_request_gaps;
-    int    case_request_ready;
-    int    case_request_options;
-    bit    case_open;
+    int    case_request_gaps = '0;
+    int    case_request_ready = '0;
+    int    case_request_options = '0;
+    bit    case_open = '0;
 
     task automatic run_case(input string name, input int gap_mode, input int readiness, input int options);
         case_request_name = name;
@@ -1038,7 +1060,10 @@ module seeder_tb;
                                name, s, tail, meta[13]));
         end
 
-        if ((options & OPT_BINS) != 0 && case_slices >= 1) check_bins();
+        if ((options & OPT_BINS) != 0 && (options & OPT_BY_SLICE) == 0) begin
+            if (case_slices == 1) check_bins(0, case_hits - 1, 0, case_seeds);
+            else fail({"case ", name, ": the bin index check needs one slice at a time"});
+        end
         ready_mode = READY_HIGH;
     endtask
 
@@ -1138,6 +1163,7 @@ module seeder_tb;
 
         // status phases, counters and the bin index of a workload slice
         run_case("workload", GAPS_NONE, READY_HIGH, OPT_BOUND | OPT_STATUS | OPT_BINS);
+        run_case("dense", GAPS_NONE, READY_HIGH, OPT_BY_SLICE | OPT_BINS);
         for (int i = REG_HIT_COUNT; i <= REG_LAST; i++) reg_write(i, 32'h0);
         for (int i = REG_HIT_COUNT; i <= REG_LAST; i++) reg_write(i, 32'hFFFFFFFF);
         check_counters();
@@ -1470,6 +1496,7 @@ module seeder_tb;
             "passes": begin
                 test_case("hazards_p1");
                 test_case("hazards_p4");
+                test_case("tiny");
             end
             "stall":      test_stall();
             "rowwait":    test_case("rowwait");
