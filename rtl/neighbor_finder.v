@@ -67,6 +67,20 @@ module neighbor_finder #(
         end
     endfunction
 
+    // rows of the side's candidate row for a center row
+    function automatic row_is_cand;
+        input       up_side;
+        input [4:0] row;
+        input [4:0] center;
+        begin
+            if (up_side) begin
+                row_is_cand = ({1'b0, row} == {1'b0, center} + 6'd1);
+            end else begin
+                row_is_cand = ({1'b0, row} + 6'd1 == {1'b0, center});
+            end
+        end
+    endfunction
+
     // rows before the candidate row of the side
     function automatic row_older;
         input       up_side;
@@ -442,7 +456,9 @@ module neighbor_finder #(
     // lowest row a center still to come can have
     wire [5:0]    next_center_row = center_ready ? {1'b0, center_head[30:26]} : arrived_mark[1];
 
-    reg  [1:0]    shift;
+    reg  [1:0]    shift_keep;
+    reg  [1:0]    shift_next;
+    wire [1:0]    shift;
     reg  [1:0]    side_complete;
     reg  [1:0]    side_over;
     reg  [1:0]    head_valid;
@@ -454,6 +470,7 @@ module neighbor_finder #(
             reg [4:0]    oldest_row;
             reg [7:0]    oldest_pad;
             reg          oldest_stale;
+            reg          next_stale;
             reg          head_older;
             reg          head_need;
             reg          head_beyond;
@@ -467,8 +484,13 @@ module neighbor_finder #(
             head_need     = head_valid[s] & class_match(head[s][30:26], cand_row[s], cand_none[s])
                           & ({1'b0, head[s][25:18]} <= cur_high);
             head_beyond   = head_valid[s] & ~head_older & ~head_need;
-            shift[s]         = active & head_valid[s]
-                             & (~window_valid[s*SLOTS] | (cur_valid ? oldest_stale : row_older(s == 1, oldest_row, next_center_row)));
+            next_stale    = ~center_ready ? row_older(s == 1, oldest_row, next_center_row) :
+                            row_older(s == 1, oldest_row, {1'b0, center_head[30:26]})
+                          | (row_is_cand(s == 1, oldest_row, center_head[30:26])
+                             & ({1'b0, oldest_pad} + {1'b0, cfg_pad_window} < {1'b0, head_pad}));
+            shift_keep[s] = head_valid[s] & (~window_valid[s*SLOTS]
+                          | (cur_valid ? oldest_stale : row_older(s == 1, oldest_row, next_center_row)));
+            shift_next[s] = head_valid[s] & (~window_valid[s*SLOTS] | next_stale);
             side_complete[s] = head_beyond | (~head_valid[s] & (arrived_mark[2*s] > {1'b0, cur_row}));
             side_over[s]     = window_valid[s*SLOTS] & ~oldest_stale & head_need;
         end
@@ -509,6 +531,10 @@ module neighbor_finder #(
     // ------------------------------------------------------------------
 
     wire evaluate = active & cur_valid & ~ovs_busy & side_complete[0] & side_complete[1];
+    // A center evaluated now hands its window to the next center, so
+    // slot 0 may leave as soon as that center has passed it.
+    assign shift = {2{active}} & (evaluate ? shift_next : shift_keep);
+
     wire ovs_go   = active & cur_valid & ~ovs_busy & ~evaluate
                   & (side_over[0] | side_over[1])
                   & (side_complete[0] | side_over[0])
