@@ -117,48 +117,48 @@ module link_evolution (
     // ------------------------------------------------------------------
     //  Pipeline registers
     // ------------------------------------------------------------------
-    reg          s1_valid;
-    reg  [4:0]   s1_row;
-    reg  [7:0]   s1_address;
-    reg          s1_final;
+    reg          stage1_valid;
+    reg  [4:0]   stage1_row;
+    reg  [7:0]   stage1_address;
+    reg          stage1_final;
 
-    reg          s2_valid;
-    reg  [4:0]   s2_row;
-    reg  [7:0]   s2_address;
-    reg          s2_final;
+    reg          stage2_valid;
+    reg  [4:0]   stage2_row;
+    reg  [7:0]   stage2_address;
+    reg          stage2_final;
 
-    reg          s3_valid;
-    reg  [4:0]   s3_row;
-    reg  [7:0]   s3_address;
-    reg          s3_final;
-    reg          s3_up_valid;
-    reg  [7:0]   s3_up;
-    reg          s3_down_valid;
-    reg  [7:0]   s3_down;
-    reg          s3_collided;
+    reg          stage3_valid;
+    reg  [4:0]   stage3_row;
+    reg  [7:0]   stage3_address;
+    reg          stage3_final;
+    reg          stage3_up_valid;
+    reg  [7:0]   stage3_up;
+    reg          stage3_down_valid;
+    reg  [7:0]   stage3_down;
+    reg          stage3_collided;
 
-    reg          s4_valid;
-    reg  [4:0]   s4_row;
-    reg  [7:0]   s4_address;
-    reg          s4_final;
-    reg          s4_up_valid;
-    reg  [7:0]   s4_up;
-    reg          s4_down_valid;
-    reg  [7:0]   s4_down;
-    reg          s4_collided;
-    reg          s4_forward_recent;
-    reg          s4_forward_older;
+    reg          stage4_valid;
+    reg  [4:0]   stage4_row;
+    reg  [7:0]   stage4_address;
+    reg          stage4_final;
+    reg          stage4_up_valid;
+    reg  [7:0]   stage4_up;
+    reg          stage4_down_valid;
+    reg  [7:0]   stage4_down;
+    reg          stage4_collided;
+    reg          stage4_from_last;
+    reg          stage4_from_prior;
 
-    reg          fw1_valid;
-    reg  [1:0]   fw1_bank;
-    reg  [7:0]   fw1_address;
-    reg          fw1_up_valid;
-    reg  [7:0]   fw1_up;
-    reg  [5:0]   fw1_length;
+    reg          last_write_valid;
+    reg  [1:0]   last_write_bank;
+    reg  [7:0]   last_write_address;
+    reg          last_write_up_valid;
+    reg  [7:0]   last_write_up;
+    reg  [5:0]   last_write_length;
 
-    reg          fw2_up_valid;
-    reg  [7:0]   fw2_up;
-    reg  [5:0]   fw2_length;
+    reg          prior_write_up_valid;
+    reg  [7:0]   prior_write_up;
+    reg  [5:0]   prior_write_length;
 
     // ------------------------------------------------------------------
     //  Stage 4: keep decision and the two writes
@@ -177,38 +177,38 @@ module link_evolution (
     wire [5:0]   new_length;
     wire [31:0]  own_word_new;
 
-    assign own_bank   = s4_row[1:0];
-    assign below_bank = s4_row[1:0] - 2'd1;
+    assign own_bank   = stage4_row[1:0];
+    assign below_bank = stage4_row[1:0] - 2'd1;
     assign below_up_valid = lb_rd_data[below_bank*32 + 31];
     assign below_up       = lb_rd_data[below_bank*32 + 23 +: 8];
     assign below_length   = lb_rd_data[below_bank*32 + 8 +: 6];
 
-    assign neighbor_up_valid = s4_forward_recent ? fw1_up_valid :
-                               s4_forward_older  ? fw2_up_valid : below_up_valid;
-    assign neighbor_up       = s4_forward_recent ? fw1_up :
-                               s4_forward_older  ? fw2_up : below_up;
-    assign neighbor_length   = s4_forward_recent ? fw1_length :
-                               s4_forward_older  ? fw2_length : below_length;
+    assign neighbor_up_valid = stage4_from_last  ? last_write_up_valid :
+                               stage4_from_prior ? prior_write_up_valid : below_up_valid;
+    assign neighbor_up       = stage4_from_last  ? last_write_up :
+                               stage4_from_prior ? prior_write_up : below_up;
+    assign neighbor_length   = stage4_from_last  ? last_write_length :
+                               stage4_from_prior ? prior_write_length : below_length;
 
     // A down read that met a covered write is garbage, but that write came
     // from another hit keeping the neighbor, so the link is dropped. A
     // forwarded word is exact and wins over the collision.
-    assign trusted      = s4_forward_recent | s4_forward_older | ~s4_collided;
-    assign points_back  = neighbor_up_valid & (neighbor_up == s4_address);
-    assign keep         = s4_valid & s4_down_valid & points_back & trusted;
+    assign trusted      = stage4_from_last | stage4_from_prior | ~stage4_collided;
+    assign points_back  = neighbor_up_valid & (neighbor_up == stage4_address);
+    assign keep         = stage4_valid & stage4_down_valid & points_back & trusted;
     assign new_length   = keep ? (neighbor_length + 6'd1) : 6'd1;
-    assign own_word_new = {s4_up_valid, s4_up, keep, s4_down, new_length, 1'b0, s4_row, 2'b00};
+    assign own_word_new = {stage4_up_valid, stage4_up, keep, stage4_down, new_length, 1'b0, stage4_row, 2'b00};
 
     always @(*) begin
         for (b = 0; b < 4; b = b + 1) begin
             if (own_bank == b[1:0]) begin
-                lb_wr_en[b]          = s4_valid;
-                lb_wr_addr[b*8 +: 8]  = s4_address;
+                lb_wr_en[b]            = stage4_valid;
+                lb_wr_addr[b*8 +: 8]   = stage4_address;
                 lb_wr_data[b*32 +: 32] = own_word_new;
                 lb_wr_mask[b*32 +: 32] = 32'hFFFF_FFFF;
             end else begin
-                lb_wr_en[b]          = keep & (below_bank == b[1:0]);
-                lb_wr_addr[b*8 +: 8]  = s4_down;
+                lb_wr_en[b]            = keep & (below_bank == b[1:0]);
+                lb_wr_addr[b*8 +: 8]   = stage4_down;
                 lb_wr_data[b*32 +: 32] = COVERED_BIT;
                 lb_wr_mask[b*32 +: 32] = COVERED_BIT;
             end
@@ -227,14 +227,14 @@ module link_evolution (
     wire [7:0]   down_address;
     wire         collided;
 
-    assign own_up_valid   = lb_rd_data[s2_row[1:0]*32 + 31];
-    assign own_up         = lb_rd_data[s2_row[1:0]*32 + 23 +: 8];
-    assign own_down_flag  = lb_rd_data[s2_row[1:0]*32 + 22];
-    assign down_address   = lb_rd_data[s2_row[1:0]*32 + 14 +: 8];
-    assign own_down_valid = own_down_flag & (s2_row != 5'd0);
-    assign down_read      = s2_valid & own_down_valid;
-    assign down_bank      = s2_row[1:0] - 2'd1;
-    assign collided       = down_read & keep & (down_bank == below_bank) & (down_address == s4_down);
+    assign own_up_valid   = lb_rd_data[stage2_row[1:0]*32 + 31];
+    assign own_up         = lb_rd_data[stage2_row[1:0]*32 + 23 +: 8];
+    assign own_down_flag  = lb_rd_data[stage2_row[1:0]*32 + 22];
+    assign down_address   = lb_rd_data[stage2_row[1:0]*32 + 14 +: 8];
+    assign own_down_valid = own_down_flag & (stage2_row != 5'd0);
+    assign down_read      = stage2_valid & own_down_valid;
+    assign down_bank      = stage2_row[1:0] - 2'd1;
+    assign collided       = down_read & keep & (down_bank == below_bank) & (down_address == stage4_down);
 
     // ------------------------------------------------------------------
     //  Issue of the own read
@@ -251,14 +251,14 @@ module link_evolution (
     assign issue_bank     = issue_row[1:0];
     assign issue_address  = bank_pointer[issue_bank*8 +: 8];
     assign port_conflict  = down_read & (down_bank == issue_bank);
-    assign write_conflict = s4_valid & (((own_bank == issue_bank) & (s4_address == issue_address)) |
-                                        (s4_down_valid & (below_bank == issue_bank) & (s4_down == issue_address)));
+    assign write_conflict = stage4_valid & (((own_bank == issue_bank) & (stage4_address == issue_address))
+                                          | (stage4_down_valid & (below_bank == issue_bank) & (stage4_down == issue_address)));
     assign issue_now      = (mode == WALK) & issue_pending & ~port_conflict & ~write_conflict;
 
     wire         pipeline_empty;
     wire [3:0]   pass_next;
 
-    assign pipeline_empty = ~(s1_valid | s2_valid | s3_valid | s4_valid);
+    assign pipeline_empty = ~(stage1_valid | stage2_valid | stage3_valid | stage4_valid);
     assign pass_next      = {1'b0, pass_index} + 4'd2;
 
     // ------------------------------------------------------------------
@@ -266,10 +266,10 @@ module link_evolution (
     // ------------------------------------------------------------------
     reg  [8:0]   sweep_address;
     reg  [8:0]   sweep_end;
-    reg          sw1_valid;
-    reg  [7:0]   sw1_address;
-    reg          sw2_valid;
-    reg  [7:0]   sw2_address;
+    reg          sweep_valid_1;
+    reg  [7:0]   sweep_address_1;
+    reg          sweep_valid_2;
+    reg  [7:0]   sweep_address_2;
 
     reg  [1:0]   queue_head;
     reg  [1:0]   queue_tail;
@@ -296,19 +296,19 @@ module link_evolution (
     assign fill_high_23 = (fill_2 > fill_3) ? fill_2 : fill_3;
     assign fill_highest = (fill_high_01 > fill_high_23) ? fill_high_01 : fill_high_23;
 
-    assign in_flight   = {1'b0, queue_count} + {3'd0, sw1_valid} + {3'd0, sw2_valid};
+    assign in_flight   = {1'b0, queue_count} + {3'd0, sweep_valid_1} + {3'd0, sweep_valid_2};
     assign sweep_issue = (mode == SWEEP) & (sweep_address < sweep_end) & (in_flight < 4'd4);
 
     always @(*) begin
         for (b = 0; b < 4; b = b + 1) begin
             if (mode == SWEEP) begin
-                lb_rd_en[b]         = sweep_issue & ({1'b0, sweep_address[7:0]} < bank_fill[b*9 +: 9]);
+                lb_rd_en[b]          = sweep_issue & ({1'b0, sweep_address[7:0]} < bank_fill[b*9 +: 9]);
                 lb_rd_addr[b*8 +: 8] = sweep_address[7:0];
             end else if (down_read & (down_bank == b[1:0])) begin
-                lb_rd_en[b]         = 1'b1;
+                lb_rd_en[b]          = 1'b1;
                 lb_rd_addr[b*8 +: 8] = down_address;
             end else begin
-                lb_rd_en[b]         = issue_now & (issue_bank == b[1:0]);
+                lb_rd_en[b]          = issue_now & (issue_bank == b[1:0]);
                 lb_rd_addr[b*8 +: 8] = issue_address;
             end
         end
@@ -323,8 +323,8 @@ module link_evolution (
     always @(*) begin
         for (b = 0; b < 4; b = b + 1) begin
             top_length[b*6 +: 6] = lb_rd_data[b*32 + 8 +: 6];
-            top_found[b]         = sw2_valid
-                                 & ({1'b0, sw2_address} < bank_fill[b*9 +: 9])
+            top_found[b]         = sweep_valid_2
+                                 & ({1'b0, sweep_address_2} < bank_fill[b*9 +: 9])
                                  & ~lb_rd_data[b*32 + 7]
                                  & (lb_rd_data[b*32 + 8 +: 6] >= min_length);
         end
@@ -440,7 +440,7 @@ module link_evolution (
                     if (sweep_issue) begin
                         sweep_address <= sweep_address + 9'd1;
                     end
-                    if ((sweep_address >= sweep_end) && !sw1_valid && !sw2_valid && (queue_count == 3'd0)) begin
+                    if ((sweep_address >= sweep_end) && !sweep_valid_1 && !sweep_valid_2 && (queue_count == 3'd0)) begin
                         mode       <= IDLE;
                         sweep_done <= 1'b1;
                     end
@@ -467,90 +467,90 @@ module link_evolution (
     // ------------------------------------------------------------------
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s1_valid          <= 1'b0;
-            s1_row            <= 5'd0;
-            s1_address        <= 8'd0;
-            s1_final          <= 1'b0;
-            s2_valid          <= 1'b0;
-            s2_row            <= 5'd0;
-            s2_address        <= 8'd0;
-            s2_final          <= 1'b0;
-            s3_valid          <= 1'b0;
-            s3_row            <= 5'd0;
-            s3_address        <= 8'd0;
-            s3_final          <= 1'b0;
-            s3_up_valid       <= 1'b0;
-            s3_up             <= 8'd0;
-            s3_down_valid     <= 1'b0;
-            s3_down           <= 8'd0;
-            s3_collided       <= 1'b0;
-            s4_valid          <= 1'b0;
-            s4_row            <= 5'd0;
-            s4_address        <= 8'd0;
-            s4_final          <= 1'b0;
-            s4_up_valid       <= 1'b0;
-            s4_up             <= 8'd0;
-            s4_down_valid     <= 1'b0;
-            s4_down           <= 8'd0;
-            s4_collided       <= 1'b0;
-            s4_forward_recent <= 1'b0;
-            s4_forward_older  <= 1'b0;
-            fw1_valid         <= 1'b0;
-            fw1_bank          <= 2'd0;
-            fw1_address       <= 8'd0;
-            fw1_up_valid      <= 1'b0;
-            fw1_up            <= 8'd0;
-            fw1_length        <= 6'd0;
-            fw2_up_valid      <= 1'b0;
-            fw2_up            <= 8'd0;
-            fw2_length        <= 6'd0;
-            link_kept         <= 1'b0;
+            stage1_valid         <= 1'b0;
+            stage1_row           <= 5'd0;
+            stage1_address       <= 8'd0;
+            stage1_final         <= 1'b0;
+            stage2_valid         <= 1'b0;
+            stage2_row           <= 5'd0;
+            stage2_address       <= 8'd0;
+            stage2_final         <= 1'b0;
+            stage3_valid         <= 1'b0;
+            stage3_row           <= 5'd0;
+            stage3_address       <= 8'd0;
+            stage3_final         <= 1'b0;
+            stage3_up_valid      <= 1'b0;
+            stage3_up            <= 8'd0;
+            stage3_down_valid    <= 1'b0;
+            stage3_down          <= 8'd0;
+            stage3_collided      <= 1'b0;
+            stage4_valid         <= 1'b0;
+            stage4_row           <= 5'd0;
+            stage4_address       <= 8'd0;
+            stage4_final         <= 1'b0;
+            stage4_up_valid      <= 1'b0;
+            stage4_up            <= 8'd0;
+            stage4_down_valid    <= 1'b0;
+            stage4_down          <= 8'd0;
+            stage4_collided      <= 1'b0;
+            stage4_from_last     <= 1'b0;
+            stage4_from_prior    <= 1'b0;
+            last_write_valid     <= 1'b0;
+            last_write_bank      <= 2'd0;
+            last_write_address   <= 8'd0;
+            last_write_up_valid  <= 1'b0;
+            last_write_up        <= 8'd0;
+            last_write_length    <= 6'd0;
+            prior_write_up_valid <= 1'b0;
+            prior_write_up       <= 8'd0;
+            prior_write_length   <= 6'd0;
+            link_kept            <= 1'b0;
         end else begin
-            s1_valid   <= issue_now;
-            s1_row     <= issue_row;
-            s1_address <= issue_address;
-            s1_final   <= final_pass;
+            stage1_valid   <= issue_now;
+            stage1_row     <= issue_row;
+            stage1_address <= issue_address;
+            stage1_final   <= final_pass;
 
-            s2_valid   <= s1_valid;
-            s2_row     <= s1_row;
-            s2_address <= s1_address;
-            s2_final   <= s1_final;
+            stage2_valid   <= stage1_valid;
+            stage2_row     <= stage1_row;
+            stage2_address <= stage1_address;
+            stage2_final   <= stage1_final;
 
-            s3_valid      <= s2_valid;
-            s3_row        <= s2_row;
-            s3_address    <= s2_address;
-            s3_final      <= s2_final;
-            s3_up_valid   <= own_up_valid;
-            s3_up         <= own_up;
-            s3_down_valid <= own_down_valid;
-            s3_down       <= down_address;
-            s3_collided   <= collided;
+            stage3_valid      <= stage2_valid;
+            stage3_row        <= stage2_row;
+            stage3_address    <= stage2_address;
+            stage3_final      <= stage2_final;
+            stage3_up_valid   <= own_up_valid;
+            stage3_up         <= own_up;
+            stage3_down_valid <= own_down_valid;
+            stage3_down       <= down_address;
+            stage3_collided   <= collided;
 
             // neighbor written in this cycle or in the previous one
-            s4_valid          <= s3_valid;
-            s4_row            <= s3_row;
-            s4_address        <= s3_address;
-            s4_final          <= s3_final;
-            s4_up_valid       <= s3_up_valid;
-            s4_up             <= s3_up;
-            s4_down_valid     <= s3_down_valid;
-            s4_down           <= s3_down;
-            s4_collided       <= s3_collided;
-            s4_forward_recent <= s3_down_valid & s4_valid & (s3_row[1:0] - 2'd1 == s4_row[1:0]) & (s3_down == s4_address);
-            s4_forward_older  <= s3_down_valid & fw1_valid & (s3_row[1:0] - 2'd1 == fw1_bank) & (s3_down == fw1_address);
+            stage4_valid      <= stage3_valid;
+            stage4_row        <= stage3_row;
+            stage4_address    <= stage3_address;
+            stage4_final      <= stage3_final;
+            stage4_up_valid   <= stage3_up_valid;
+            stage4_up         <= stage3_up;
+            stage4_down_valid <= stage3_down_valid;
+            stage4_down       <= stage3_down;
+            stage4_collided   <= stage3_collided;
+            stage4_from_last  <= stage3_down_valid & stage4_valid & (stage3_row[1:0] - 2'd1 == stage4_row[1:0]) & (stage3_down == stage4_address);
+            stage4_from_prior <= stage3_down_valid & last_write_valid & (stage3_row[1:0] - 2'd1 == last_write_bank) & (stage3_down == last_write_address);
 
-            fw1_valid    <= s4_valid;
-            fw1_bank     <= own_bank;
-            fw1_address  <= s4_address;
-            fw1_up_valid <= s4_up_valid;
-            fw1_up       <= s4_up;
-            fw1_length   <= new_length;
+            last_write_valid    <= stage4_valid;
+            last_write_bank     <= own_bank;
+            last_write_address  <= stage4_address;
+            last_write_up_valid <= stage4_up_valid;
+            last_write_up       <= stage4_up;
+            last_write_length   <= new_length;
 
-            fw2_up_valid <= fw1_up_valid;
-            fw2_up       <= fw1_up;
-            fw2_length   <= fw1_length;
+            prior_write_up_valid <= last_write_up_valid;
+            prior_write_up       <= last_write_up;
+            prior_write_length   <= last_write_length;
 
-            link_kept <= keep & s4_final;
+            link_kept <= keep & stage4_final;
         end
     end
 
@@ -559,24 +559,24 @@ module link_evolution (
     // ------------------------------------------------------------------
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sw1_valid   <= 1'b0;
-            sw1_address <= 8'd0;
-            sw2_valid   <= 1'b0;
-            sw2_address <= 8'd0;
-            queue_head  <= 2'd0;
-            queue_tail  <= 2'd0;
-            queue_count <= 3'd0;
-            top_count   <= 9'd0;
+            sweep_valid_1   <= 1'b0;
+            sweep_address_1 <= 8'd0;
+            sweep_valid_2   <= 1'b0;
+            sweep_address_2 <= 8'd0;
+            queue_head      <= 2'd0;
+            queue_tail      <= 2'd0;
+            queue_count     <= 3'd0;
+            top_count       <= 9'd0;
             for (r = 0; r < 4; r = r + 1) begin
                 queue_mask[r]    <= 4'd0;
                 queue_length[r]  <= 24'd0;
                 queue_address[r] <= 8'd0;
             end
         end else begin
-            sw1_valid   <= sweep_issue;
-            sw1_address <= sweep_address[7:0];
-            sw2_valid   <= sw1_valid;
-            sw2_address <= sw1_address;
+            sweep_valid_1   <= sweep_issue;
+            sweep_address_1 <= sweep_address[7:0];
+            sweep_valid_2   <= sweep_valid_1;
+            sweep_address_2 <= sweep_address_1;
 
             if (list_write) begin
                 queue_mask[queue_head] <= head_rest;
@@ -588,7 +588,7 @@ module link_evolution (
             if (queue_push) begin
                 queue_mask[queue_tail]    <= top_found;
                 queue_length[queue_tail]  <= top_length;
-                queue_address[queue_tail] <= sw2_address;
+                queue_address[queue_tail] <= sweep_address_2;
                 queue_tail                <= queue_tail + 2'd1;
             end
             queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
@@ -602,6 +602,8 @@ module link_evolution (
     // ------------------------------------------------------------------
     //  Checks
     // ------------------------------------------------------------------
+    // An own read never meets a write of its address, and a down read that
+    // meets one is either forwarded or marked as a collision.
     always @(posedge clk) begin
         if (issue_now) begin
             assert (!(lb_wr_en[issue_bank] && (lb_wr_addr[issue_bank*8 +: 8] == issue_address)));
