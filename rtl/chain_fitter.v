@@ -74,8 +74,9 @@ module chain_fitter (
     reg          slot;
     reg  [5:0]   steps_left   [0:1];
     reg          done         [0:1];
-    reg          b_pending    [0:1];
+    reg          sum_pending  [0:1];
 
+    // sums of x and t over the walk, and the sums of those sums
     reg  signed [13:0] sum_pad        [0:1];
     reg  signed [17:0] run_pad        [0:1];
     reg         [14:0] sum_time       [0:1];
@@ -148,9 +149,9 @@ module chain_fitter (
 
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
-            hb_en[i]            = walker_issue & (issue_bank == i[1:0]);
+            hb_en[i]             = walker_issue & (issue_bank == i[1:0]);
             hb_addr[i*8 +: 8]    = issue_address;
-            lb_rd_en[i]         = walker_issue & (issue_bank == i[1:0]);
+            lb_rd_en[i]          = walker_issue & (issue_bank == i[1:0]);
             lb_rd_addr[i*8 +: 8] = issue_address;
         end
     end
@@ -438,7 +439,7 @@ module chain_fitter (
             for (w = 0; w < 2; w = w + 1) begin
                 steps_left[w]      <= 6'd0;
                 done[w]            <= 1'b0;
-                b_pending[w]       <= 1'b0;
+                sum_pending[w]       <= 1'b0;
                 sum_pad[w]         <= 14'sd0;
                 run_pad[w]         <= 18'sd0;
                 sum_time[w]        <= 15'd0;
@@ -488,11 +489,11 @@ module chain_fitter (
 
             for (w = 0; w < 2; w = w + 1) begin
                 // running sums, a step every other cycle
-                if (b_pending[w]) begin
+                if (sum_pending[w]) begin
                     run_pad[w]  <= run_pad[w] + {{4{sum_pad[w][13]}}, sum_pad[w]};
                     run_time[w] <= run_time[w] + {4'd0, sum_time[w]};
                 end
-                b_pending[w] <= capture_valid & (capture_walker == w[0]) & ~capture_last;
+                sum_pending[w] <= capture_valid & (capture_walker == w[0]) & ~capture_last;
 
                 if (capture_valid && (capture_walker == w[0])) begin
                     if (capture_first) begin
