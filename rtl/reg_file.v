@@ -141,46 +141,48 @@ module reg_file (
     //  Counters
     // ------------------------------------------------------------------
 
-    // Event pulses are registered first to keep unit logic off the adders
-    reg [5:0]  events;
-    reg [31:0] hit_count;
-    reg [31:0] drop_count;
-    reg [31:0] over_count;
-    reg [31:0] link_count;
-    reg [31:0] seed_count;
-    reg [31:0] slice_count;
+    // Event pulses are registered first to keep unit logic off the adders.
+    // Each counter is split into halves, and the upper half counts on a flag
+    // that marks the lower half full, so no carry crosses all 32 bits.
+    reg [5:0] events;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            events      <= 6'd0;
-            hit_count   <= 32'd0;
-            drop_count  <= 32'd0;
-            over_count  <= 32'd0;
-            link_count  <= 32'd0;
-            seed_count  <= 32'd0;
-            slice_count <= 32'd0;
+            events <= 6'd0;
         end else begin
             events <= {slice_done, seed_accepted, link_kept, over_slot, hit_dropped, hit_stored};
-            if (events[0]) begin
-                hit_count <= hit_count + 32'd1;
-            end
-            if (events[1]) begin
-                drop_count <= drop_count + 32'd1;
-            end
-            if (events[2]) begin
-                over_count <= over_count + 32'd1;
-            end
-            if (events[3]) begin
-                link_count <= link_count + 32'd1;
-            end
-            if (events[4]) begin
-                seed_count <= seed_count + 32'd1;
-            end
-            if (events[5]) begin
-                slice_count <= slice_count + 32'd1;
-            end
         end
     end
+
+    genvar index;
+    generate
+        for (index = 0; index < 6; index = index + 1) begin : g_counter
+            reg [15:0] low;
+            reg [15:0] high;
+            reg        low_full;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    low      <= 16'd0;
+                    high     <= 16'd0;
+                    low_full <= 1'b0;
+                end else if (events[index]) begin
+                    low      <= low + 16'd1;
+                    low_full <= (low == 16'hFFFE);
+                    if (low_full) begin
+                        high <= high + 16'd1;
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    wire [31:0] hit_count   = {g_counter[0].high, g_counter[0].low};
+    wire [31:0] drop_count  = {g_counter[1].high, g_counter[1].low};
+    wire [31:0] over_count  = {g_counter[2].high, g_counter[2].low};
+    wire [31:0] link_count  = {g_counter[3].high, g_counter[3].low};
+    wire [31:0] seed_count  = {g_counter[4].high, g_counter[4].low};
+    wire [31:0] slice_count = {g_counter[5].high, g_counter[5].low};
 
     // ------------------------------------------------------------------
     //  Read mux
