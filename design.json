@@ -69,7 +69,17 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=uneven",
+      "+test=sparse",
+      "+test=dense",
+      "+test=config",
+      "+test=passes",
+      "+test=stall",
+      "+test=rowwait",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_loop"
     ]
   },
   "spec": "doc/specification.rst",
