@@ -1077,10 +1077,11 @@ module seeder_tb;
         run_case("workload", GAPS_NONE, READY_HIGH, OPT_BOUND | OPT_FIGURES);
     endtask
 
-    // Each case once plain and bounded, once with gaps and seed stalls
+    // Each case once plain, one slice at a time and bounded, then once back
+    // to back with gaps and seed stalls
     task automatic test_case(input string name);
         reset_all();
-        run_case(name, GAPS_NONE, READY_HIGH, OPT_BOUND);
+        run_case(name, GAPS_NONE, READY_HIGH, OPT_BOUND | OPT_BY_SLICE);
         reset_all();
         run_case(name, GAPS_RANDOM, READY_RANDOM, 0);
     endtask
