@@ -3,7 +3,7 @@
 // ======================================================================
 
 module seeder #(
-    parameter SLOTS = 4
+    parameter SLOTS = 3
 ) (
     input  wire         clk,
     input  wire         rst_n,
