@@ -787,7 +787,7 @@ def emit(case, slots, directory):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--slots", type=int, default=4, choices=(3, 4, 5))
+    parser.add_argument("--slots", type=int, default=3, choices=(3, 4, 5))
     parser.add_argument("--out", default=os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     arguments = parser.parse_args()
