@@ -417,7 +417,7 @@ class Slice:
 class Seeder:
     """Register file, counters and the stream of slices."""
 
-    def __init__(self, slots=4):
+    def __init__(self, slots=3):
         if not 3 <= slots <= 5:
             raise ValueError("SLOTS must be 3 to 5")
         self.slots = slots
@@ -645,7 +645,7 @@ def main():
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--case", action="append", default=[],
                         help="case stem, e.g. tests/cases/workload")
-    parser.add_argument("--slots", type=int, default=4)
+    parser.add_argument("--slots", type=int, default=3)
     arguments = parser.parse_args()
     if not arguments.selftest and not arguments.case:
         parser.error("nothing to do")
