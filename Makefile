@@ -78,12 +78,13 @@ place: global-place
 
 # ---- Continuous integration --------------------------------------------------
 # Through global placement, then the flow's own checks in each mode.
+CI_MODES ?= func shift
 ci-flow: global-place
 	@ODB=$(OUT)/5_1_global_place.odb $(OPENROAD) -log $(OUT)/logs/ci_floorplan.log scripts/check_floorplan.tcl
-	@for mode in func shift; do \
+	@for mode in $(CI_MODES); do \
 	  MODE=$$mode STAGE_ODB=$(OUT)/5_1_global_place.odb \
-	    $(OPENROAD) -log $(OUT)/logs/ci_$$mode.log flow/ci_checks.tcl || exit 1; \
-	  if grep -E 'STA-0[0-9]{3}.*not found' $(OUT)/logs/ci_$$mode.log; then \
+	    $(OPENROAD) -log $(OUT)/logs/ci_$$(basename $$mode).log flow/ci_checks.tcl || exit 1; \
+	  if grep -E 'STA-0[0-9]{3}.*not found' $(OUT)/logs/ci_$$(basename $$mode).log; then \
 	    echo "ci-flow: a constraint in mode $$mode matches nothing"; exit 1; \
 	  fi; \
 	done

@@ -6,18 +6,17 @@
 # Sign-off names the corner in SIGNOFF_ROLE and SIGNOFF_CORNER, and the flow
 # in FLOW_CORNER. A session with none of them stops here, because a silent
 # default would time the slow corner without its end-of-life factor.
-if {[info exists ::SIGNOFF_ROLE]} {
-  set derate_corner $::SIGNOFF_ROLE
-} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
-  set derate_corner $::env(SIGNOFF_ROLE)
-} elseif {[info exists ::SIGNOFF_CORNER]} {
-  set derate_corner $::SIGNOFF_CORNER
-} elseif {[info exists ::env(SIGNOFF_CORNER)]} {
-  set derate_corner $::env(SIGNOFF_CORNER)
-} elseif {[info exists ::env(FLOW_CORNER)]} {
+set derate_corner ""
+foreach name {SIGNOFF_ROLE SIGNOFF_CORNER} {
+  if {$derate_corner eq "" && [info exists ::$name]} { set derate_corner [set ::$name] }
+  if {$derate_corner eq "" && [info exists ::env($name)]} { set derate_corner $::env($name) }
+}
+if {$derate_corner eq "" && [info exists ::env(FLOW_CORNER)]} {
   set derate_corner $::env(FLOW_CORNER)
-} else {
-  error "derate.tcl: no corner given (SIGNOFF_ROLE, SIGNOFF_CORNER or FLOW_CORNER)"
+}
+if {![string match slow* $derate_corner] && ![string match typ* $derate_corner] &&
+    ![string match fast* $derate_corner]} {
+  error "derate.tcl: corner '$derate_corner' is not a slow, typical or fast one"
 }
 
 # ---- Derates -------------------------------------------------------------------

@@ -61,35 +61,28 @@ set_output_delay {*}$slow_control -max 12.5 [get_ports {sc_ack sc_rdata[*] scan_
 set_output_delay {*}$slow_control -min 0.0  [get_ports {sc_ack sc_rdata[*] scan_out[9]}]
 
 # ---- Crossings: register port ----------------------------------------------------
-# sc_req reaches clk through a two-flop synchronizer, and the master holds
-# sc_write, sc_addr and sc_wdata until the acknowledge. These ports drive clk
-# registers straight, so they need only settle one clk period after their own
-# 12.5 ns outside the block. Bounded to that, with no hold check.
-set_max_delay [expr {12.5 + 7.3}] -ignore_clock_latency -from [get_ports {sc_req sc_write sc_addr[*] sc_wdata[*]}] -to [get_clocks clk]
-set_false_path -hold -from [get_ports {sc_req sc_write sc_addr[*] sc_wdata[*]}] -to [get_clocks clk]
-
-# Any sc_clk register that feeds the clk side is a held or synchronized
-# signal of the same handshake. Bounded to one clk period, with no hold check.
+# The sc_clk side holds write, address and data in registers and raises a
+# request that reaches clk through a two-flop synchronizer, and the clk side
+# takes the other domain's synchronized reset through another. The held
+# values are stable before the synchronized request uses them, so every path
+# from an sc_clk register into clk is bounded to one clk period, without a
+# hold check.
 set_max_delay 7.3 -ignore_clock_latency -from [all_registers -clock sc_clk -clock_pins] -to [get_clocks clk]
 set_false_path -hold -from [all_registers -clock sc_clk -clock_pins] -to [get_clocks clk]
 
-# The acknowledge returns through a two-flop synchronizer, and the read data
-# stays in clk registers until sc_clk captures it on the synchronized
-# acknowledge. Bounded to one clk period, with no hold check.
+# The acknowledge and the core's synchronized reset return through two-flop
+# synchronizers, and the read data stays in clk registers until sc_clk
+# captures it on the synchronized acknowledge. Bounded to one clk period,
+# without a hold check.
 set_max_delay 7.3 -ignore_clock_latency -from [all_registers -clock clk -clock_pins] -to [get_clocks sc_clk]
 set_false_path -hold -from [all_registers -clock clk -clock_pins] -to [get_clocks sc_clk]
 
 # ---- Crossings: resets -----------------------------------------------------------
-# rst_n and link_rst_n are asynchronous. They reach the asynchronous clears of
-# their reset synchronizers and of the register port's other-domain clear,
-# whose release is resynchronized. Bounded to the clock period, with no
-# removal check.
+# rst_n and link_rst_n are asynchronous and reach only the clears of their
+# reset synchronizers, whose release is resynchronized. Bounded to their
+# clock period, without a removal check. sc_rst_n keeps its port budget
+# against sc_clk, as the specification's limits set one for it.
 set_max_delay 7.3 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 6.237 -ignore_clock_latency -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports link_rst_n]
-
-# sc_rst_n also clears the clk side of the register port through its own
-# synchronizer. Bounded like the held data, with no hold check.
-set_max_delay [expr {12.5 + 7.3}] -ignore_clock_latency -from [get_ports sc_rst_n] -to [get_clocks clk]
-set_false_path -hold -from [get_ports sc_rst_n] -to [get_clocks clk]

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/lib.tcl
 
 set stage [file rootname [file tail $::env(STAGE_ODB)]]
 set mode  $::env(MODE)
+set label [file tail $mode]
 open_stage $stage
 read_constraints $mode
 set failures {}
@@ -13,13 +14,13 @@ set failures {}
 # ---- Constraints -----------------------------------------------------------------
 # rst_n and link_rst_n are asynchronous inputs bounded by set_max_delay and
 # carry no input delay on purpose, so that one check of check_setup is left out.
-set report $out/reports/ci_$mode.check_setup.txt
+set report $out/reports/ci_$label.check_setup.txt
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
   -loops -generated_clocks > $report
 if {[file size $report]} {
   lappend failures "check_setup in mode $mode:\n[exec head -20 $report]"
 }
-report_checks -unconstrained -path_delay max -format end > $out/reports/ci_$mode.unconstrained.txt
+report_checks -unconstrained -path_delay max -format end > $out/reports/ci_$label.unconstrained.txt
 
 # ---- Macros ----------------------------------------------------------------------
 set core [[block] getCoreArea]

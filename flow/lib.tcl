@@ -249,3 +249,23 @@ proc report_units {stage {count 2000}} {
   }
   close $handle
 }
+
+# Port buffers of the pass-through join the region of their stage, since
+# legalization keeps every other cell out of a region.
+proc join_pass_regions {} {
+  foreach {region pattern} {pass_west raw_in_* pass_east raw_out_*} {
+    set group [lindex [[[block] findRegion $region] getGroups] 0]
+    set joined 0
+    foreach bterm [[block] getBTerms] {
+      if {![string match $pattern [$bterm getName]]} continue
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
+          $group addInst $inst
+          incr joined
+        }
+      }
+    }
+    puts "region $region: $joined port buffers joined"
+  }
+}

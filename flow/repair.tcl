@@ -9,6 +9,7 @@ read_constraints
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
+join_pass_regions
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # New buffers join the supply nets by the rules stored with the grid.

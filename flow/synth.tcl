@@ -20,6 +20,10 @@ hierarchy -check -top $top
 # ---- Generic synthesis ----------------------------------------------------------
 synth -top $top -flatten -run :fine
 synth -top $top -flatten -run fine:
+
+# Assertions and prints are for simulation only.
+chformal -remove
+delete {t:$print}
 opt -purge
 
 # Registers keep their RTL names, which equivalence and scan reports rely on.

@@ -1,0 +1,11 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+r01-synth-slots3,synthesis,,,,,,566967
+r01-synth-slots4,synthesis,,,,,,614282
+r01-synth-slots5,synthesis,,,,,,676341
+r02-place,global placement,-0.622,-9.738,-0.347,,,673895
+r02-place,repair,-0.622,-17.012,-0.347,,,678660
+r02-place,detailed placement,-0.686,-21.915,-0.323,,,678660
+r03-place-regions,detailed placement,-0.686,-21.790,-0.323,,,678660
+r04-check-flipped,check_floorplan,,,,,,
+r05-ci-unmatched,ci-flow,,,,,,
+r06-early,signoff early,,,,,,
