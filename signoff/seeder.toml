@@ -27,7 +27,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+# A read of the address written in the same cycle returns inverted data, since the
+# macro gives undefined data there and the kit model hides a design that uses it.
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 # ---- Scan ----------------------------------------------------------------------
 [[inserted]]
