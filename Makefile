@@ -5,7 +5,7 @@
 NAME        ?= seeder
 TOP         ?= seeder
 BUILD       ?= build
-SLOTS       ?= 4
+SLOTS       ?= 3
 NUM_THREADS ?= 8
 
 include flow/settings.mk
@@ -21,7 +21,7 @@ export DIE_SIZE CORE_UTILIZATION DIE_MARGIN DIE_ROUNDING MACRO_HALO MACRO_GAP
 export LINK_EAST_BAND LINK_MIDDLE_GAP PASS_DEPTH PASS_HEIGHT PIN_HOR_LAYER PIN_VER_LAYER
 export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH
 export MACRO_M5_WIDTH MACRO_M5_PITCH
-export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLEW_MARGIN CAP_MARGIN
+export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_BUFFER SLEW_MARGIN CAP_MARGIN
 
 # Pictures are drawn without a display.
 export QT_QPA_PLATFORM := offscreen
@@ -68,7 +68,7 @@ global-place: floorplan
 
 place: global-place
 	@$(STAMP) $(OUT)/5_2_repair.stamp $(OUT)/5_2_repair.odb \
-	  "$(call settings,FLOW_CORNER SLEW_MARGIN CAP_MARGIN)" \
+	  "$(call settings,FLOW_CORNER PORT_BUFFER SLEW_MARGIN CAP_MARGIN)" \
 	  $(OUT)/5_1_global_place.odb flow/repair.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/5_2_repair.log flow/repair.tcl
 	@$(STAMP) $(OUT)/5_3_detail_place.stamp $(OUT)/5_3_detail_place.odb \

@@ -8,7 +8,9 @@ open_stage 5_1_global_place
 read_constraints
 estimate_parasitics -placement
 
-buffer_ports -inputs -outputs
+# Port buffers of four times drive, because the smallest one took 0.6 ns
+# to drive the wire from a west pin into the loader.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 join_pass_regions
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 

@@ -52,5 +52,6 @@ MACRO_M5_PITCH    := 12.0
 PLACE_DENSITY     := 0.60
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := TopMetal1
+PORT_BUFFER       := sg13g2_buf_4
 SLEW_MARGIN       := 10
 CAP_MARGIN        := 10

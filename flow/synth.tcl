@@ -18,8 +18,10 @@ read_slang -top $top -G SLOTS=$::env(SLOTS) {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # ---- Generic synthesis ----------------------------------------------------------
+# Adders take a Kogge-Stone carry tree from Yosys's own library, because the
+# default ripple carry gave the fitter's 38-bit difference over 40 gates.
 synth -top $top -flatten -run :fine
-synth -top $top -flatten -run fine:
+synth -top $top -flatten -run fine: -extra-map +/choices/kogge-stone.v
 
 # Assertions and prints are for simulation only.
 chformal -remove

@@ -26,8 +26,8 @@ SLOTS  Logic cells  Flip-flops   Buffers  Area (um2)
 =====  ===========  ===========  =======  ==========
 
 The planned size is about 32,000 cells, and ``SLOTS=3`` comes nearest
-(911 under, against 2,409 over at 4). The choice belongs to the architects,
-so the flow keeps 4 until ``SLOTS`` is changed.
+(889 under, against 2,409 over at 4). The RTL default was then set to 3,
+and the Makefile's ``SLOTS`` follows it.
 
 Yosys warns of several drivers on the loop variables ``r`` in
 ``link_evolution`` and ``i`` in ``chain_fitter``, each shared by a

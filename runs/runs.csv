@@ -9,3 +9,9 @@ r03-place-regions,detailed placement,-0.686,-21.790,-0.323,,,678660
 r04-check-flipped,check_floorplan,,,,,,
 r05-ci-unmatched,ci-flow,,,,,,
 r06-early,signoff early,,,,,,
+r07-place-slots3,global placement,-1.132,-10.026,-0.293,,,623920
+r07-place-slots3,detailed placement,-1.156,-38.780,-0.302,,,628318
+r08-place-adders,global placement,-0.408,-2.283,-0.336,,,625340
+r08-place-adders,detailed placement,-0.697,-122.719,-0.350,,,630058
+r09-place-port-buffers,repair,-0.148,-2.475,-0.336,,,633217
+r09-place-port-buffers,detailed placement,-0.163,-4.192,-0.350,,,633217
