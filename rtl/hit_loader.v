@@ -229,19 +229,26 @@ module hit_loader (
                 for (integer i = 0; i < 32; i = i + 1) begin
                     count[i] <= 9'd0;
                 end
-            end else if (store) begin
-                prev_valid      <= 1'b1;
-                fill[head_bank] <= head_fill + 9'd1;
-                count[head_row] <= count[head_row] + 9'd1;
+            end else begin
+                if (consume & in_order) begin
+                    prev_valid <= 1'b1;
+                end
+                if (store) begin
+                    fill[head_bank] <= head_fill + 9'd1;
+                    count[head_row] <= count[head_row] + 9'd1;
+                end
             end
         end
     end
 
+    // an overflow drop still counts as the previous in-order hit
     always @(posedge clk) begin
         if (store) begin
             ld_bank  <= head_bank;
             ld_addr  <= head_fill[7:0];
             ld_wdata <= {head_pad, head_time, head_class, head_flags, head_row, 1'b0};
+        end
+        if (consume & in_order) begin
             prev_row <= head_row;
             prev_pad <= head_pad;
         end

@@ -30,15 +30,20 @@ module neighbor_finder #(
 
     // roles: 0 down (row c-1), 1 center (row c), 2 up (row c+1)
     // sides: 0 down, 1 up
-    localparam DEPTH     = 8;
-    localparam CW        = 4;
+    localparam CENTER_DEPTH = 14;
+    localparam SIDE_DEPTH   = 14;
+    localparam WINDOW    = SLOTS + 4;
+    localparam CW        = 5;
     localparam EW        = 31;
     localparam TAG_WIDTH = 31;
 
-    localparam [CW-1:0] DEPTH_COUNT = DEPTH;
+    localparam [CW-1:0] CENTER_COUNT = CENTER_DEPTH;
+    localparam [CW-1:0] SIDE_COUNT   = SIDE_DEPTH;
     localparam integer  SLOTS_INT   = SLOTS;
     localparam [8:0]    SLOT_STEP   = SLOTS_INT[8:0];
     localparam [2:0]    SLOT_COUNT  = SLOTS_INT[2:0];
+    localparam integer  WINDOW_INT  = WINDOW;
+    localparam [4:0]    WINDOW_NONE = WINDOW_INT[4:0];
 
 
     // the row floor and row completion carry the slice's end
@@ -154,6 +159,7 @@ module neighbor_finder #(
     reg  [2:0]  credit_ok;
     reg  [2:0]  issue;
     wire [2:0]  pop;
+    wire [2:0]  pop_two;
 
     wire [4:0]  up_eff = advance ? target[4:0] : up_row[4:0];
     wire [4:0]  row_eff [0:2];
@@ -171,7 +177,7 @@ module neighbor_finder #(
         ptr_new[2]  = target_base[7:0];
         for (integer i = 0; i < 3; i = i + 1) begin
             new_any[i]   = (left_new[i] != 9'd0);
-            credit_ok[i] = (credit[i] != DEPTH_COUNT);
+            credit_ok[i] = (credit[i] != ((i == 1) ? CENTER_COUNT : SIDE_COUNT));
             issue[i]     = active & ~ovs_busy & credit_ok[i] & (advance ? new_any[i] : ~left_zero[i]);
             ptr_eff[i]   = advance ? ptr_new[i] : ptr[i];
             if (advance) begin
@@ -248,11 +254,8 @@ module neighbor_finder #(
                 left[i]      <= left_next[i];
                 left_zero[i] <= (left_next[i] == 9'd0);
                 ptr[i]       <= ptr_eff[i] + {7'd0, issue[i]};
-                if (issue[i] & ~pop[i]) begin
-                    credit[i] <= credit[i] + {{(CW-1){1'b0}}, 1'b1};
-                end else if (~issue[i] & pop[i]) begin
-                    credit[i] <= credit[i] - {{(CW-1){1'b0}}, 1'b1};
-                end
+                credit[i] <= credit[i] + {{(CW-1){1'b0}}, issue[i]}
+                           - {{(CW-1){1'b0}}, pop[i]} - {{(CW-1){1'b0}}, pop_two[i]};
             end
         end
     end
@@ -365,7 +368,23 @@ module neighbor_finder #(
 
     // Shift-register queues with the oldest entry at index 0. Credits
     // count entries and reads in flight, so a queue never overflows.
-    reg  [EW-1:0] queue [0:3*DEPTH-1];
+    // the center queue holds CENTER_DEPTH entries at the bottom, then
+    // the down and up queues SIDE_DEPTH entries each
+    function automatic integer queue_base;
+        input integer role;
+        begin
+            queue_base = (role == 1) ? 0 : (role == 0) ? CENTER_DEPTH : CENTER_DEPTH + SIDE_DEPTH;
+        end
+    endfunction
+
+    function automatic integer queue_depth;
+        input integer role;
+        begin
+            queue_depth = (role == 1) ? CENTER_DEPTH : SIDE_DEPTH;
+        end
+    endfunction
+
+    reg  [EW-1:0] queue [0:CENTER_DEPTH+2*SIDE_DEPTH-1];
     reg  [CW-1:0] queue_count [0:2];
 
     always @(posedge clk or negedge rst_n) begin
@@ -379,22 +398,29 @@ module neighbor_finder #(
             end
         end else begin
             for (integer i = 0; i < 3; i = i + 1) begin
-                queue_count[i] <= queue_count[i] + {{(CW-1){1'b0}}, push[i]} - {{(CW-1){1'b0}}, pop[i]};
+                queue_count[i] <= queue_count[i] + {{(CW-1){1'b0}}, push[i]}
+                                - {{(CW-1){1'b0}}, pop[i]} - {{(CW-1){1'b0}}, pop_two[i]};
             end
         end
     end
 
     always @(posedge clk) begin
         for (integer i = 0; i < 3; i = i + 1) begin
-            for (integer k = 0; k < DEPTH; k = k + 1) begin
-                if (pop[i]) begin
+            for (integer k = 0; k < queue_depth(i); k = k + 1) begin
+                if (pop_two[i]) begin
+                    if (push[i] & (queue_count[i] == k[CW-1:0] + {{(CW-2){1'b0}}, 2'd2})) begin
+                        queue[queue_base(i)+k] <= read_entry[i];
+                    end else if (k < queue_depth(i) - 2) begin
+                        queue[queue_base(i)+k] <= queue[queue_base(i)+k+2];
+                    end
+                end else if (pop[i]) begin
                     if (push[i] & (queue_count[i] == k[CW-1:0] + 1'b1)) begin
-                        queue[i*DEPTH+k] <= read_entry[i];
-                    end else if (k < DEPTH - 1) begin
-                        queue[i*DEPTH+k] <= queue[i*DEPTH+k+1];
+                        queue[queue_base(i)+k] <= read_entry[i];
+                    end else if (k < queue_depth(i) - 1) begin
+                        queue[queue_base(i)+k] <= queue[queue_base(i)+k+1];
                     end
                 end else if (push[i] & (queue_count[i] == k[CW-1:0])) begin
-                    queue[i*DEPTH+k] <= read_entry[i];
+                    queue[queue_base(i)+k] <= read_entry[i];
                 end
             end
         end
@@ -413,7 +439,7 @@ module neighbor_finder #(
     reg  [5:0]    cand_row [0:1];
     reg  [1:0]    cand_none;
 
-    wire [EW-1:0] center_head  = queue[DEPTH];
+    wire [EW-1:0] center_head  = queue[0];
     wire          center_ready = (queue_count[1] != {CW{1'b0}});
     wire [7:0]    head_pad     = center_head[25:18];
     wire          cur_load     = active & center_ready & (~cur_valid | consume_cur);
@@ -447,15 +473,23 @@ module neighbor_finder #(
     //  Side windows
     // ------------------------------------------------------------------
 
-    // Each side keeps SLOTS consecutive hits of its stream, oldest at
-    // slot 0. A hit enters whenever slot 0 is free or stale for the
-    // current center, so the window runs ahead of the centers.
-    reg  [EW-1:0] window [0:2*SLOTS-1];
-    reg  [2*SLOTS-1:0] window_valid;
+    // Each side keeps WINDOW consecutive hits of its stream, oldest at
+    // entry 0. A hit enters whenever entry 0 is free or stale, so the
+    // window runs ahead of the centers. It is longer than SLOTS so that
+    // one center's candidates and the next one's fit together, and the
+    // snapshot takes the SLOTS hits from the first one that is not stale.
+    reg  [EW-1:0] window [0:2*WINDOW-1];
+    reg  [2*WINDOW-1:0] window_valid;
 
     // lowest row a center still to come can have
     wire [5:0]    next_center_row = center_ready ? {1'b0, center_head[30:26]} : arrived_mark[1];
 
+    reg  [WINDOW-1:0] entry_inside [0:1];
+    reg  [WINDOW-1:0] entry_stale [0:1];
+    reg  [1:0]        head_inside;
+    reg  [4:0]        first [0:1];
+    reg  [EW-1:0]     pick [0:2*SLOTS-1];
+    reg  [2*SLOTS-1:0] pick_valid;
     reg  [1:0]    shift_keep;
     reg  [1:0]    shift_next;
     wire [1:0]    shift;
@@ -474,10 +508,10 @@ module neighbor_finder #(
             reg          head_older;
             reg          head_need;
             reg          head_beyond;
-            head[s]       = queue[(2*s)*DEPTH];
+            head[s]       = queue[queue_base(2*s)];
             head_valid[s] = (queue_count[2*s] != {CW{1'b0}});
-            oldest_row    = window[s*SLOTS][30:26];
-            oldest_pad    = window[s*SLOTS][25:18];
+            oldest_row    = window[s*WINDOW][30:26];
+            oldest_pad    = window[s*WINDOW][25:18];
             oldest_stale  = class_older(oldest_row, cand_row[s], cand_none[s])
                           | (class_match(oldest_row, cand_row[s], cand_none[s]) & (oldest_pad < cur_low));
             head_older    = class_older(head[s][30:26], cand_row[s], cand_none[s]);
@@ -488,28 +522,85 @@ module neighbor_finder #(
                             row_older(s == 1, oldest_row, {1'b0, center_head[30:26]})
                           | (row_is_cand(s == 1, oldest_row, center_head[30:26])
                              & ({1'b0, oldest_pad} + {1'b0, cfg_pad_window} < {1'b0, head_pad}));
-            shift_keep[s] = head_valid[s] & (~window_valid[s*SLOTS]
+            shift_keep[s] = head_valid[s] & (~window_valid[s*WINDOW]
                           | (cur_valid ? oldest_stale : row_older(s == 1, oldest_row, next_center_row)));
-            shift_next[s] = head_valid[s] & (~window_valid[s*SLOTS] | next_stale);
+            shift_next[s] = head_valid[s] & (~window_valid[s*WINDOW] | next_stale);
             side_complete[s] = head_beyond | (~head_valid[s] & (arrived_mark[2*s] > {1'b0, cur_row}));
-            side_over[s]     = window_valid[s*SLOTS] & ~oldest_stale & head_need;
+            head_inside[s]   = head_need;
         end
     end
 
-    assign pop = {shift[1], cur_load, shift[0]};
+    // hits inside the pad window, and the first hit that is not stale
+
+    always @* begin
+        for (integer s = 0; s < 2; s = s + 1) begin
+            first[s] = WINDOW_NONE;
+            for (integer k = WINDOW - 1; k >= 0; k = k - 1) begin : entry_class
+                reg [4:0] hit_row;
+                reg [7:0] hit_pad;
+                reg       match;
+                hit_row = window[s*WINDOW+k][30:26];
+                hit_pad = window[s*WINDOW+k][25:18];
+                match   = class_match(hit_row, cand_row[s], cand_none[s]);
+                entry_stale[s][k]  = ~window_valid[s*WINDOW+k]
+                                   | class_older(hit_row, cand_row[s], cand_none[s])
+                                   | (match & (hit_pad < cur_low));
+                entry_inside[s][k] = window_valid[s*WINDOW+k] & match
+                                   & (hit_pad >= cur_low) & ({1'b0, hit_pad} <= cur_high);
+                if (~entry_stale[s][k]) begin
+                    first[s] = k[4:0];
+                end
+            end
+            // SLOTS + 1 hits in a row inside the window make the center over its slots
+            side_over[s] = 1'b0;
+            for (integer k = 0; k + SLOTS < WINDOW; k = k + 1) begin
+                side_over[s] = side_over[s] | (entry_inside[s][k] & entry_inside[s][k+SLOTS]);
+            end
+            side_over[s] = side_over[s] | (entry_inside[s][WINDOW-SLOTS] & head_inside[s]);
+            for (integer j = 0; j < SLOTS; j = j + 1) begin
+                pick[s*SLOTS+j]       = window[s*WINDOW];
+                pick_valid[s*SLOTS+j] = 1'b0;
+                for (integer k = 0; k < WINDOW; k = k + 1) begin
+                    if ({27'd0, first[s]} + j == k) begin
+                        pick[s*SLOTS+j]       = window[s*WINDOW+k];
+                        pick_valid[s*SLOTS+j] = window_valid[s*WINDOW+k];
+                    end
+                end
+            end
+        end
+    end
+
+    // two stale hits at the bottom let a side skip ahead two hits a cycle
+    reg  [1:0]    shift_two;
+
+    always @* begin
+        for (integer s = 0; s < 2; s = s + 1) begin
+            shift_two[s] = active & cur_valid & (queue_count[2*s] > {{(CW-2){1'b0}}, 2'd1})
+                         & entry_stale[s][0] & entry_stale[s][1];
+        end
+    end
+
+    assign pop     = {shift[1] | shift_two[1], cur_load, shift[0] | shift_two[0]};
+    assign pop_two = {shift_two[1], 1'b0, shift_two[0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            window_valid <= {2*SLOTS{1'b0}};
+            window_valid <= {2*WINDOW{1'b0}};
         end else if (restart) begin
-            window_valid <= {2*SLOTS{1'b0}};
+            window_valid <= {2*WINDOW{1'b0}};
         end else begin
             for (integer s = 0; s < 2; s = s + 1) begin
-                if (shift[s]) begin
-                    for (integer k = 0; k < SLOTS - 1; k = k + 1) begin
-                        window_valid[s*SLOTS+k] <= window_valid[s*SLOTS+k+1];
+                if (shift_two[s]) begin
+                    for (integer k = 0; k < WINDOW - 2; k = k + 1) begin
+                        window_valid[s*WINDOW+k] <= window_valid[s*WINDOW+k+2];
                     end
-                    window_valid[s*SLOTS+SLOTS-1] <= 1'b1;
+                    window_valid[s*WINDOW+WINDOW-2] <= 1'b1;
+                    window_valid[s*WINDOW+WINDOW-1] <= 1'b1;
+                end else if (shift[s]) begin
+                    for (integer k = 0; k < WINDOW - 1; k = k + 1) begin
+                        window_valid[s*WINDOW+k] <= window_valid[s*WINDOW+k+1];
+                    end
+                    window_valid[s*WINDOW+WINDOW-1] <= 1'b1;
                 end
             end
         end
@@ -517,11 +608,17 @@ module neighbor_finder #(
 
     always @(posedge clk) begin
         for (integer s = 0; s < 2; s = s + 1) begin
-            if (shift[s]) begin
-                for (integer k = 0; k < SLOTS - 1; k = k + 1) begin
-                    window[s*SLOTS+k] <= window[s*SLOTS+k+1];
+            if (shift_two[s]) begin
+                for (integer k = 0; k < WINDOW - 2; k = k + 1) begin
+                    window[s*WINDOW+k] <= window[s*WINDOW+k+2];
                 end
-                window[s*SLOTS+SLOTS-1] <= head[s];
+                window[s*WINDOW+WINDOW-2] <= head[s];
+                window[s*WINDOW+WINDOW-1] <= queue[queue_base(2*s)+1];
+            end else if (shift[s]) begin
+                for (integer k = 0; k < WINDOW - 1; k = k + 1) begin
+                    window[s*WINDOW+k] <= window[s*WINDOW+k+1];
+                end
+                window[s*WINDOW+WINDOW-1] <= head[s];
             end
         end
     end
@@ -530,7 +627,7 @@ module neighbor_finder #(
     //  Center decision
     // ------------------------------------------------------------------
 
-    wire evaluate = active & cur_valid & ~ovs_busy & side_complete[0] & side_complete[1];
+    wire evaluate = active & cur_valid & ~ovs_busy & side_complete[0] & side_complete[1] & ~side_over[0] & ~side_over[1];
     // A center evaluated now hands its window to the next center, so
     // slot 0 may leave as soon as that center has passed it.
     assign shift = {2{active}} & (evaluate ? shift_next : shift_keep);
@@ -648,13 +745,18 @@ module neighbor_finder #(
     end
 
     always @(posedge clk) begin
+        // the remaining counts are formed a cycle late, from the
+        // registered start, to keep the pick out of the subtraction
         if (ovs_go) begin
-            ovs_down_rest <= row_end[0] - {1'b0, window[0][7:0]};
             for (integer s = 0; s < 2; s = s + 1) begin
-                ovs_start[s]  <= window[s*SLOTS][7:0];
-                ovs_ptr[s]    <= {1'b0, window[s*SLOTS][7:0]};
-                ovs_rest[s]   <= row_end[s] - {1'b0, window[s*SLOTS][7:0]};
+                ovs_start[s]  <= pick[s*SLOTS][7:0];
+                ovs_ptr[s]    <= {1'b0, pick[s*SLOTS][7:0]};
                 ovs_beyond[s] <= 1'b0;
+            end
+        end else if (ovs_begin) begin
+            ovs_down_rest <= row_end[0] - {1'b0, ovs_start[0]};
+            for (integer s = 0; s < 2; s = s + 1) begin
+                ovs_rest[s] <= row_end[s] - {1'b0, ovs_start[s]};
             end
         end else if (ovs_fire) begin
             if (next_down) begin
@@ -682,37 +784,35 @@ module neighbor_finder #(
     //  Snapshot for the pair array
     // ------------------------------------------------------------------
 
-    // Hits are held as pad and time differences to the center. Candidates
-    // of one side sit at consecutive addresses in slot order, so one
-    // virtual base per side (address of slot 0) gives every address.
-    reg  [2*SLOTS*9-1:0]  snap_pad;
-    reg  [2*SLOTS*11-1:0] snap_time;
+    // Candidates of one side sit at consecutive addresses in slot order,
+    // so one base per side (the address of slot 0) gives every address.
+    reg  [2*SLOTS*8-1:0]  snap_pad;
+    reg  [2*SLOTS*10-1:0] snap_time;
+    reg  [7:0]            snap_center_pad;
+    reg  [9:0]            snap_center_time;
     reg  [2*SLOTS-1:0]    snap_cand;
     reg  [7:0]            snap_base [0:1];
     reg  [7:0]            snap_addr;
     reg  [4:0]            snap_row;
     reg                   snap_fire;
 
-    reg  [8:0]            win_pad [0:2*SLOTS-1];
-    reg  [10:0]           win_time [0:2*SLOTS-1];
+    reg  [7:0]            win_pad [0:2*SLOTS-1];
+    reg  [9:0]            win_time [0:2*SLOTS-1];
     reg  [2*SLOTS-1:0]    win_cand;
     reg  [7:0]            win_base [0:1];
-    reg  [8:0]            arrival_pad [0:1];
-    reg  [10:0]           arrival_time [0:1];
+    reg  [7:0]            arrival_pad [0:1];
+    reg  [9:0]            arrival_time [0:1];
 
     always @* begin
         for (integer s = 0; s < 2; s = s + 1) begin
-            win_base[s] = 8'd0;
-            for (integer k = SLOTS - 1; k >= 0; k = k - 1) begin
-                win_pad[s*SLOTS+k]  = {1'b0, window[s*SLOTS+k][25:18]} - {1'b0, cur_pad};
-                win_time[s*SLOTS+k] = {1'b0, window[s*SLOTS+k][17:8]} - {1'b0, cur_time};
-                win_cand[s*SLOTS+k] = window_valid[s*SLOTS+k] & class_match(window[s*SLOTS+k][30:26], cand_row[s], cand_none[s]);
-                if (win_cand[s*SLOTS+k]) begin
-                    win_base[s] = window[s*SLOTS+k][7:0] - k[7:0];
-                end
+            win_base[s] = pick[s*SLOTS][7:0];
+            for (integer k = 0; k < SLOTS; k = k + 1) begin
+                win_pad[s*SLOTS+k]  = pick[s*SLOTS+k][25:18];
+                win_time[s*SLOTS+k] = pick[s*SLOTS+k][17:8];
+                win_cand[s*SLOTS+k] = pick_valid[s*SLOTS+k] & class_match(pick[s*SLOTS+k][30:26], cand_row[s], cand_none[s]);
             end
-            arrival_pad[s]  = {1'b0, read_entry[2*s][25:18]} - {1'b0, cur_pad};
-            arrival_time[s] = {1'b0, read_entry[2*s][17:8]} - {1'b0, cur_time};
+            arrival_pad[s]  = read_entry[2*s][25:18];
+            arrival_time[s] = read_entry[2*s][17:8];
         end
     end
 
@@ -729,15 +829,17 @@ module neighbor_finder #(
     // snap_fire. An over-slot center clears its over sides a cycle later.
     always @(posedge clk) begin
         if (~ovs_busy) begin
-            snap_addr <= cur_addr;
-            snap_row  <= cur_row;
+            snap_addr        <= cur_addr;
+            snap_row         <= cur_row;
+            snap_center_pad  <= cur_pad;
+            snap_center_time <= cur_time;
         end
         for (integer s = 0; s < 2; s = s + 1) begin
             if (~ovs_busy) begin
                 snap_base[s] <= win_base[s];
                 for (integer k = 0; k < SLOTS; k = k + 1) begin
-                    snap_pad[(s*SLOTS+k)*9 +: 9]    <= win_pad[s*SLOTS+k];
-                    snap_time[(s*SLOTS+k)*11 +: 11] <= win_time[s*SLOTS+k];
+                    snap_pad[(s*SLOTS+k)*8 +: 8]    <= win_pad[s*SLOTS+k];
+                    snap_time[(s*SLOTS+k)*10 +: 10] <= win_time[s*SLOTS+k];
                     snap_cand[s*SLOTS+k]            <= win_cand[s*SLOTS+k];
                 end
             end else if (ovs_begin & ovs_over[s]) begin
@@ -753,8 +855,8 @@ module neighbor_finder #(
             end else if (arrival[s]) begin
                 for (integer k = 0; k < SLOTS; k = k + 1) begin
                     if (ovs_arrived[s] == k[2:0]) begin
-                        snap_pad[(s*SLOTS+k)*9 +: 9]    <= arrival_pad[s];
-                        snap_time[(s*SLOTS+k)*11 +: 11] <= arrival_time[s];
+                        snap_pad[(s*SLOTS+k)*8 +: 8]    <= arrival_pad[s];
+                        snap_time[(s*SLOTS+k)*10 +: 10] <= arrival_time[s];
                         snap_cand[s*SLOTS+k]            <= 1'b1;
                     end
                 end
@@ -794,11 +896,13 @@ module neighbor_finder #(
         .cfg_time_window (cfg_time_window),
         .in_valid        (array_in_valid),
         .in_tag          (array_in_tag),
-        .up_pad_diff     (snap_pad[SLOTS*18-1:SLOTS*9]),
-        .up_time_diff    (snap_time[SLOTS*22-1:SLOTS*11]),
+        .center_pad      (snap_center_pad),
+        .center_time     (snap_center_time),
+        .up_pad          (snap_pad[SLOTS*16-1:SLOTS*8]),
+        .up_time         (snap_time[SLOTS*20-1:SLOTS*10]),
         .up_cand         (snap_cand[2*SLOTS-1:SLOTS]),
-        .down_pad_diff   (snap_pad[SLOTS*9-1:0]),
-        .down_time_diff  (snap_time[SLOTS*11-1:0]),
+        .down_pad        (snap_pad[SLOTS*8-1:0]),
+        .down_time       (snap_time[SLOTS*10-1:0]),
         .down_cand       (snap_cand[SLOTS-1:0]),
         .out_valid       (array_valid),
         .out_tag         (array_tag),

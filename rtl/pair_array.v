@@ -13,11 +13,13 @@ module pair_array #(
 
     input  wire                   in_valid,
     input  wire [TAG_WIDTH-1:0]   in_tag,
-    input  wire [SLOTS*9-1:0]     up_pad_diff,
-    input  wire [SLOTS*11-1:0]    up_time_diff,
+    input  wire [7:0]             center_pad,
+    input  wire [9:0]             center_time,
+    input  wire [SLOTS*8-1:0]     up_pad,
+    input  wire [SLOTS*10-1:0]    up_time,
     input  wire [SLOTS-1:0]       up_cand,
-    input  wire [SLOTS*9-1:0]     down_pad_diff,
-    input  wire [SLOTS*11-1:0]    down_time_diff,
+    input  wire [SLOTS*8-1:0]     down_pad,
+    input  wire [SLOTS*10-1:0]    down_time,
     input  wire [SLOTS-1:0]       down_cand,
 
     output reg                    out_valid,
@@ -61,21 +63,25 @@ module pair_array #(
     //  Valid and tag pipeline
     // ------------------------------------------------------------------
 
+    reg                 valid_d;
     reg                 valid_a;
     reg                 valid_b;
     reg                 valid_c;
+    reg [TAG_WIDTH-1:0] tag_d;
     reg [TAG_WIDTH-1:0] tag_a;
     reg [TAG_WIDTH-1:0] tag_b;
     reg [TAG_WIDTH-1:0] tag_c;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            valid_d   <= 1'b0;
             valid_a   <= 1'b0;
             valid_b   <= 1'b0;
             valid_c   <= 1'b0;
             out_valid <= 1'b0;
         end else begin
-            valid_a   <= in_valid;
+            valid_d   <= in_valid;
+            valid_a   <= valid_d;
             valid_b   <= valid_a;
             valid_c   <= valid_b;
             out_valid <= valid_c;
@@ -83,19 +89,40 @@ module pair_array #(
     end
 
     always @(posedge clk) begin
-        tag_a   <= in_tag;
+        tag_d   <= in_tag;
+        tag_a   <= tag_d;
         tag_b   <= tag_a;
         tag_c   <= tag_b;
         out_tag <= tag_c;
     end
 
     // ------------------------------------------------------------------
-    //  Window check and first difference of each slot
+    //  Differences to the center
     // ------------------------------------------------------------------
 
-    wire [2*SLOTS*9-1:0]  pad_diff  = {down_pad_diff, up_pad_diff};
-    wire [2*SLOTS*11-1:0] time_diff = {down_time_diff, up_time_diff};
-    wire [2*SLOTS-1:0]    cand      = {down_cand, up_cand};
+    wire [2*SLOTS*8-1:0]  pad_in  = {down_pad, up_pad};
+    wire [2*SLOTS*10-1:0] time_in = {down_time, up_time};
+
+    reg  [2*SLOTS*9-1:0]  pad_diff;
+    reg  [2*SLOTS*11-1:0] time_diff;
+    reg  [2*SLOTS-1:0]    cand;
+
+    always @(posedge clk) begin
+        cand <= {down_cand, up_cand};
+        for (integer k = 0; k < 2 * SLOTS; k = k + 1) begin
+            pad_diff[k*9 +: 9]    <= {1'b0, pad_in[k*8 +: 8]} - {1'b0, center_pad};
+            time_diff[k*11 +: 11] <= {1'b0, time_in[k*10 +: 10]} - {1'b0, center_time};
+        end
+    end
+
+    wire [SLOTS*9-1:0]  up_pad_diff    = pad_diff[SLOTS*9-1:0];
+    wire [SLOTS*11-1:0] up_time_diff   = time_diff[SLOTS*11-1:0];
+    wire [SLOTS*9-1:0]  down_pad_diff  = pad_diff[2*SLOTS*9-1:SLOTS*9];
+    wire [SLOTS*11-1:0] down_time_diff = time_diff[2*SLOTS*11-1:SLOTS*11];
+
+    // ------------------------------------------------------------------
+    //  Window check and first difference of each slot
+    // ------------------------------------------------------------------
 
     reg  [2*SLOTS-1:0]    slot_ok;
     reg  [2*SLOTS*11-1:0] slot_cost;
@@ -123,7 +150,7 @@ module pair_array #(
     // ------------------------------------------------------------------
 
     // Nodes are stored level after level, leaves first. Registers sit
-    // after levels 1, 3 and the root, so the latency is four cycles for
+    // after levels 1, 3 and the root, so the latency is five cycles for
     // every legal SLOTS. On equal cost the left node wins, which is the
     // lower up slot, then the lower down slot.
     localparam PAIR_NODES = 2 * PAIR_LEAVES - 1;
