@@ -46,7 +46,7 @@ module neighbor_finder #(
     localparam [4:0]    WINDOW_NONE = WINDOW_INT[4:0];
 
 
-    // the row floor and row completion carry the slice's end
+    // rows_complete reaching 32 already marks the slice's end
     wire unused_slice_loaded = slice_loaded;
 
     // ------------------------------------------------------------------
@@ -367,9 +367,10 @@ module neighbor_finder #(
     // ------------------------------------------------------------------
 
     // Shift-register queues with the oldest entry at index 0. Credits
-    // count entries and reads in flight, so a queue never overflows.
-    // the center queue holds CENTER_DEPTH entries at the bottom, then
-    // the down and up queues SIDE_DEPTH entries each
+    // count entries and reads in flight, so a queue never overflows. The
+    // depths cover the density difference of neighbouring rows, which the
+    // centers lag behind by at one center a cycle. The center queue comes
+    // first in the array, then the down and up queues.
     function automatic integer queue_base;
         input integer role;
         begin
@@ -629,7 +630,7 @@ module neighbor_finder #(
 
     wire evaluate = active & cur_valid & ~ovs_busy & side_complete[0] & side_complete[1] & ~side_over[0] & ~side_over[1];
     // A center evaluated now hands its window to the next center, so
-    // slot 0 may leave as soon as that center has passed it.
+    // entry 0 may leave as soon as that center has passed it.
     assign shift = {2{active}} & (evaluate ? shift_next : shift_keep);
 
     wire ovs_go   = active & cur_valid & ~ovs_busy & ~evaluate
