@@ -22,7 +22,7 @@ module chain_fitter (
     input  wire [15:0]   bi_rdata,
 
     output reg           seed_valid,
-    output wire [63:0]   seed_data,
+    output reg  [63:0]   seed_data,
     input  wire          seed_ready,
 
     output reg           walks_done,
@@ -294,14 +294,16 @@ module chain_fitter (
     // ------------------------------------------------------------------
     //  Seed buffer
     // ------------------------------------------------------------------
-    // Entry 0 drives seed_data. Both next values of every entry are formed
-    // ahead, so seed_ready only steers the last multiplexer.
-    wire         seed_pop;
+    // Entry 0 is the head. It moves to the output stage whenever the skid
+    // register is free, so the buffer runs on registered state only.
+    reg          skid_valid;
+    reg  [63:0]  skid_data;
+
+    wire         buffer_pop;
     reg  [63:0]  entry_if_pop  [0:3];
     reg  [63:0]  entry_if_hold [0:3];
 
-    assign seed_pop  = seed_valid & seed_ready;
-    assign seed_data = seed_entry[0];
+    assign buffer_pop = (seed_count != 3'd0) & ~skid_valid;
 
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
@@ -319,6 +321,25 @@ module chain_fitter (
             end
         end
     end
+
+    // ------------------------------------------------------------------
+    //  Output stage
+    // ------------------------------------------------------------------
+    // seed_ready arrives late in the cycle, so it only picks one of two
+    // next values formed ahead for seed_valid and seed_data, and clears
+    // the skid register. No other flop sees it. seed_data is reloaded
+    // while seed_valid is low, to keep the select a single gate deep.
+    wire         valid_if_ready;
+    wire         valid_if_stall;
+    wire         skid_if_stall;
+    wire [63:0]  data_if_ready;
+    wire [63:0]  data_if_stall;
+
+    assign valid_if_ready = skid_valid | buffer_pop;
+    assign valid_if_stall = seed_valid | buffer_pop;
+    assign skid_if_stall  = seed_valid & (skid_valid | buffer_pop);
+    assign data_if_ready  = skid_valid ? skid_data : seed_entry[0];
+    assign data_if_stall  = seed_valid ? seed_data : data_if_ready;
 
     // ------------------------------------------------------------------
     //  Slice control
@@ -603,21 +624,33 @@ module chain_fitter (
     // ------------------------------------------------------------------
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            seed_valid    <= 1'b0;
-            seed_count    <= 3'd0;
-            seed_accepted <= 1'b0;
+            seed_count <= 3'd0;
             for (i = 0; i < 4; i = i + 1) begin
                 seed_entry[i] <= 64'd0;
             end
         end else begin
-            seed_accepted <= seed_pop;
             for (i = 0; i < 4; i = i + 1) begin
-                seed_entry[i] <= seed_pop ? entry_if_pop[i] : entry_if_hold[i];
+                seed_entry[i] <= buffer_pop ? entry_if_pop[i] : entry_if_hold[i];
             end
-            seed_count <= seed_count + {2'd0, seed_push} - {2'd0, seed_pop};
-            seed_valid <= (seed_count != 3'd0) | seed_push;
-            if (seed_pop && (seed_count == 3'd1) && !seed_push) begin
-                seed_valid <= 1'b0;
+            seed_count <= seed_count + {2'd0, seed_push} - {2'd0, buffer_pop};
+        end
+    end
+
+    // output and skid registers
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seed_valid    <= 1'b0;
+            seed_data     <= 64'd0;
+            skid_valid    <= 1'b0;
+            skid_data     <= 64'd0;
+            seed_accepted <= 1'b0;
+        end else begin
+            seed_valid    <= seed_ready ? valid_if_ready : valid_if_stall;
+            seed_data     <= seed_ready ? data_if_ready : data_if_stall;
+            skid_valid    <= ~seed_ready & skid_if_stall;
+            seed_accepted <= seed_valid & seed_ready;
+            if (!skid_valid) begin
+                skid_data <= seed_entry[0];
             end
         end
     end
@@ -625,19 +658,45 @@ module chain_fitter (
     // ------------------------------------------------------------------
     //  Checks
     // ------------------------------------------------------------------
-    always @(posedge clk) begin
-        if (continuing) begin
-            assert (read_2 && (read_walker_2 == slot));
-        end
-        if (seed_push) begin
-            assert ((seed_count != 3'd4) || seed_pop);
-        end
-        if (product_valid) begin
-            assert (product[44:37] == {8{product[37]}});
-        end
-        if (capture_valid && capture_first) begin
-            assert (!done[capture_walker]);
+    // Checks start at the first reset, because simulation begins with
+    // random register contents. Synthesis skips the block.
+`ifndef SYNTHESIS
+    reg          reset_seen;
+    reg          checks_on;
+
+    initial begin
+        reset_seen = 1'b0;
+        checks_on  = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+            checks_on  <= 1'b0;
+        end else begin
+            checks_on  <= reset_seen;
         end
     end
+
+    always @(posedge clk) begin
+        if (checks_on) begin
+            if (continuing) begin
+                assert (read_2 && (read_walker_2 == slot));
+            end
+            if (seed_push) begin
+                assert ((seed_count != 3'd4) || buffer_pop);
+            end
+            if (skid_valid) begin
+                assert (seed_valid);
+            end
+            if (product_valid) begin
+                assert (product[44:37] == {8{product[37]}});
+            end
+            if (capture_valid && capture_first) begin
+                assert (!done[capture_walker]);
+            end
+        end
+    end
+`endif
 
 endmodule
