@@ -30,8 +30,6 @@ module chain_fitter (
     output reg           seed_accepted
 );
 
-    integer w;
-    integer i;
 
     reg          walk_active;
     reg  [8:0]   list_total;
@@ -148,7 +146,7 @@ module chain_fitter (
     assign issue_last    = continuing ? (steps_left[slot] == 6'd1) : (entry_length[slot] == 6'd1);
 
     always @(*) begin
-        for (i = 0; i < 4; i = i + 1) begin
+        for (integer i = 0; i < 4; i = i + 1) begin
             hb_en[i]             = walker_issue & (issue_bank == i[1:0]);
             hb_addr[i*8 +: 8]    = issue_address;
             lb_rd_en[i]          = walker_issue & (issue_bank == i[1:0]);
@@ -191,7 +189,7 @@ module chain_fitter (
     reg          move_now    [0:1];
 
     always @(*) begin
-        for (w = 0; w < 2; w = w + 1) begin
+        for (integer w = 0; w < 2; w = w + 1) begin
             release_now[w] = fit_busy & (fit_walker == w[0]) & (fit_op == 2'd3);
             move_now[w]    = done[w] & (~result_valid[w] | release_now[w]);
         end
@@ -306,7 +304,7 @@ module chain_fitter (
     assign buffer_pop = (seed_count != 3'd0) & ~skid_valid;
 
     always @(*) begin
-        for (i = 0; i < 4; i = i + 1) begin
+        for (integer i = 0; i < 4; i = i + 1) begin
             if (seed_push && (seed_count == i[2:0] + 3'd1)) begin
                 entry_if_pop[i] = seed_new;
             end else if (i < 3) begin
@@ -400,7 +398,7 @@ module chain_fitter (
             list_walker_1 <= 1'b0;
             list_read_2   <= 1'b0;
             list_walker_2 <= 1'b0;
-            for (w = 0; w < 2; w = w + 1) begin
+            for (integer w = 0; w < 2; w = w + 1) begin
                 entry_valid[w]   <= 1'b0;
                 entry_taken[w]   <= 1'b0;
                 entry_pending[w] <= 1'b0;
@@ -457,7 +455,7 @@ module chain_fitter (
             capture_x      <= 9'd0;
             capture_time   <= 10'd0;
             capture_row    <= 5'd0;
-            for (w = 0; w < 2; w = w + 1) begin
+            for (integer w = 0; w < 2; w = w + 1) begin
                 steps_left[w]      <= 6'd0;
                 done[w]            <= 1'b0;
                 sum_pending[w]       <= 1'b0;
@@ -508,7 +506,7 @@ module chain_fitter (
             capture_time   <= hit_time;
             capture_row    <= hit_row;
 
-            for (w = 0; w < 2; w = w + 1) begin
+            for (integer w = 0; w < 2; w = w + 1) begin
                 // running sums, a step every other cycle
                 if (sum_pending[w]) begin
                     run_pad[w]  <= run_pad[w] + {{4{sum_pad[w][13]}}, sum_pad[w]};
@@ -625,11 +623,11 @@ module chain_fitter (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             seed_count <= 3'd0;
-            for (i = 0; i < 4; i = i + 1) begin
+            for (integer i = 0; i < 4; i = i + 1) begin
                 seed_entry[i] <= 64'd0;
             end
         end else begin
-            for (i = 0; i < 4; i = i + 1) begin
+            for (integer i = 0; i < 4; i = i + 1) begin
                 seed_entry[i] <= buffer_pop ? entry_if_pop[i] : entry_if_hold[i];
             end
             seed_count <= seed_count + {2'd0, seed_push} - {2'd0, buffer_pop};

@@ -39,8 +39,6 @@ module link_evolution (
 
     localparam [31:0] COVERED_BIT = 32'h0000_0080;
 
-    integer r;
-    integer b;
 
     reg  [2:0]   mode;
     reg  [2:0]   pass_limit;
@@ -73,7 +71,7 @@ module link_evolution (
     wire         next_found;
 
     always @(*) begin
-        for (r = 0; r < 32; r = r + 1) begin
+        for (integer r = 0; r < 32; r = r + 1) begin
             occupied_now[r] = |row_count[r*9 +: 9];
         end
     end
@@ -108,7 +106,7 @@ module link_evolution (
     always @(*) begin
         next_row  = 5'd0;
         next_left = 9'd0;
-        for (r = 0; r < 32; r = r + 1) begin
+        for (integer r = 0; r < 32; r = r + 1) begin
             next_row  = next_row | ({5{next_row_onehot[r]}} & r[4:0]);
             next_left = next_left | ({9{next_row_onehot[r]}} & row_count[r*9 +: 9]);
         end
@@ -200,7 +198,7 @@ module link_evolution (
     assign own_word_new = {stage4_up_valid, stage4_up, keep, stage4_down, new_length, 1'b0, stage4_row, 2'b00};
 
     always @(*) begin
-        for (b = 0; b < 4; b = b + 1) begin
+        for (integer b = 0; b < 4; b = b + 1) begin
             if (own_bank == b[1:0]) begin
                 lb_wr_en[b]            = stage4_valid;
                 lb_wr_addr[b*8 +: 8]   = stage4_address;
@@ -300,7 +298,7 @@ module link_evolution (
     assign sweep_issue = (mode == SWEEP) & (sweep_address < sweep_end) & (in_flight < 4'd4);
 
     always @(*) begin
-        for (b = 0; b < 4; b = b + 1) begin
+        for (integer b = 0; b < 4; b = b + 1) begin
             if (mode == SWEEP) begin
                 lb_rd_en[b]          = sweep_issue & ({1'b0, sweep_address[7:0]} < bank_fill[b*9 +: 9]);
                 lb_rd_addr[b*8 +: 8] = sweep_address[7:0];
@@ -321,7 +319,7 @@ module link_evolution (
     reg  [23:0]  top_length;
 
     always @(*) begin
-        for (b = 0; b < 4; b = b + 1) begin
+        for (integer b = 0; b < 4; b = b + 1) begin
             top_length[b*6 +: 6] = lb_rd_data[b*32 + 8 +: 6];
             top_found[b]         = sweep_valid_2
                                  & ({1'b0, sweep_address_2} < bank_fill[b*9 +: 9])
@@ -567,7 +565,7 @@ module link_evolution (
             queue_tail      <= 2'd0;
             queue_count     <= 3'd0;
             top_count       <= 9'd0;
-            for (r = 0; r < 4; r = r + 1) begin
+            for (integer r = 0; r < 4; r = r + 1) begin
                 queue_mask[r]    <= 4'd0;
                 queue_length[r]  <= 24'd0;
                 queue_address[r] <= 8'd0;
