@@ -248,6 +248,14 @@ module link_evolution (
 
     assign issue_bank     = issue_row[1:0];
     assign issue_address  = bank_pointer[issue_bank*8 +: 8];
+
+    // next read pointer of the issuing bank, by constant slices
+    wire [31:0]  bank_pointer_next;
+
+    assign bank_pointer_next[7:0]   = (issue_bank == 2'd0) ? issue_address + 8'd1 : bank_pointer[7:0];
+    assign bank_pointer_next[15:8]  = (issue_bank == 2'd1) ? issue_address + 8'd1 : bank_pointer[15:8];
+    assign bank_pointer_next[23:16] = (issue_bank == 2'd2) ? issue_address + 8'd1 : bank_pointer[23:16];
+    assign bank_pointer_next[31:24] = (issue_bank == 2'd3) ? issue_address + 8'd1 : bank_pointer[31:24];
     assign port_conflict  = down_read & (down_bank == issue_bank);
     assign write_conflict = stage4_valid & (((own_bank == issue_bank) & (stage4_address == issue_address))
                                           | (stage4_down_valid & (below_bank == issue_bank) & (stage4_down == issue_address)));
@@ -406,7 +414,7 @@ module link_evolution (
 
                 WALK: begin
                     if (issue_now) begin
-                        bank_pointer[issue_bank*8 +: 8] <= issue_address + 8'd1;
+                        bank_pointer <= bank_pointer_next;
                         if (issue_left != 9'd1) begin
                             issue_left <= issue_left - 9'd1;
                         end else if (next_found) begin
