@@ -9,8 +9,10 @@ Before design work the plan was reviewed against the requirements by working
 concrete cases through it and recomputing its budgets. Every finding was
 shown by a failing case, and the plan was then fixed. The findings are listed
 below with the fix, or the reason why there is none, and the testbench run or
-sign-off run that covers each. Sections cited are those of the Seeder
-specification unless the Seeder interface is named.
+sign-off run that covers each with its outcome. The testbench outcomes are
+those of the bench check at commit 1e9e5f9, in which all eleven runs pass.
+Sections cited are those of the Seeder specification unless the Seeder
+interface is named.
 
 .. list-table::
    :header-rows: 1
@@ -20,13 +22,13 @@ specification unless the Seeder interface is named.
      - Failing case
      - Severity
      - Fix or reason for none
-     - Covered by
+     - Covered by, outcome
    * - R1
      - Rows of uneven length (28 and 36 hits alternating, no hit over its
        slots). Each side window streams its whole row at one read a cycle
        from a single-port bank, so center row c takes
-       max(n(c-1), n(c), n(c+1)) cycles and the load takes about 1,144
-       cycles instead of 1,024.
+       max(n(c-1), n(c), n(c+1)) cycles and the load takes 1,136 cycles
+       instead of 1,024.
      - serious
      - None within the nine macros that the requirements fix. More side
        bandwidth would need a second copy of each row or split banks. The
@@ -35,7 +37,8 @@ specification unless the Seeder interface is named.
        at most 1,024 hits with no hit over its slots.
      - ``+test=uneven``, with the 28 and 36 phase turned every four rows
        so that no bank exceeds 256 hits, held to 6,400 cycles.
-       ``+test=workload``, ``load_cycles`` held to 1,024.
+       ``+test=workload``, ``load_cycles`` held to 1,024. Both pass, with
+       1,136 and 1,024 load cycles.
    * - R2
      - Both pass-through data stages gated by ``raw_in_valid``. A burst of
        W1 to W4 leaves as W1, W2, W3, W3, and a one-cycle gap corrupts a
@@ -46,7 +49,7 @@ specification unless the Seeder interface is named.
        by stage 1's registered valid (section 9).
      - ``+test=registers`` and ``+test=resets``, bursts of 1, 2 and 4
        words with gaps, compared word by word with the input two
-       ``link_clk`` edges earlier.
+       ``link_clk`` edges earlier. Both pass.
    * - R3
      - A scan of row r-2 during the last pass never reaches rows 30 and 31,
        so a track through all 32 rows gets no seed. A scan read of a hit
@@ -57,7 +60,7 @@ specification unless the Seeder interface is named.
        reads the four link banks in parallel after the last pass
        (section 6).
      - ``+test=sparse``. A track through all 32 rows gives exactly one
-       seed, and so does a track ending on the last hit of a row.
+       seed, and so does a track ending on the last hit of a row. Passes.
    * - R4
      - Row 5 ends with hit A, row 6 holds one hit, row 7 is empty and row 8
        starts with hit C. A's down read (row 4) and C's own read (row 8)
@@ -66,7 +69,7 @@ specification unless the Seeder interface is named.
      - The own read waits one cycle on a bank match, at most once for each
        skipped row, counted in the cycle budget (section 5.3).
      - ``+test=sparse`` and ``+test=rowwait``, with empty and one-hit
-       rows, compared with the model.
+       rows, compared with the model. Both pass.
    * - R5
      - ``MIN_LENGTH`` written as 1 and a slice of 1,024 unlinked noise hits
        give 1,024 tops for a start list of 256 entries.
@@ -74,16 +77,17 @@ specification unless the Seeder interface is named.
      - ``MIN_LENGTH`` holds 4 to 32 and a write outside is clamped
        (Seeder interface, section 6). At most 256 tops then qualify.
      - ``+test=config``. Writes of 1 and 40 read back 4 and 32, and the
-       noise slice gives no seed and no error.
+       noise slice gives no seed and no error. Passes.
    * - R6
      - 256 hits in each of rows 28 to 31. Center row 30 can start only after
        the last hit, so the finder tail is far longer than the 100 cycles
        first assumed.
      - serious
      - The budget is derived for this case with center rows 30 and 31 in
-       the tail, 552 cycles, giving 6,228 of 6,400 (section 11.2).
+       the tail, about 532 cycles, giving about 5,937 of 6,400 (section
+       11.2).
      - ``+test=uneven``, second case (pad window 1, so no hit is over its
-       slots), held to 6,400 cycles.
+       slots), held to 6,400 cycles. Passes in 5,942 to 5,944 cycles.
    * - R7
      - Two least-squares slopes need the centering term (n-1)/2 times each
        sum, which two multiplies a chain cannot give. With per-hit products
@@ -94,7 +98,8 @@ specification unless the Seeder interface is named.
        each slope, four multiplies a chain, overlapped with the next walk
        (section 7.2).
      - Every run compares the seeds bit for bit with the model. The 256
-       four-hit chains of ``+test=uneven`` are held to 6,400 cycles.
+       four-hit chains of ``+test=uneven`` are held to 6,400 cycles. All
+       runs pass.
    * - R8
      - The finder waits for row 2 to complete, where completion meant the
        acceptance of a later row's word, and the loader refuses that word
@@ -103,16 +108,18 @@ specification unless the Seeder interface is named.
      - A row is complete when the word waiting at the input belongs to a
        later row, or after the slice's last hit (section 3).
      - ``+test=rowwait``, where a row c+3 word waits at the input while the
-       finder works on row c.
+       finder works on row c. Passes.
    * - R9
      - The seed outputs have 7.30 - 0.22 - 4.0 = 3.08 ns. Counted from the
        clock port, an insertion delay of about 1.8 ns would leave about
        0.2 ns.
      - minor
      - The seed outputs are driven by registers at the east pins with no
-       logic after them, and port budgets count from the mean clock arrival
-       at the port registers (section 14.4).
+       logic after them, ``seed_ready`` only selects between register
+       values, and port budgets count from the mean clock arrival at the
+       port registers (sections 7.3 and 14.4).
      - Sign-off timing of the ``seed_*`` budgets in every mode and corner.
+       Not yet run.
    * - R10
      - An acknowledge already in the ``sc_clk`` synchronizer when ``rst_n``
        falls reaches ``sc_ack`` while the registers are in reset, with
@@ -122,12 +129,14 @@ specification unless the Seeder interface is named.
      - Each side's handshake logic is also cleared by the other domain's
        reset, synchronized into its own clock, and the read data are held
        in an ``sc_clk`` register. The minimum reset lengths cover the round
-       trip. The remaining window of two ``sc_clk`` edges, in which an
-       acknowledge of an access done before the reset can still appear, is
-       specified (Seeder interface, section 7.3).
+       trip. The remaining window, the first two ``sc_clk`` edges after
+       ``rst_n`` falls, in which an acknowledge of an access done before
+       the reset can still appear with the read data from before the
+       reset, is specified (Seeder interface, section 7.3).
      - ``+test=reset_loop``, each reset alone and both together at the
        minimum length in each cycle of a register access.
        ``+test=resets``, an access in the first cycle after each reset.
+       Both pass.
    * - R11
      - 256 hits of row 6, all in angular bin 3. An 8-bit count stores 0, so
        the finder sees the bin as empty and the hits are lost silently.
@@ -135,14 +144,15 @@ specification unless the Seeder interface is named.
      - A bin index entry holds the first and last hit addresses, with first
        greater than last for an empty bin (section 2.4).
      - ``+test=dense``, one row of 256 hits in one bin, compared with the
-       model.
+       model. Passes.
 
 
 2 Further cases
 ===============
 
-Five further cases were worked through the fixed plan in the same way. They
-are listed below.
+Five further cases were worked through the fixed plan in the same way. All
+five were fixed, and they are listed below with the run that covers each
+and its outcome in the same bench check.
 
 .. list-table::
    :header-rows: 1
@@ -151,58 +161,65 @@ are listed below.
    * - No.
      - Failing case
      - Severity
-     - Fix or reason for none
-     - Covered by
+     - Fix
+     - Covered by, outcome
    * - R12
      - Hits h0 and h2 of one row both point down to d, and d points up to
        h0. The covered write of d for h0 falls in the cycle in which h2's
        down read of d is issued, and the two-port bank returns undefined
        data that forwarding cannot repair.
      - serious
-     - The collision is detected by address compare and h2 drops its down
-       link. This equals the rule, because d already points up to h0
-       (section 5.3).
+     - Fixed. The collision is detected by address compare and the later
+       hit h2 drops its down link. This equals the rule, because d already
+       points up to h0 (section 5.3).
      - ``+test=passes``, run with a link bank model that inverts the read
-       data on a collision, compared with the model.
+       data on a collision, compared with the model. The tiny case of the
+       same run adds slices shorter than the evolution pipeline, in which
+       an own read waits for a write of the same address across a pass
+       boundary. Passes.
    * - R13
      - The link entries of row 31 are never written in a slice, so the
        evolution unit reads entries left by an earlier slice.
      - serious
-     - The finder writes every link entry of rows 0 to 31, with the covered
-       flag cleared, in every slice. Its tail includes center row 31
-       (section 4.1).
+     - Fixed. The finder writes every link entry of rows 0 to 31, with the
+       covered flag cleared, in every slice. Its tail includes center row
+       31 (section 4.1).
      - ``+test=stall`` and ``+test=sparse``, several slices in one run. An
        entry left from an earlier slice would change the seeds or
-       ``LINK_COUNT``.
+       ``LINK_COUNT``. ``+test=passes``, tiny case, whose last slice leaves
+       unlinked row 31 hits at addresses that an earlier slice linked. All
+       three pass.
    * - R14
      - No rule covers a hit with candidates on one side only, so the end
        hits of a track carry no link and a track's ends are ambiguous.
      - serious
-     - The one-sided rule picks the candidate with the smallest first
-       difference, in every row including rows 0 and 31. A four-row track
-       gives one seed of length 4 (section 4.1).
+     - Fixed. The one-sided rule picks the candidate with the smallest
+       first difference, in every row including rows 0 and 31. A four-row
+       track gives one seed of length 4 (section 4.1).
      - ``+test=sparse``, four-row chains in rows 0 to 3 and 28 to 31, each
-       giving one seed of length 4.
+       giving one seed of length 4. Passes.
    * - R15
      - An asynchronous reset from the other domain cuts a configuration
        write in the middle of its cycle and leaves a register partly
        written.
      - serious
-     - The other domain's reset is synchronized into each side on assertion
-       and release and used as a synchronous clear, so a write is done whole
-       or not at all. The minimum reset length lets both sides see it
-       (Seeder interface, section 7).
+     - Fixed. The other domain's reset is synchronized into each side on
+       assertion and release and used as a synchronous clear, so a write
+       is done whole or not at all. The minimum reset length lets both
+       sides see it (Seeder interface, section 7).
      - ``+test=reset_loop``, ``sc_rst_n`` and ``rst_n`` at the minimum
        length in each cycle of a configuration write. The register reads
-       back the old or the written value, never a mix.
+       back the old or the written value, never a mix. Passes.
    * - R16
      - A hit over its slots was given one extra cycle for each further
        group of SLOTS candidates. That pairs each up group with one down
        group only, so a crowded hit can miss the best pair.
      - serious
-     - Every group of up candidates is compared with every group of down
-       candidates, with the side window re-read and restored. The choice
-       equals the link rule. The extra cycles per crowded hit are not yet
-       measured (section 4.2).
+     - Fixed. Every group of up candidates is compared with every group of
+       down candidates, with the side window re-read and restored. The
+       choice equals the link rule. Each group pair costs about SLOTS + 4
+       cycles, and the extra cycles per crowded hit are not yet measured
+       (section 4.2).
      - ``+test=dense``, crowded hits whose best pair lies beyond the first
-       slot group, compared with the model, with ``OVER_COUNT`` checked.
+       slot group, compared with the model, with ``OVER_COUNT`` checked
+       (214 at ``SLOTS`` 3). Passes.

@@ -77,6 +77,11 @@ stays high, with ``seed_data`` unchanged, until the seed is taken.
 ``SEED_COUNT`` increments at each transfer. A slice without any chain of
 ``MIN_LENGTH`` hits produces no seed.
 
+``seed_valid`` and ``seed_data`` come from an output register, backed by a
+skid register and a four-entry seed buffer, so up to six seeds are held
+while ``seed_ready`` is low. ``seed_ready`` only selects between register
+values and reaches no other logic.
+
 
 4 Pass-through
 ==============
@@ -105,10 +110,10 @@ rising edge of ``sc_clk``:
    it has seen ``sc_ack`` low.
 
 ``sc_write``, ``sc_addr`` and ``sc_wdata`` must stay stable while ``sc_req``
-is high and for one ``sc_clk`` cycle after it falls. The ``clk`` side reads
-them directly, qualified by the synchronized request, and can still be
-performing the access for up to three ``clk`` cycles after ``sc_req`` falls
-when a reset cuts the handshake short.
+is high. The ``sc_clk`` side copies them into hold registers when it issues
+the request, and the ``clk`` side reads only those copies, qualified by the
+synchronized request. The hold registers have no reset, so a reset of
+either domain never changes a write that the ``clk`` side is performing.
 
 The request takes two ``clk`` edges to cross, the access one ``clk`` cycle,
 and the acknowledge two ``sc_clk`` edges and one register to return. By
@@ -223,7 +228,7 @@ Reset alone       Cleared                                                  Unaff
 ================  =======================================================  ==================================================
 ``rst_n``         slice in progress and its seeds, all registers and       pass-through, ``sc_clk`` registers other than the
                   counters (reset values of section 6), ``hit_ready`` and  handshake
-                  ``seed_valid`` low, register handshake restarted
+                  ``seed_valid`` low, register handshake cleared
 ``sc_rst_n``      register handshake on both sides, ``sc_ack`` low         seeding, registers and counters, pass-through
 ``link_rst_n``    pass-through valid bits, ``raw_out_valid`` low           seeding, register port
 ================  =======================================================  ==================================================
@@ -263,9 +268,10 @@ Reset             Transfer            Outcome
 ``rst_n``         hit words           Words accepted before the reset are lost. The first word accepted
                                       afterwards starts a new slice, whatever its row.
 ``rst_n``         seed words          Seeds not yet taken are lost and ``seed_valid`` falls at once.
-``rst_n``         register access     The access is restarted. A request still high when both domains are
-                                      out of reset is served then, on the reset register values. See the
-                                      note below for an acknowledge already on its way.
+``rst_n``         register access     A request not yet acknowledged is served after both domains are out
+                                      of reset, on the reset register values. An acknowledged request is
+                                      not served again. See the note below for an acknowledge already on
+                                      its way.
 ``sc_rst_n``      register access     The access is abandoned and ``sc_ack`` falls. A write is done whole or
                                       not at all, so the register holds either its old value or the
                                       written one. A request still high after the reset is served again.
@@ -273,11 +279,12 @@ Reset             Transfer            Outcome
                                       once. Data bits are not cleared.
 ================  ==================  =====================================================================
 
-Note that the synchronized ``rst_n`` reaches the ``sc_clk`` side two
-``sc_clk`` edges after its assertion. In that time an acknowledge already on
-its way can still raise ``sc_ack``. It belongs to an access done before the reset,
-and for a read its ``sc_rdata`` is not defined. From then on ``sc_ack``
-stays low until both domains are out of reset.
+Note that the ``sc_clk`` side sees ``rst_n`` through a two-flop
+synchronizer. An acknowledge already in its synchronizer can therefore
+still raise ``sc_ack`` at the first two ``sc_clk`` edges after ``rst_n``
+falls. It belongs to an access done before the reset, and for a read
+``sc_rdata`` holds the data read before the reset. From the third edge
+``sc_ack`` is low until both domains are out of reset.
 
 7.4 First access after a reset
 ------------------------------
@@ -326,10 +333,11 @@ Counter read while it counts             The 32 bits are taken in one ``clk`` cy
 Next slice while the fitter still        The next slice waits at the input (``hit_ready`` low) until the fitter
 reads the hit banks                      has issued its last memory read. Its seeds follow every seed of the
                                          earlier slice.
-``seed_ready`` held low                  ``seed_valid`` and ``seed_data`` hold. The four-entry seed buffer fills
-                                         and the fitter stops. The next slice is accepted only once the fitter
-                                         has issued its last read, which may wait for ``seed_ready``. Nothing is
-                                         lost, and the register port and pass-through keep working.
+``seed_ready`` held low                  ``seed_valid`` and ``seed_data`` hold. The seed buffer and the skid
+                                         register fill, six seeds in all, and the fitter stops. The next slice
+                                         is accepted only once the fitter has issued its last read, which may
+                                         wait for ``seed_ready``. Nothing is lost, and the register port and
+                                         pass-through keep working.
 Write to ``BIN_ADDR`` before             Not allowed. Software waits for ``STATUS[4]``.
 ``STATUS[4]`` is set
 Each reset alone during a transfer       As given in section 7.3.

@@ -40,32 +40,58 @@ The next slice is loaded as soon as the fitter has issued its last memory
 read, so the fit arithmetic and the seed output of one slice overlap the
 load of the next.
 
-The units are one module per file. Their cell counts below are estimates for
-the first synthesis at four slots.
+The units are one module per file. Their cell counts are given below,
+each marked with its source. Count A is a synthesis of every module with
+its hierarchy kept and no buffering, made on the RTL before commit 8a4abd4.
+Count B is a synthesis of the neighbor finder with its pair array at
+``SLOTS`` 3, made on commit 8a4abd4. Counts A predate the seed output
+registers and the later evolution changes, and a synthesis with kept
+hierarchy counts fewer cells than the flow, so the units add up to less than
+the design.
 
-==================  ==================================================  ===================================================  ======
-Unit                Modules                                             Work                                                 Cells
-==================  ==================================================  ===================================================  ======
-Hit loader          ``hit_loader``                                      accepts and drops hits, writes banks and bin index   1,800
-Bin crossbar        ``bin_crossbar``                                    maps rows onto hit banks, holds the read registers   1,500
-Neighbor finder     ``neighbor_finder``                                 candidate windows, slot control, link writes         3,200
-Pair array          ``pair_array``, ``pair_evaluator``                  SLOTS x SLOTS pair costs and the best-pair tree      14,000
-Evolution unit      ``link_evolution``                                  passes, forwarding, top sweep, start list            2,600
-Fitter              ``chain_fitter``, ``row_table``,                    chain walkers, tables, fit, seed buffer              5,000
-                    ``shared_multiplier``
-Register port       ``reg_port``, ``reg_file``                          handshake, configuration, counters                   2,400
-Slice control       ``slice_control``                                   phase sequencing, configuration snapshot             600
-Pass-through        ``raw_passthrough``                                 two ``link_clk`` register stages                     400
-Wrappers            ``sram_1p_256x32``, ``sram_1p_256x16``,             kit macros and cells                                 500
+==================  ==================================================  ===================================================  ==========  ======
+Unit                Modules                                             Work                                                 Cells       Source
+==================  ==================================================  ===================================================  ==========  ======
+Hit loader          ``hit_loader``                                      accepts and drops hits, writes banks and bin index   2,373       A
+Bin crossbar        ``bin_crossbar``                                    maps rows onto hit banks, holds the read registers   285         A
+Neighbor finder     ``neighbor_finder``, ``pair_array``,                stream queues, candidate windows, slot control,      20,300      B
+                    ``pair_evaluator``                                  SLOTS x SLOTS pair costs, link writes
+Evolution unit      ``link_evolution``                                  passes, forwarding, top sweep, start list            3,199       A
+Fitter              ``chain_fitter``, ``row_table``,                    chain walkers, tables, fit, seed buffer              6,873       A
+                    ``length_table``, ``shared_multiplier``
+Register port       ``reg_port``, ``reg_file``                          handshake, configuration, counters                   1,235       A
+Slice control       ``slice_control``                                   phase sequencing, configuration snapshot             196         A
+Pass-through        ``raw_passthrough``                                 two ``link_clk`` register stages                     258         A
+Wrappers            ``sram_1p_256x32``, ``sram_1p_256x16``,             kit macros and cells                                 309         A
                     ``sram_2p_256x32``, ``clock_gate``,
                     ``sync_2ff``, ``reset_sync``
-Total                                                                                                                        32,000
-==================  ==================================================  ===================================================  ======
+Top                 ``seeder``                                          phase multiplexers of the memory requests            440         A
+Sum of the units                                                                                                             35,468
+Design              all                                                 flow run r10, ``SLOTS`` 3                            39,929
+==================  ==================================================  ===================================================  ==========  ======
 
 The parameter ``SLOTS`` sets the candidate slots per side of the finder. It
-is 4 by default and legal from 3 to 5. It is chosen after the first
-synthesis to bring the logic cells, buffers and ties aside, nearest to
-32,000.
+is 3 by default and legal from 3 to 5. It was chosen at the first synthesis
+(flow run r01, RTL of commit 1b01931) as the value that brings the logic
+cells, buffers and ties aside, nearest to the planned 32,000. The counts of
+that run are given below.
+
+=====  ===========
+SLOTS  Logic cells
+=====  ===========
+3      31,111
+4      34,409
+5      38,148
+=====  ===========
+
+The design has since grown to 39,929 logic cells at ``SLOTS`` 3 (flow run
+r10), about 7,900 above the planned 32,000. The growth is in the finder's
+stream queues, which hold the row reads while the pair evaluation lags
+behind them (section 4.2), and it is accepted because the rate needs it.
+With queues of 8 entries and side windows of SLOTS + 3 hits the finder
+takes about 16,100 cells instead of 20,300, but the workload then loads in
+1,045 cycles, over the limit of 1,024 (finder simulated alone on the
+workload case, commit 8a4abd4 with the smaller depths).
 
 
 2 Data formats
@@ -214,8 +240,9 @@ the following rules:
 
 * Row k is complete when the word waiting at the input belongs to a later
   row, or when the slice's last hit has been accepted.
-* The finder starts center row c once row c+1 is complete. Row 31 is
-  started after the last hit.
+* The finder starts center row c once row c+1 is complete. Rows 30 and
+  31 are started after the last hit and after all 256 bin index entries
+  have been written.
 * The loader accepts a hit of row k only while the finder has no read left
   to issue on a row of k-4 or below.
 
@@ -223,6 +250,15 @@ A hit of a later row waiting at the input completes the earlier rows, so the
 two never wait for each other. The source must hold a word offered at the
 input until it is accepted, because the waiting word is what completes a
 row.
+
+Because the finder's tail waits for the last bin index write, a slice of
+one hit takes about 260 cycles to load. In the workload the directory
+writes are done about 2 cycles after the last hit.
+
+While the finder handles a center hit of row c over its slots (section
+4.2), it re-reads rows c-1 and c+1 and lowers its row floor to c-1 for that
+time. The loader then holds its hits, so a loader write never meets a
+re-read.
 
 
 4 Neighbor finder
@@ -275,6 +311,12 @@ one center hit per cycle when the rows are equal. A slice of 32 rows of 32
 hits with no hit over its slots loads in exactly 1,024 cycles without a
 loader stall.
 
+The reads of rows c-1, c and c+1 enter three stream queues of 14 entries,
+and each side window holds SLOTS + 4 hits. The queues hold the row reads
+while the pair evaluation lags behind them, which it does wherever
+neighboring rows differ in density, and their depth is what keeps the
+workload at one center hit a cycle.
+
 The pair array evaluates SLOTS up candidates against SLOTS down candidates
 in one cycle. A center hit is over its slots when more than SLOTS hits of
 the row above, or of the row below, lie inside its pad window (before the
@@ -282,8 +324,10 @@ time check). ``OVER_COUNT`` counts such center hits once each. A hit over
 its slots takes extra cycles, in which every group of SLOTS up candidates is
 compared with every group of SLOTS down candidates, the side window being
 re-read and then restored for the next center hit. Its choice is exactly the
-link rule above, so the result never depends on SLOTS or on timing. The
-number of extra cycles for a crowded hit is not yet measured.
+link rule above, so the result never depends on SLOTS or on timing. Each
+pair of groups costs about SLOTS + 4 cycles, so a crowded hit with g(u) up
+groups and g(d) down groups takes about g(u) x g(d) x (SLOTS + 4) cycles.
+The number of extra cycles for a crowded hit is not yet measured.
 
 
 5 Evolution unit
@@ -343,9 +387,12 @@ t+4        d's entry captured, keep decision, length, forwarding, write of h on 
 The path from the registered read of d through the crossbar, the down
 pointer compare, the length increment and the forwarding into the write port
 is one cycle and cannot be pipelined further without a bubble. The walk
-takes no bubble at a row boundary, and the passes run back to back.
+takes no bubble at a row boundary, and the passes run back to back. The
+first pass starts with two cycles that find the lowest occupied row, and the
+pipeline drains after the last, so the workload's four passes take
+4 x 1,024 + 8 = 4,104 cycles.
 
-Three hazards are handled in the pipeline:
+Four hazards are handled in the pipeline:
 
 * A down neighbor written in either of the two cycles before t+4 is not yet
   in the bank when its read is issued. Its entry is forwarded from the
@@ -359,6 +406,10 @@ Three hazards are handled in the pipeline:
   issued in the same cycle, the own read waits one cycle. This happens only
   where the walk skips rows (for example a down read of row 4 against an own
   read of row 8), at most once for each skipped row.
+* When the own read of the next hit would meet a write of the same bank and
+  address in the same cycle, the own read waits one cycle. This happens
+  only in very small slices, where the walk wraps to the start of the next
+  pass before the last write of the pass is done.
 
 
 6 Top sweep and start list
@@ -369,8 +420,10 @@ address a = 0, 1, and so on up to the highest bank fill level less one. The
 hit at bank b and address a, with a below bank b's fill level, is a top when
 its covered flag is 0 and its length is at least ``MIN_LENGTH``. Tops are
 appended to the start list in order of address and, within one address, of
-bank 0 to 3. A four-entry buffer takes the tops of one sweep cycle, the
-sweep waits while it is full, and one start-list entry is written per cycle.
+bank 0 to 3. A four-record queue holds one record per sweep address, with
+up to four tops each. The sweep issues a read only while fewer than four
+records are queued or in flight, and one start-list entry is written per
+cycle. The sweep of 256 addresses takes 260 cycles when no record waits.
 
 Because the chains are disjoint and ``MIN_LENGTH`` is at least 4, a slice of
 at most 1,024 hits has at most 256 tops, which fits the 256 entries of the
@@ -424,17 +477,29 @@ floor(33,685,476 / 262,144) = 128, that is, 2.0 pads per row. Times of 700,
 705, 710 and 715 from the top give a time slope of -320.
 
 The seed carries the row, bank and address of T, the length n, the x and
-the time of T and the two slopes. A four-entry seed buffer drives
-``seed_valid`` and ``seed_data`` from registers.
+the time of T and the two slopes.
+
+7.3 Seed output
+---------------
+
+Finished seeds enter a four-entry seed buffer. The head entry moves into
+the output register, which drives ``seed_valid`` and ``seed_data``, or into
+a skid register when the output register holds a seed that is not taken.
+Up to six seeds are held in all. The next values of the output register are
+formed ahead, and ``seed_ready``, which arrives late in the cycle, only
+selects between two of them and clears the skid register. The output
+register adds one cycle between the fit and the port. The fitter starts no
+further chain while the buffer has no room for its seed.
 
 
 8 Register port
 ===============
 
 The register port is a four-phase handshake on ``sc_clk``. The registers
-behind it are in the ``clk`` domain. The request crosses to ``clk`` through a
-two-flop synchronizer while the master holds address and data, so the
-crossing is qualified by the request. The ``clk`` side performs the access
+behind it are in the ``clk`` domain. The ``sc_clk`` side copies the
+direction, address and write data into hold registers as it raises its
+request, which crosses to ``clk`` through a two-flop synchronizer, so the
+crossing of the hold registers is qualified by the request. The ``clk`` side performs the access
 in one cycle and raises its acknowledge, which crosses back through a
 two-flop synchronizer. Read data are loaded into an ``sc_clk`` register when
 the synchronized acknowledge rises.
@@ -497,14 +562,17 @@ Memory                     LOAD              EVOLVE            SWEEP            
 =========================  ================  ================  ================  ================
 Hit banks                  bin crossbar                                          fitter
 Bin index                  bin crossbar                        evolution unit    fitter
-Link banks, port A         neighbor finder   evolution unit
+Link banks, port A         neighbor finder   evolution unit    evolution unit
 Link banks, port B                           evolution unit    evolution unit    fitter
 =========================  ================  ================  ================  ================
 
+Port A of the link banks stays with the evolution unit during the sweep, so
+that a late covered write of the last pass is not lost.
+
 The LOAD phase of the next slice starts when the fitter has issued all its
-memory reads. The fitter's arithmetic and seed buffer may still be busy then,
-and the next FIT phase waits until they are idle, so the seeds of each slice
-leave in order.
+memory reads. The fitter's arithmetic and seed output may still be busy
+then, and the next FIT phase waits until every seed of the earlier slice has
+been taken, so the seeds of each slice leave in order.
 
 11.2 Cycle budget
 -----------------
@@ -512,24 +580,41 @@ leave in order.
 The budget runs from the acceptance of a slice's last hit to the acceptance
 of its last seed, for a slice of at most 1,024 hits with no hit over its
 slots, four passes and ``seed_ready`` high. It must not exceed 6,400
-cycles. The worst case has 256 hits in each of rows 28 to 31. The workload
-has 32 rows of 32 hits. The figures are estimates from the design, and the
-measured column is filled from the testbench runs.
+cycles. The worst case has 256 hits in each of rows 28 to 31, which form
+256 chains of four hits. The workload has 32 rows of 32 hits and 20 chains
+of 32 hits. The phases are derived from the design below, and only the
+totals are measured by the testbench.
 
-=============  =========================================  =================================  =========================  ==================
-Phase          Rate                                       Worst case                         Workload                   Measured
-=============  =========================================  =================================  =========================  ==================
-Finder tail    center rows 30 and 31, pipeline 40         256 + 256 + 40 = 552               32 + 32 + 40 = 104         not yet measured
-Evolution      one hit a cycle, one stall a skipped row   4 x (1,024 + 8 + 31) = 4,252       4 x (1,024 + 8) = 4,128    not yet measured
-Top sweep      four reads, one start-list write a cycle   300                                260                        not yet measured
-Fitter         one walked hit a cycle, last chain alone   1,024 + 64 + 16 = 1,104            1,104                      not yet measured
-Seed output    one seed a cycle                           20                                 20                         not yet measured
-Total                                                     6,228                              5,616                      not yet measured
-=============  =========================================  =================================  =========================  ==================
+=============  ==============================================  =================================  ==========================  ==================
+Phase          Rate                                            Worst case                         Workload                    Measured
+=============  ==============================================  =================================  ==========================  ==================
+Finder tail    center rows 30 and 31, about 20 of pipeline     256 + 256 + 20 = 532               32 + 32 + 20 = 84           not yet measured
+Evolution      one hit a cycle, 8 of setup and drain           4 x 1,024 + 8 = 4,104              4,104                       not yet measured
+Top sweep      one address a cycle, 4 of pipeline              256 + 4 = 260                      260                         not yet measured
+Fitter walks   one walked hit a cycle, 6 of pipeline           1,024 + 6 = 1,030                  640 + 6 = 646               not yet measured
+Seed output    fit of the last chain, output register          about 11                           about 11                    not yet measured
+Total                                                          about 5,937                        about 5,105                 see below
+=============  ==============================================  =================================  ==========================  ==================
 
-In the worst case center row 30 can start only after the last hit, and
-center row 31 follows it, so the tail holds 512 center hits. The worst case
-still leaves 172 cycles of the 6,400.
+The totals are measured by the testbench in the bench check of the sign-off
+command, from commit 6a44276 onward. The figures below are the latest. The
+slice figure of each case grew by one cycle with the seed output register
+(commit f52e59b).
+
+========================  ===========  =====================  =======================
+Case                      Load cycles  Last hit to last seed  Run
+========================  ===========  =====================  =======================
+Workload                  1,024        5,116 to 5,117         ``+test=workload``
+Worst case                1,181        5,942 to 5,944         ``+test=uneven``
+Uneven rows (28 and 36)   1,136        4,996 to 4,998         ``+test=uneven``
+========================  ===========  =====================  =======================
+
+The phase sums fall short of the totals by about 10 cycles, which are spent
+in the phase changes of slice control. The worst case leaves 456 cycles of
+the 6,400. The evolution's own-read stalls (section 5.3) add at most one
+cycle for each skipped row in each pass, 124 cycles for four passes, which
+the margin covers. In the worst case center row 30 can start only after the
+last hit, and center row 31 follows it, so the tail holds 512 center hits.
 
 The testbench's workload run prints ``FIGURE slice_cycles N``, the cycles
 from the acceptance of the slice's last hit to that of its last seed, and
@@ -737,6 +822,7 @@ all ports, shift mode    each clock    50 ns      0.19 to 0.50  10.0 ns         
 
 Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. The seed
 outputs have the tightest budget, 3.08 ns, or 2.77 ns underated. They are
-driven by registers at the east pins with no logic after them, and
-``seed_ready`` enters a register at the same pins. The hit input and
+driven by the output registers at the east pins with no logic after them.
+``seed_ready`` passes a single select gate into the output and skid
+registers at the same pins (section 7.3). The hit input and
 ``hit_ready`` are registered at the west pins in the same way.
