@@ -743,10 +743,116 @@ def tiny(slots):
     return case
 
 
+def best_pair(piece, row, address, broken=None):
+    """Best pair of a center with its slot positions and second differences.
+
+    broken = (leaf, field) takes the field's absolute value of that leaf's
+    negative sums as the raw two's complement, as a sign bit lost there would.
+    """
+    slots = piece.slots
+    centre_hit = piece.hit(row, address)
+    up_pad, up = piece.candidates(row + 1, centre_hit)
+    down_pad, down = piece.candidates(row - 1, centre_hit)
+    if not (up and down):
+        return None
+    best = None
+    for u in up:
+        upper = piece.hit(row + 1, u)
+        for d in down:
+            lower = piece.hit(row - 1, d)
+            pad_sum = upper.pad - 2 * centre_hit.pad + lower.pad
+            time_sum = upper.time - 2 * centre_hit.time + lower.time
+            up_index = up_pad.index(u)
+            down_index = down_pad.index(d)
+            leaf = (up_index % slots, down_index % slots)
+            pad_cost = abs(pad_sum)
+            time_cost = abs(time_sum)
+            if broken is not None and broken[0] == leaf:
+                if broken[1] == "pad" and pad_sum < 0:
+                    pad_cost = pad_sum & 0x1FF
+                if broken[1] == "time" and time_sum < 0:
+                    time_cost = time_sum & 0x7FF
+            key = (pad_cost + time_cost, u, d)
+            if best is None or key < best["key"]:
+                best = dict(key=key, up_index=up_index, down_index=down_index,
+                            leaf=leaf, pad_sum=pad_sum, time_sum=time_sum,
+                            up_over=len(up_pad) > slots,
+                            down_over=len(down_pad) > slots,
+                            alone=len(up) == 1 and len(down) == 1)
+    return best
+
+
+def crowded_scene(rng, pads, times, counts):
+    scene = Scene(rng, limit=None)
+    for row in range(ROWS):
+        for _ in range(rng.randint(*counts)):
+            scene.rows[row].append((rng.randint(*pads), rng.randint(*times)))
+    return scene
+
+
+def crowded(slots):
+    case = Case("crowded", "most centers with 2 to 6 candidates a side, best "
+                "pairs in every slot pair and over-slot group pair")
+    config = case.config()
+    rng = random.Random(1301)
+    leaves = [(up, down) for up in range(slots) for down in range(slots)]
+    fields = ("pad", "time")
+
+    # every leaf decides a link with each sign of each second difference,
+    # and a lost sign bit in any leaf moves some link
+    for _ in range(200):
+        pieces = []
+        words = []
+        signs = set()
+        groups = set()
+        moved = {(leaf, field): 0 for leaf in leaves for field in fields}
+        for pads in ((70, 104), (150, 184)):
+            scene = crowded_scene(rng, pads, (400, 440), (4, 10))
+            words.append(scene.words())
+            piece = run_slice(words[-1], config, slots)
+            pieces.append(piece)
+            centres = [(row, address) for row in range(1, ROWS - 1)
+                       for address in piece.row_addresses(row)]
+            chosen = {}
+            for row, address in centres:
+                best = best_pair(piece, row, address)
+                if best is None:
+                    continue
+                chosen[(row, address)] = best["key"][1:]
+                if not best["alone"]:
+                    signs.add((best["leaf"], "pad", best["pad_sum"] < 0))
+                    signs.add((best["leaf"], "time", best["time_sum"] < 0))
+                if best["up_over"] or best["down_over"]:
+                    groups.add((best["up_over"], best["down_over"],
+                                best["up_index"] // slots,
+                                best["down_index"] // slots))
+            for leaf in leaves:
+                for field in fields:
+                    for spot, pair in chosen.items():
+                        other = best_pair(piece, *spot, broken=(leaf, field))
+                        moved[(leaf, field)] += other["key"][1:] != pair
+        wanted_signs = {(leaf, field, negative) for leaf in leaves
+                        for field in fields for negative in (False, True)}
+        wanted_groups = {(True, False, 0, 0), (True, False, 1, 0),
+                         (False, True, 0, 0), (False, True, 0, 1)}
+        wanted_groups |= {(True, True, up, down) for up in (0, 1)
+                          for down in (0, 1)}
+        if (signs >= wanted_signs and groups >= wanted_groups
+                and all(moved.values())
+                and all(piece.seeds for piece in pieces)):
+            break
+    else:
+        raise RuntimeError("no crowded slices with full leaf coverage")
+    case.slices.extend(words)
+    case.notes.append("leaf moves %d..%d" % (min(moved.values()),
+                                             max(moved.values())))
+    return case
+
+
 CASES = (workload, uneven, worstcase, sparse, dense, config_min1,
          config_min40, lambda slots: hazards(slots, 1),
          lambda slots: hazards(slots, 4), edges, back_to_back, rowwait,
-         tiny)
+         tiny, crowded)
 
 
 # ----------------------------------------------------------------------
