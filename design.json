@@ -79,7 +79,8 @@
       "+test=rowwait",
       "+test=registers",
       "+test=resets",
-      "+test=reset_loop"
+      "+test=reset_loop",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -685,6 +685,8 @@ module seeder_tb;
     logic [128:0] raw_stage [0:1] = '{default: '0};
     int           link_quiet = '0;
     bit           link_fell = '0;
+    bit           raw_follow = '0;
+    int           raw_idle_checked = '0;
 
     always @(posedge link_clk) begin
         #(SKEW);
@@ -730,6 +732,12 @@ module seeder_tb;
                 raw_words_checked++;
                 if (raw_out_data != raw_stage[1][127:0])
                     fail($sformatf("pass-through word %h, expected %h", raw_out_data, raw_stage[1][127:0]));
+            end else if (raw_follow) begin
+                // test mode opens both stage gates, so the data follows the input with valid low too
+                raw_idle_checked++;
+                if (raw_out_data != raw_stage[1][127:0])
+                    fail($sformatf("test mode: pass-through data %h with valid low, expected %h",
+                                   raw_out_data, raw_stage[1][127:0]));
             end
             if (!link_rst_n || link_fell) link_quiet = 5;
             else if (link_quiet > 0) link_quiet--;
@@ -1105,6 +1113,33 @@ module seeder_tb;
         run_case("back_to_back", GAPS_NONE, READY_HIGH, OPT_BOUND);
         reset_all();
         run_case("back_to_back", GAPS_NONE, READY_HIGH, OPT_BOUND | OPT_BY_SLICE);
+    endtask
+
+    // Normal reset, then test mode with scan_en low
+    task automatic test_testmode();
+        logic [31:0] value;
+
+        reset_all();
+        settle(10);
+        #(0.3 + 0.01 * pick(200));
+        scan_en = 1'b0;
+        test_mode = 1'b1;
+        repeat (3) @(posedge link_clk);
+        raw_follow = 1'b1;
+
+        reg_write(REG_PAD_WINDOW, 32'h3C);
+        reg_expect(REG_PAD_WINDOW, 32'h3C, "test mode: PAD_WINDOW write");
+        reg_expect(REG_ID, ID_VALUE, "test mode: ID");
+        reg_write(REG_BIN_ADDR, 32'hC3);
+        reg_expect(REG_BIN_ADDR, 32'hC3, "test mode: BIN_ADDR write");
+
+        run_case("edges", GAPS_NONE, READY_HIGH, OPT_BOUND | OPT_BINS);
+        run_case("tiny", GAPS_RANDOM, READY_RANDOM, 0);
+
+        raw_follow = 1'b0;
+        if (raw_idle_checked < 100)
+            fail($sformatf("test mode: only %0d pass-through cycles with valid low compared", raw_idle_checked));
+        $display("test mode: %0d pass-through cycles with valid low compared", raw_idle_checked);
     endtask
 
     task automatic test_registers();
@@ -1492,7 +1527,13 @@ module seeder_tb;
                 test_case("sparse");
                 test_case("edges");
             end
-            "dense":      test_case("dense");
+            "dense": begin
+                test_case("dense");
+                reset_all();
+                run_case("crowded", GAPS_NONE, READY_HIGH, OPT_BY_SLICE | OPT_BINS);
+                reset_all();
+                run_case("crowded", GAPS_RANDOM, READY_RANDOM, 0);
+            end
             "config":     test_config();
             "passes": begin
                 test_case("hazards_p1");
@@ -1504,6 +1545,7 @@ module seeder_tb;
             "registers":  test_registers();
             "resets":     test_resets();
             "reset_loop": test_reset_loop();
+            "testmode":   test_testmode();
             default: begin
                 fail({"unknown test ", test_name});
             end
