@@ -94,3 +94,33 @@ ci-flow: global-place
 ODB ?= $(OUT)/5_3_detail_place.odb
 check-floorplan:
 	@ODB=$(ODB) $(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# ---- Landing checks ----------------------------------------------------------
+# Each step runs even when an earlier one fails, so one landing shows every miss.
+CI_OUT   := $(BUILD)/ci
+CI_STEPS := ci-bench ci-mutants ci-flow ci-early
+SIGNOFF  := signoff run signoff/$(NAME).toml
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
+	@mkdir -p $(CI_OUT)
+	$(SIGNOFF) --only lock,design,bench --out $(CI_OUT)/bench
+
+ci-mutants:
+	@mkdir -p $(CI_OUT)
+	$(SIGNOFF) --only mutants --out $(CI_OUT)/mutants
+
+ci-early: global-place
+	@mkdir -p $(CI_OUT)
+	$(SIGNOFF) --early $(OUT)/5_1_global_place.odb --out $(CI_OUT)/early

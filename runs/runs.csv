@@ -15,3 +15,6 @@ r08-place-adders,global placement,-0.408,-2.283,-0.336,,,625340
 r08-place-adders,detailed placement,-0.697,-122.719,-0.350,,,630058
 r09-place-port-buffers,repair,-0.148,-2.475,-0.336,,,633217
 r09-place-port-buffers,detailed placement,-0.163,-4.192,-0.350,,,633217
+r10-place-rate,detailed placement,-0.293,-5.006,-0.269,,,788335
+r12-place-head,global placement,-0.599,-137.357,-0.282,,,783819
+r12-place-head,detailed placement,-0.808,-145.571,-0.280,,,791741
