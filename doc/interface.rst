@@ -349,6 +349,11 @@ Each reset alone during a transfer       As given in section 7.3.
 
 With ``test_mode`` high the reset synchronizers pass the reset inputs
 straight through and the clock gates are enabled by their test input. With
+``test_mode`` high and ``scan_en`` low the block works as in functional
+mode, except that every gated register is clocked on every edge. The
+pass-through data stages then load on every ``link_clk`` edge, whatever
+``raw_in_valid``, while ``raw_out_valid`` still follows ``raw_in_valid`` two
+edges later. The register port, the seeding and the seeds are unchanged. With
 ``scan_en`` high as well, every flop shifts. Chains 0 to 7 hold the ``clk``
 flops, chain 8 the ``link_clk`` flops and chain 9 the ``sc_clk`` flops, each
 from ``scan_in[i]`` to ``scan_out[i]`` and shifted by its own clock at up to

@@ -21,11 +21,11 @@ come from the installed `signoff` command; the others from the project's flow an
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function, testbench on RTL (11 runs) | all pass | all pass | signoff bench, HEAD |
-| Load of the workload slice | at most 1,024 cycles | 1,024 | signoff bench (`bench_load_cycles`), HEAD |
-| Last hit to last seed, workload | at most 6,400 cycles | 5,117 | signoff bench (`bench_slice_cycles`), HEAD |
-| Last hit to last seed, worst case (rows 28 to 31 full) | at most 6,400 cycles | 5,942 | +test=uneven, commit 537a601 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 22 of 30 (missed) / 18 of 20 | signoff mutants, commit 1e9e5f9 |
+| Function, testbench on RTL (12 runs) | all pass | all pass (17 of 17 items) | signoff bench, commit f0a804d |
+| Load of the workload slice | at most 1,024 cycles | 1,024 | signoff bench (`bench_load_cycles`), commit f0a804d |
+| Last hit to last seed, workload | at most 6,400 cycles | 5,117 | signoff bench (`bench_slice_cycles`), commit f0a804d |
+| Last hit to last seed, worst case (rows 28 to 31 full) | at most 6,400 cycles | 5,944 | +test=uneven, commit 1e9e5f9 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | signoff mutants, commit f0a804d |
 | Logic cells, buffers and ties aside | planned about 32,000, at most 64,000 | 40,058 (over the plan, see Seeder specification, section 1) | flow r12, commit 1e9e5f9 |
 | Starting utilization | 52% | 51.7% at the floorplan, 54.3% at global placement | flow r12 |
 | Outline | 2:1, long side east-west | die 2,300 x 1,150 um | flow r12 |
