@@ -100,6 +100,19 @@ module neighbor_finder #(
         end
     endfunction
 
+    // row class and pad window of a hit against one center
+    function automatic [3:0] hit_flags;
+        input [EW-1:0] hit;
+        input [5:0]    cand;
+        input          none;
+        input [7:0]    low;
+        input [8:0]    high;
+        begin
+            hit_flags = {class_match(hit[30:26], cand, none), class_older(hit[30:26], cand, none),
+                         hit[25:18] >= low, {1'b0, hit[25:18]} <= high};
+        end
+    endfunction
+
     // ------------------------------------------------------------------
     //  Slice state
     // ------------------------------------------------------------------
@@ -500,6 +513,26 @@ module neighbor_finder #(
     reg  [EW-1:0] head [0:1];
     reg  [8:0]    row_end [0:1];
 
+    // Compare flags of every window entry and side head, registered.
+    // They are formed a cycle ahead against both the current center and
+    // the center queue head, and picked with cur_load and the shifts, so
+    // the center decision starts from flops instead of pad compares.
+    localparam F_MATCH = 3;
+    localparam F_OLDER = 2;
+    localparam F_LOW   = 1;
+    localparam F_HIGH  = 0;
+
+    reg  [3:0]    win_flags [0:2*WINDOW-1];
+    reg  [3:0]    head_flags [0:1];
+
+    wire [7:0]    next_low  = (head_pad > cfg_pad_window) ? head_pad - cfg_pad_window : 8'd0;
+    wire [8:0]    next_high = {1'b0, head_pad} + {1'b0, cfg_pad_window};
+    wire [5:0]    next_cand [0:1];
+    wire [1:0]    next_none = {1'b0, center_head[30:26] == 5'd0};
+
+    assign next_cand[0] = {1'b0, center_head[30:26]} - 6'd1;
+    assign next_cand[1] = {1'b0, center_head[30:26]} + 6'd1;
+
     always @* begin
         for (integer s = 0; s < 2; s = s + 1) begin : side_state
             reg [4:0]    oldest_row;
@@ -513,11 +546,10 @@ module neighbor_finder #(
             head_valid[s] = (queue_count[2*s] != {CW{1'b0}});
             oldest_row    = window[s*WINDOW][30:26];
             oldest_pad    = window[s*WINDOW][25:18];
-            oldest_stale  = class_older(oldest_row, cand_row[s], cand_none[s])
-                          | (class_match(oldest_row, cand_row[s], cand_none[s]) & (oldest_pad < cur_low));
-            head_older    = class_older(head[s][30:26], cand_row[s], cand_none[s]);
-            head_need     = head_valid[s] & class_match(head[s][30:26], cand_row[s], cand_none[s])
-                          & ({1'b0, head[s][25:18]} <= cur_high);
+            oldest_stale  = win_flags[s*WINDOW][F_OLDER]
+                          | (win_flags[s*WINDOW][F_MATCH] & ~win_flags[s*WINDOW][F_LOW]);
+            head_older    = head_flags[s][F_OLDER];
+            head_need     = head_valid[s] & head_flags[s][F_MATCH] & head_flags[s][F_HIGH];
             head_beyond   = head_valid[s] & ~head_older & ~head_need;
             next_stale    = ~center_ready ? row_older(s == 1, oldest_row, next_center_row) :
                             row_older(s == 1, oldest_row, {1'b0, center_head[30:26]})
@@ -537,17 +569,12 @@ module neighbor_finder #(
         for (integer s = 0; s < 2; s = s + 1) begin
             first[s] = WINDOW_NONE;
             for (integer k = WINDOW - 1; k >= 0; k = k - 1) begin : entry_class
-                reg [4:0] hit_row;
-                reg [7:0] hit_pad;
-                reg       match;
-                hit_row = window[s*WINDOW+k][30:26];
-                hit_pad = window[s*WINDOW+k][25:18];
-                match   = class_match(hit_row, cand_row[s], cand_none[s]);
-                entry_stale[s][k]  = ~window_valid[s*WINDOW+k]
-                                   | class_older(hit_row, cand_row[s], cand_none[s])
-                                   | (match & (hit_pad < cur_low));
-                entry_inside[s][k] = window_valid[s*WINDOW+k] & match
-                                   & (hit_pad >= cur_low) & ({1'b0, hit_pad} <= cur_high);
+                reg [3:0] flags;
+                flags = win_flags[s*WINDOW+k];
+                entry_stale[s][k]  = ~window_valid[s*WINDOW+k] | flags[F_OLDER]
+                                   | (flags[F_MATCH] & ~flags[F_LOW]);
+                entry_inside[s][k] = window_valid[s*WINDOW+k] & flags[F_MATCH]
+                                   & flags[F_LOW] & flags[F_HIGH];
                 if (~entry_stale[s][k]) begin
                     first[s] = k[4:0];
                 end
@@ -620,6 +647,66 @@ module neighbor_finder #(
                     window[s*WINDOW+k] <= window[s*WINDOW+k+1];
                 end
                 window[s*WINDOW+WINDOW-1] <= head[s];
+            end
+        end
+    end
+
+    // flags of the entries as they will stand after this cycle
+    reg  [3:0]    flags_now [0:1][0:WINDOW+2];
+    reg  [3:0]    flags_next [0:1][0:WINDOW+2];
+    reg  [3:0]    flags_pick [0:1][0:WINDOW+2];
+    reg  [EW-1:0] source [0:1][0:WINDOW+2];
+
+    always @* begin
+        for (integer s = 0; s < 2; s = s + 1) begin
+            for (integer k = 0; k < WINDOW; k = k + 1) begin
+                source[s][k] = window[s*WINDOW+k];
+            end
+            source[s][WINDOW]   = head[s];
+            source[s][WINDOW+1] = queue[queue_base(2*s)+1];
+            source[s][WINDOW+2] = queue[queue_base(2*s)+2];
+            for (integer k = 0; k < WINDOW + 3; k = k + 1) begin
+                flags_now[s][k]  = hit_flags(source[s][k], cand_row[s], cand_none[s], cur_low, cur_high);
+                flags_next[s][k] = hit_flags(source[s][k], next_cand[s], next_none[s], next_low, next_high);
+                flags_pick[s][k] = cur_load ? flags_next[s][k] : flags_now[s][k];
+            end
+        end
+    end
+
+    // a hit read straight into an empty head place
+    reg  [3:0]    arrival_flags [0:1];
+
+    always @* begin
+        for (integer s = 0; s < 2; s = s + 1) begin
+            arrival_flags[s] = cur_load ? hit_flags(read_entry[2*s], next_cand[s], next_none[s], next_low, next_high)
+                                        : hit_flags(read_entry[2*s], cand_row[s], cand_none[s], cur_low, cur_high);
+        end
+    end
+
+    always @(posedge clk) begin
+        for (integer s = 0; s < 2; s = s + 1) begin
+            if (shift_two[s]) begin
+                for (integer k = 0; k < WINDOW; k = k + 1) begin
+                    win_flags[s*WINDOW+k] <= flags_pick[s][k+2];
+                end
+            end else if (shift[s]) begin
+                for (integer k = 0; k < WINDOW; k = k + 1) begin
+                    win_flags[s*WINDOW+k] <= flags_pick[s][k+1];
+                end
+            end else begin
+                for (integer k = 0; k < WINDOW; k = k + 1) begin
+                    win_flags[s*WINDOW+k] <= flags_pick[s][k];
+                end
+            end
+
+            if (pop_two[2*s]) begin
+                head_flags[s] <= (push[2*s] & (queue_count[2*s] == 5'd2)) ? arrival_flags[s] : flags_pick[s][WINDOW+2];
+            end else if (pop[2*s]) begin
+                head_flags[s] <= (push[2*s] & (queue_count[2*s] == 5'd1)) ? arrival_flags[s] : flags_pick[s][WINDOW+1];
+            end else if (push[2*s] & (queue_count[2*s] == 5'd0)) begin
+                head_flags[s] <= arrival_flags[s];
+            end else begin
+                head_flags[s] <= flags_pick[s][WINDOW];
             end
         end
     end
