@@ -72,20 +72,6 @@ module neighbor_finder #(
         end
     endfunction
 
-    // rows of the side's candidate row for a center row
-    function automatic row_is_cand;
-        input       up_side;
-        input [4:0] row;
-        input [4:0] center;
-        begin
-            if (up_side) begin
-                row_is_cand = ({1'b0, row} == {1'b0, center} + 6'd1);
-            end else begin
-                row_is_cand = ({1'b0, row} + 6'd1 == {1'b0, center});
-            end
-        end
-    endfunction
-
     // rows before the candidate row of the side
     function automatic row_older;
         input       up_side;
@@ -159,6 +145,7 @@ module neighbor_finder #(
     wire        complete_ok  = (rows_complete > target) | (rows_complete == 6'd32);
     wire        lead_ok      = ~lead[11];
     wire        advance      = active & ~seq_finished & all_issued & complete_ok & lead_ok & ~ovs_busy;
+    wire [11:0] lead_base    = advance ? lead - {3'b000, n_c} : lead;
 
     wire [8:0]  target_count = target[5] ? 9'd0 : row_count[target[4:0]*9 +: 9];
     wire [8:0]  target_base  = (target < 6'd4) ? 9'd0 : base_p + n_p;
@@ -245,6 +232,7 @@ module neighbor_finder #(
                 credit[i] <= {CW{1'b0}};
             end
         end else begin
+            lead <= consume_cur ? lead_base + 12'd1 : lead_base;
             if (advance) begin
                 entered      <= 1'b1;
                 up_row       <= target;
@@ -258,9 +246,6 @@ module neighbor_finder #(
                 base_c       <= base_u;
                 base_u       <= target_base;
                 center_total <= center_total + {2'b00, n_u};
-                lead         <= lead - {3'b000, n_c} + {11'd0, consume_cur};
-            end else begin
-                lead         <= lead + {11'd0, consume_cur};
             end
             down_one <= (left_next[0] == 9'd1);
             for (integer i = 0; i < 3; i = i + 1) begin
@@ -450,6 +435,8 @@ module neighbor_finder #(
     reg  [7:0]    cur_addr;
     reg  [7:0]    cur_low;
     reg  [8:0]    cur_high;
+    reg  [7:0]    next_low;
+    reg  [8:0]    next_high;
     reg  [5:0]    cand_row [0:1];
     reg  [1:0]    cand_none;
 
@@ -478,8 +465,8 @@ module neighbor_finder #(
             cur_pad  <= head_pad;
             cur_time <= center_head[17:8];
             cur_addr <= center_head[7:0];
-            cur_low  <= (head_pad > cfg_pad_window) ? head_pad - cfg_pad_window : 8'd0;
-            cur_high <= {1'b0, head_pad} + {1'b0, cfg_pad_window};
+            cur_low  <= next_low;
+            cur_high <= next_high;
         end
     end
 
@@ -525,18 +512,39 @@ module neighbor_finder #(
     reg  [3:0]    win_flags [0:2*WINDOW-1];
     reg  [3:0]    head_flags [0:1];
 
-    wire [7:0]    next_low  = (head_pad > cfg_pad_window) ? head_pad - cfg_pad_window : 8'd0;
-    wire [8:0]    next_high = {1'b0, head_pad} + {1'b0, cfg_pad_window};
     wire [5:0]    next_cand [0:1];
     wire [1:0]    next_none = {1'b0, center_head[30:26] == 5'd0};
 
     assign next_cand[0] = {1'b0, center_head[30:26]} - 6'd1;
     assign next_cand[1] = {1'b0, center_head[30:26]} + 6'd1;
 
+    reg  [3:0]    flags_now [0:1][0:WINDOW+2];
+    reg  [3:0]    flags_next [0:1][0:WINDOW+2];
+    reg  [3:0]    flags_pick [0:1][0:WINDOW+2];
+    reg  [EW-1:0] source [0:1][0:WINDOW+2];
+
+    // Pad window of the center queue head, kept with the head. The bounds
+    // of every source are formed first and cur_load picks last, because
+    // it settles late.
+    function automatic [16:0] pad_bounds;
+        input [EW-1:0] hit;
+        begin
+            pad_bounds[16:8] = {1'b0, hit[25:18]} + {1'b0, cfg_pad_window};
+            pad_bounds[7:0]  = (hit[25:18] > cfg_pad_window) ? hit[25:18] - cfg_pad_window : 8'd0;
+        end
+    endfunction
+
+    wire [16:0]   bounds_read = pad_bounds(read_entry[1]);
+    wire [16:0]   bounds_load = (push[1] & (queue_count[1] == 5'd1)) ? bounds_read : pad_bounds(queue[1]);
+    wire [16:0]   bounds_hold = (push[1] & (queue_count[1] == 5'd0)) ? bounds_read : pad_bounds(center_head);
+
+    always @(posedge clk) begin
+        {next_high, next_low} <= cur_load ? bounds_load : bounds_hold;
+    end
+
     always @* begin
         for (integer s = 0; s < 2; s = s + 1) begin : side_state
             reg [4:0]    oldest_row;
-            reg [7:0]    oldest_pad;
             reg          oldest_stale;
             reg          next_stale;
             reg          head_older;
@@ -545,16 +553,13 @@ module neighbor_finder #(
             head[s]       = queue[queue_base(2*s)];
             head_valid[s] = (queue_count[2*s] != {CW{1'b0}});
             oldest_row    = window[s*WINDOW][30:26];
-            oldest_pad    = window[s*WINDOW][25:18];
             oldest_stale  = win_flags[s*WINDOW][F_OLDER]
                           | (win_flags[s*WINDOW][F_MATCH] & ~win_flags[s*WINDOW][F_LOW]);
             head_older    = head_flags[s][F_OLDER];
             head_need     = head_valid[s] & head_flags[s][F_MATCH] & head_flags[s][F_HIGH];
             head_beyond   = head_valid[s] & ~head_older & ~head_need;
             next_stale    = ~center_ready ? row_older(s == 1, oldest_row, next_center_row) :
-                            row_older(s == 1, oldest_row, {1'b0, center_head[30:26]})
-                          | (row_is_cand(s == 1, oldest_row, center_head[30:26])
-                             & ({1'b0, oldest_pad} + {1'b0, cfg_pad_window} < {1'b0, head_pad}));
+                            flags_next[s][0][F_OLDER] | (flags_next[s][0][F_MATCH] & ~flags_next[s][0][F_LOW]);
             shift_keep[s] = head_valid[s] & (~window_valid[s*WINDOW]
                           | (cur_valid ? oldest_stale : row_older(s == 1, oldest_row, next_center_row)));
             shift_next[s] = head_valid[s] & (~window_valid[s*WINDOW] | next_stale);
@@ -652,11 +657,6 @@ module neighbor_finder #(
     end
 
     // flags of the entries as they will stand after this cycle
-    reg  [3:0]    flags_now [0:1][0:WINDOW+2];
-    reg  [3:0]    flags_next [0:1][0:WINDOW+2];
-    reg  [3:0]    flags_pick [0:1][0:WINDOW+2];
-    reg  [EW-1:0] source [0:1][0:WINDOW+2];
-
     always @* begin
         for (integer s = 0; s < 2; s = s + 1) begin
             for (integer k = 0; k < WINDOW; k = k + 1) begin
