@@ -18,3 +18,5 @@ r09-place-port-buffers,detailed placement,-0.163,-4.192,-0.350,,,633217
 r10-place-rate,detailed placement,-0.293,-5.006,-0.269,,,788335
 r12-place-head,global placement,-0.599,-137.357,-0.282,,,783819
 r12-place-head,detailed placement,-0.808,-145.571,-0.280,,,791741
+r13-place-finder-flags,global placement,-0.515,-15.922,-0.451,,,798116
+r13-place-finder-flags,detailed placement,-0.538,-21.046,-0.449,,,805875

@@ -10,7 +10,7 @@ of the kit's SRAM macros and, at `SLOTS` = 3, about 40,000 logic cells.
 
 ![Placed seeder](runs/seeder_placed.png)
 
-The picture is the detailed placement of run r12: the bin index and two hit banks along the north
+The picture is the detailed placement of run r13: the bin index and two hit banks along the north
 edge, two hit banks along the south edge, the four link banks in a column near the east edge, and
 the pass-through regions at mid-height on the west and east edges.
 
@@ -26,11 +26,11 @@ come from the installed `signoff` command; the others from the project's flow an
 | Last hit to last seed, workload | at most 6,400 cycles | 5,117 | signoff bench (`bench_slice_cycles`), commit f0a804d |
 | Last hit to last seed, worst case (rows 28 to 31 full) | at most 6,400 cycles | 5,944 | +test=uneven, commit 1e9e5f9 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | signoff mutants, commit f0a804d |
-| Logic cells, buffers and ties aside | planned about 32,000, at most 64,000 | 40,058 (over the plan, see Seeder specification, section 1) | flow r12, commit 1e9e5f9 |
-| Starting utilization | 52% | 51.7% at the floorplan, 54.3% at global placement | flow r12 |
-| Outline | 2:1, long side east-west | die 2,300 x 1,150 um | flow r12 |
-| `clk` setup at 7.30 ns, slow corner, derated, placed | WNS at least -0.37 ns at placement | -0.808 ns (missed; finder queue enables) | flow r12, ideal clocks |
-| `link_clk` setup at 6.237 ns, placed | as above | +3.012 ns | flow r12 |
+| Logic cells, buffers and ties aside | planned about 32,000, at most 64,000 | 41,658 (over the plan, see Seeder specification, section 1) | flow r13, commit c003d5f |
+| Starting utilization | 52% | 51.3% at the floorplan, 53.9% at global placement | flow r13 |
+| Outline | 2:1, long side east-west | die 2,320 x 1,160 um | flow r13 |
+| `clk` setup at 7.30 ns, slow corner, derated, placed | WNS at least -0.37 ns at placement | -0.538 ns (missed; finder window and queue control) | flow r13, ideal clocks |
+| `link_clk` setup at 6.237 ns, placed | as above | +3.008 ns | flow r13 |
 | Hold at the fast corner | no violation | not yet measured (no clock tree) | |
 | Data and clock transitions 0.9 / 0.4 ns | no violation | not yet measured | |
 | Clock trunks on Metal4 and Metal5 at double width | every segment | not yet built | |
