@@ -93,10 +93,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/settings.mk",
-    "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
-    ]
+    "sdc": ["constraints/func.sdc"]
   },
   "goal": {
     "figure": "bench_slice_cycles",
