@@ -53,7 +53,8 @@ module hit_loader (
     reg  [1:0]  state;
     reg         enable_dropped;
     wire        accept       = hit_valid & hit_ready;
-    wire        first_accept = accept & (state == ARMED);
+    reg         ready_armed;
+    wire        first_accept = hit_valid & ready_armed;
 
     // ------------------------------------------------------------------
     //  Head and skid registers
@@ -162,6 +163,7 @@ module hit_loader (
             state          <= ARMED;
             enable_dropped <= 1'b0;
             hit_ready      <= 1'b0;
+            ready_armed    <= 1'b0;
             head_valid     <= 1'b0;
             skid_valid     <= 1'b0;
             ended          <= 1'b0;
@@ -174,6 +176,7 @@ module hit_loader (
             state          <= state_next;
             enable_dropped <= (state_next == CLOSING | state_next == DONE) & (enable_dropped | ~load_enable);
             hit_ready      <= load_enable & port_open & ~skid_next_valid;
+            ready_armed    <= load_enable & ~skid_next_valid & (state_next == ARMED);
             head_valid     <= head_next_valid;
             skid_valid     <= skid_next_valid;
             slice_start    <= first_accept;

@@ -117,6 +117,7 @@ module neighbor_finder #(
     reg         entered;
     reg  [5:0]  up_row;
     reg  [5:0]  target;
+    reg  [31:0] target_hot;
     reg  [8:0]  n_p;
     reg  [8:0]  n_d;
     reg  [8:0]  n_c;
@@ -147,13 +148,31 @@ module neighbor_finder #(
     wire        advance      = active & ~seq_finished & all_issued & complete_ok & lead_ok & ~ovs_busy;
     wire [11:0] lead_base    = advance ? lead - {3'b000, n_c} : lead;
 
-    wire [8:0]  target_count = target[5] ? 9'd0 : row_count[target[4:0]*9 +: 9];
+    // The target row's count is selected with a one-hot copy of target,
+    // and its zero and one tests are made per row ahead of the select.
+    reg  [8:0]  target_count;
+    reg         target_zero;
+    reg         target_one;
+
+    always @* begin
+        target_count = 9'd0;
+        target_zero  = 1'b1;
+        target_one   = 1'b0;
+        for (integer g = 0; g < 32; g = g + 1) begin
+            target_count = target_count | (row_count[g*9 +: 9] & {9{target_hot[g]}});
+            target_zero  = target_zero & ~(target_hot[g] & (row_count[g*9 +: 9] != 9'd0));
+            target_one   = target_one | (target_hot[g] & (row_count[g*9 +: 9] == 9'd1));
+        end
+    end
+
     wire [8:0]  target_base  = (target < 6'd4) ? 9'd0 : base_p + n_p;
     wire        has_center   = (n_u != 9'd0);
 
     reg  [8:0]  left_new [0:2];
     reg  [7:0]  ptr_new [0:2];
     reg  [8:0]  left_next [0:2];
+    reg  [2:0]  new_one;
+    reg  [2:0]  zero_next;
     reg  [7:0]  ptr_eff [0:2];
     reg  [2:0]  new_any;
     reg  [2:0]  credit_ok;
@@ -169,6 +188,12 @@ module neighbor_finder #(
     assign row_eff[2] = up_eff;
 
     always @* begin
+        new_any[0]  = has_center & (n_c != 9'd0);
+        new_any[1]  = has_center;
+        new_any[2]  = has_center & ~target_zero;
+        new_one[0]  = has_center & (n_c == 9'd1);
+        new_one[1]  = (n_u == 9'd1);
+        new_one[2]  = has_center & target_one;
         left_new[0] = has_center ? n_c : 9'd0;
         left_new[1] = n_u;
         left_new[2] = has_center ? target_count : 9'd0;
@@ -176,7 +201,6 @@ module neighbor_finder #(
         ptr_new[1]  = base_u[7:0];
         ptr_new[2]  = target_base[7:0];
         for (integer i = 0; i < 3; i = i + 1) begin
-            new_any[i]   = (left_new[i] != 9'd0);
             credit_ok[i] = (credit[i] != ((i == 1) ? CENTER_COUNT : SIDE_COUNT));
             issue[i]     = active & ~ovs_busy & credit_ok[i] & (advance ? new_any[i] : ~left_zero[i]);
             ptr_eff[i]   = advance ? ptr_new[i] : ptr[i];
@@ -185,6 +209,9 @@ module neighbor_finder #(
             end else begin
                 left_next[i] = issue[i] ? left[i] - 9'd1 : left[i];
             end
+            // an issue needs a count above zero
+            zero_next[i] = advance ? ~new_any[i] | (issue[i] & new_one[i])
+                                   : left_zero[i] | (issue[i] & (left[i] == 9'd1));
         end
     end
 
@@ -193,6 +220,7 @@ module neighbor_finder #(
             entered      <= 1'b0;
             up_row       <= 6'd0;
             target       <= 6'd0;
+            target_hot   <= 32'd1;
             n_p          <= 9'd0;
             n_d          <= 9'd0;
             n_c          <= 9'd0;
@@ -214,6 +242,7 @@ module neighbor_finder #(
             entered      <= 1'b0;
             up_row       <= 6'd0;
             target       <= 6'd0;
+            target_hot   <= 32'd1;
             n_p          <= 9'd0;
             n_d          <= 9'd0;
             n_c          <= 9'd0;
@@ -237,6 +266,7 @@ module neighbor_finder #(
                 entered      <= 1'b1;
                 up_row       <= target;
                 target       <= target + 6'd1;
+                target_hot   <= {target_hot[30:0], 1'b0};
                 n_p          <= n_d;
                 n_d          <= n_c;
                 n_c          <= n_u;
@@ -250,7 +280,7 @@ module neighbor_finder #(
             down_one <= (left_next[0] == 9'd1);
             for (integer i = 0; i < 3; i = i + 1) begin
                 left[i]      <= left_next[i];
-                left_zero[i] <= (left_next[i] == 9'd0);
+                left_zero[i] <= zero_next[i];
                 ptr[i]       <= ptr_eff[i] + {7'd0, issue[i]};
                 credit[i] <= credit[i] + {{(CW-1){1'b0}}, issue[i]}
                            - {{(CW-1){1'b0}}, pop[i]} - {{(CW-1){1'b0}}, pop_two[i]};
@@ -384,21 +414,43 @@ module neighbor_finder #(
     endfunction
 
     reg  [EW-1:0] queue [0:CENTER_DEPTH+2*SIDE_DEPTH-1];
-    reg  [CW-1:0] queue_count [0:2];
+
+    // Fill level of each queue as a one-hot vector (bit k set for k
+    // entries), so the head, the double pop and the write place of every
+    // entry come straight from flops. The two top bits are never set.
+    localparam FILL_BITS = ((CENTER_DEPTH > SIDE_DEPTH) ? CENTER_DEPTH : SIDE_DEPTH) + 3;
+
+    reg  [FILL_BITS-1:0] queue_fill [0:2];
+    reg  [2:0]           fill_up;
+    reg  [2:0]           fill_down;
+    reg  [2:0]           fill_down_two;
+
+    always @* begin
+        for (integer i = 0; i < 3; i = i + 1) begin
+            fill_up[i]       = push[i] & ~pop[i];
+            fill_down_two[i] = pop_two[i] & ~push[i];
+            fill_down[i]     = (pop[i] & ~pop_two[i] & ~push[i]) | (pop_two[i] & push[i]);
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (integer i = 0; i < 3; i = i + 1) begin
-                queue_count[i] <= {CW{1'b0}};
+                queue_fill[i] <= {{(FILL_BITS-1){1'b0}}, 1'b1};
             end
         end else if (restart) begin
             for (integer i = 0; i < 3; i = i + 1) begin
-                queue_count[i] <= {CW{1'b0}};
+                queue_fill[i] <= {{(FILL_BITS-1){1'b0}}, 1'b1};
             end
         end else begin
             for (integer i = 0; i < 3; i = i + 1) begin
-                queue_count[i] <= queue_count[i] + {{(CW-1){1'b0}}, push[i]}
-                                - {{(CW-1){1'b0}}, pop[i]} - {{(CW-1){1'b0}}, pop_two[i]};
+                if (fill_up[i]) begin
+                    queue_fill[i] <= {queue_fill[i][FILL_BITS-2:0], 1'b0};
+                end else if (fill_down_two[i]) begin
+                    queue_fill[i] <= {2'b00, queue_fill[i][FILL_BITS-1:2]};
+                end else if (fill_down[i]) begin
+                    queue_fill[i] <= {1'b0, queue_fill[i][FILL_BITS-1:1]};
+                end
             end
         end
     end
@@ -407,18 +459,18 @@ module neighbor_finder #(
         for (integer i = 0; i < 3; i = i + 1) begin
             for (integer k = 0; k < queue_depth(i); k = k + 1) begin
                 if (pop_two[i]) begin
-                    if (push[i] & (queue_count[i] == k[CW-1:0] + {{(CW-2){1'b0}}, 2'd2})) begin
+                    if (push[i] & queue_fill[i][k+2]) begin
                         queue[queue_base(i)+k] <= read_entry[i];
                     end else if (k < queue_depth(i) - 2) begin
                         queue[queue_base(i)+k] <= queue[queue_base(i)+k+2];
                     end
                 end else if (pop[i]) begin
-                    if (push[i] & (queue_count[i] == k[CW-1:0] + 1'b1)) begin
+                    if (push[i] & queue_fill[i][k+1]) begin
                         queue[queue_base(i)+k] <= read_entry[i];
                     end else if (k < queue_depth(i) - 1) begin
                         queue[queue_base(i)+k] <= queue[queue_base(i)+k+1];
                     end
-                end else if (push[i] & (queue_count[i] == k[CW-1:0])) begin
+                end else if (push[i] & queue_fill[i][k]) begin
                     queue[queue_base(i)+k] <= read_entry[i];
                 end
             end
@@ -441,7 +493,7 @@ module neighbor_finder #(
     reg  [1:0]    cand_none;
 
     wire [EW-1:0] center_head  = queue[0];
-    wire          center_ready = (queue_count[1] != {CW{1'b0}});
+    wire          center_ready = ~queue_fill[1][0];
     wire [7:0]    head_pad     = center_head[25:18];
     wire          cur_load     = active & center_ready & (~cur_valid | consume_cur);
 
@@ -535,8 +587,8 @@ module neighbor_finder #(
     endfunction
 
     wire [16:0]   bounds_read = pad_bounds(read_entry[1]);
-    wire [16:0]   bounds_load = (push[1] & (queue_count[1] == 5'd1)) ? bounds_read : pad_bounds(queue[1]);
-    wire [16:0]   bounds_hold = (push[1] & (queue_count[1] == 5'd0)) ? bounds_read : pad_bounds(center_head);
+    wire [16:0]   bounds_load = (push[1] & queue_fill[1][1]) ? bounds_read : pad_bounds(queue[1]);
+    wire [16:0]   bounds_hold = (push[1] & queue_fill[1][0]) ? bounds_read : pad_bounds(center_head);
 
     always @(posedge clk) begin
         {next_high, next_low} <= cur_load ? bounds_load : bounds_hold;
@@ -551,7 +603,7 @@ module neighbor_finder #(
             reg          head_need;
             reg          head_beyond;
             head[s]       = queue[queue_base(2*s)];
-            head_valid[s] = (queue_count[2*s] != {CW{1'b0}});
+            head_valid[s] = ~queue_fill[2*s][0];
             oldest_row    = window[s*WINDOW][30:26];
             oldest_stale  = win_flags[s*WINDOW][F_OLDER]
                           | (win_flags[s*WINDOW][F_MATCH] & ~win_flags[s*WINDOW][F_LOW]);
@@ -608,7 +660,7 @@ module neighbor_finder #(
 
     always @* begin
         for (integer s = 0; s < 2; s = s + 1) begin
-            shift_two[s] = active & cur_valid & (queue_count[2*s] > {{(CW-2){1'b0}}, 2'd1})
+            shift_two[s] = active & cur_valid & ~queue_fill[2*s][0] & ~queue_fill[2*s][1]
                          & entry_stale[s][0] & entry_stale[s][1];
         end
     end
@@ -700,10 +752,10 @@ module neighbor_finder #(
             end
 
             if (pop_two[2*s]) begin
-                head_flags[s] <= (push[2*s] & (queue_count[2*s] == 5'd2)) ? arrival_flags[s] : flags_pick[s][WINDOW+2];
+                head_flags[s] <= (push[2*s] & queue_fill[2*s][2]) ? arrival_flags[s] : flags_pick[s][WINDOW+2];
             end else if (pop[2*s]) begin
-                head_flags[s] <= (push[2*s] & (queue_count[2*s] == 5'd1)) ? arrival_flags[s] : flags_pick[s][WINDOW+1];
-            end else if (push[2*s] & (queue_count[2*s] == 5'd0)) begin
+                head_flags[s] <= (push[2*s] & queue_fill[2*s][1]) ? arrival_flags[s] : flags_pick[s][WINDOW+1];
+            end else if (push[2*s] & queue_fill[2*s][0]) begin
                 head_flags[s] <= arrival_flags[s];
             end else begin
                 head_flags[s] <= flags_pick[s][WINDOW];
