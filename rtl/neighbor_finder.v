@@ -146,7 +146,7 @@ module neighbor_finder #(
     wire        complete_ok  = (rows_complete > target) | (rows_complete == 6'd32);
     wire        lead_ok      = ~lead[11];
     wire        advance      = active & ~seq_finished & all_issued & complete_ok & lead_ok & ~ovs_busy;
-    wire [11:0] lead_base    = advance ? lead - {3'b000, n_c} : lead;
+    wire [11:0] lead_drop    = lead - {3'b000, n_c};
 
     // The target row's count is selected with a one-hot copy of target,
     // and its zero and one tests are made per row ahead of the select.
@@ -261,7 +261,13 @@ module neighbor_finder #(
                 credit[i] <= {CW{1'b0}};
             end
         end else begin
-            lead <= consume_cur ? lead_base + 12'd1 : lead_base;
+            // every sum comes from registers, because advance and consume_cur settle late
+            case ({advance, consume_cur})
+                2'b11:   lead <= lead_drop + 12'd1;
+                2'b10:   lead <= lead_drop;
+                2'b01:   lead <= lead + 12'd1;
+                default: lead <= lead;
+            endcase
             if (advance) begin
                 entered      <= 1'b1;
                 up_row       <= target;
@@ -394,11 +400,13 @@ module neighbor_finder #(
     //  Stream queues
     // ------------------------------------------------------------------
 
-    // Shift-register queues with the oldest entry at index 0. Credits
-    // count entries and reads in flight, so a queue never overflows. The
-    // depths cover the density difference of neighbouring rows, which the
-    // centers lag behind by at one center a cycle. The center queue comes
-    // first in the array, then the down and up queues.
+    // Ring queues, with one-hot read and write places per role. A pop
+    // only moves the read place, so the center decision drives a few
+    // flops instead of every entry. Credits count entries and reads in
+    // flight, so a queue never overflows. The depths cover the density
+    // difference of neighbouring rows, which the centers lag behind by at
+    // one center a cycle. The center queue comes first in the array, then
+    // the down and up queues.
     function automatic integer queue_base;
         input integer role;
         begin
@@ -413,13 +421,14 @@ module neighbor_finder #(
         end
     endfunction
 
-    reg  [EW-1:0] queue [0:CENTER_DEPTH+2*SIDE_DEPTH-1];
+    localparam QUEUE_MAX = (CENTER_DEPTH > SIDE_DEPTH) ? CENTER_DEPTH : SIDE_DEPTH;
+    localparam FILL_BITS = QUEUE_MAX + 1;
 
-    // Fill level of each queue as a one-hot vector (bit k set for k
-    // entries), so the head, the double pop and the write place of every
-    // entry come straight from flops. The two top bits are never set.
-    localparam FILL_BITS = ((CENTER_DEPTH > SIDE_DEPTH) ? CENTER_DEPTH : SIDE_DEPTH) + 3;
+    reg  [EW-1:0]        queue [0:CENTER_DEPTH+2*SIDE_DEPTH-1];
+    reg  [QUEUE_MAX-1:0] read_place [0:2];
+    reg  [QUEUE_MAX-1:0] write_place [0:2];
 
+    // fill level, one-hot (bit k set for k entries)
     reg  [FILL_BITS-1:0] queue_fill [0:2];
     reg  [2:0]           fill_up;
     reg  [2:0]           fill_down;
@@ -436,11 +445,15 @@ module neighbor_finder #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (integer i = 0; i < 3; i = i + 1) begin
-                queue_fill[i] <= {{(FILL_BITS-1){1'b0}}, 1'b1};
+                queue_fill[i]  <= {{(FILL_BITS-1){1'b0}}, 1'b1};
+                read_place[i]  <= {{(QUEUE_MAX-1){1'b0}}, 1'b1};
+                write_place[i] <= {{(QUEUE_MAX-1){1'b0}}, 1'b1};
             end
         end else if (restart) begin
             for (integer i = 0; i < 3; i = i + 1) begin
-                queue_fill[i] <= {{(FILL_BITS-1){1'b0}}, 1'b1};
+                queue_fill[i]  <= {{(FILL_BITS-1){1'b0}}, 1'b1};
+                read_place[i]  <= {{(QUEUE_MAX-1){1'b0}}, 1'b1};
+                write_place[i] <= {{(QUEUE_MAX-1){1'b0}}, 1'b1};
             end
         end else begin
             for (integer i = 0; i < 3; i = i + 1) begin
@@ -451,6 +464,16 @@ module neighbor_finder #(
                 end else if (fill_down[i]) begin
                     queue_fill[i] <= {1'b0, queue_fill[i][FILL_BITS-1:1]};
                 end
+                for (integer k = 0; k < queue_depth(i); k = k + 1) begin
+                    if (pop_two[i]) begin
+                        read_place[i][(k + 2) % queue_depth(i)] <= read_place[i][k];
+                    end else if (pop[i]) begin
+                        read_place[i][(k + 1) % queue_depth(i)] <= read_place[i][k];
+                    end
+                    if (push[i]) begin
+                        write_place[i][(k + 1) % queue_depth(i)] <= write_place[i][k];
+                    end
+                end
             end
         end
     end
@@ -458,20 +481,23 @@ module neighbor_finder #(
     always @(posedge clk) begin
         for (integer i = 0; i < 3; i = i + 1) begin
             for (integer k = 0; k < queue_depth(i); k = k + 1) begin
-                if (pop_two[i]) begin
-                    if (push[i] & queue_fill[i][k+2]) begin
-                        queue[queue_base(i)+k] <= read_entry[i];
-                    end else if (k < queue_depth(i) - 2) begin
-                        queue[queue_base(i)+k] <= queue[queue_base(i)+k+2];
-                    end
-                end else if (pop[i]) begin
-                    if (push[i] & queue_fill[i][k+1]) begin
-                        queue[queue_base(i)+k] <= read_entry[i];
-                    end else if (k < queue_depth(i) - 1) begin
-                        queue[queue_base(i)+k] <= queue[queue_base(i)+k+1];
-                    end
-                end else if (push[i] & queue_fill[i][k]) begin
+                if (push[i] & write_place[i][k]) begin
                     queue[queue_base(i)+k] <= read_entry[i];
+                end
+            end
+        end
+    end
+
+    // oldest three entries of every queue
+    reg  [EW-1:0] queue_out [0:2][0:2];
+
+    always @* begin
+        for (integer i = 0; i < 3; i = i + 1) begin
+            for (integer n = 0; n < 3; n = n + 1) begin
+                queue_out[i][n] = {EW{1'b0}};
+                for (integer k = 0; k < queue_depth(i); k = k + 1) begin
+                    queue_out[i][n] = queue_out[i][n]
+                                    | (queue[queue_base(i) + (k + n) % queue_depth(i)] & {EW{read_place[i][k]}});
                 end
             end
         end
@@ -492,10 +518,23 @@ module neighbor_finder #(
     reg  [5:0]    cand_row [0:1];
     reg  [1:0]    cand_none;
 
-    wire [EW-1:0] center_head  = queue[0];
+    reg  [EW-1:0] center_head;
+    reg  [EW-1:0] center_second;
     wire          center_ready = ~queue_fill[1][0];
     wire [7:0]    head_pad     = center_head[25:18];
     wire          cur_load     = active & center_ready & (~cur_valid | consume_cur);
+
+    // The two oldest center entries are kept in registers as well, loaded
+    // like the pad bounds, so the center decision sees no ring select.
+    wire [EW-1:0] head_load   = (push[1] & queue_fill[1][1]) ? read_entry[1] : center_second;
+    wire [EW-1:0] head_hold   = (push[1] & queue_fill[1][0]) ? read_entry[1] : center_head;
+    wire [EW-1:0] second_load = (push[1] & queue_fill[1][2]) ? read_entry[1] : queue_out[1][2];
+    wire [EW-1:0] second_hold = (push[1] & queue_fill[1][1]) ? read_entry[1] : center_second;
+
+    always @(posedge clk) begin
+        center_head   <= cur_load ? head_load : head_hold;
+        center_second <= cur_load ? second_load : second_hold;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -587,7 +626,7 @@ module neighbor_finder #(
     endfunction
 
     wire [16:0]   bounds_read = pad_bounds(read_entry[1]);
-    wire [16:0]   bounds_load = (push[1] & queue_fill[1][1]) ? bounds_read : pad_bounds(queue[1]);
+    wire [16:0]   bounds_load = (push[1] & queue_fill[1][1]) ? bounds_read : pad_bounds(center_second);
     wire [16:0]   bounds_hold = (push[1] & queue_fill[1][0]) ? bounds_read : pad_bounds(center_head);
 
     always @(posedge clk) begin
@@ -602,7 +641,7 @@ module neighbor_finder #(
             reg          head_older;
             reg          head_need;
             reg          head_beyond;
-            head[s]       = queue[queue_base(2*s)];
+            head[s]       = queue_out[2*s][0];
             head_valid[s] = ~queue_fill[2*s][0];
             oldest_row    = window[s*WINDOW][30:26];
             oldest_stale  = win_flags[s*WINDOW][F_OLDER]
@@ -698,7 +737,7 @@ module neighbor_finder #(
                     window[s*WINDOW+k] <= window[s*WINDOW+k+2];
                 end
                 window[s*WINDOW+WINDOW-2] <= head[s];
-                window[s*WINDOW+WINDOW-1] <= queue[queue_base(2*s)+1];
+                window[s*WINDOW+WINDOW-1] <= queue_out[2*s][1];
             end else if (shift[s]) begin
                 for (integer k = 0; k < WINDOW - 1; k = k + 1) begin
                     window[s*WINDOW+k] <= window[s*WINDOW+k+1];
@@ -715,8 +754,8 @@ module neighbor_finder #(
                 source[s][k] = window[s*WINDOW+k];
             end
             source[s][WINDOW]   = head[s];
-            source[s][WINDOW+1] = queue[queue_base(2*s)+1];
-            source[s][WINDOW+2] = queue[queue_base(2*s)+2];
+            source[s][WINDOW+1] = queue_out[2*s][1];
+            source[s][WINDOW+2] = queue_out[2*s][2];
             for (integer k = 0; k < WINDOW + 3; k = k + 1) begin
                 flags_now[s][k]  = hit_flags(source[s][k], cand_row[s], cand_none[s], cur_low, cur_high);
                 flags_next[s][k] = hit_flags(source[s][k], next_cand[s], next_none[s], next_low, next_high);
