@@ -633,6 +633,20 @@ module neighbor_finder #(
         {next_high, next_low} <= cur_load ? bounds_load : bounds_hold;
     end
 
+    // side mark past the current center row, formed a cycle ahead
+    reg  [1:0]    mark_past;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mark_past <= 2'b00;
+        end else begin
+            for (integer s = 0; s < 2; s = s + 1) begin
+                mark_past[s] <= cur_load ? (mark_2[2*s] > {1'b0, center_head[30:26]})
+                                         : (mark_2[2*s] > {1'b0, cur_row});
+            end
+        end
+    end
+
     always @* begin
         for (integer s = 0; s < 2; s = s + 1) begin : side_state
             reg [4:0]    oldest_row;
@@ -654,7 +668,7 @@ module neighbor_finder #(
             shift_keep[s] = head_valid[s] & (~window_valid[s*WINDOW]
                           | (cur_valid ? oldest_stale : row_older(s == 1, oldest_row, next_center_row)));
             shift_next[s] = head_valid[s] & (~window_valid[s*WINDOW] | next_stale);
-            side_complete[s] = head_beyond | (~head_valid[s] & (arrived_mark[2*s] > {1'b0, cur_row}));
+            side_complete[s] = head_beyond | (~head_valid[s] & mark_past[s]);
             head_inside[s]   = head_need;
         end
     end
