@@ -20,3 +20,5 @@ r12-place-head,global placement,-0.599,-137.357,-0.282,,,783819
 r12-place-head,detailed placement,-0.808,-145.571,-0.280,,,791741
 r13-place-finder-flags,global placement,-0.515,-15.922,-0.451,,,798116
 r13-place-finder-flags,detailed placement,-0.538,-21.046,-0.449,,,805875
+r14-place-onehot,global placement,+0.007,0.000,-0.357,,,804002
+r14-place-onehot,detailed placement,+0.006,0.000,-0.360,,,812367
