@@ -647,6 +647,12 @@ The width is the square root of twice the area (2,228.5 um), rounded up to
 2,230 um. The macros take 24.6% of the core and the cells 27.4%. The first
 synthesis replaces the cell estimate before the outline is fixed.
 
+The flow sizes the outline the same way from the synthesized cells, each
+flip-flop counted at its scan twin. Flow run r15 (commit e503f36) gives a die
+of 2,320 x 1,160 um with a core of 2,616,530 um2, 745,793 um2 of cells at
+the floorplan (51.9%) and 54.1% at global placement. The outline is not
+fixed yet.
+
 12.2 Macro placement
 --------------------
 

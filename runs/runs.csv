@@ -22,3 +22,5 @@ r13-place-finder-flags,global placement,-0.515,-15.922,-0.451,,,798116
 r13-place-finder-flags,detailed placement,-0.538,-21.046,-0.449,,,805875
 r14-place-onehot,global placement,+0.007,0.000,-0.357,,,804002
 r14-place-onehot,detailed placement,+0.006,0.000,-0.360,,,812367
+r15-place-rings,global placement,-0.116,-0.474,-0.263,,,803453
+r15-place-rings,detailed placement,-0.132,-0.784,-0.266,,,810757

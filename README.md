@@ -6,11 +6,11 @@ hit banks, links hits of neighboring pad rows by the straightest up-down pair, k
 links over up to four evolution passes, and fits every chain of sufficient length into a 64-bit seed
 for the track follower. A 128-bit raw-cluster bus passes through the block in two `link_clk`
 stages, and a slow-control register port holds the configuration and counters. The design uses nine
-of the kit's SRAM macros and, at `SLOTS` = 3, about 40,000 logic cells.
+of the kit's SRAM macros and, at `SLOTS` = 3, about 42,000 logic cells.
 
 ![Placed seeder](runs/seeder_placed.png)
 
-The picture is the detailed placement of run r13: the bin index and two hit banks along the north
+The picture is the detailed placement of run r15: the bin index and two hit banks along the north
 edge, two hit banks along the south edge, the four link banks in a column near the east edge, and
 the pass-through regions at mid-height on the west and east edges.
 
@@ -21,16 +21,16 @@ come from the installed `signoff` command; the others from the project's flow an
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function, testbench on RTL (12 runs) | all pass | all pass (17 of 17 items) | signoff bench, commit f0a804d |
-| Load of the workload slice | at most 1,024 cycles | 1,024 | signoff bench (`bench_load_cycles`), commit f0a804d |
-| Last hit to last seed, workload | at most 6,400 cycles | 5,117 | signoff bench (`bench_slice_cycles`), commit f0a804d |
+| Function, testbench on RTL (12 runs) | all pass | all pass (17 of 17 items) | signoff bench, commit e503f36 |
+| Load of the workload slice | at most 1,024 cycles | 1,024 | signoff bench (`bench_load_cycles`), commit e503f36 |
+| Last hit to last seed, workload | at most 6,400 cycles | 5,117 | signoff bench (`bench_slice_cycles`), commit e503f36 |
 | Last hit to last seed, worst case (rows 28 to 31 full) | at most 6,400 cycles | 5,944 | +test=uneven, commit 1e9e5f9 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | signoff mutants, commit f0a804d |
-| Logic cells, buffers and ties aside | planned about 32,000, at most 64,000 | 41,658 (over the plan, see Seeder specification, section 1) | flow r13, commit c003d5f |
-| Starting utilization | 52% | 51.3% at the floorplan, 53.9% at global placement | flow r13 |
-| Outline | 2:1, long side east-west | die 2,320 x 1,160 um | flow r13 |
-| `clk` setup at 7.30 ns, slow corner, derated, placed | WNS at least -0.37 ns at placement | -0.538 ns (missed; finder window and queue control) | flow r13, ideal clocks |
-| `link_clk` setup at 6.237 ns, placed | as above | +3.008 ns | flow r13 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | signoff mutants, commit e503f36 |
+| Logic cells, buffers and ties aside | planned about 32,000, at most 64,000 | 42,020 (over the plan, see Seeder specification, section 1) | flow r15, commit e503f36 |
+| Starting utilization | 52% | 51.9% at the floorplan, 54.1% at global placement | flow r15 |
+| Outline | 2:1, long side east-west | die 2,320 x 1,160 um (core 2,616,530 um2) | flow r15 |
+| `clk` setup at 7.30 ns, slow corner, derated, placed | WNS at least -0.37 ns at placement | -0.132 ns (loader row table) | flow r15, ideal clocks |
+| `link_clk` setup at 6.237 ns, placed | as above | +3.025 ns | flow r15 |
 | Hold at the fast corner | no violation | not yet measured (no clock tree) | |
 | Data and clock transitions 0.9 / 0.4 ns | no violation | not yet measured | |
 | Clock trunks on Metal4 and Metal5 at double width | every segment | not yet built | |
