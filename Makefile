@@ -115,7 +115,7 @@ ci:
 
 ci-bench:
 	@mkdir -p $(CI_OUT)
-	$(SIGNOFF) --only lock,design,bench --out $(CI_OUT)/bench
+	$(SIGNOFF) --only lock,design,bench,coverage --out $(CI_OUT)/bench
 
 ci-mutants:
 	@mkdir -p $(CI_OUT)

@@ -25,6 +25,8 @@ come from the installed `signoff` command; the others from the project's flow an
 | Load of the workload slice | at most 1,024 cycles | 1,024 | signoff bench (`bench_load_cycles`), commit e503f36 |
 | Last hit to last seed, workload | at most 6,400 cycles | 5,117 | signoff bench (`bench_slice_cycles`), commit e503f36 |
 | Last hit to last seed, worst case (rows 28 to 31 full) | at most 6,400 cycles | 5,944 | +test=uneven, commit 1e9e5f9 |
+| Coverage of RTL lines / branches | 90% / 90% | 97.9% / 98.1% | signoff coverage, commit e503f36 |
+| Testbench on the synthesized netlist, random and all-ones starts | all pass | 12 of 12 runs (final netlist not yet built) | signoff gatesim, commit e503f36 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | signoff mutants, commit e503f36 |
 | Logic cells, buffers and ties aside | planned about 32,000, at most 64,000 | 42,020 (over the plan, see Seeder specification, section 1) | flow r15, commit e503f36 |
 | Starting utilization | 52% | 51.9% at the floorplan, 54.1% at global placement | flow r15 |
@@ -68,7 +70,7 @@ The landing checks, which CI runs through `.ci/run`, are:
 
     make ci
 
-They run the lock, design and bench checks, the mutant check, the flow through global placement with
+They run the lock, design, bench and coverage checks, the mutant check, the flow through global placement with
 its own checks (unconstrained endpoints, constraints that match nothing, macro legality, supply
 connections, floorplan and scan targets), and the early sign-off on the placed database. Each stage
 of the flow can be run alone: `make synth`, `make floorplan`, `make global-place`, `make place`.
