@@ -1,6 +1,6 @@
-=======================================
+========================================
 r16 Coverage and the synthesized netlist
-=======================================
+========================================
 
 1. Runs
 =======
