@@ -41,7 +41,7 @@ come from the installed `signoff` command; the others from the project's flow an
 
 The design is not signed off. The flow stops at detailed placement: scan stitching, the clock trees,
 routing, the full sign-off run and the project's own post-layout scripts are the next work. Open
-items that CI sees stand in `signoff/pending`.
+items stand in `signoff/pending`.
 
 ## Repository
 
