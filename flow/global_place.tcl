@@ -13,6 +13,9 @@ read_constraints
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 place_block_pins
 
+# ---- Scan chains -----------------------------------------------------------------------
+source $::env(FLOW_DIR)/scan_chains.tcl
+
 # ---- Placement -----------------------------------------------------------------------
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
 

@@ -210,6 +210,84 @@ foreach number {0 1 2 3 4 5 6 7 8 9} {
     "scan port pair $number is missing"
 }
 
+# ---- Scan chains -----------------------------------------------------------------
+# Each chain is traced from scan_in through the scan inputs of its flops to
+# scan_out, through port buffers where there are any.
+proc scan_loads {net port} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} { lappend found port }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found $inst
+      } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return "" }
+    set cell [$driver getInst]
+    set pin [expr {[string match *lgcp* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$cell findITerm $pin] getNet]
+  }
+  return ""
+}
+
+set chain_clocks {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 link_clk 9 sc_clk}
+set stitched 0
+dict for {number wanted} $chain_clocks {
+  set scan_in [$block findBTerm scan_in\[$number\]]
+  set scan_out [$block findBTerm scan_out\[$number\]]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} continue
+  set net [$scan_in getNet]
+  set length 0
+  set clocks {}
+  set last ""
+  set ended 0
+  while {$net ne "NULL" && $length <= $scan} {
+    set next [scan_loads $net [$scan_out getName]]
+    if {$next eq "port"} {
+      set ended 1
+      break
+    }
+    if {[llength $next] != 1} break
+    set last [lindex $next 0]
+    lappend clocks [clock_of $last]
+    incr length
+    set net [[$last findITerm Q] getNet]
+  }
+  set length_of($number) $length
+  incr stitched $length
+  expect {$ended && $length > 0} "scan chain $number does not run from scan_in to scan_out ($length flops traced)"
+  expect {[lsort -unique $clocks] eq [list $wanted]} "scan chain $number holds flops of [lsort -unique $clocks], not $wanted alone"
+  expect {$last ne "" && ![regexp {\.stage1(\$|$)} [$last getName]]} "scan chain $number ends on a synchronizer's first stage"
+}
+expect {$stitched == $scan} "chains hold $stitched of $scan scan flip-flops"
+set core_lengths {}
+foreach number {0 1 2 3 4 5 6 7} {
+  if {[info exists length_of($number)]} { lappend core_lengths $length_of($number) }
+}
+if {[llength $core_lengths]} {
+  set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+  expect {$spread <= 1} "clk chains are not balanced: lengths $core_lengths"
+}
+
 # ---- Pass-through regions --------------------------------------------------------
 foreach name {pass_west pass_east} {
   set region [$block findRegion $name]
@@ -233,8 +311,8 @@ foreach name {pass_west pass_east} {
 }
 
 # ---- Verdict ---------------------------------------------------------------------
-puts [format "utilization %.1f%%, die %.0f x %.0f um, %d scan flip-flops" \
-  $utilization [um [$die dx]] [um [$die dy]] $scan]
+puts [format "utilization %.1f%%, die %.0f x %.0f um, %d scan flip-flops, %d in chains" \
+  $utilization [um [$die dx]] [um [$die dy]] $scan $stitched]
 foreach failure $failures { puts "FLOORPLAN FAIL: $failure" }
 if {[llength $failures]} {
   error "check_floorplan: [llength $failures] of [expr {[llength $failures] + $passes}] checks failed on $::env(ODB)"
