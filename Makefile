@@ -21,7 +21,11 @@ export DIE_SIZE CORE_UTILIZATION DIE_MARGIN DIE_ROUNDING MACRO_HALO MACRO_GAP
 export LINK_EAST_BAND LINK_MIDDLE_GAP PASS_DEPTH PASS_HEIGHT PIN_HOR_LAYER PIN_VER_LAYER
 export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH
 export MACRO_M5_WIDTH MACRO_M5_PITCH
-export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_BUFFER SLEW_MARGIN CAP_MARGIN
+export PLACE_DENSITY SCAN_COLUMN MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_BUFFER SLEW_MARGIN CAP_MARGIN
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
+export TRUNK_WIDTH TRUNK_SPACING CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN
+export ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS
+export ROUTE_ITERATIONS RCX_RULES FILL_CELLS
 
 # Pictures are drawn without a display.
 export QT_QPA_PLATFORM := offscreen
@@ -33,7 +37,7 @@ LIBRARY  := flow/lib.tcl
 
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
-.PHONY: synth floorplan global-place place ci-flow check-floorplan
+.PHONY: synth floorplan global-place place cts route final gds ci-flow check-floorplan
 
 # ---- Synthesis ---------------------------------------------------------------
 synth:
@@ -62,8 +66,8 @@ floorplan: synth
 # ---- Placement ---------------------------------------------------------------
 global-place: floorplan
 	@$(STAMP) $(OUT)/5_1_global_place.stamp $(OUT)/5_1_global_place.odb \
-	  "$(call settings,PLACE_DENSITY FLOW_CORNER MIN_ROUTING_LAYER MAX_ROUTING_LAYER)" \
-	  $(OUT)/4_pdn.odb flow/global_place.tcl $(LIBRARY) $(SDC) -- \
+	  "$(call settings,PLACE_DENSITY SCAN_COLUMN FLOW_CORNER MIN_ROUTING_LAYER MAX_ROUTING_LAYER)" \
+	  $(OUT)/4_pdn.odb flow/global_place.tcl flow/scan_chains.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/5_1_global_place.log flow/global_place.tcl
 
 place: global-place
@@ -75,6 +79,59 @@ place: global-place
 	  "$(call settings,FLOW_CORNER)" \
 	  $(OUT)/5_2_repair.odb flow/detail_place.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/5_3_detail_place.log flow/detail_place.tcl
+
+# ---- Clock trees and repair with the tree --------------------------------------
+cts: place
+	@$(STAMP) $(OUT)/6_1_cts.stamp $(OUT)/6_1_cts.odb \
+	  "$(call settings,FLOW_CORNER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE TRUNK_WIDTH TRUNK_SPACING)" \
+	  $(OUT)/5_3_detail_place.odb flow/cts.tcl $(LIBRARY) $(SDC) -- \
+	  $(OPENROAD) -log $(OUT)/logs/6_1_cts.log flow/cts.tcl
+	@$(STAMP) $(OUT)/6_2_cts_repair.stamp $(OUT)/6_2_cts_repair.odb \
+	  "$(call settings,FLOW_CORNER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN)" \
+	  $(OUT)/6_1_cts.odb flow/cts_repair.tcl $(LIBRARY) $(SDC) -- \
+	  $(OPENROAD) -log $(OUT)/logs/6_2_cts_repair.log flow/cts_repair.tcl
+	@$(STAMP) $(OUT)/6_3_scan_hold.stamp $(OUT)/6_3_scan_hold.odb \
+	  "$(call settings,FLOW_CORNER HOLD_MARGIN)" \
+	  $(OUT)/6_2_cts_repair.odb flow/scan_hold.tcl $(LIBRARY) $(SDC) -- \
+	  $(OPENROAD) -log $(OUT)/logs/6_3_scan_hold.log flow/scan_hold.tcl
+
+# ---- Routing -----------------------------------------------------------------
+route: cts
+	@$(STAMP) $(OUT)/7_1_global_route.stamp $(OUT)/7_1_global_route.odb \
+	  "$(call settings,FLOW_CORNER MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ANTENNA_DIODE ANTENNA_MARGIN)" \
+	  $(OUT)/6_3_scan_hold.odb flow/global_route.tcl $(LIBRARY) $(SDC) -- \
+	  $(OPENROAD) -log $(OUT)/logs/7_1_global_route.log flow/global_route.tcl
+	@$(STAMP) $(OUT)/7_2_detail_route.stamp $(OUT)/7_2_detail_route.odb \
+	  "$(call settings,MAX_ROUTING_LAYER ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS)" \
+	  $(OUT)/7_1_global_route.odb flow/detail_route.tcl $(LIBRARY) -- \
+	  $(OPENROAD) -log $(OUT)/logs/7_2_detail_route.log flow/detail_route.tcl
+
+# ---- Fill, final database and GDS --------------------------------------------------
+FINAL := $(OUT)/final
+SRAM_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SRAM_GDS  := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+PYTHON    := $(or $(PYTHON_EXE),python3)
+
+final: route
+	@$(STAMP) $(OUT)/8_final.stamp $(FINAL)/$(NAME).odb \
+	  "$(call settings,FLOW_CORNER FILL_CELLS RCX_RULES)" \
+	  $(OUT)/7_2_detail_route.odb flow/final.tcl $(LIBRARY) $(SDC) -- \
+	  $(OPENROAD) -log $(OUT)/logs/8_final.log flow/final.tcl
+
+# The layout technology names its LEFs relative to the DEF's folder, so it
+# is written next to the DEF.
+gds: final
+	@$(STAMP) $(OUT)/9_gds.stamp $(FINAL)/$(NAME).gds \
+	  "$(call settings,CELL_GDS LAYOUT_TECH SRAM_GDS)" \
+	  $(FINAL)/$(NAME).def -- \
+	  sh -c '$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LAYOUT_TECH) \
+	    --output $(FINAL)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	    --reference-dir $(FINAL) --map-files $(PLATFORM_DIR)/sg13g2.map && \
+	  klayout -zz -rd design_name=$(NAME) -rd in_def=$(FINAL)/$(NAME).def \
+	    -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" \
+	    -rd out_file=$(FINAL)/$(NAME).gds -rd tech_file=$(FINAL)/klayout.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/logs/9_gds.log 2>&1'
 
 # ---- Continuous integration --------------------------------------------------
 # Through global placement, then the flow's own checks in each mode.

@@ -32,6 +32,24 @@ proc open_stage {name} {
   read_db $::out/$name.odb
 }
 
+# Slow and fast Liberty in one session, for repair after the clock tree.
+# The derate script then runs with FLOW_CORNER slow, so late cell delays
+# carry the end-of-life factor at both corners. Hold at the fast corner
+# sees it only on the capture clock beyond the common path.
+proc open_stage_corners {name} {
+  define_corners slow fast
+  foreach {corner cell_corner sram_corner} {
+    slow slow_1p08V_125C slow_1p08V_125C
+    fast fast_1p32V_m40C fast_1p32V_m55C
+  } {
+    read_liberty -corner $corner $::env(STDCELL_DIR)/lib/sg13g2_stdcell_${cell_corner}.lib
+    foreach macro $::env(MACROS) {
+      read_liberty -corner $corner $::env(SRAM_DIR)/lib/${macro}_${sram_corner}.lib
+    }
+  }
+  read_db $::out/$name.odb
+}
+
 proc save_stage {name} {
   write_db $::out/$name.odb
 }
@@ -158,7 +176,16 @@ proc constrain_pins {} {
   set_io_pin_constraint -region bottom:$south_lo-$test_hi \
     -pin_names [port_names {scan_* test_mode}]
   set_io_pin_constraint -region bottom:$clock_lo-$clock_hi \
-    -pin_names [port_names {clk rst_n link_clk link_rst_n sc_clk sc_rst_n}]
+    -pin_names [port_names {rst_n link_rst_n sc_rst_n}]
+
+  # Clock ports sit on Metal4, the lower trunk layer, so that each root net
+  # climbs no lower layer on its way to the first buffer.
+  set step 8
+  foreach port {clk link_clk sc_clk} offset {-1 0 1} {
+    set x [format %.2f [expr {round(($south_mid + $offset * $step) / 0.42) * 0.42}]]
+    place_pin -pin_name $port -layer Metal4 -location "$x 0.5" -pin_size {0.4 1.0} \
+      -force_to_die_boundary
+  }
   set_io_pin_constraint -region bottom:[expr {$clock_hi + 5}]-$south_hi \
     -pin_names [port_names {sc_req sc_write sc_addr* sc_wdata* sc_ack sc_rdata*}]
 }
@@ -172,8 +199,8 @@ proc place_block_pins {} {
 # ---- Reports -------------------------------------------------------------------
 # Worst setup slack of each clock, design totals and utilization, one value a
 # line, for the run table.
-proc report_stage {stage} {
-  estimate_parasitics -placement
+proc report_stage {stage {parasitics placement}} {
+  if {$parasitics ne "extracted"} { estimate_parasitics -$parasitics }
   set handle [open $::out/reports/$stage.metrics w]
   foreach clock {clk link_clk sc_clk} {
     set paths [find_timing_paths -path_delay max -group_path_count 1 \
@@ -268,4 +295,50 @@ proc join_pass_regions {} {
     }
     puts "region $region: $joined port buffers joined"
   }
+}
+
+# ---- Clock network -------------------------------------------------------------------
+# Nets from each clock port through buffers, inverters and clock gates.
+proc clock_nets {{ports {clk link_clk sc_clk}}} {
+  set queue {}
+  foreach port $ports {
+    set net [[[block] findBTerm $port] getNet]
+    if {$net ne "NULL"} { lappend queue $net }
+  }
+  set found {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[lsearch -exact $found $net] >= 0} continue
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      set next ""
+      if {[regexp {^sg13g2_buf_} $master] && $pin eq "A"} {
+        set next [[$inst findITerm X] getNet]
+      } elseif {[regexp {^sg13g2_inv_} $master] && $pin eq "A"} {
+        set next [[$inst findITerm Y] getNet]
+      } elseif {[string match *lgcp* $master] && $pin eq "CLK"} {
+        set next [[$inst findITerm GCLK] getNet]
+      }
+      if {$next ne "" && $next ne "NULL"} { lappend queue $next }
+    }
+  }
+  return $found
+}
+
+# A sink is the clock pin of a flip-flop or of a macro.
+proc drives_clock_sink {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_sdf* [$master getName]] ||
+        [string match sg13g2_df* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
 }

@@ -50,8 +50,38 @@ MACRO_M5_PITCH    := 12.0
 
 # ---- Placement ---------------------------------------------------------------
 PLACE_DENSITY     := 0.60
+SCAN_COLUMN       := 150
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := TopMetal1
 PORT_BUFFER       := sg13g2_buf_4
 SLEW_MARGIN       := 10
 CAP_MARGIN        := 10
+
+# ---- Clock trees -------------------------------------------------------------
+CTS_ROOT_BUFFER      := sg13g2_buf_16
+CTS_BUFFERS          := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_CLUSTER_SIZE     := 8
+CTS_CLUSTER_DIAMETER := 60
+CTS_BUFFER_DISTANCE  := 100
+TRUNK_WIDTH          := 0.40
+TRUNK_SPACING        := 0.42
+CLOCK_LAYERS         := Metal4-Metal5
+
+# ---- Repair after the tree ---------------------------------------------------
+SETUP_MARGIN      := 0.0
+HOLD_MARGIN       := 0.05
+
+# ---- Routing -----------------------------------------------------------------
+ADJUST_METAL2     := 0.65
+ADJUST_METAL3     := 0.5
+ADJUST_UPPER      := 0.15
+ANTENNA_DIODE     := sg13g2_antennanp
+ANTENNA_MARGIN    := 30
+ANTENNA_ROUNDS    := 3
+ROUTE_ITERATIONS  := 64
+RCX_RULES         := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# ---- Fill and GDS ------------------------------------------------------------
+FILL_CELLS        := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+CELL_GDS          := $(STDCELL_DIR)/gds/sg13g2_stdcell.gds
+LAYOUT_TECH       := $(PLATFORM_DIR)/sg13g2.lyt

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/seeder/1_synth.v"
-odb   = "build/seeder/6_final.odb"
-gds   = "build/seeder/6_final.gds"
+odb   = "build/seeder/final/seeder.odb"
+gds   = "build/seeder/final/seeder.gds"
 
 # ---- Modes ---------------------------------------------------------------------
 [[mode]]

@@ -1,0 +1,30 @@
+# ============================================================================
+# global_route.tcl  Global routing and antenna repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/lib.tcl
+
+open_stage_corners 6_3_scan_hold
+set ::clock_tree_built 1
+read_constraints
+
+# ---- Layers --------------------------------------------------------------------------
+# Clock nets keep to Metal4 and Metal5. Metal2 carries the cells' pin
+# access and Metal3 the SRAM pin fans, so both give up more capacity.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ADJUST_UPPER)
+
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $out/reports/7_1_global_route.congestion.rpt
+
+# ---- Antennas ------------------------------------------------------------------------
+repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_antennas -report_file $out/reports/7_1_global_route.antenna.rpt
+global_connect
+
+report_stage 7_1_global_route global_routing
+report_units 7_1_global_route
+save_stage 7_1_global_route
