@@ -1,0 +1,184 @@
+# ============================================================================
+# check_outline.tcl  Outline, utilization and cell count of a placed seeder
+# ============================================================================
+
+set odb $::env(ODB)
+if {![file exists $odb]} {
+  puts "OUTLINE FAIL: $odb is missing"
+  puts "check_outline: FAIL"
+  exit 1
+}
+read_db $odb
+set block [[[ord::get_db] getChip] getBlock]
+set scale [$block getDbUnitsPerMicron]
+set failures {}
+set lines {}
+
+proc um {value} {
+  return [expr {double($value) / $::scale}]
+}
+
+# One line a figure, with its target, and a failure when it misses.
+proc figure {name measured target pass} {
+  lappend ::lines [format "%-34s %-26s %-34s %s" $name $measured $target [expr {$pass ? "ok" : "MISS"}]]
+  if {!$pass} { lappend ::failures "$name is $measured, target $target" }
+}
+
+proc buffer_like {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    switch [$mterm getIoType] {
+      INPUT  { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && ![$master isSequential]}]
+}
+
+# ---- Outline ---------------------------------------------------------------------
+# The ratio and its 0.01 tolerance are those of the floorplan check.
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set width  [um [$die dx]]
+set height [um [$die dy]]
+set ratio  [expr {$width / $height}]
+set rectangle [[$block getDieAreaPolygon] isRect]
+figure "die shape" [expr {$rectangle ? "rectangle" : "polygon"}] "rectangle" $rectangle
+figure "die width / height" [format "%.0f / %.0f um = %.3f" $width $height $ratio] \
+  "2:1, long side east-west" [expr {abs($ratio - 2.0) < 0.01}]
+if {[info exists ::env(DIE_SIZE)] && [llength $::env(DIE_SIZE)] == 2} {
+  lassign $::env(DIE_SIZE) fixed_width fixed_height
+  figure "die size" [format "%.3f x %.3f um" $width $height] "DIE_SIZE $fixed_width x $fixed_height um" \
+    [expr {abs($width - $fixed_width) < 0.001 && abs($height - $fixed_height) < 0.001}]
+} else {
+  lappend lines [format "%-34s %-26s %-34s %s" "die size" [format "%.0f x %.0f um" $width $height] "DIE_SIZE not set" "-"]
+}
+
+# ---- Clock tree ------------------------------------------------------------------
+# Buffers and inverters reached from a clock port through the tree count as
+# clock-tree cells. Clock gates pass the walk and count as logic.
+set tree [dict create]
+set seen [dict create]
+set queue {}
+foreach port {clk link_clk sc_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend failures "clock port $port is missing or unconnected"
+    continue
+  }
+  lappend queue [$bterm getNet]
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $seen $net]} continue
+  dict set seen $net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[buffer_like $master]} {
+      dict set tree $inst 1
+    } elseif {!([string match *lgcp* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+}
+
+# ---- Cells -----------------------------------------------------------------------
+# Fill and decap cells are spacers, and the kit has no tap cells. Antenna
+# cells are counted but left out of the utilization.
+set count [dict create logic 0 buffers 0 inverters 0 tree 0 ties 0 antennas 0 fill 0 unplaced 0 macros 0]
+set cell_area 0.0
+set added_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    dict incr count macros
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {$type in {CORE_SPACER CORE_WELLTAP ENDCAP} || [string match *fill* [$master getName]]} {
+    dict incr count fill
+    continue
+  }
+  if {![$inst isPlaced]} { dict incr count unplaced }
+  if {$type eq "CORE_ANTENNACELL"} {
+    dict incr count antennas
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $tree $inst] || [string match hold* [$inst getName]]} {
+    set added_area [expr {$added_area + $area}]
+  }
+  if {[dict exists $tree $inst]} {
+    dict incr count tree
+  } elseif {[string match *tie* [$master getName]] || $type in {CORE_TIEHIGH CORE_TIELOW}} {
+    dict incr count ties
+  } elseif {[buffer_like $master]} {
+    dict incr count [expr {[string match *inv* [$master getName]] ? "inverters" : "buffers"}]
+  } else {
+    dict incr count logic
+  }
+}
+set standard 0
+foreach kind {logic buffers inverters tree ties antennas} { incr standard [dict get $count $kind] }
+
+# ---- Utilization -----------------------------------------------------------------
+# The starting utilization is set at global placement, with the floorplan
+# check's tolerance of 3 points. The clock tree and the hold buffers (named
+# hold* by the repair) come later, so they are left out of that figure and
+# shown in the full one.
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+set starting [expr {100 * ($cell_area - $added_area + $macro_area) / $core_area}]
+set target $::env(CORE_UTILIZATION)
+figure "utilization, tree and hold aside" [format "%.1f%%" $starting] "$target% within 3 points" \
+  [expr {abs($starting - $target) <= 3}]
+lappend lines [format "%-34s %-26s %-34s %s" "utilization, all cells" [format "%.1f%%" $utilization] "" "-"]
+lappend lines [format "%-34s %-26s" "  cells / tree and hold / macros" \
+  [format "%.0f / %.0f / %.0f um2" $cell_area $added_area $macro_area]]
+lappend lines [format "%-34s %-26s" "  core" [format "%.0f um2" $core_area]]
+
+# ---- Cell count ------------------------------------------------------------------
+set limit ""
+set handle [open signoff/seeder.limits.toml]
+foreach line [split [read $handle] \n] {
+  regexp {^\s*cells\s*=\s*([0-9]+)} $line -> limit
+}
+close $handle
+set planned 32000
+if {$limit eq ""} {
+  lappend failures "no cells limit in signoff/seeder.limits.toml"
+  set limit 0
+}
+figure "standard cells, placed, no fill" $standard "at most $limit" [expr {$standard > 0 && $standard <= $limit}]
+figure "standard cells not placed" [dict get $count unplaced] "0" [expr {[dict get $count unplaced] == 0}]
+# Synthesis counts inverters with the logic, and so does the plan.
+set logic [expr {[dict get $count logic] + [dict get $count inverters]}]
+lappend lines [format "%-34s %-26s %-34s %s" "  logic cells and inverters" $logic "planned about $planned" \
+  [format "%+d on the plan" [expr {$logic - $planned}]]]
+lappend lines [format "%-34s %s" "  logic cells" [dict get $count logic]]
+lappend lines [format "%-34s %s" "  buffers / inverters" "[dict get $count buffers] / [dict get $count inverters]"]
+lappend lines [format "%-34s %s" "  clock-tree cells" [dict get $count tree]]
+lappend lines [format "%-34s %s" "  tie cells" [dict get $count ties]]
+lappend lines [format "%-34s %s" "  antenna cells" [dict get $count antennas]]
+lappend lines [format "%-34s %s" "  fill and decap (not counted)" [dict get $count fill]]
+
+# ---- Verdict ---------------------------------------------------------------------
+puts "outline of $odb"
+puts [format "%-34s %-26s %-34s %s" figure measured target result]
+foreach line $lines { puts $line }
+foreach failure $failures { puts "OUTLINE FAIL: $failure" }
+if {[llength $failures]} {
+  puts "check_outline: FAIL"
+  exit 1
+}
+puts "check_outline: PASS"
