@@ -85,7 +85,6 @@ if {$routed} {
 # Each clock is followed from its root port through buffers, inverters and
 # clock gates. Every pin on a net reached is a pin of the clock network.
 array set pins_of {}
-array set clock_of {}
 set net_count 0
 foreach clock [all_clocks] {
   set name [get_name $clock]

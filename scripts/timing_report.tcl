@@ -171,7 +171,7 @@ dict for {interface patterns} $interfaces {
       set paths [find_timing_paths -path_delay $delay $option $ports -group_path_count 1 -sort_by_slack]
       heading "Port budget, $interface $side, $check"
       if {[llength $paths] == 0} {
-        lappend failures "no $check path $option the $interface ports"
+        lappend failures "no $check path for the $interface $side ports"
         note "none"
         continue
       }
