@@ -21,7 +21,7 @@ export DIE_SIZE CORE_UTILIZATION DIE_MARGIN DIE_ROUNDING MACRO_HALO MACRO_GAP
 export LINK_EAST_BAND LINK_MIDDLE_GAP PASS_DEPTH PASS_HEIGHT PIN_HOR_LAYER PIN_VER_LAYER
 export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH
 export MACRO_M5_WIDTH MACRO_M5_PITCH
-export PLACE_DENSITY SCAN_COLUMN MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_BUFFER SLEW_MARGIN CAP_MARGIN
+export PLACE_DENSITY SCAN_COLUMN MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_BUFFER TIE_SEPARATION SLEW_MARGIN CAP_MARGIN
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
 export TRUNK_WIDTH TRUNK_SPACING CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN
 export ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS
@@ -72,7 +72,7 @@ global-place: floorplan
 
 place: global-place
 	@$(STAMP) $(OUT)/5_2_repair.stamp $(OUT)/5_2_repair.odb \
-	  "$(call settings,FLOW_CORNER PORT_BUFFER SLEW_MARGIN CAP_MARGIN)" \
+	  "$(call settings,FLOW_CORNER PORT_BUFFER TIE_SEPARATION TIE_HIGH TIE_LOW SLEW_MARGIN CAP_MARGIN)" \
 	  $(OUT)/5_1_global_place.odb flow/repair.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/5_2_repair.log flow/repair.tcl
 	@$(STAMP) $(OUT)/5_3_detail_place.stamp $(OUT)/5_3_detail_place.odb \
@@ -90,16 +90,12 @@ cts: place
 	  "$(call settings,FLOW_CORNER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN)" \
 	  $(OUT)/6_1_cts.odb flow/cts_repair.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/6_2_cts_repair.log flow/cts_repair.tcl
-	@$(STAMP) $(OUT)/6_3_scan_hold.stamp $(OUT)/6_3_scan_hold.odb \
-	  "$(call settings,FLOW_CORNER HOLD_MARGIN)" \
-	  $(OUT)/6_2_cts_repair.odb flow/scan_hold.tcl $(LIBRARY) $(SDC) -- \
-	  $(OPENROAD) -log $(OUT)/logs/6_3_scan_hold.log flow/scan_hold.tcl
 
 # ---- Routing -----------------------------------------------------------------
 route: cts
 	@$(STAMP) $(OUT)/7_1_global_route.stamp $(OUT)/7_1_global_route.odb \
 	  "$(call settings,FLOW_CORNER MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ANTENNA_DIODE ANTENNA_MARGIN)" \
-	  $(OUT)/6_3_scan_hold.odb flow/global_route.tcl $(LIBRARY) $(SDC) -- \
+	  $(OUT)/6_2_cts_repair.odb flow/global_route.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/7_1_global_route.log flow/global_route.tcl
 	@$(STAMP) $(OUT)/7_2_detail_route.stamp $(OUT)/7_2_detail_route.odb \
 	  "$(call settings,MAX_ROUTING_LAYER ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS)" \

@@ -19,8 +19,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # ---- Mode ------------------------------------------------------------------------
-# Scan enable is low in operation, so only functional paths are timed here.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow leaves scan_en free, so that repair buffers its net and
+# fixes hold on the shift paths too. Sign-off holds it here.
+if {![info exists ::flow_scan_enable_free]} {
+  # Scan enable is low in operation, so only functional paths are timed here.
+  set_case_analysis 0 [get_ports scan_en]
+}
 # Test mode is low in operation: resets pass their synchronizers and clock gates obey their enables.
 set_case_analysis 0 [get_ports test_mode]
 

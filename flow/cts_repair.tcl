@@ -12,6 +12,7 @@ estimate_parasitics -placement
 # ---- Slew, load and setup ---------------------------------------------------------------
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+remove_buffer_chains
 detailed_placement
 
 # ---- Hold ------------------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/lib.tcl
 
-open_stage_corners 6_3_scan_hold
+open_stage_corners 6_2_cts_repair
 set ::clock_tree_built 1
 read_constraints
 

@@ -54,8 +54,14 @@ proc save_stage {name} {
   write_db $::out/$name.odb
 }
 
-# Functional constraints and the kit flow's wire parasitics.
-proc read_constraints {{mode func}} {
+# Constraints of a mode and the kit flow's wire parasitics. Mode flow is
+# the functional mode with scan_en left free.
+proc read_constraints {{mode flow}} {
+  unset -nocomplain ::flow_scan_enable_free
+  if {$mode eq "flow"} {
+    set ::flow_scan_enable_free 1
+    set mode func
+  }
   read_sdc constraints/$mode.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -341,4 +347,51 @@ proc drives_clock_sink {net} {
     }
   }
   return 0
+}
+
+# ---- Buffer chains ---------------------------------------------------------------------
+# Setup repair can string long runs of small buffers on a side path and then
+# fail on it. Runs of four or more are removed, and the caller repairs again.
+proc remove_buffer_chains {{shortest 4}} {
+  set members {}
+  foreach inst [[block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set previous ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set previous [$iterm getInst]
+      }
+    }
+    if {$previous ne "" && [llength [[[$previous findITerm X] getNet] getITerms]] == 2} {
+      dict set members [$inst getName] [$previous getName]
+    }
+  }
+  # Walk each run back to its head and keep the long ones.
+  set names {}
+  set heads {}
+  foreach name [dict keys $members] {
+    set length 1
+    set walk $name
+    while {[dict exists $members $walk]} {
+      set walk [dict get $members $walk]
+      incr length
+      if {$length > 1000} break
+    }
+    if {![dict exists $heads $walk] || [dict get $heads $walk] < $length} { dict set heads $walk $length }
+  }
+  dict for {name previous} $members {
+    set walk $name
+    while {[dict exists $members $walk]} { set walk [dict get $members $walk] }
+    if {[dict get $heads $walk] >= $shortest} { lappend names $name }
+  }
+  dict for {head length} $heads {
+    if {$length >= $shortest} { lappend names $head }
+  }
+  set names [lsort -unique $names]
+  puts "buffer chains: [llength $names] buffers in runs of $shortest or more"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_buffering
+  }
 }

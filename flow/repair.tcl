@@ -11,6 +11,10 @@ estimate_parasitics -placement
 # Port buffers of four times drive, because the smallest one took 0.6 ns
 # to drive the wire from a west pin into the loader.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# Synthesis leaves one tie cell of each kind, whose nets span the die.
+repair_tie_fanout -separation $::env(TIE_SEPARATION) [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_HIGH) 1]
+repair_tie_fanout -separation $::env(TIE_SEPARATION) [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LOW) 1]
 join_pass_regions
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 

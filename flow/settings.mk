@@ -54,6 +54,7 @@ SCAN_COLUMN       := 150
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := TopMetal1
 PORT_BUFFER       := sg13g2_buf_4
+TIE_SEPARATION    := 5
 SLEW_MARGIN       := 10
 CAP_MARGIN        := 10
 
@@ -62,7 +63,7 @@ CTS_ROOT_BUFFER      := sg13g2_buf_16
 CTS_BUFFERS          := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE     := 8
 CTS_CLUSTER_DIAMETER := 60
-CTS_BUFFER_DISTANCE  := 100
+CTS_BUFFER_DISTANCE  := 250
 TRUNK_WIDTH          := 0.40
 TRUNK_SPACING        := 0.42
 CLOCK_LAYERS         := Metal4-Metal5
