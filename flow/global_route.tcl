@@ -20,6 +20,18 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ADJU
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $out/reports/7_1_global_route.congestion.rpt
 
+# The global router drops a non-default rule where a net crosses congestion,
+# so the trunk rule is set again for the detailed router.
+set trunk_rule [[block] findNonDefaultRule clock_trunk]
+set restored 0
+foreach net [clock_nets] {
+  if {![drives_clock_sink $net] && [$net getNonDefaultRule] eq "NULL"} {
+    $net setNonDefaultRule $trunk_rule
+    incr restored
+  }
+}
+puts "trunk rule set again on $restored nets"
+
 # ---- Antennas ------------------------------------------------------------------------
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas -report_file $out/reports/7_1_global_route.antenna.rpt

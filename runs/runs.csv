@@ -24,3 +24,9 @@ r14-place-onehot,global placement,+0.007,0.000,-0.357,,,804002
 r14-place-onehot,detailed placement,+0.006,0.000,-0.360,,,812367
 r15-place-rings,global placement,-0.116,-0.474,-0.263,,,803453
 r15-place-rings,detailed placement,-0.132,-0.784,-0.266,,,810757
+r17-place-chains,detailed placement,-0.595,-10.784,-0.312,,,824282
+r17-tree-100um,clock tree,-1.052,-79.542,-1.072,,,906748
+r17-tree-250um,clock tree,-1.012,-58.085,-0.861,,,896974
+r17-tree-250um,repair after tree,-0.762,-4.358,+0.012,,,909858
+r17-tree-250um-sram-hung,clock tree,-1.004,-44.794,-0.646,,,893547
+r17-tree-250um-sram-hung,repair after tree,+0.009,0.000,+0.014,,,912422

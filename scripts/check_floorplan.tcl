@@ -189,7 +189,20 @@ foreach bterm [$block getBTerms] {
 expect {$drawn == 0} "$drawn shapes on TopMetal2 or supply pins off TopMetal1"
 
 # ---- Scan ------------------------------------------------------------------------
-set enable [$block findNet scan_en]
+# Repair buffers the scan enable, so a scan flop's enable is traced back
+# through buffers to the port.
+proc port_behind {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set enable_nets [dict create]
 set plain 0
 set loose 0
 set scan 0
@@ -198,7 +211,9 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_df* $name]} { incr plain }
   if {![string match sg13g2_sdf* $name]} continue
   incr scan
-  if {[[$inst findITerm SCE] getNet] ne $enable || [[$inst findITerm SCD] getNet] eq "NULL"} { incr loose }
+  set net [[$inst findITerm SCE] getNet]
+  if {![dict exists $enable_nets $net]} { dict set enable_nets $net [port_behind $net] }
+  if {[dict get $enable_nets $net] ne "scan_en" || [[$inst findITerm SCD] getNet] eq "NULL"} { incr loose }
 }
 expect {$scan > 0 && $plain == 0} "$plain of [expr {$scan + $plain}] flip-flops are not scan flip-flops"
 expect {$loose == 0} "$loose scan flip-flops have a scan pin off scan_en or unconnected"
