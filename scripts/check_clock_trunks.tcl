@@ -4,6 +4,7 @@
 
 set odb    $::env(ODB)
 set report $::env(REPORT)
+file mkdir [file dirname $report]
 
 proc give_up {message} {
   puts "TRUNK FAIL: $message"

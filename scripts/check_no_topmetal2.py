@@ -85,6 +85,9 @@ def main():
     # ---- Verdict --------------------------------------------------------------
     print(f"{path}: top cell {top_name}, {len(cells)} cells under it, TopMetal2 is GDS layer {number}")
     print(f"macros: {', '.join(macros) if macros else 'none'}")
+    others = [cell.name for cell in layout.top_cells() if cell.name != top_name]
+    if others:
+        print(f"other top cells, not checked: {', '.join(others)}")
     print(f"TopMetal2 datatypes in the file: {', '.join(str(info.datatype) for info, _ in layers) or 'none'}")
     print(f"TopMetal2 shapes: {sum(local.values())} in cells, {flat} placed in {top_name}")
     for (name, layer), count in sorted(local.items()):

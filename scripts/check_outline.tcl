@@ -93,6 +93,7 @@ while {[llength $queue]} {
 # Fill and decap cells are spacers, and the kit has no tap cells. Antenna
 # cells are counted but left out of the utilization.
 set count [dict create logic 0 buffers 0 inverters 0 tree 0 ties 0 antennas 0 fill 0 unplaced 0 macros 0]
+set area_of [dict create logic 0.0 buffers 0.0 inverters 0.0 tree 0.0 ties 0.0 antennas 0.0]
 set cell_area 0.0
 set added_area 0.0
 set macro_area 0.0
@@ -112,6 +113,7 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} { dict incr count unplaced }
   if {$type eq "CORE_ANTENNACELL"} {
     dict incr count antennas
+    dict set area_of antennas [expr {[dict get $area_of antennas] + $area}]
     continue
   }
   set cell_area [expr {$cell_area + $area}]
@@ -119,33 +121,34 @@ foreach inst [$block getInsts] {
     set added_area [expr {$added_area + $area}]
   }
   if {[dict exists $tree $inst]} {
-    dict incr count tree
+    set kind tree
   } elseif {[string match *tie* [$master getName]] || $type in {CORE_TIEHIGH CORE_TIELOW}} {
-    dict incr count ties
+    set kind ties
   } elseif {[buffer_like $master]} {
-    dict incr count [expr {[string match *inv* [$master getName]] ? "inverters" : "buffers"}]
+    set kind [expr {[string match *inv* [$master getName]] ? "inverters" : "buffers"}]
   } else {
-    dict incr count logic
+    set kind logic
   }
+  dict incr count $kind
+  dict set area_of $kind [expr {[dict get $area_of $kind] + $area}]
 }
 set standard 0
 foreach kind {logic buffers inverters tree ties antennas} { incr standard [dict get $count $kind] }
 
 # ---- Utilization -----------------------------------------------------------------
-# The starting utilization is set at global placement, with the floorplan
-# check's tolerance of 3 points. The clock tree and the hold buffers (named
-# hold* by the repair) come later, so they are left out of that figure and
-# shown in the full one.
+# The specification's starting utilization with the floorplan check's
+# tolerance of 3 points. The clock tree and the hold buffers (named hold* by
+# the repair) are counted, and shown apart because they come after global
+# placement.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-set starting [expr {100 * ($cell_area - $added_area + $macro_area) / $core_area}]
+set added [expr {100 * $added_area / $core_area}]
 set target $::env(CORE_UTILIZATION)
-figure "utilization, tree and hold aside" [format "%.1f%%" $starting] "$target% within 3 points" \
-  [expr {abs($starting - $target) <= 3}]
-lappend lines [format "%-34s %-26s %-34s %s" "utilization, all cells" [format "%.1f%%" $utilization] "" "-"]
-lappend lines [format "%-34s %-26s" "  cells / tree and hold / macros" \
-  [format "%.0f / %.0f / %.0f um2" $cell_area $added_area $macro_area]]
-lappend lines [format "%-34s %-26s" "  core" [format "%.0f um2" $core_area]]
+figure "utilization" [format "%.1f%%" $utilization] "$target% within 3 points" \
+  [expr {abs($utilization - $target) <= 3}]
+lappend lines [format "%-34s %-26s" "  of which tree and hold buffers" [format "%.1f points" $added]]
+lappend lines [format "%-34s %-26s" "  cells / macros / core" \
+  [format "%.0f / %.0f / %.0f um2" $cell_area $macro_area $core_area]]
 
 # ---- Cell count ------------------------------------------------------------------
 set limit ""
@@ -165,11 +168,11 @@ figure "standard cells not placed" [dict get $count unplaced] "0" [expr {[dict g
 set logic [expr {[dict get $count logic] + [dict get $count inverters]}]
 lappend lines [format "%-34s %-26s %-34s %s" "  logic cells and inverters" $logic "planned about $planned" \
   [format "%+d on the plan" [expr {$logic - $planned}]]]
-lappend lines [format "%-34s %s" "  logic cells" [dict get $count logic]]
-lappend lines [format "%-34s %s" "  buffers / inverters" "[dict get $count buffers] / [dict get $count inverters]"]
-lappend lines [format "%-34s %s" "  clock-tree cells" [dict get $count tree]]
-lappend lines [format "%-34s %s" "  tie cells" [dict get $count ties]]
-lappend lines [format "%-34s %s" "  antenna cells" [dict get $count antennas]]
+foreach {kind label} {logic "logic cells" buffers "buffers" inverters "inverters" tree "clock-tree cells"
+                      ties "tie cells" antennas "antenna cells"} {
+  lappend lines [format "%-34s %-26s %s" "  $label" [dict get $count $kind] \
+    [format "%.0f um2" [dict get $area_of $kind]]]
+}
 lappend lines [format "%-34s %s" "  fill and decap (not counted)" [dict get $count fill]]
 
 # ---- Verdict ---------------------------------------------------------------------
