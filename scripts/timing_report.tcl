@@ -123,7 +123,7 @@ set handle [open $report w]
 puts $handle "Timing of the seeder, mode $mode, $corner corner"
 puts $handle ""
 puts $handle [format "%-22s %s" database "$odb ([clock format [file mtime $odb] -format {%Y-%m-%d %H:%M} -gmt 1] UTC)"]
-puts $handle [format "%-22s %s" commit $commit]
+puts $handle [format "%-22s %s" "scripts at commit" $commit]
 puts $handle [format "%-22s %s" constraints "constraints/$mode.sdc, clocks propagated"]
 puts $handle [format "%-22s %s" parasitics $parasitics]
 puts $handle [format "%-22s %s" "late cell derate"  [dict get $derate late,cell]]
