@@ -209,8 +209,11 @@ foreach net $trunks {
   set vias 0
   puts $handle "Net $name  clock [set clock_of($name)]  rule $rule_name  [llength [$net getITerms]] pins"
   if {$wire eq "NULL"} {
+    # Global route guides show the layers planned for a net not yet routed.
+    set planned [dict create]
+    foreach guide [$net getGuides] { dict incr planned [[$guide getLayer] getName] }
     lappend failures "$name: no routing"
-    puts $handle "  no routing"
+    puts $handle "  no routing[expr {[dict size $planned] ? ", guides on [join [lsort -stride 2 $planned] { }]" : ""}]"
     puts $handle ""
     lappend summary [list $name $clock_of($name) $rule_name 0 0 0 0 0 0 0 missing]
     continue
