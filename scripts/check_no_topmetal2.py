@@ -2,7 +2,8 @@
 # ============================================================================
 # check_no_topmetal2.py  No TopMetal2 shape anywhere in the block's GDS
 # ============================================================================
-"""Usage: $PYTHON_EXE scripts/check_no_topmetal2.py GDS [TOP]"""
+"""Usage: $PYTHON_EXE scripts/check_no_topmetal2.py GDS [TOP]
+   or: klayout -b -rd gds=GDS [-rd top=TOP] -r scripts/check_no_topmetal2.py"""
 
 import os
 import re
@@ -33,10 +34,15 @@ def topmetal2_layer():
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
+    # Inside klayout the arguments come as -rd variables.
+    if "gds" in globals():
+        path = globals()["gds"]
+        top_name = globals().get("top", "seeder")
+    elif len(sys.argv) in (2, 3):
+        path = sys.argv[1]
+        top_name = sys.argv[2] if len(sys.argv) == 3 else "seeder"
+    else:
         fail(__doc__.strip())
-    path = sys.argv[1]
-    top_name = sys.argv[2] if len(sys.argv) == 3 else "seeder"
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         fail(f"{path} is missing or empty")
 
