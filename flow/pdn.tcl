@@ -28,8 +28,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAP_TM1_WIDTH) \
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ---- SRAM grid -----------------------------------------------------------------
-# Metal5 straps cross the macros' Metal4 supply strips. At this pitch each
-# band of VDD!, VDDARRAY! and VSS! is crossed by several straps of its net.
+# Metal5 straps cross the macros' Metal4 supply strips. A pitch of 36 um
+# still crosses each band of VDD!, VDDARRAY! and VSS! with a strap of its
+# net in either orientation, and leaves most of Metal5 over the macros to
+# the signals that cross the link column.
 define_pdn_grid -name sram -macro -cells $::env(MACROS) -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $::env(MACRO_M5_WIDTH) \
   -pitch $::env(MACRO_M5_PITCH) -spacing [expr {$::env(MACRO_M5_PITCH) / 2 - $::env(MACRO_M5_WIDTH)}] \

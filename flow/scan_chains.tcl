@@ -66,10 +66,13 @@ proc serpentine {insts width} {
   return $ordered
 }
 
-# The first stage of a synchronizer may go metastable, so it never drives a
-# scan output. Such a flop at the end of a chain swaps with its neighbour.
-proc synchronizer_first_stage {inst} {
-  return [regexp {\.stage1(\$|$)} [$inst getName]]
+# A chain never ends on the first stage of a synchronizer, which may go
+# metastable, nor on a flop that already drives a port, whose net would
+# then carry two ports. Such a flop at the end swaps with an earlier one.
+proc poor_chain_end {inst} {
+  if {[regexp {\.stage1(\$|$)} [$inst getName]]} { return 1 }
+  set net [[$inst findITerm Q] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
 }
 
 # ---- Stitching -------------------------------------------------------------------------
@@ -85,11 +88,13 @@ dict for {port indexes} $chain_plan {
     incr count -1
     set chain [lrange $ordered $start [expr {$start + $length - 1}]]
     incr start $length
-    if {[synchronizer_first_stage [lindex $chain end]]} {
-      set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    for {set back 1} {$back < [llength $chain] && [poor_chain_end [lindex $chain end]]} {incr back} {
+      set other [lindex $chain end-$back]
+      set chain [lreplace $chain end-$back end-$back [lindex $chain end]]
+      set chain [lreplace $chain end end $other]
     }
-    if {[synchronizer_first_stage [lindex $chain end]]} {
-      error "chain $index ends on a synchronizer's first stage"
+    if {[poor_chain_end [lindex $chain end]]} {
+      error "chain $index has no flop that may end it"
     }
 
     set scan_in [[block] findBTerm "scan_in\[$index\]"]

@@ -46,7 +46,7 @@ RAIL_WIDTH        := 0.44
 STRAP_TM1_WIDTH   := 4.0
 STRAP_TM1_PITCH   := 75.6
 MACRO_M5_WIDTH    := 2.0
-MACRO_M5_PITCH    := 12.0
+MACRO_M5_PITCH    := 36.0
 
 # ---- Placement ---------------------------------------------------------------
 PLACE_DENSITY     := 0.60
@@ -74,8 +74,8 @@ HOLD_MARGIN       := 0.05
 
 # ---- Routing -----------------------------------------------------------------
 ADJUST_METAL2     := 0.65
-ADJUST_METAL3     := 0.5
-ADJUST_UPPER      := 0.15
+ADJUST_METAL3     := 0.4
+ADJUST_UPPER      := 0.10
 ANTENNA_DIODE     := sg13g2_antennanp
 ANTENNA_MARGIN    := 30
 ANTENNA_ROUNDS    := 3

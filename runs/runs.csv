@@ -30,3 +30,7 @@ r17-tree-250um,clock tree,-1.012,-58.085,-0.861,,,896974
 r17-tree-250um,repair after tree,-0.762,-4.358,+0.012,,,909858
 r17-tree-250um-sram-hung,clock tree,-1.004,-44.794,-0.646,,,893547
 r17-tree-250um-sram-hung,repair after tree,+0.009,0.000,+0.014,,,912422
+r21-route,detailed placement,-0.300,-3.905,-0.341,,,872129
+r21-route,clock tree,-0.521,-14.836,-0.657,,,940238
+r21-route,repair after tree,-0.101,-0.195,+0.044,,,949639
+r21-route,global route (stopped),,,,1042,,949639
