@@ -41,20 +41,28 @@ module hit_loader (
 
 
     // ------------------------------------------------------------------
-    //  Input word
+    //  Input register
     // ------------------------------------------------------------------
 
     // last, row, pad, time, charge class, flags
-    wire [31:0] in_word = {hit_data[47:24], hit_data[23:20], hit_data[11:8]};
-    wire        in_last = hit_data[47];
+    wire [31:0] port_word = {hit_data[47:24], hit_data[23:20], hit_data[11:8]};
+    wire        port_last = hit_data[47];
 
     wire unused_hit_bits = ^{hit_data[19:12], hit_data[7:0]};
 
     reg  [1:0]  state;
     reg         enable_dropped;
-    wire        accept       = hit_valid & hit_ready;
-    reg         ready_armed;
-    wire        first_accept = hit_valid & ready_armed;
+    wire        accept = hit_valid & hit_ready;
+
+    reg         in_valid;
+    reg  [31:0] in_word;
+    reg         in_first;
+    reg         taken;
+
+    wire        in_last     = in_word[31];
+    wire [4:0]  in_row      = in_word[30:26];
+    wire        first_taken = taken & in_first;
+    wire        last_taken  = taken & in_last;
 
     // ------------------------------------------------------------------
     //  Head and skid registers
@@ -117,11 +125,13 @@ module hit_loader (
     // ------------------------------------------------------------------
 
     wire        head_free       = ~head_valid | consume;
-    wire        head_next_valid = head_free ? (skid_valid | accept) : 1'b1;
+    wire        in_move         = in_valid & (head_free | ~skid_valid);
+    wire        head_next_valid = head_free ? (skid_valid | in_valid) : 1'b1;
     wire [31:0] head_next_word  = ~head_free ? head_word :
                                   skid_valid ? skid_word :
                                                in_word;
-    wire        skid_next_valid = skid_valid ? ~head_free : (accept & ~head_free);
+    wire        skid_next_valid = skid_valid ? (~head_free | in_valid) : (in_valid & ~head_free);
+    wire        skid_load       = in_valid & (skid_valid ? head_free : ~head_free);
     wire [4:0]  head_next_row   = head_next_word[30:26];
 
     reg         ended;
@@ -134,12 +144,12 @@ module hit_loader (
         state_next = state;
         case (state)
             ARMED: begin
-                if (first_accept) begin
+                if (first_taken) begin
                     state_next = in_last ? CLOSING : LOADING;
                 end
             end
             LOADING: begin
-                if (accept & in_last) begin
+                if (last_taken) begin
                     state_next = CLOSING;
                 end
             end
@@ -158,12 +168,17 @@ module hit_loader (
 
     wire port_open = (state_next == ARMED) | (state_next == LOADING);
 
+    // hit_ready is formed without this cycle's offer, and drops whenever
+    // the input register could still hold a word in the next cycle.
+    wire in_may_hold = hit_ready | (in_valid & ~in_move);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state          <= ARMED;
             enable_dropped <= 1'b0;
             hit_ready      <= 1'b0;
-            ready_armed    <= 1'b0;
+            in_valid       <= 1'b0;
+            taken          <= 1'b0;
             head_valid     <= 1'b0;
             skid_valid     <= 1'b0;
             ended          <= 1'b0;
@@ -175,16 +190,17 @@ module hit_loader (
         end else begin
             state          <= state_next;
             enable_dropped <= (state_next == CLOSING | state_next == DONE) & (enable_dropped | ~load_enable);
-            hit_ready      <= load_enable & port_open & ~skid_next_valid;
-            ready_armed    <= load_enable & ~skid_next_valid & (state_next == ARMED);
+            hit_ready      <= load_enable & port_open & ~(skid_next_valid & in_may_hold) & ~(accept & port_last);
+            in_valid       <= accept | (in_valid & ~in_move);
+            taken          <= accept;
             head_valid     <= head_next_valid;
             skid_valid     <= skid_next_valid;
-            slice_start    <= first_accept;
-            slice_loaded   <= accept & in_last;
+            slice_start    <= first_taken;
+            slice_loaded   <= last_taken;
             hit_stored     <= store;
             hit_dropped    <= drop;
 
-            if (first_accept) begin
+            if (first_taken) begin
                 ended <= 1'b0;
             end else if (consume & head_last) begin
                 ended <= 1'b1;
@@ -193,8 +209,8 @@ module hit_loader (
             // rows below the oldest waiting word are complete
             if (slice_over) begin
                 rows_complete <= 6'd32;
-            end else if (first_accept) begin
-                rows_complete <= {1'b0, in_word[30:26]};
+            end else if (first_taken) begin
+                rows_complete <= {1'b0, in_row};
             end else if (head_next_valid & ({1'b0, head_next_row} > rows_complete)) begin
                 rows_complete <= {1'b0, head_next_row};
             end
@@ -202,8 +218,12 @@ module hit_loader (
     end
 
     always @(posedge clk) begin
+        if (accept) begin
+            in_word  <= port_word;
+            in_first <= (state == ARMED) & ~taken;
+        end
         head_word <= head_next_word;
-        if (~skid_valid & accept & ~head_free) begin
+        if (skid_load) begin
             skid_word <= in_word;
         end
     end
@@ -224,7 +244,7 @@ module hit_loader (
             end
         end else begin
             ld_we <= store;
-            if (first_accept) begin
+            if (first_taken) begin
                 prev_valid <= 1'b0;
                 for (integer i = 0; i < 4; i = i + 1) begin
                     fill[i] <= 9'd0;
@@ -299,7 +319,7 @@ module hit_loader (
                 dir_we <= dir_write;
             end
 
-            if (first_accept) begin
+            if (first_taken) begin
                 dir_ptr     <= 9'd0;
                 cur_open    <= 1'b0;
                 queue_count <= 2'd0;
