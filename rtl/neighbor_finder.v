@@ -9,6 +9,8 @@ module neighbor_finder #(
     input  wire         rst_n,
     input  wire [5:0]   rows_complete,
     input  wire [287:0] row_count,
+    input  wire         load_we,
+    input  wire [4:0]   load_row,
     input  wire         slice_loaded,
     input  wire [7:0]   cfg_pad_window,
     input  wire [9:0]   cfg_time_window,
@@ -150,20 +152,62 @@ module neighbor_finder #(
 
     // The target row's count is selected with a one-hot copy of target,
     // and its zero and one tests are made per row ahead of the select.
-    reg  [8:0]  target_count;
-    reg         target_zero;
-    reg         target_one;
+    // The selection is registered for the next cycle's target, and the
+    // loader's hit bank write of the last edge is added back, because
+    // that write has already raised the row table.
+    reg  [8:0]  count_stay;
+    reg         zero_stay;
+    reg         one_stay;
+    reg  [8:0]  count_step;
+    reg         zero_step;
+    reg         one_step;
+    reg  [8:0]  count_seen;
+    reg         zero_seen;
+    reg         one_seen;
 
     always @* begin
-        target_count = 9'd0;
-        target_zero  = 1'b1;
-        target_one   = 1'b0;
+        count_stay = 9'd0;
+        zero_stay  = 1'b1;
+        one_stay   = 1'b0;
+        count_step = 9'd0;
+        zero_step  = 1'b1;
+        one_step   = 1'b0;
         for (integer g = 0; g < 32; g = g + 1) begin
-            target_count = target_count | (row_count[g*9 +: 9] & {9{target_hot[g]}});
-            target_zero  = target_zero & ~(target_hot[g] & (row_count[g*9 +: 9] != 9'd0));
-            target_one   = target_one | (target_hot[g] & (row_count[g*9 +: 9] == 9'd1));
+            count_stay = count_stay | (row_count[g*9 +: 9] & {9{target_hot[g]}});
+            zero_stay  = zero_stay & ~(target_hot[g] & (row_count[g*9 +: 9] != 9'd0));
+            one_stay   = one_stay | (target_hot[g] & (row_count[g*9 +: 9] == 9'd1));
+        end
+        for (integer g = 1; g < 32; g = g + 1) begin
+            count_step = count_step | (row_count[g*9 +: 9] & {9{target_hot[g-1]}});
+            zero_step  = zero_step & ~(target_hot[g-1] & (row_count[g*9 +: 9] != 9'd0));
+            one_step   = one_step | (target_hot[g-1] & (row_count[g*9 +: 9] == 9'd1));
         end
     end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_seen <= 9'd0;
+            zero_seen  <= 1'b1;
+            one_seen   <= 1'b0;
+        end else if (restart) begin
+            count_seen <= row_count[8:0];
+            zero_seen  <= (row_count[8:0] == 9'd0);
+            one_seen   <= (row_count[8:0] == 9'd1);
+        end else if (advance) begin
+            count_seen <= count_step;
+            zero_seen  <= zero_step;
+            one_seen   <= one_step;
+        end else begin
+            count_seen <= count_stay;
+            zero_seen  <= zero_stay;
+            one_seen   <= one_stay;
+        end
+    end
+
+    wire        count_bump   = load_we & ~target[5] & (load_row == target[4:0]);
+    wire [8:0]  target_count = count_seen + {8'd0, count_bump};
+    wire        target_zero  = zero_seen & ~count_bump;
+    wire        target_one   = (one_seen & ~count_bump) | (zero_seen & count_bump);
 
     wire [8:0]  target_base  = (target < 6'd4) ? 9'd0 : base_p + n_p;
     wire        has_center   = (n_u != 9'd0);

@@ -337,6 +337,8 @@ module seeder #(
         .rst_n            (core_rst_n),
         .rows_complete    (rows_complete),
         .row_count        (row_count),
+        .load_we          (ld_we),
+        .load_row         (ld_wdata[5:1]),
         .slice_loaded     (slice_loaded),
         .cfg_pad_window   (cfg_pad_window),
         .cfg_time_window  (cfg_time_window),
