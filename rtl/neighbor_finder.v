@@ -147,20 +147,19 @@ module neighbor_finder #(
     wire        seq_finished = entered & (up_row == 6'd33);
     wire        complete_ok  = (rows_complete > target) | (rows_complete == 6'd32);
     wire        lead_ok      = ~lead[11];
-    wire        advance      = active & ~seq_finished & all_issued & complete_ok & lead_ok & ~ovs_busy;
+    reg         advanced;
+    wire        advance      = active & ~advanced & ~seq_finished & all_issued & complete_ok & lead_ok & ~ovs_busy;
     wire [11:0] lead_drop    = lead - {3'b000, n_c};
 
     // The target row's count is selected with a one-hot copy of target,
     // and its zero and one tests are made per row ahead of the select.
-    // The selection is registered for the next cycle's target, and the
-    // loader's hit bank write of the last edge is added back, because
-    // that write has already raised the row table.
+    // The selection is registered, so the slot does not advance in the
+    // cycle after an advance, and the loader's hit bank write of the last
+    // edge is added back, because that write has already raised the row
+    // table.
     reg  [8:0]  count_stay;
     reg         zero_stay;
     reg         one_stay;
-    reg  [8:0]  count_step;
-    reg         zero_step;
-    reg         one_step;
     reg  [8:0]  count_seen;
     reg         zero_seen;
     reg         one_seen;
@@ -169,18 +168,10 @@ module neighbor_finder #(
         count_stay = 9'd0;
         zero_stay  = 1'b1;
         one_stay   = 1'b0;
-        count_step = 9'd0;
-        zero_step  = 1'b1;
-        one_step   = 1'b0;
         for (integer g = 0; g < 32; g = g + 1) begin
             count_stay = count_stay | (row_count[g*9 +: 9] & {9{target_hot[g]}});
             zero_stay  = zero_stay & ~(target_hot[g] & (row_count[g*9 +: 9] != 9'd0));
             one_stay   = one_stay | (target_hot[g] & (row_count[g*9 +: 9] == 9'd1));
-        end
-        for (integer g = 1; g < 32; g = g + 1) begin
-            count_step = count_step | (row_count[g*9 +: 9] & {9{target_hot[g-1]}});
-            zero_step  = zero_step & ~(target_hot[g-1] & (row_count[g*9 +: 9] != 9'd0));
-            one_step   = one_step | (target_hot[g-1] & (row_count[g*9 +: 9] == 9'd1));
         end
     end
 
@@ -189,18 +180,18 @@ module neighbor_finder #(
             count_seen <= 9'd0;
             zero_seen  <= 1'b1;
             one_seen   <= 1'b0;
-        end else if (restart) begin
-            count_seen <= row_count[8:0];
-            zero_seen  <= (row_count[8:0] == 9'd0);
-            one_seen   <= (row_count[8:0] == 9'd1);
-        end else if (advance) begin
-            count_seen <= count_step;
-            zero_seen  <= zero_step;
-            one_seen   <= one_step;
+            advanced   <= 1'b0;
         end else begin
-            count_seen <= count_stay;
-            zero_seen  <= zero_stay;
-            one_seen   <= one_stay;
+            advanced <= advance;
+            if (restart) begin
+                count_seen <= row_count[8:0];
+                zero_seen  <= (row_count[8:0] == 9'd0);
+                one_seen   <= (row_count[8:0] == 9'd1);
+            end else begin
+                count_seen <= count_stay;
+                zero_seen  <= zero_stay;
+                one_seen   <= one_stay;
+            end
         end
     end
 
