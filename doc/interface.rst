@@ -50,8 +50,7 @@ In functional operation ``scan_en`` and ``test_mode`` are held low.
 
 The hit word format and the slice are defined in the Seeder specification,
 sections 2.1 and 3. Once ``hit_valid`` is raised, ``hit_valid`` and
-``hit_data`` must stay unchanged until the word is accepted, because a word
-waiting at the input is what completes the rows before it.
+``hit_data`` must stay unchanged until the word is accepted.
 
 Every accepted word is either stored or dropped, and each increments exactly
 one of ``HIT_COUNT`` and ``DROP_COUNT``. The order rules compare with the
@@ -66,6 +65,14 @@ specification, section 3, and from the acceptance of a word marked last
 until the fitter of that slice has issued its last memory read. A slice of
 32 rows of 32 hits, none over its slots, is accepted in 1,024 consecutive
 cycles.
+
+``hit_valid`` and ``hit_data`` go only into an input register. An accepted
+word reaches the loader's head register one edge later at the earliest, and
+the loader holds up to three accepted words (input, skid and head registers)
+while it stalls. ``hit_ready`` is formed from registers alone. It falls
+whenever the input register could still hold a word in the next cycle,
+counting an offer that may not come, so during a stall it can fall after a
+cycle without an offer.
 
 
 3 Seed output

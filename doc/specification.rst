@@ -238,22 +238,29 @@ The finder needs rows c-1, c and c+1 to handle center row c, and row c+3
 shares a bank with row c-1. The loader and the finder are held in step by
 the following rules:
 
-* Row k is complete when the word waiting at the input belongs to a later
-  row, or when the slice's last hit has been accepted.
+* Row k is complete when the oldest accepted word not yet stored or dropped
+  belongs to a later row, or when the slice's last hit has been accepted.
 * The finder starts center row c once row c+1 is complete. Rows 30 and
   31 are started after the last hit and after all 256 bin index entries
   have been written.
 * The loader accepts a hit of row k only while the finder has no read left
   to issue on a row of k-4 or below.
 
-A hit of a later row waiting at the input completes the earlier rows, so the
-two never wait for each other. The source must hold a word offered at the
-input until it is accepted, because the waiting word is what completes a
-row.
+Accepted words pass an input register and wait in a skid and a head
+register until they are stored or dropped. The loader stalls with the word
+in its head register, and a word of a later row there completes the earlier
+rows, so the two never wait for each other. The words in the input and skid
+registers are not counted, which only delays a completion.
+
+The finder reads the row table through a register of the target row's count,
+to which it adds the loader's hit bank write of the previous edge. The
+register follows the current target, so a slot is never entered in the cycle
+after another. Row completion reaches the finder without that delay, because
+one more cycle there holds the loader on its row floor in the workload.
 
 Because the finder's tail waits for the last bin index write, a slice of
 one hit takes about 260 cycles to load. In the workload the directory
-writes are done about 2 cycles after the last hit.
+writes are done about 3 cycles after the last hit.
 
 While the finder handles a center hit of row c over its slots (section
 4.2), it re-reads rows c-1 and c+1 and lowers its row floor to c-1 for that
@@ -306,7 +313,7 @@ gives one seed of length 4 with a pad slope of 128 (2.0 pads per row).
 ------------------
 
 Each side window slides along its pad-sorted row by one read per cycle. A
-center row c of n(c) hits takes max(n(c-1), n(c), n(c+1)) cycles, which is
+center row c of n(c) hits takes max(2, n(c-1), n(c), n(c+1)) cycles, which is
 one center hit per cycle when the rows are equal. A slice of 32 rows of 32
 hits with no hit over its slots loads in exactly 1,024 cycles without a
 loader stall.
@@ -599,18 +606,20 @@ Total                                                          about 5,937      
 The totals are measured by the testbench in the bench check of the sign-off
 command, from commit 6a44276 onward. The figures below are the latest. The
 slice figure of each case grew by one cycle with the seed output register
-(commit f52e59b).
+(commit f52e59b) and by one more with the hit input register (commit
+b9700a3). The worst case loads 26 cycles slower from commit d9f6554, because
+the finder enters the 28 empty rows at one slot per two cycles.
 
 ========================  ===========  =====================  =======================
 Case                      Load cycles  Last hit to last seed  Run
 ========================  ===========  =====================  =======================
-Workload                  1,024        5,116 to 5,117         ``+test=workload``
-Worst case                1,181        5,942 to 5,944         ``+test=uneven``
-Uneven rows (28 and 36)   1,136        4,996 to 4,998         ``+test=uneven``
+Workload                  1,024        5,118                  ``+test=workload``
+Worst case                1,207        5,945                  ``+test=uneven``
+Uneven rows (28 and 36)   1,136        4,993 to 4,999         ``+test=uneven``
 ========================  ===========  =====================  =======================
 
 The phase sums fall short of the totals by about 10 cycles, which are spent
-in the phase changes of slice control. The worst case leaves 456 cycles of
+in the phase changes of slice control. The worst case leaves 455 cycles of
 the 6,400. The evolution's own-read stalls (section 5.3) add at most one
 cycle for each skipped row in each pass, 124 cycles for four passes, which
 the margin covers. In the worst case center row 30 can start only after the
