@@ -69,7 +69,8 @@ cycles.
 ``hit_valid`` and ``hit_data`` go only into an input register. An accepted
 word reaches the loader's head register one edge later at the earliest, and
 the loader holds up to three accepted words (input, skid and head registers)
-while it stalls. ``hit_ready`` is formed from registers alone. It falls
+while it stalls. Apart from bit 47 of an accepted word, which closes the
+port at the next edge, ``hit_ready`` ignores the offer of its cycle. It falls
 whenever the input register could still hold a word in the next cycle,
 counting an offer that may not come, so during a stall it can fall after a
 cycle without an offer.

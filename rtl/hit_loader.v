@@ -168,8 +168,8 @@ module hit_loader (
 
     wire port_open = (state_next == ARMED) | (state_next == LOADING);
 
-    // hit_ready is formed without this cycle's offer, and drops whenever
-    // the input register could still hold a word in the next cycle.
+    // Apart from a last word, hit_ready ignores this cycle's offer, and
+    // drops whenever the input register could still hold a word next cycle.
     wire in_may_hold = hit_ready | (in_valid & ~in_move);
 
     always @(posedge clk or negedge rst_n) begin
