@@ -397,7 +397,11 @@ is one cycle and cannot be pipelined further without a bubble. The walk
 takes no bubble at a row boundary, and the passes run back to back. The
 first pass starts with two cycles that find the lowest occupied row, and the
 pipeline drains after the last, so the workload's four passes take
-4 x 1,024 + 8 = 4,104 cycles.
+4 x 1,024 + 8 = 4,104 cycles. The walk reads the row counts from a copy of
+the loader's row table in the evolution unit, taken on every clock edge,
+because the row table lies across the die. The counts do not change from the
+end of the load to the end of the passes, and an assertion in the unit
+holds the copy equal to the row table while it walks.
 
 Four hazards are handled in the pipeline:
 

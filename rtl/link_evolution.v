@@ -63,6 +63,19 @@ module link_evolution (
     reg  [31:0]  wrap_next;
     reg  [31:0]  wrap_later;
 
+    // The loader's row table lies across the die, so the counts are copied
+    // here on every edge. They are static from the end of the load to the
+    // end of the sweep, and the edge that starts the passes takes them.
+    reg  [287:0] counts;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            counts <= 288'd0;
+        end else begin
+            counts <= row_count;
+        end
+    end
+
     reg  [31:0]  occupied_now;
     wire [31:0]  occupied_lowest;
     wire [31:0]  later_lowest;
@@ -72,7 +85,7 @@ module link_evolution (
 
     always @(*) begin
         for (integer r = 0; r < 32; r = r + 1) begin
-            occupied_now[r] = |row_count[r*9 +: 9];
+            occupied_now[r] = |counts[r*9 +: 9];
         end
     end
 
@@ -108,7 +121,7 @@ module link_evolution (
         next_left = 9'd0;
         for (integer r = 0; r < 32; r = r + 1) begin
             next_row  = next_row | ({5{next_row_onehot[r]}} & r[4:0]);
-            next_left = next_left | ({9{next_row_onehot[r]}} & row_count[r*9 +: 9]);
+            next_left = next_left | ({9{next_row_onehot[r]}} & counts[r*9 +: 9]);
         end
     end
 
@@ -619,6 +632,9 @@ module link_evolution (
         end
         if (queue_push) begin
             assert (queue_count != 3'd4 || queue_pop);
+        end
+        if (mode == SEEK || mode == FIRST || mode == WALK) begin
+            assert (counts == row_count);
         end
     end
 
