@@ -79,7 +79,9 @@ were written, so the checks were developed on these:
 - the flow's stage databases as they appeared (section 5).
 
 The own tree and clock route are not flow stages, and the clock route keeps
-its routing violations. The scripts ran at commits 4e2ea70 to fcb643a.
+its routing violations. The scripts ran at commits 4e2ea70 to 9166d7f, of
+which the last three changed only a header line, the listing of guide
+layers and the way the TopMetal2 check takes its arguments.
 
 3. Passing runs
 ===============
@@ -87,15 +89,16 @@ its routing violations. The scripts ran at commits 4e2ea70 to fcb643a.
 Every check passed on an input made to pass. The runs and their times on
 two threads are given below.
 
-============================  ==================================  ===========================  =====
-Check                         Input                               Result                       Time
-============================  ==================================  ===========================  =====
-``check-outline``             r15 placement                       PASS, 54.2%, 49,449 cells    3 s
-``check-clock-slew``, 6 runs  own tree, three corners, two modes  PASS, worst 0.341 ns         125 s
-``timing-report``, 4 runs     own tree, two modes, slow and fast  PASS, every section written  171 s
-``check-tm2``                 GDS of the placement at 9f181fc,    PASS, 379 cells, no shape    0.7 s
-                              with the three SRAM GDS
-============================  ==================================  ===========================  =====
+============================  ===================================  ===========================  =====
+Check                         Input                                Result                       Time
+============================  ===================================  ===========================  =====
+``check-outline``             r15 placement                        PASS, 54.2%, 49,449 cells    3 s
+``check-clock-slew``, 6 runs  own tree, three corners, two modes   PASS, worst 0.341 ns         125 s
+``timing-report``, 4 runs     own tree, two modes, slow and fast   PASS, every section written  171 s
+``check-tm2``                 GDS of the stitched placement of     PASS, 379 cells, no shape    0.7 s
+                              commit 0193a7d, with the three SRAM
+                              GDS
+============================  ===================================  ===========================  =====
 
 The own tree gave these worst clock transitions at the slow corner, with
 placement parasitics:
