@@ -41,8 +41,9 @@ the delay prevents is shown in run r19, section 3.
 The runs were made with commit 1386387 in ``/var/cache/seeder/simcheck``.
 The synthesized netlist is that of 00:26 UTC (RTL of commit ca25cce), and
 the databases ``5_1_global_place.odb`` and ``6_1_cts.odb`` are copies of
-those of the flow run from 00:59 to 01:15 UTC (HEAD 01d1584). The clock-tree
-run reads:
+those of the flow run from 00:59 to 01:15 UTC (HEAD 01d1584). The
+clock-tree database of the later run (02:08 UTC, HEAD 5b11925) was checked
+too. The first clock-tree run reads:
 
 .. code-block:: text
 
@@ -75,6 +76,7 @@ RTL (21 files of design.json)      known       known       known   known        
 Synthesized netlist                known       known       known   known          PASS          11 s
 Global placement (5_1)             known       known       known   known          PASS          12 s
 Clock trees (6_1)                  known       known       known   known          PASS          14 s
+Clock trees (6_1), flow of 02:08   known       known       known   known          PASS          21 s
 Synthesized, seed_valid unreset    known       512 X       known   known          FAIL          12 s
 Clock trees, seed_valid unreset    known       512 X       known   known          FAIL          17 s
 =================================  ==========  ==========  ======  =============  ============  ====

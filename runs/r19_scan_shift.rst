@@ -117,7 +117,7 @@ written. Chains 0 to 8 returned the pattern, and the order test failed on
 all ten chains (370 to 430 flops off their positions on each ``clk``
 chain), so the lengths alone would not have shown the wrong file.
 
-The results are listed below. Each took about 2.5 minutes, nearly all of it
+The results are listed below. Each took 2.5 to 4 minutes, nearly all of it
 in simulation.
 
 =====================================  ==========================  =============
@@ -133,13 +133,40 @@ Renamed, flop 8/100 on fit_clk         8 (link_clk alone)          FAIL
 Clock trees, chains in another order   0 to 9 (order), 9 (clash)   FAIL
 =====================================  ==========================  =============
 
-5. Unchecked
+5. After the stitching change
+=============================
+
+Commit 5b11925 ends no chain on a flop that already drives a port. The flow
+run from 01:56 to 02:08 UTC made new databases and a new chain file with
+the same lengths, in which chain 8 ends on ``u_link_reset.stage2`` and
+chain 9 on ``u_reg_port.core_ready``. Both stitched databases passed without
+any change to the written netlist.
+
+.. code-block:: text
+
+   scan_shift: chain 9  sc_clk  length 84  1686 bits compared, all match
+   scan_shift: chain 9  84 flops hold their listed positions
+   scan_shift: capture  1 cycle, 6910 bits unloaded, 94 unknown
+   scan_shift: netlist 2 s, compile 8 s, simulation 217 s
+   scan_shift: PASS  10 chains return the pattern after their lengths, in their listed order and on their own clocks (.../6_1_cts.v)
+
+The two flow runs compare as follows.
+
+=========================  =====================  =====================
+Database                   Flow of 01:15 UTC      Flow of 02:08 UTC
+=========================  =====================  =====================
+Global placement (5_1)     FAIL, chain 9          PASS
+Clock trees (6_1)          FAIL, chain 9          PASS
+=========================  =====================  =====================
+
+6. Unchecked
 ============
 
 The clocks are ideal and the cells have no timing, so shift hold, clock
 skew between chains and the need for lockup latches are left to static
 timing in the shift mode. The 94 unknown bits after capture come from the
 memories' unknown outputs and are not compared with any expected
-response. The routed database does not exist yet, and its netlist will
-show the same chain 9 failure until the stitching gives ``scan_out[9]`` a
-net of its own.
+response. The routed database does not exist yet. The order test reads each
+flop's own Q pin, which in Icarus keeps its value when the net outside is
+in contention, so a short on a chain's last net is seen only at
+``scan_out``.
