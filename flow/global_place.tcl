@@ -17,9 +17,7 @@ place_block_pins
 source $::env(FLOW_DIR)/scan_chains.tcl
 
 # ---- Placement -----------------------------------------------------------------------
-# Routability mode spreads the evolution unit, whose wiring between the two
-# link channels runs round the ends of the link column and overflowed there.
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
 # New buffers join the supply nets by the rules stored with the grid.
 global_connect

@@ -17,7 +17,10 @@ set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ADJUST_UPPER)
 
-global_route -congestion_iterations 50 -verbose \
+# A few hundred edges stay over capacity at the pin fields of the link banks
+# facing channel A, and the router then loops on dropping trunk rules, so
+# the rest is left to the detailed router.
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $out/reports/7_1_global_route.congestion.rpt
 
 # The global router drops a non-default rule where a net crosses congestion,

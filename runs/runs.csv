@@ -34,3 +34,7 @@ r21-route,detailed placement,-0.300,-3.905,-0.341,,,872129
 r21-route,clock tree,-0.521,-14.836,-0.657,,,940238
 r21-route,repair after tree,-0.101,-0.195,+0.044,,,949639
 r21-route,global route (stopped),,,,1042,,949639
+r22-routability,detailed placement,-1.184,-25.336,-0.284,,,888448
+r22-routability,clock tree,-1.261,-75.785,-0.865,,,
+r22-routability,repair after tree,-0.540,-7.282,+0.040,142,,
+r22-routability-rtl-92742a3,detailed placement,-2.623,-147.400,-0.298,,,
