@@ -172,63 +172,69 @@ net failed for its own fault only:
 5. Flow databases
 =================
 
-The stages after the tree appeared during the work, from the flow of commit
-01d1584, and were copied as they appeared. The checks gave the results
-below, all with placement parasitics.
+The stages after the tree appeared during the work and were copied as they
+appeared: a first tree of 01:14 and 01:20 UTC (flow of commit 01d1584), and a
+rerun from the power grid of 01:56 UTC that reached global routing at 02:21
+UTC (flow of commits 5b11925 to 92742a3). The results are given below. Only
+global routing had guides, so the other stages were read with placement
+parasitics.
 
-=======================  ========================================  =====================================
-Check                    6_1_cts                                   6_2_cts_repair
-=======================  ========================================  =====================================
-outline                  FAIL, utilization 59.3% (tree 2.6         FAIL, utilization 59.7%, 59,317 cells
-                         points), 58,728 cells
-clock transitions, slow  FAIL, clk 0.491 ns (4 pins), link_clk     FAIL, clk 0.478 ns (4 pins), link_clk
-                         0.459 ns (1 pin)                          0.458 ns (1 pin)
-clock transitions, fast  FAIL, clk 0.495 ns, link_clk 0.428 ns     FAIL, clk 0.482 ns, link_clk 0.427 ns
-clock trunks             FAIL, 320 trunk nets unrouted, every one  FAIL, as 6_1
-                         with the rule
-timing report, 4 runs    PASS, written; func slow clk setup        PASS, written; func slow clk setup
-                         -0.521, hold -0.657 ns                    -0.101, fast hold +0.069 ns
-=======================  ========================================  =====================================
+=======================  ==============================  ==============================  =============================
+Check                    6_2, 01:20                      6_2, 02:14                      7_1, 02:21
+=======================  ==============================  ==============================  =============================
+outline                  FAIL, 59.7%, 59,317 cells       FAIL, 60.4%, 60,601 cells       FAIL, 60.4%, 60,694 cells
+clock transitions, slow  FAIL, 5 pins, worst 0.478 ns    FAIL, 15 pins, worst 1.224 ns   FAIL, 11 pins, worst 0.644 ns
+clock transitions, fast  FAIL, 4 pins, worst 0.482 ns    FAIL, 12 pins, worst 1.198 ns   FAIL, 10 pins, worst 0.599 ns
+clock trunks             FAIL, 320 nets not routed, all  FAIL, 341 nets not routed, all  FAIL, 341 nets with guides
+                         ruled                           ruled                           only, all ruled
+timing report            PASS, clk setup -0.101 ns       PASS, clk setup -0.540 ns       PASS, clk setup -1.692 ns
+timing, fast hold        clk +0.069 ns                   clk +0.063 ns                   clk -0.084 ns
+=======================  ==============================  ==============================  =============================
 
-The outline check fails on the placement already, at 56.7% before the tree
-(5,251 tie cells, one a load, take 38,110 um2 or 1.5 points, and 9,804
-buffers 3.3 points), and the tree and repair take it to 59.7%. Global
-placement was at 54.9%, within the floorplan check's 3 points. Either the
-die grows when it is fixed at RTL freeze, or the specification names a
-utilization for the routed block. The cell count, 59,317 after repair, is
-within 64,000 by 4,700 cells, before the shift hold buffers and the antenna
-diodes.
+The outline check fails from the placement on. Global placement was at
+54.9%, within the floorplan check's 3 points, and the placement of 01:09 at
+56.7%, of which 5,251 tie cells (one a load) take 38,110 um2 or 1.5 points
+and 9,804 buffers 3.3 points. The tree and repair take it to 60.4%. Either
+the die grows when it is fixed at RTL freeze, or the specification names a
+utilization for the routed block. The cell count after global routing,
+60,694 with 93 antenna diodes, is within 64,000 by 3,300 cells.
 
-The clock transitions over 0.4 ns are the inputs of three leaf buffers of
-``clk_regs`` on ``clknet_5_23__leaf_clk_regs`` (5 loads spread over
-544 x 207 um), the clock pin of ``raw_out_valid`` on
-``clknet_1_1_1_link_clk_regs`` (2 loads 1,051 um apart) and the input of
-``clkbuf_0_clk``, at the end of the 728 um root net from the south edge. The
-table of 6_2 at the slow corner, mode func:
+The transitions over 0.4 ns of the first tree were the inputs of three leaf
+buffers of ``clk_regs`` on a net of 5 loads spread over 544 x 207 um, the
+clock pin of ``raw_out_valid`` on ``clknet_1_1_1_link_clk_regs`` (2 loads
+1,051 um apart) and the input of ``clkbuf_0_clk`` at the end of the 728 um
+root net. In the rerun the SRAM clock buffer ``clkbuf_sram_0`` hangs on
+``clknet_5_24__leaf_clk_regs``, whose 5 loads spread over 1,586 x 435 um.
+The table of global routing at the slow corner, mode func:
 
 .. code-block:: text
 
-   clock     pin                             cell               slew_ns
-   clk       clkbuf_0_clk/A                  sg13g2_buf_16        0.406
-   clk       clkbuf_leaf_82_clk_regs/A       sg13g2_buf_16        0.472
-   clk       clkbuf_leaf_81_clk_regs/A       sg13g2_buf_16        0.478
-   clk       clkbuf_leaf_80_clk_regs/A       sg13g2_buf_16        0.476
-   link_clk  raw_out_valid$_DFF_PN0_/CLK     sg13g2_sdfrbpq_2     0.458
+   clock     pin                              cell               slew_ns
+   clk       clkbuf_leaf_48_load_clk/A        sg13g2_buf_16        0.465
+   clk       clkbuf_leaf_40_load_clk/A        sg13g2_buf_16        0.459
+   clk       row_count[220]$_DFFE_PN0P_/CLK   sg13g2_sdfrbpq_2     0.453
+   clk       clkbuf_sram_0/A                  sg13g2_buf_16        0.644
+   clk       clkbuf_leaf_60_clk_regs/A        sg13g2_buf_16        0.517
+   clk       lb_rd_data[39]$_DFF_P_/CLK       sg13g2_sdfrbpq_2     0.498
+   (11 pins over 0.4 ns; link_clk worst 0.276 ns, sc_clk 0.151 ns)
 
-These are estimates with the kit flow's clock wire RC, which is that of no
-real layer. On the own clock route, extraction of the 0.40 um Metal4 and
-Metal5 trunks gave 0.129 ns at the pin that the estimate put at 0.341 ns, so
-the routed database decides.
+Placement estimates use the kit flow's clock wire RC, which is that of no
+real layer. At one pin of the own tree they gave 0.341 ns, global routing
+estimates 0.115 ns and extraction of the routed 0.40 um trunks 0.129 ns, so
+the extracted route decides. At ``clkbuf_sram_0`` global routing still reads
+0.644 ns.
 
-The derated timing report of 6_2 matches the flow's own figure for clk
-setup (-0.101 ns against the flow's -0.101304 ns). Shift-mode hold was
--1.098 ns at the slow corner there, before the shift hold repair of the
-next stage.
+All 341 trunk nets of the rerun carry the rule, no leaf net does, and the
+guides of 335 of them cover Metal1 to Metal5, the lower layers for pin
+access. The derated timing report matches the flow's own clk figures at
+every stage read (-0.101 ns at the first 6_2, -1.692 ns at global routing
+against the flow's -1.691971 ns). Shift-mode hold at global routing was
+-1.157 ns at the slow corner and -0.509 ns at the fast one.
 
 6. Not checked
 ==============
 
-The routed stages, the final database and its GDS did not exist before the
+Detailed routing, the final database and its GDS did not exist before the
 record was written, so no check has run on extracted parasitics of the
 flow, the trunk check has not passed on any database, and the TopMetal2
 check has not seen the flow's GDS. The extraction path of the transition
