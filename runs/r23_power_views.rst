@@ -30,14 +30,17 @@ of ``signoff/seeder.toml`` that includes the limits and the feed points.
 2. Static drop
 ==============
 
-The drop was estimated on ``build/seeder/5_3_detail_place.odb`` as written
-at 00:41 UTC by the run of the scan-stitching work (commit 0193a7d), read
-from a copy. The power comes from the typical Liberty (1.2 V, 25 C) of the
-cells and SRAMs, placement parasitics, the clocks of ``func.sdc`` and
-OpenSTA's default activity (0.1 at the inputs, propagated through the
-logic). Tie outputs are held at zero activity, because by default the one
-tie cell on the reset pins of the flops without a reset switched its whole
-net, which alone gave 39.5 mV at that cell on the placement of run r13.
+The drop was estimated on two placements, each read from a copy of
+``build/seeder/5_3_detail_place.odb``: the one written at 00:41 UTC by the
+flow of the scan-stitching work (commit 0193a7d, SRAM straps at a 12 um
+pitch), and the one written at 02:07 UTC by the flow of commit 5b11925
+(SRAM straps at 36 um).
+The power comes from the typical Liberty (1.2 V, 25 C) of the cells and
+SRAMs, placement parasitics, the clocks of ``func.sdc`` and OpenSTA's
+default activity (0.1 at the inputs, propagated through the logic). Tie
+outputs are held at zero activity, because by default the one tie cell on
+the reset pins of the flops without a reset switched its whole net, which
+alone gave 39.5 mV at that cell on the placement of run r13.
 ``analyze_power_grid`` fed each net at exactly the points of the TOML
 file, with a 4 um source square at each (``-vsrc``), and the layer
 resistances of the technology LEF. The session ran these commands:
@@ -50,7 +53,8 @@ resistances of the technology LEF. The session ran these commands:
    set_pdnsim_net_voltage -net VDD -voltage 1.2
    analyze_power_grid -net VDD -vsrc VDD.vsrc -voltage_file VDD.voltage.csv
 
-The power at the typical corner is given below.
+The power of the placement of 00:41 at the typical corner is given below.
+That of 02:07 is 86.1 mW.
 
 .. code-block:: text
 
@@ -61,28 +65,30 @@ The power at the typical corner is given below.
    Macro            8.71e-03  0.00e+00   1.08e-06  8.71e-03
    Total                                           1.21e-01
 
-The worst drop of each net, before and after the grid change of section 3,
-is given below.
+The worst drop of each net is given below for the grid of ``flow/pdn.tcl``
+and for the grid change of section 3, with the place of each worst drop in
+um.
 
-==========================  ======================  ======================
-Figure                      Grid of flow/pdn.tcl    Halo-edge stacks kept
-==========================  ======================  ======================
-VDD worst drop              54.2 mV (4.51%)         21.0 mV (1.75%)
-VDD worst place (um)        1710, 393 (channel B)   2134, 560 (clock gate)
-VSS worst drop              63.2 mV (5.27%)         19.8 mV (1.65%)
-VSS worst place (um)        1705, 768 (channel A)   1373, 1002
-Average drop VDD / VSS      0.37 / 0.44 mV          0.31 / 0.36 mV
-==========================  ======================  ======================
+==========  =====  ==========================  ==========================
+Placement   Net    Grid of flow/pdn.tcl        Halo-edge stacks kept
+==========  =====  ==========================  ==========================
+00:41       VDD    54.2 mV (4.51%) 1710, 393   21.0 mV (1.75%) 2134, 560
+00:41       VSS    63.2 mV (5.27%) 1705, 768   19.8 mV (1.65%) 1373, 1002
+02:07       VDD    23.8 mV (1.98%) 1835, 393   8.6 mV (0.71%) 1108, 620
+02:07       VSS    42.6 mV (3.55%) 1844, 768   8.5 mV (0.71%) 1383, 699
+==========  =====  ==========================  ==========================
 
-Both worst places of the present grid lie on one Metal1 rail each: the rail
-at y = 393.12 um below ``u_link_bank[2]`` and the rail at y = 767.34 um
-above ``u_link_bank[1]``. These rails run the full core width, 0.14 um
+Every worst place of the present grid lies on one of two Metal1 rails: the
+rail at y = 393.12 um below ``u_link_bank[2]`` and the rail at y = 767.34
+um above ``u_link_bank[1]``. These rails run the full core width, 0.14 um
 outside the 20 um halo of the link banks, and pdngen reads the halo as an
 obstruction, so the via stacks of the ten TopMetal1 straps over the link
 column are dropped there (``pdngen -failed_via_report`` lists 20
 ``Obstructed`` stacks, 10 a net). The rail is then fed only from x = 1350
 and x = 2181 um, about 830 um apart, under the evolution unit's read
-registers. A ``-halo 0`` on the SRAM grid alone changed nothing.
+registers. A ``-halo 0`` on the SRAM grid alone changed nothing. The grid
+database of 02:31 UTC (``4_pdn.odb``) has the same 20 crossings without a
+stack, on the rails at y = 771.12 and 396.90 um.
 
 Neither the chip grid nor the activity moves the figure much. On the
 placement of run r13 (23:04 UTC, 89 mW) the same rails gave 10.6 mV (VDD)
@@ -95,15 +101,15 @@ the kit flow's ``setRC.tcl`` layer values 10.6 and 8.3 mV.
 
 ``flow/pdn.tcl`` should lift the macros' halos before its grids are defined
 and restore them after ``pdngen``, so that no rail loses its stacks to a
-halo edge. On a copy of the placement with the grid rebuilt so, pdngen
+halo edge. On copies of both placements with the grid rebuilt so, pdngen
 reported no failed via, both nets stayed connected, and the drop fell to
-the right-hand column above, under the specification's limit of 3% with
-1.25 points of margin. pdngen then placed exactly 10 more via stacks on
-each net, the SRAM grid's shapes were unchanged, and the halos were back
-at 20 um in the written database. The new worst places are the clock gate
-``u_evolve_gate.u_cell``, whose unbuffered gated clock counts whole into
-its own cell before the clock tree (0.25 mW in one cell), and a rail stub
-west of ``u_link_bank[0]`` that a single strap feeds.
+the right-hand column above, under the specification's limit of 3% by at
+least 1.25 points. pdngen then placed exactly 10 more via stacks on each
+net, the SRAM grid's shapes were unchanged, and the halos were back at
+20 um in the written database. The new worst places are clock gates such
+as ``u_evolve_gate.u_cell``, whose unbuffered gated clock counts whole into
+its own cell before the clock tree (0.25 mW in one cell), and rail stubs
+west of the link column that a single strap feeds.
 
 4. Views
 ========
