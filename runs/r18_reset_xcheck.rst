@@ -42,8 +42,8 @@ The runs were made with commit 1386387 in ``/var/cache/seeder/simcheck``.
 The synthesized netlist is that of 00:26 UTC (RTL of commit ca25cce), and
 the databases ``5_1_global_place.odb`` and ``6_1_cts.odb`` are copies of
 those of the flow run from 00:59 to 01:15 UTC (HEAD 01d1584). The
-clock-tree database of the later run (02:08 UTC, HEAD 5b11925) was checked
-too. The first clock-tree run reads:
+clock-tree and global-route databases of the later run (02:08 and 02:21 UTC,
+HEAD 5b11925) were checked too. The first clock-tree run reads:
 
 .. code-block:: text
 
@@ -77,6 +77,7 @@ Synthesized netlist                known       known       known   known        
 Global placement (5_1)             known       known       known   known          PASS          12 s
 Clock trees (6_1)                  known       known       known   known          PASS          14 s
 Clock trees (6_1), flow of 02:08   known       known       known   known          PASS          21 s
+Global route (7_1), flow of 02:21  known       known       known   known          PASS          14 s
 Synthesized, seed_valid unreset    known       512 X       known   known          FAIL          12 s
 Clock trees, seed_valid unreset    known       512 X       known   known          FAIL          17 s
 =================================  ==========  ==========  ======  =============  ============  ====
@@ -94,5 +95,6 @@ checked, because the hold registers and pass-through data have no reset. A
 flop without its reset that is clocked with known data during the reset
 becomes known before the release and is not seen. ``seed_ready`` is held low
 so that the seed output register holds its own value, although the fault
-above was also caught with ``seed_ready`` high. No routed database existed
-yet, so the final netlist remains to be run with the same command.
+above was also caught with ``seed_ready`` high. No database after detailed
+routing existed yet, so the final netlist remains to be run with the same
+command.

@@ -139,8 +139,9 @@ Clock trees, chains in another order   0 to 9 (order), 9 (clash)   FAIL
 Commit 5b11925 ends no chain on a flop that already drives a port. The flow
 run from 01:56 to 02:08 UTC made new databases and a new chain file with
 the same lengths, in which chain 8 ends on ``u_link_reset.stage2`` and
-chain 9 on ``u_reg_port.core_ready``. Both stitched databases passed without
-any change to the written netlist.
+chain 9 on ``u_reg_port.core_ready``. The placed, clock-tree and
+globally routed databases all passed without any change to the written
+netlist.
 
 .. code-block:: text
 
@@ -157,6 +158,7 @@ Database                   Flow of 01:15 UTC      Flow of 02:08 UTC
 =========================  =====================  =====================
 Global placement (5_1)     FAIL, chain 9          PASS
 Clock trees (6_1)          FAIL, chain 9          PASS
+Global route (7_1)         not made               PASS
 =========================  =====================  =====================
 
 6. Unchecked
@@ -166,7 +168,7 @@ The clocks are ideal and the cells have no timing, so shift hold, clock
 skew between chains and the need for lockup latches are left to static
 timing in the shift mode. The 94 unknown bits after capture come from the
 memories' unknown outputs and are not compared with any expected
-response. The routed database does not exist yet. The order test reads each
+response. No database after detailed routing existed yet. The order test reads each
 flop's own Q pin, which in Icarus keeps its value when the net outside is
 in contention, so a short on a chain's last net is seen only at
 ``scan_out``.
