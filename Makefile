@@ -32,7 +32,7 @@ export QT_QPA_PLATFORM := offscreen
 
 STAMP    := flow/stamp.sh
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
-SDC      := constraints/func.sdc constraints/shift.sdc constraints/electrical.sdc constraints/derate.tcl
+SDC      := constraints/func.sdc constraints/electrical.sdc constraints/derate.tcl
 LIBRARY  := flow/lib.tcl
 
 settings = $(foreach name,$(1),$(name)=$($(name)))
@@ -128,6 +128,94 @@ gds: final
 	    -rd out_file=$(FINAL)/$(NAME).gds -rd tech_file=$(FINAL)/klayout.lyt \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/logs/9_gds.log 2>&1'
+
+# ---- Feed points and hand-off views ---------------------------------------------
+# The feed points follow the TopMetal1 straps, which are fixed at the floorplan.
+power-sources: floorplan
+	@ODB=$(OUT)/4_pdn.odb $(OPENROAD) -log $(OUT)/logs/power_sources.log scripts/power_sources.tcl
+
+# One session a corner, so that each timing model sees only its own Liberty.
+VIEWS_DIR     ?= $(FINAL)/views
+VIEWS_CORNERS ?= slow typical fast
+
+.PHONY: power-sources views
+views: gds
+	@mkdir -p $(VIEWS_DIR)/logs
+	@ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=netlist \
+	  $(OPENROAD) -log $(VIEWS_DIR)/logs/netlist.log flow/views.tcl
+	@for corner in $(VIEWS_CORNERS); do for step in func shift model; do \
+	  ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=$$step FLOW_CORNER=$$corner \
+	    $(OPENROAD) -log $(VIEWS_DIR)/logs/$${step}_$$corner.log flow/views.tcl || exit 1; \
+	done; done
+	@cp $(FINAL)/$(NAME).gds $(VIEWS_DIR)/
+	@missing=; cd $(VIEWS_DIR) && for view in $(NAME).gds $(NAME).lef $(NAME).v $(NAME)_pg.v \
+	  $(foreach corner,$(VIEWS_CORNERS),$(NAME)_$(corner).lib $(NAME)_$(corner).spef $(NAME)_func_$(corner).sdc $(NAME)_shift_$(corner).sdc); do \
+	  test -s $$view || { echo "views: $$view missing"; missing=1; }; \
+	done; test -z "$$missing"
+
+# ---- The project's own checks on the final layout --------------------------------
+FINAL_ODB := $(FINAL)/$(NAME).odb
+CHECKS    := $(OUT)/checks
+MODES     := func shift
+CORNERS   := slow typical fast
+
+.PHONY: check-outline check-scan check-reset-x check-clock-slew check-trunks check-topmetal2 timing-report
+
+check-outline:
+	@mkdir -p $(CHECKS)
+	@ODB=$(FINAL_ODB) $(OPENROAD) -log $(CHECKS)/check_outline.log scripts/check_outline.tcl
+
+check-scan:
+	@SIM_DIR=$(CHECKS)/scan_shift scripts/scan_shift.sh $(FINAL_ODB) $(OUT)/reports/scan_chains.txt
+
+check-reset-x:
+	@SIM_DIR=$(CHECKS)/reset_xcheck scripts/reset_xcheck.sh $(FINAL_ODB)
+
+# One session a corner and mode, since the derate differs by corner.
+check-clock-slew:
+	@failed=0; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  MODE=$$mode FLOW_CORNER=$$corner ODB=$(FINAL_ODB) REPORT=$(CHECKS)/clock_slew/$${mode}_$${corner}.txt \
+	    SPEF=$(CHECKS)/clock_slew/$(NAME).spef \
+	    $(OPENROAD) -log $(CHECKS)/clock_slew_$${mode}_$${corner}.log scripts/check_clock_slew.tcl || failed=1; \
+	done; done; \
+	test $$failed -eq 0
+
+check-trunks:
+	@mkdir -p $(CHECKS)
+	@ODB=$(FINAL_ODB) REPORT=$(FINAL)/$(NAME)_clock_trunks.txt \
+	  $(OPENROAD) -log $(CHECKS)/check_trunks.log scripts/check_clock_trunks.tcl
+
+check-topmetal2:
+	@$(PYTHON) scripts/check_no_topmetal2.py $(FINAL)/$(NAME).gds $(NAME)
+
+timing-report:
+	@failed=0; \
+	for mode in $(MODES); do for corner in slow fast; do \
+	  MODE=$$mode FLOW_CORNER=$$corner ODB=$(FINAL_ODB) TIMING_DIR=$(FINAL)/timing \
+	    SPEF=$(CHECKS)/clock_slew/$(NAME).spef \
+	    $(OPENROAD) -log $(CHECKS)/timing_$${mode}_$${corner}.log scripts/timing_report.tcl || failed=1; \
+	done; done; \
+	test $$failed -eq 0
+
+# ---- Sign-off ----------------------------------------------------------------
+# The build to GDS, the sign-off command over both modes and every corner,
+# then the project's own checks. Every step runs, and any failure fails.
+OWN_CHECKS := check-outline check-scan check-reset-x check-clock-slew check-trunks check-topmetal2 timing-report
+
+.PHONY: signoff
+signoff: gds
+	@failed=0; \
+	echo "==== signoff run"; \
+	$(SIGNOFF) || failed=$$((failed + 1)); \
+	echo "==== check-floorplan"; \
+	$(MAKE) --no-print-directory check-floorplan ODB=$(OUT)/5_1_global_place.odb || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  echo "==== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "signoff: $$check failed"; }; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
 
 # ---- Continuous integration --------------------------------------------------
 # Through global placement, then the flow's own checks in each mode.

@@ -55,3 +55,12 @@ set_input_delay  {*}$slow_control -max 10.0 [get_ports {sc_req sc_write sc_addr[
 set_input_delay  {*}$slow_control -min 0.0  [get_ports {sc_req sc_write sc_addr[*] sc_wdata[*] sc_rst_n scan_in[9]}]
 set_output_delay {*}$slow_control -max 10.0 [get_ports {sc_ack sc_rdata[*] scan_out[9]}]
 set_output_delay {*}$slow_control -min 0.0  [get_ports {sc_ack sc_rdata[*] scan_out[9]}]
+
+# ---- Crossings -------------------------------------------------------------------
+# No chain mixes clocks, and with scan_en high no flop takes its functional
+# input, so the paths between clk and sc_clk of the register port carry no
+# shift data. They are bounded to one test period without a hold check.
+set_max_delay 50.0 -ignore_clock_latency -from [all_registers -clock sc_clk -clock_pins] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock sc_clk -clock_pins] -to [get_clocks clk]
+set_max_delay 50.0 -ignore_clock_latency -from [all_registers -clock clk -clock_pins] -to [get_clocks sc_clk]
+set_false_path -hold -from [all_registers -clock clk -clock_pins] -to [get_clocks sc_clk]

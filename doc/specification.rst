@@ -727,8 +727,13 @@ signals of the bus, less the Metal5 power straps that fall into it.
 12.5 Power
 ----------
 
-The standard-cell rails are on Metal1. Metal5 straps run east-west and cross
-the macros' Metal4 supply strips at their east ends. TopMetal1 straps run
+The standard-cell rails are on Metal1. The macros' supply pins are Metal4
+strips across their whole length, in bands of ``VDD!`` (the lower 47 um),
+``VDDARRAY!`` (the upper 84 um) and ``VSS!`` (full height). Metal5 straps of
+2 um run east-west over each macro at a pitch of 36 um, one ``VDD`` and one
+``VSS`` strap each, so every band is crossed by a strap of its net in either
+orientation and most of Metal5 over the link column stays free for the
+signals that cross it (run r22). TopMetal1 straps run
 north-south over the whole core and are the block's supply pins, onto which
 the chip's TopMetal2 grid drops. The block draws nothing on TopMetal2 and
 routes on Metal1 to TopMetal1. Static IR drop is at most 3% on each rail.
@@ -758,12 +763,18 @@ elsewhere, net delays by 1.05, and every early derate is 0.95. Hold is
 checked at the fast corner on fresh parts, without the end-of-life factor.
 The maximum transition is 0.9 ns on data nets and 0.4 ns on clock nets.
 
-The ``clk`` root enters on the south edge. Its trunk, from the root to the
-last buffer before the leaves, runs on Metal4 and Metal5 at twice the
-minimum width and spacing (0.40 um and 0.42 um) and feeds about 16 clusters.
-The SRAM clock pins are balanced against their read registers. The
-``link_clk`` root enters mid-south and splits into equal west and east
-branches. Leaves use the default rule with at most 8 sinks a buffer. Clock
+The clock ports stand on Metal4 at the middle of the south edge. The tree
+builder gives the free ``clk`` registers and each gated clock an H-tree of
+its own, buffered every 250 um, and balances them at the root. Its trunk,
+from the root port to the last buffer before the leaves, carries a
+non-default rule of twice the minimum width and spacing (0.40 um and
+0.42 um), and every clock net is routed on Metal4 and Metal5. Leaves use the
+default width with at most 8 sinks a buffer. The SRAM clock pins are taken
+off the clock net for the tree builder and are then each driven by a buffer
+of their own on the parent net of the leaf that clocks most of the macro's
+read registers, so each macro and its read registers see the same tree
+depth (run r17). The ``link_clk`` tree feeds the two pass-through stages at
+the west and east edges. Clock
 gates (``sg13g2_slgcp_1`` in ``clock_gate``) stop the loader, finder,
 evolution unit and fitter when their phase is idle, and gate the two
 pass-through data stages.
@@ -776,8 +787,12 @@ section 7.
 Full scan uses ten chains. Chains 0 to 7 hold the ``clk`` flops, chain 8 the
 ``link_clk`` flops and chain 9 the ``sc_clk`` flops, so no chain mixes
 clocks or needs a lockup latch. The chains of one clock are balanced, and no
-chain ends on the first stage of a synchronizer. The scan ports stand in the
-RTL with their outputs tied low, and the flow stitches the chains.
+chain ends on the first stage of a synchronizer or on a flop that drives a
+port. The scan ports stand in the RTL with their outputs tied low, and the
+flow stitches the chains after the first placement pass. It walks each
+clock's flops in columns of 150 um, north in one column and south in the
+next, and cuts the walk into equal chains, which gives chains 0 to 7 of 820
+or 821 flops, chain 8 of 260 and chain 9 of 84 at commit e503f36.
 
 
 14 Sizes and margins

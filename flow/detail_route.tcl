@@ -5,10 +5,10 @@
 source $::env(FLOW_DIR)/lib.tcl
 
 open_stage 7_1_global_route
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_LAYERS)
 
 detailed_route \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -output_drc $out/reports/7_2_detail_route.drc.rpt \
   -save_guide_updates \
@@ -19,8 +19,6 @@ detailed_route \
 for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(ROUTE_ITERATIONS) \
     -output_drc $out/reports/7_2_detail_route.drc.rpt \
     -verbose 1

@@ -6,6 +6,19 @@ source $::env(FLOW_DIR)/lib.tcl
 
 open_stage 3_scan
 
+# ---- Macro halos ---------------------------------------------------------------
+# The generator treats a halo as an obstruction and drops the via stacks
+# where a TopMetal1 strap crosses the rail at a halo's edge, which left the
+# rails beside the link banks fed from 830 um apart (run r23). The halos are
+# lifted while the grid is built and put back after.
+set halos {}
+foreach inst [[block] getInsts] {
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} continue
+  lappend halos $inst [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+  odb::dbBox_destroy $halo
+}
+
 # ---- Supply nets ---------------------------------------------------------------
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
@@ -40,6 +53,7 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+foreach {inst box} $halos { odb::dbBox_create $inst {*}$box }
 
 # ---- Connection ------------------------------------------------------------------
 foreach net {VDD VSS} {

@@ -2,7 +2,7 @@
 # seeder.toml  Sign-off configuration of the seeder block
 # ============================================================================
 
-include = "signoff/seeder.limits.toml"
+include = ["signoff/seeder.limits.toml", "signoff/seeder.power.toml"]
 design  = "design.json"
 
 [files]
