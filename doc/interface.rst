@@ -367,3 +367,53 @@ flops, chain 8 the ``link_clk`` flops and chain 9 the ``sc_clk`` flops, each
 from ``scan_in[i]`` to ``scan_out[i]`` and shifted by its own clock at up to
 20 MHz. In the RTL the chain outputs are tied low, and the flow stitches the
 chains.
+The chain lengths of a build stand in the flow's chain file
+(``reports/scan_chains.txt``), one line a flop with its chain, position,
+instance and clock.
+
+
+10 Integration
+==============
+
+10.1 Supply
+-----------
+
+The block's supply pins are its TopMetal1 straps, 4.0 um wide, running
+north-south over the core with ``VDD`` and ``VSS`` alternating 37.8 um
+apart. The block draws nothing on TopMetal2. The block's static drop is
+judged with the chip's TopMetal2 grid assumed to run east-west over the
+block, with straps 10.0 um wide, ``VDD`` and ``VSS`` alternating 75.6 um
+apart center to center (so each net repeats every 151.2 um) and the first
+``VDD`` strap centered 37.8 um above the block's south edge. The 65.6 um
+between neighbors meets the kit's TopMetal2 width and spacing, and the
+5.0 um spacing of lines wider than 5 um that run side by side for over
+50 um. A chip strap drops onto each block strap of its own net that it
+crosses, through a via array over the whole 4.0 x 10.0 um crossing, which
+gives 240 feed points on ``VDD`` and 217 on ``VSS`` (run r23). A coarser
+chip grid must be judged again, and the chip's own drop adds to the
+block's.
+
+10.2 Views
+----------
+
+``make views`` writes the hand-off views of the final database into
+``final/views`` of the build folder. They are listed below.
+
+==========================  ================================================
+View                        Content
+==========================  ================================================
+``seeder.gds``              layout, with the kit's cells and SRAMs
+``seeder.lef``              abstract, obstructions over every used layer
+``seeder.v``                netlist, and ``seeder_pg.v`` with supply pins
+``seeder_CORNER.lib``       timing model of the functional mode, one corner
+``seeder_CORNER.spef``      extracted parasitics
+``seeder_MODE_CORNER.sdc``  constraints of each mode as read after the tree
+==========================  ================================================
+
+Each timing model is written in a session of its own, with only its
+corner's Liberty loaded, without the port driving cells, derates and
+clock uncertainty. The kit's extraction rules hold one RC model, so the
+three SPEF files differ only in their header. The derated timing report
+(``final/timing``) and the clock trunk report
+(``final/seeder_clock_trunks.txt``) are written by ``make timing-report``
+and ``make check-trunks``.
