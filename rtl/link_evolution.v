@@ -89,31 +89,9 @@ module link_evolution (
         end
     end
 
-    // lowest set bit through a five-level prefix OR
-    wire [31:0]  occupied_or_1;
-    wire [31:0]  occupied_or_2;
-    wire [31:0]  occupied_or_4;
-    wire [31:0]  occupied_or_8;
-    wire [31:0]  occupied_or_16;
-    wire [31:0]  later_or_1;
-    wire [31:0]  later_or_2;
-    wire [31:0]  later_or_4;
-    wire [31:0]  later_or_8;
-    wire [31:0]  later_or_16;
-
-    assign occupied_or_1   = occupied_now | (occupied_now << 1);
-    assign occupied_or_2   = occupied_or_1 | (occupied_or_1 << 2);
-    assign occupied_or_4   = occupied_or_2 | (occupied_or_2 << 4);
-    assign occupied_or_8   = occupied_or_4 | (occupied_or_4 << 8);
-    assign occupied_or_16  = occupied_or_8 | (occupied_or_8 << 16);
-    assign occupied_lowest = occupied_now & ~(occupied_or_16 << 1);
-
-    assign later_or_1      = rows_later | (rows_later << 1);
-    assign later_or_2      = later_or_1 | (later_or_1 << 2);
-    assign later_or_4      = later_or_2 | (later_or_2 << 4);
-    assign later_or_8      = later_or_4 | (later_or_4 << 8);
-    assign later_or_16     = later_or_8 | (later_or_8 << 16);
-    assign later_lowest    = rows_later & ~(later_or_16 << 1);
+    // lowest set bit as x & -x, so that the adder map gives it a prefix tree
+    assign occupied_lowest = occupied_now & (~occupied_now + 32'd1);
+    assign later_lowest    = rows_later & (~rows_later + 32'd1);
     assign next_found      = |next_row_onehot;
 
     always @(*) begin
