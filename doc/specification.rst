@@ -661,10 +661,10 @@ The width is the square root of twice the area (2,228.5 um), rounded up to
 synthesis replaces the cell estimate before the outline is fixed.
 
 The flow sizes the outline the same way from the synthesized cells, each
-flip-flop counted at its scan twin. Flow run r15 (commit e503f36) gives a die
-of 2,320 x 1,160 um with a core of 2,616,530 um2, 745,793 um2 of cells at
-the floorplan (51.9%) and 54.1% at global placement. The outline is not
-fixed yet.
+flip-flop counted at its scan twin. At RTL freeze (run r25) this gave
+768,770 um2 of cells and a die of 2,340 x 1,170 um, which is now fixed
+(``DIE_SIZE``). The core lies 10 um inside the die, 2,320 x 1,150 um or
+2,668,000 um2.
 
 12.2 Macro placement
 --------------------

@@ -26,9 +26,9 @@ TIE_HIGH      := sg13g2_tiehi L_HI
 TIE_LOW       := sg13g2_tielo L_LO
 
 # ---- Floorplan ---------------------------------------------------------------
-# DIE_SIZE (width height, um) is empty until RTL freeze, and the die is then
-# sized from the synthesized area at CORE_UTILIZATION.
-DIE_SIZE          ?=
+# The outline was fixed at RTL freeze as the die that the flow had sized
+# from the synthesized area at CORE_UTILIZATION.
+DIE_SIZE          ?= 2340 1170
 CORE_UTILIZATION  := 52
 DIE_MARGIN        := 10
 DIE_ROUNDING      := 10

@@ -38,3 +38,7 @@ r22-routability,detailed placement,-1.184,-25.336,-0.284,,,888448
 r22-routability,clock tree,-1.261,-75.785,-0.865,,,
 r22-routability,repair after tree,-0.540,-7.282,+0.040,142,,
 r22-routability-rtl-92742a3,detailed placement,-2.623,-147.400,-0.298,,,
+r24-no-routability,detailed placement,-1.361,-39.302,-0.429,,,900632
+r24-no-routability,clock tree,-1.511,-51.270,-0.771,,,973429
+r24-no-routability,repair after tree,-0.939,-19.606,+0.033,,,984154
+r24-no-routability,global route,-2.896,-308.423,-0.196,0,,984845
