@@ -17,22 +17,26 @@ set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ADJUST_UPPER)
 
-# A few hundred edges stay over capacity at the pin fields of the link banks
-# facing channel A, and the router then loops on dropping trunk rules, so
-# the rest is left to the detailed router.
+# The global router drops a non-default rule where a net crosses congestion
+# and starts its iterations again, one net at a time, which did not end in
+# run r25. Trunks are routed globally on the default rule, and the rule is
+# set again for the detailed router, which keeps their width and spacing.
+set trunk_rule [[block] findNonDefaultRule clock_trunk]
+set trunk_nets {}
+foreach net [clock_nets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_nets $net
+    $net setNonDefaultRule NULL
+  }
+}
+
+# A few edges may stay over capacity at the link banks' pin fields; they
+# are left to the detailed router.
 global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $out/reports/7_1_global_route.congestion.rpt
 
-# The global router drops a non-default rule where a net crosses congestion,
-# so the trunk rule is set again for the detailed router.
-set trunk_rule [[block] findNonDefaultRule clock_trunk]
-set restored 0
-foreach net [clock_nets] {
-  if {![drives_clock_sink $net] && [$net getNonDefaultRule] eq "NULL"} {
-    $net setNonDefaultRule $trunk_rule
-    incr restored
-  }
-}
+foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
+set restored [llength $trunk_nets]
 puts "trunk rule set again on $restored nets"
 
 # ---- Antennas ------------------------------------------------------------------------
