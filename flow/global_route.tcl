@@ -35,14 +35,15 @@ foreach net [clock_nets] {
 global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $out/reports/7_1_global_route.congestion.rpt
 
-foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
-set restored [llength $trunk_nets]
-puts "trunk rule set again on $restored nets"
-
 # ---- Antennas ------------------------------------------------------------------------
+# Antenna repair reroutes globally, so it too runs before the trunk rule
+# is set again.
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas -report_file $out/reports/7_1_global_route.antenna.rpt
 global_connect
+
+foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
+puts "trunk rule set again on [llength $trunk_nets] nets"
 
 report_stage 7_1_global_route global_routing
 report_units 7_1_global_route
