@@ -19,6 +19,17 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# ---- Scan ports in the functional mode --------------------------------------------
+# The specification budgets no scan port in operation, where scan_en holds
+# the chains still. The SDC times each chain's ports against its own clock
+# (3.3 ns on clk, 2.5 ns on link_clk, 12.5 ns on sc_clk), and this entry
+# holds them to at least the tightest of those.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 # ---- Macros --------------------------------------------------------------------
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
