@@ -36,11 +36,10 @@ global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_c
   -congestion_report_file $out/reports/7_1_global_route.congestion.rpt
 
 # ---- Antennas ------------------------------------------------------------------------
-# Antenna repair reroutes globally, so it too runs before the trunk rule
-# is set again.
-repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+# Antenna repair reroutes globally, with the congestion iterations above
+# for every diode, and did not finish its first round in 12 minutes in run
+# r25. Antennas are repaired after detailed routing instead.
 check_antennas -report_file $out/reports/7_1_global_route.antenna.rpt
-global_connect
 
 foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
 puts "trunk rule set again on [llength $trunk_nets] nets"
