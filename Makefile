@@ -163,7 +163,7 @@ CORNERS   := slow typical fast
 
 check-outline:
 	@mkdir -p $(CHECKS)
-	@ODB=$(FINAL_ODB) $(OPENROAD) -log $(CHECKS)/check_outline.log scripts/check_outline.tcl
+	@START_ONLY=0 ODB=$(FINAL_ODB) $(OPENROAD) -log $(CHECKS)/check_outline.log scripts/check_outline.tcl
 
 check-scan:
 	@SIM_DIR=$(CHECKS)/scan_shift scripts/scan_shift.sh $(FINAL_ODB) $(OUT)/reports/scan_chains.txt

@@ -663,8 +663,8 @@ synthesis replaces the cell estimate before the outline is fixed.
 The flow sizes the outline the same way from the synthesized cells, each
 flip-flop counted at its scan twin. At RTL freeze (run r25) this gave
 768,770 um2 of cells and a die of 2,340 x 1,170 um, which is now fixed
-(``DIE_SIZE``). The core lies 10 um inside the die, 2,320 x 1,150 um or
-2,668,000 um2.
+(``DIE_SIZE``). The core lies 10 um inside the die, snapped to the rows and
+sites, with an area of 2,657,006 um2.
 
 12.2 Macro placement
 --------------------

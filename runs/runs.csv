@@ -42,3 +42,8 @@ r24-no-routability,detailed placement,-1.361,-39.302,-0.429,,,900632
 r24-no-routability,clock tree,-1.511,-51.270,-0.771,,,973429
 r24-no-routability,repair after tree,-0.939,-19.606,+0.033,,,984154
 r24-no-routability,global route,-2.896,-308.423,-0.196,0,,984845
+r25-freeze,global placement,-1.600,-81.064,-0.312,,,848357
+r25-freeze,detailed placement,-1.029,-49.059,-0.313,,,896364
+r25-freeze,clock tree,-1.064,-69.660,-0.655,,,969425
+r25-freeze,repair after tree,-0.026,-0.068,+0.033,,,979439
+r25-freeze,global route,-2.455,-267.376,-0.246,32,,979439

@@ -144,8 +144,16 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 set added [expr {100 * $added_area / $core_area}]
 set target $::env(CORE_UTILIZATION)
-figure "utilization" [format "%.1f%%" $utilization] "$target% within 3 points" \
-  [expr {abs($utilization - $target) <= 3}]
+# The target is the starting utilization, at global placement. A routed
+# database (START_ONLY=0) shows its own figure, and the floorplan check
+# judges the start on the global placement.
+if {[info exists ::env(START_ONLY)] && $::env(START_ONLY) eq "0"} {
+  lappend lines [format "%-34s %-26s %-34s %s" "utilization" [format "%.1f%%" $utilization] \
+    "$target% at global placement" "not judged here"]
+} else {
+  figure "utilization" [format "%.1f%%" $utilization] "$target% within 3 points" \
+    [expr {abs($utilization - $target) <= 3}]
+}
 lappend lines [format "%-34s %-26s" "  of which tree and hold buffers" [format "%.1f points" $added]]
 lappend lines [format "%-34s %-26s" "  cells / macros / core" \
   [format "%.0f / %.0f / %.0f um2" $cell_area $macro_area $core_area]]
