@@ -49,3 +49,8 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted by the layout flow after synthesis"
+
+# ---- Decks -----------------------------------------------------------------------
+# The kit's extra rules are left out, as at a release of a block of this size.
+[decks]
+extra_rules = false
