@@ -115,15 +115,17 @@ final: route
 	  $(OPENROAD) -log $(OUT)/logs/8_final.log flow/final.tcl
 
 # The layout technology names its LEFs relative to the DEF's folder, so it
-# is written next to the DEF.
+# is written next to the DEF. The SRAM LEFs also define the bit kit's
+# cells, which no instance uses and the SRAM GDS does not hold by name.
+SRAM_KIT_CELLS := RM_IHPSG13_[12]P_BITKIT_.*
 gds: final
 	@$(STAMP) $(OUT)/9_gds.stamp $(FINAL)/$(NAME).gds \
-	  "$(call settings,CELL_GDS LAYOUT_TECH SRAM_GDS)" \
+	  "$(call settings,CELL_GDS LAYOUT_TECH SRAM_GDS SRAM_KIT_CELLS)" \
 	  $(FINAL)/$(NAME).def -- \
 	  sh -c '$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LAYOUT_TECH) \
 	    --output $(FINAL)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
 	    --reference-dir $(FINAL) --map-files $(PLATFORM_DIR)/sg13g2.map && \
-	  klayout -zz -rd design_name=$(NAME) -rd in_def=$(FINAL)/$(NAME).def \
+	  GDS_ALLOW_EMPTY='"'"'$(SRAM_KIT_CELLS)'"'"' klayout -zz -rd design_name=$(NAME) -rd in_def=$(FINAL)/$(NAME).def \
 	    -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" \
 	    -rd out_file=$(FINAL)/$(NAME).gds -rd tech_file=$(FINAL)/klayout.lyt \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \

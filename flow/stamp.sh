@@ -20,7 +20,9 @@ shift
 
 # The stamp holds a hash of the settings and of every input's content, so a
 # rebuilt but identical input does not rerun the stage.
-hash=$( { printf '%s\n' "$settings"; sha256sum $inputs; } | sha256sum | cut -d' ' -f1)
+# Paths are left out, so that the same build reached through a link or
+# another folder name is not rebuilt.
+hash=$( { printf '%s\n' "$settings"; sha256sum $inputs | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1)
 stage=$(basename "$stamp" .stamp)
 if [ -f "$stamp" ] && [ -f "$output" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   echo "$stage: inputs unchanged"
