@@ -19,7 +19,10 @@ write_verilog $out/final/$::env(NAME).v
 # ---- Routed timing -----------------------------------------------------------------------
 set ::clock_tree_built 1
 read_constraints
+# The timer sees extracted parasitics only once they are read back.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/final/$::env(NAME).spef
+read_spef $out/final/$::env(NAME).spef
 report_stage 8_final extracted
 report_units 8_final
 save_picture 8_final

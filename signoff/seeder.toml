@@ -50,6 +50,48 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted by the layout flow after synthesis"
 
+# ---- Structure -------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["hit_data[0]", "hit_data[1]", "hit_data[2]", "hit_data[3]", "hit_data[4]", "hit_data[5]", "hit_data[6]", "hit_data[7]", "hit_data[12]", "hit_data[13]", "hit_data[14]", "hit_data[15]", "hit_data[16]", "hit_data[17]", "hit_data[18]", "hit_data[19]"]
+reason = "the hit word's reserved bits 7:0 and low charge bits 19:12 are not stored, since the stored hit keeps the charge class of bits 23:20 (Seeder specification, section 2)"
+
+# ---- Crossings -------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request", "u_reg_port.ack_clk"]
+reason = "register-port request into clk and acknowledge into sc_clk, each through a two-flop synchronizer (Seeder interface, section 5)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["access_addr", "access_write", "access_wdata"]
+reason = "request fields held in sc_clk registers while the request is high, used by clk only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.rdata_hold"]
+reason = "read data held in clk registers until sc_clk captures them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes  = ["func"]
+reason = "core reset, released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["link_rst_n"]
+to     = ["u_link_reset.stage1", "u_link_reset.stage2"]
+modes  = ["func"]
+reason = "pass-through reset, released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2", "u_sc_reset.stage2"]
+modes  = ["func"]
+reason = "each side of the register port is also cleared by the other domain's synchronized reset, asserted at once and released through a synchronizer of its own"
+
 # ---- Decks -----------------------------------------------------------------------
 # The kit's extra rules are left out, as at a release of a block of this size.
 [decks]
