@@ -47,3 +47,5 @@ r25-freeze,detailed placement,-1.029,-49.059,-0.313,,,896364
 r25-freeze,clock tree,-1.064,-69.660,-0.655,,,969425
 r25-freeze,repair after tree,-0.026,-0.068,+0.033,,,979439
 r25-freeze,global route,-2.455,-267.376,-0.246,32,,979439
+r25-freeze,detailed route,,,,0,0,979439
+r25-freeze,sign-off (extracted),-4.770,-561.1,-0.547,,0,981340

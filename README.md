@@ -22,9 +22,40 @@ checks. The RTL is frozen at commit f64a528 and the outline at a die of 2,340 x 
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-@TABLE@
+| Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | signoff bench, r25, commit f64a528 |
+| Load of the workload slice | at most 1,024 cycles | 1,024 | signoff bench (`bench_load_cycles`), r25 |
+| Last hit to last seed, workload | at most 6,400 cycles | 5,118 | signoff bench (`bench_slice_cycles`), r25 |
+| Last hit to last seed, worst case (rows 28 to 31 full) | at most 6,400 cycles | 5,945 (load 1,207 cycles) | +test=uneven, commit d9f6554 |
+| Testbench on the synthesized and final netlists | all pass | 24 of 24 | signoff gatesim, r25 |
+| Coverage of RTL lines / branches | 90% / 90% | pass | signoff coverage, r25 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | signoff mutants, r25 |
+| Equivalence, netlist to RTL, structure, crossings | pass | pass | signoff logic, r25 |
+| Logic cells, buffers and ties aside | planned about 32,000, at most 64,000 | 42,524 (over the plan, see Seeder specification, section 1) | synthesis, r25 |
+| Placed standard cells, fill aside | at most 64,000 | 60,147 | check-outline, r25 |
+| Starting utilization, at global placement | 52% | 54.9% (59.9% routed) | check-floorplan, r25 |
+| Outline | 2:1, long side east-west, fixed at freeze | die 2,340 x 1,170 um, core 2,657,006 um2 | r25 |
+| `clk` setup at 7.30 ns, slow corner, derated, routed | no violation | -4.77 ns, 398 endpoints (typical +0.673, fast +2.104) | signoff slack, r25 |
+| `link_clk` setup, routed | no violation | met (+0.059 ns worst with nominal RC) | timing-report, r25 |
+| Shift mode setup at 50 ns | no violation | +36.4 ns | signoff slack, r25 |
+| Hold, every corner and mode | no violation | -0.547 ns slow, -0.205 ns fast | signoff slack, r25 |
+| Data transition 0.9 ns, capacitance, fanout 8 | no violation | 681 pins over 0.9 ns, 17 over 300 fF, 3 clock buffers at fanout 32 | signoff electrical, r25 |
+| Clock transition 0.4 ns, every corner and mode | no violation | 0.681 ns at one pin (slow), 0.338 ns worst at fast | check-clock-slew, r25 |
+| Clock trunks on Metal4 and Metal5 at double width | every segment | rule on all 340 trunks; 74 trunks with segments below Metal4 | check-trunks, r25 |
+| Nothing on TopMetal2 | no shape | none | check-topmetal2, r25 |
+| Scan chains shift | every chain | 10 of 10 | check-scan, r25 |
+| Control outputs known after reset | every output | 4 of 4 | check-reset-x, r25 |
+| Routing, DRC markers of the router | none | 0, routing passes | signoff routing, r25 |
+| Antennas | none | 4 nets | signoff antenna, r25 |
+| Power on the workload | measured | 49.1 mW (clock 18.1, macros 12.5) | signoff power, r25 |
+| Static IR drop | at most 3% per rail | 0.10% (1.2 mV) at the feed points of the assumed chip grid | signoff ir, r25 |
+| DRC, LVS | clean | not finished in run r25 (see signoff/pending) | signoff decks, r25 |
 
-@STATUS@
+The design is not signed off. The routed block misses setup at the slow corner by 4.77 ns, misses
+hold and the transition limits, and has 4 antenna nets and clock trunks that drop below Metal4 at
+74 nets; every miss stands in `signoff/pending` with its cause. The sign-off of run r25 ran in parts
+(`signoff run --only`), not as one `make signoff` from a clean checkout. The next work is a repair
+stage on global-route parasitics before detailed routing, a buffer beside each clock gate, and a
+routed ECO stage.
 
 ## Repository
 
