@@ -18,7 +18,8 @@ the pass-through regions at mid-height on the west and east edges.
 
 The table gives each target of the specification against the latest measurement. Sign-off figures
 come from the installed `signoff` command, the others from the project's flow, testbench and own
-checks. The RTL is frozen at commit f64a528 and the outline at a die of 2,340 x 1,170 um.
+checks. The RTL is frozen at commit f64a528 (run r25), and a later RTL change needs its reason from
+a report, a review finding or a failing test. The outline is fixed at a die of 2,340 x 1,170 um.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
