@@ -50,7 +50,7 @@ logic          size and equiv pass; structure and crossings failed for want of
                reset crossings were listed (commit 73c4aaa); rtl: see the pending list
 timing         corners and parasitics pass; slack and electrical fail (below)
 layout         placement, grid and macros pass; antenna fails on 4 nets
-decks          see the pending list
+decks          lvs passes (12 of 12 items); drc: see the pending list
 =============  ======================================================================
 
 The worst paths by mode and corner, from the sign-off's reports:
@@ -117,3 +117,11 @@ repair stage on global-route parasitics (slew, capacitance, setup and hold)
 before detailed routing, a buffer at each clock gate's output placed beside
 it, a fanout limit on the pass-through trees, and a routed ECO stage for
 what remains.
+
+A probe on the global route database of this run, outside the flow, read
+both corners, the constraints with the built tree and global-route
+parasitics, and ran ``repair_design -slew_margin 10 -cap_margin 10`` and
+``repair_timing -setup -setup_margin 0 -skip_last_gasp``. It took clk from
+-2.455 ns (TNS -267.4 ns) to -0.216 ns (TNS -0.261 ns) with 190 buffers for
+165 slew and 9 capacitance misses and 51 for setup, 4,082 um2 in all. Hold
+was not repaired in the probe, and nothing was routed after it.
