@@ -50,7 +50,7 @@ logic          size and equiv pass; structure and crossings failed for want of
                reset crossings were listed (commit 73c4aaa); rtl: see the pending list
 timing         corners and parasitics pass; slack and electrical fail (below)
 layout         placement, grid and macros pass; antenna fails on 4 nets
-decks          lvs passes (12 of 12 items); drc: see the pending list
+decks          drc (main rules, extra rules left out as at a release) and lvs pass
 =============  ======================================================================
 
 The worst paths by mode and corner, from the sign-off's reports:

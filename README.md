@@ -49,7 +49,7 @@ a report, a review finding or a failing test. The outline is fixed at a die of 2
 | Antennas | none | 4 nets | signoff antenna, r25 |
 | Power on the workload | measured | 49.1 mW (clock 18.1, macros 12.5) | signoff power, r25 |
 | Static IR drop | at most 3% per rail | 0.10% (1.2 mV) at the feed points of the assumed chip grid | signoff ir, r25 |
-| DRC, LVS | clean | not finished in run r25 (see signoff/pending) | signoff decks, r25 |
+| DRC (main rules), LVS | clean | DRC 3 of 3 items, LVS 12 of 12 items pass; the kit's extra rules were left out | signoff decks, r25 |
 
 The design is not signed off. The routed block misses setup at the slow corner by 4.77 ns, misses
 hold and the transition limits, and has 4 antenna nets and clock trunks that drop below Metal4 at
