@@ -664,7 +664,8 @@ The flow sizes the outline the same way from the synthesized cells, each
 flip-flop counted at its scan twin. At RTL freeze (run r25) this gave
 768,770 um2 of cells and a die of 2,340 x 1,170 um, which is now fixed
 (``DIE_SIZE``). The core lies 10 um inside the die, snapped to the rows and
-sites, with an area of 2,657,006 um2.
+sites, at 2,319.84 x 1,145.34 um from (10.08, 11.34) um, with an area of
+2,657,006 um2.
 
 12.2 Macro placement
 --------------------
