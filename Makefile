@@ -15,7 +15,7 @@ FLOW_DIR  := $(CURDIR)/flow
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.v))
 
 export NAME TOP SLOTS NUM_THREADS OUT FLOW_DIR RTL_FILES
-export KIT STDCELL_DIR SRAM_DIR PLATFORM_DIR TECH_LEF CELL_LEF MACROS FLOW_CORNER
+export KIT STDCELL_DIR CELL_LIB_DIR SRAM_DIR PLATFORM_DIR TECH_LEF CELL_LEF MACROS FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST
 export ABC_PERIOD_PS ABC_DRIVER ABC_LOAD DONT_USE TIE_HIGH TIE_LOW
 export DIE_SIZE CORE_UTILIZATION DIE_MARGIN DIE_ROUNDING MACRO_HALO MACRO_GAP
 export LINK_EAST_BAND LINK_MIDDLE_GAP PASS_DEPTH PASS_HEIGHT PIN_HOR_LAYER PIN_VER_LAYER
@@ -66,41 +66,45 @@ floorplan: synth
 # ---- Placement ---------------------------------------------------------------
 global-place: floorplan
 	@$(STAMP) $(OUT)/5_1_global_place.stamp $(OUT)/5_1_global_place.odb \
-	  "$(call settings,PLACE_DENSITY SCAN_COLUMN FLOW_CORNER MIN_ROUTING_LAYER MAX_ROUTING_LAYER)" \
+	  "$(call settings,PLACE_DENSITY SCAN_COLUMN FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER)" \
 	  $(OUT)/4_pdn.odb flow/global_place.tcl flow/scan_chains.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/5_1_global_place.log flow/global_place.tcl
 
 place: global-place
 	@$(STAMP) $(OUT)/5_2_repair.stamp $(OUT)/5_2_repair.odb \
-	  "$(call settings,FLOW_CORNER PORT_BUFFER TIE_SEPARATION TIE_HIGH TIE_LOW SLEW_MARGIN CAP_MARGIN)" \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR PORT_BUFFER TIE_SEPARATION TIE_HIGH TIE_LOW SLEW_MARGIN CAP_MARGIN)" \
 	  $(OUT)/5_1_global_place.odb flow/repair.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/5_2_repair.log flow/repair.tcl
 	@$(STAMP) $(OUT)/5_3_detail_place.stamp $(OUT)/5_3_detail_place.odb \
-	  "$(call settings,FLOW_CORNER)" \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR)" \
 	  $(OUT)/5_2_repair.odb flow/detail_place.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/5_3_detail_place.log flow/detail_place.tcl
 
 # ---- Clock trees and repair with the tree --------------------------------------
 cts: place
 	@$(STAMP) $(OUT)/6_1_cts.stamp $(OUT)/6_1_cts.odb \
-	  "$(call settings,FLOW_CORNER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE TRUNK_WIDTH TRUNK_SPACING)" \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE TRUNK_WIDTH TRUNK_SPACING)" \
 	  $(OUT)/5_3_detail_place.odb flow/cts.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/6_1_cts.log flow/cts.tcl
 	@$(STAMP) $(OUT)/6_2_cts_repair.stamp $(OUT)/6_2_cts_repair.odb \
-	  "$(call settings,FLOW_CORNER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN)" \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN)" \
 	  $(OUT)/6_1_cts.odb flow/cts_repair.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/6_2_cts_repair.log flow/cts_repair.tcl
 
 # ---- Routing -----------------------------------------------------------------
 route: cts
 	@$(STAMP) $(OUT)/7_1_global_route.stamp $(OUT)/7_1_global_route.odb \
-	  "$(call settings,FLOW_CORNER MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ROUTE_CONGESTION_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN)" \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ROUTE_CONGESTION_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN)" \
 	  $(OUT)/6_2_cts_repair.odb flow/global_route.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/7_1_global_route.log flow/global_route.tcl
 	@$(STAMP) $(OUT)/7_2_detail_route.stamp $(OUT)/7_2_detail_route.odb \
-	  "$(call settings,MAX_ROUTING_LAYER ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS)" \
+	  "$(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS)" \
 	  $(OUT)/7_1_global_route.odb flow/detail_route.tcl $(LIBRARY) -- \
 	  $(OPENROAD) -log $(OUT)/logs/7_2_detail_route.log flow/detail_route.tcl
+	@$(STAMP) $(OUT)/7_3_eco.stamp $(OUT)/7_3_eco.odb \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN RCX_RULES)" \
+	  $(OUT)/7_2_detail_route.odb flow/eco.tcl $(LIBRARY) $(SDC) -- \
+	  $(OPENROAD) -log $(OUT)/logs/7_3_eco.log flow/eco.tcl
 
 # ---- Fill, final database and GDS --------------------------------------------------
 FINAL := $(OUT)/final
@@ -110,8 +114,8 @@ PYTHON    := $(or $(PYTHON_EXE),python3)
 
 final: route
 	@$(STAMP) $(OUT)/8_final.stamp $(FINAL)/$(NAME).odb \
-	  "$(call settings,FLOW_CORNER FILL_CELLS RCX_RULES)" \
-	  $(OUT)/7_2_detail_route.odb flow/final.tcl $(LIBRARY) $(SDC) -- \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR FILL_CELLS RCX_RULES)" \
+	  $(OUT)/7_3_eco.odb flow/final.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/8_final.log flow/final.tcl
 
 # The layout technology names its LEFs relative to the DEF's folder, so it

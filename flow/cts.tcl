@@ -91,6 +91,79 @@ dict for {macro iterms} $sram_pins {
     [dict get $leaves $leaf] [llength [read_registers $macro]] $leaf]
   incr index
 }
+# ---- Clock gate outputs -------------------------------------------------------------------
+# The tree builder can place the first buffer behind a clock gate far from
+# it (185 um for the evolution gate in run r25), and the gate's weak output
+# then drives that wire with a 0.68 ns transition. The buffer is moved
+# beside its gate, so that the strong buffer drives the long wire instead.
+foreach inst [[block] getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
+  }
+  if {[llength $loads] != 1} continue
+  set first [lindex $loads 0]
+  if {![regexp {^sg13g2_buf_} [[$first getMaster] getName]]} continue
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$first getLocation] buffer_x buffer_y
+  set distance [microns [expr {abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y)}]]
+  if {$distance < 20} continue
+  $first setLocation [expr {$gate_x + [[$inst getMaster] getWidth]}] $gate_y
+  puts [format "%-28s first buffer %s moved %.1f um to its gate" \
+    [$inst getName] [$first getName] $distance]
+}
+
+# ---- Fanout of the trees ------------------------------------------------------------------
+# The pass-through stages pack 128 registers into a narrow region, where
+# the tree builder drove 32 leaf buffers from one root buffer (run r25).
+# The Liberty fanout limit of 8 holds for clock buffers too, so each such
+# net is split into groups of at most 8 loads by position, each group
+# behind a buffer of its own at the group's centre.
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set split 0
+foreach net [clock_nets] {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] <= $::env(CTS_CLUSTER_SIZE)} continue
+  set rows {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend rows [list $iterm $x $y]
+  }
+  set groups [expr {int(ceil([llength $loads] / double($::env(CTS_CLUSTER_SIZE))))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  set rows [lsort -integer -index 2 $rows]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $rows [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {![llength $members]} continue
+    set name "[$net getName]_split_$group"
+    set branch [odb::dbNet_create [block] $name]
+    $branch setSigType CLOCK
+    set buffer [odb::dbInst_create [block] $split_master "clkbuf_$name"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      $iterm disconnect
+      $iterm connect $branch
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "%-40s %d loads split over %d buffers" [$net getName] [llength $loads] $groups]
+  incr split
+}
+puts "clock nets split for fanout: $split"
+
 detailed_placement
 global_connect
 

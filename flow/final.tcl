@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/lib.tcl
 
-open_stage 7_2_detail_route
+open_stage 7_3_eco
 
 # Fill cells only: the kit's decap cells break Metal1 spacing (M1.b).
 filler_placement $::env(FILL_CELLS)
@@ -22,7 +22,7 @@ read_constraints
 # The timer sees extracted parasitics only once they are read back.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/final/$::env(NAME).spef
-read_spef $out/final/$::env(NAME).spef
+read_corner_spef $out/final/$::env(NAME).spef $::env(FLOW_CORNER)
 report_stage 8_final extracted
 report_units 8_final
 save_picture 8_final

@@ -32,8 +32,30 @@ foreach net [clock_nets] {
 
 # A few edges may stay over capacity at the link banks' pin fields; they
 # are left to the detailed router.
-global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_congestion -verbose \
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_congestion -verbose
+
+# ---- Repair on global-route parasitics -------------------------------------------------
+# The placement estimate misses the detours and layer changes of the long
+# nets between the units and the link column, where single-strength cells
+# drove about 1 mm of wire in run r25. Slew and load are repaired first,
+# then setup at the slow corner and hold at the fast one, each followed by
+# an incremental global route of the nets that changed.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+remove_buffer_chains
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $out/reports/7_1_global_route.congestion.rpt
+check_placement -verbose
+global_connect
 
 # ---- Antennas ------------------------------------------------------------------------
 # Antenna repair reroutes globally, with the congestion iterations above

@@ -21,7 +21,7 @@ proc read_views {{lefs 1}} {
     read_lef $::env(CELL_LEF)
     foreach macro $::env(MACROS) { read_lef $::env(SRAM_DIR)/lef/$macro.lef }
   }
-  read_liberty $::env(STDCELL_DIR)/lib/sg13g2_stdcell_${cell_corner}.lib
+  read_liberty $::env(CELL_LIB_DIR)/sg13g2_stdcell_${cell_corner}.lib
   foreach macro $::env(MACROS) {
     read_liberty $::env(SRAM_DIR)/lib/${macro}_${sram_corner}.lib
   }
@@ -37,12 +37,13 @@ proc open_stage {name} {
 # carry the end-of-life factor at both corners. Hold at the fast corner
 # sees it only on the capture clock beyond the common path.
 proc open_stage_corners {name} {
+  set ::flow_corners {slow fast}
   define_corners slow fast
   foreach {corner cell_corner sram_corner} {
     slow slow_1p08V_125C slow_1p08V_125C
     fast fast_1p32V_m40C fast_1p32V_m55C
   } {
-    read_liberty -corner $corner $::env(STDCELL_DIR)/lib/sg13g2_stdcell_${cell_corner}.lib
+    read_liberty -corner $corner $::env(CELL_LIB_DIR)/sg13g2_stdcell_${cell_corner}.lib
     foreach macro $::env(MACROS) {
       read_liberty -corner $corner $::env(SRAM_DIR)/lib/${macro}_${sram_corner}.lib
     }
@@ -63,8 +64,84 @@ proc read_constraints {{mode flow}} {
     set mode func
   }
   read_sdc constraints/$mode.sdc
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_wire_rc
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# The kit flow's wire figures are typical ones, and sign-off reads wire
+# capacitance 12% higher at the slow corner and 12% lower at the fast one.
+# The flow scales it the same way, corner by corner, so that repair sees
+# the loads that sign-off will see.
+proc wire_scale {corner} {
+  return [dict get [list slow $::env(WIRE_CAP_SLOW) typical 1.0 fast $::env(WIRE_CAP_FAST)] $corner]
+}
+
+proc read_wire_rc {} {
+  set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $handle] \n]
+  close $handle
+  if {[info exists ::flow_corners]} {
+    set corners $::flow_corners
+  } else {
+    set corners [list $::env(FLOW_CORNER)]
+  }
+  foreach corner $corners {
+    set option [expr {[info exists ::flow_corners] ? "-corner $corner" : ""}]
+    set scale [wire_scale $corner]
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
+      if {[regexp {\-capacitance\s+(\S+)} $line -> value]} {
+        regsub {\-capacitance\s+\S+} $line "-capacitance [expr {$value * $scale}]" line
+      }
+      eval $line $option
+    }
+  }
+  kit_cut_resistance
+}
+
+# The kit flow's wire settings give each cut 2 ohms, a tenth of the
+# technology LEF's figure, which the extractor uses. Every cut layer gets
+# its LEF resistance back, in the estimates and in the database.
+proc kit_cut_resistance {} {
+  set handle [open $::env(TECH_LEF)]
+  set lef [read $handle]
+  close $handle
+  set corners [expr {[info exists ::flow_corners] ? $::flow_corners : [list ""]}]
+  set found 0
+  foreach {- name ohms} [regexp -all -inline {LAYER\s+(\S+)\s+TYPE\s+CUT\s*;\s+RESISTANCE\s+([0-9.eE+-]+)} $lef] {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    if {$name eq "Cont"} continue
+    foreach corner $corners {
+      set option [expr {$corner ne "" ? "-corner $corner" : ""}]
+      set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}] {*}$option
+    }
+    incr found
+  }
+  if {$found == 0} { error "kit_cut_resistance: no cut resistance in $::env(TECH_LEF)" }
+}
+
+# Extracted parasitics of one corner: a copy of the typical SPEF whose
+# capacitance unit carries the corner's scale.
+proc scale_spef {spef copy corner} {
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT [wire_scale $corner] PF" text]} {
+    error "scale_spef: $spef has no capacitance unit of 1 PF"
+  }
+  set handle [open $copy w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+proc read_corner_spef {spef corner} {
+  set copy [file rootname $spef]_$corner.spef
+  scale_spef $spef $copy $corner
+  if {[info exists ::flow_corners]} {
+    read_spef -corner $corner $copy
+  } else {
+    read_spef $copy
+  }
 }
 
 # ---- Queries -------------------------------------------------------------------
@@ -394,4 +471,27 @@ proc remove_buffer_chains {{shortest 4}} {
     remove_buffers {*}$names
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_buffering
   }
+}
+
+# ---- Detailed routing ----------------------------------------------------------------
+# Detailed routing, then rounds of antenna repair, each routed again, until
+# no net is over the ratio or the rounds run out.
+proc route_details {stage} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_LAYERS)
+  detailed_route \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -output_drc $::out/reports/$stage.drc.rpt \
+    -save_guide_updates \
+    -verbose 1
+  for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+    repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route \
+      -droute_end_iter $::env(ROUTE_ITERATIONS) \
+      -output_drc $::out/reports/$stage.drc.rpt \
+      -save_guide_updates \
+      -verbose 1
+  }
+  check_antennas -report_file $::out/reports/$stage.antenna.rpt
+  global_connect
 }

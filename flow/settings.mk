@@ -13,6 +13,13 @@ MACROS        := RM_IHPSG13_1P_256x32_c2_bm_bist \
                  RM_IHPSG13_1P_256x16_c2_bm_bist \
                  RM_IHPSG13_2P_256x32_c2_bm_bist
 FLOW_CORNER   ?= slow
+# Liberty of the timing stages and own checks: the kit flow's copy of the
+# cell views, which sign-off reads too. Synthesis maps with the kit's own.
+CELL_LIB_DIR  := $(PLATFORM_DIR)/lib
+# Wire capacitance at the slow and fast corners against the typical
+# extraction, as sign-off reads it.
+WIRE_CAP_SLOW := 1.12
+WIRE_CAP_FAST := 0.88
 
 # ---- Synthesis ---------------------------------------------------------------
 ABC_PERIOD_PS := 7300
@@ -78,7 +85,7 @@ ADJUST_METAL3     := 0.4
 ADJUST_UPPER      := 0.10
 ANTENNA_DIODE     := sg13g2_antennanp
 ANTENNA_MARGIN    := 30
-ANTENNA_ROUNDS    := 1
+ANTENNA_ROUNDS    := 3
 ROUTE_CONGESTION_ITERATIONS := 20
 ROUTE_ITERATIONS  := 64
 RCX_RULES         := $(PLATFORM_DIR)/IHP_rcx_patterns.rules

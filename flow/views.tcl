@@ -27,18 +27,21 @@ if {$step eq "netlist"} {
 }
 
 # ---- Parasitics ----------------------------------------------------------------
-# The kit flow's extraction rules hold one RC model, so the corners differ
-# by their Liberty alone. The shift and model steps read the SPEF that their
-# corner's func step wrote.
+# The kit flow's extraction rules hold one RC model, so each corner's SPEF
+# is the typical extraction with that corner's wire capacitance scale. The
+# shift and model steps read the SPEF that their corner's func step wrote.
 set spef $views/seeder_$corner.spef
 if {!$routed} {
   puts "views: [file tail $::env(ODB)] is not routed, so $corner has no SPEF and uses placement estimates"
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 } elseif {$step eq "func"} {
+  kit_cut_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  write_spef $views/seeder_typical_rc.spef
+  scale_spef $views/seeder_typical_rc.spef $spef $corner
+  file delete $views/seeder_typical_rc.spef
   read_spef $spef
 } else {
   read_spef $spef

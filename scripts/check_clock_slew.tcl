@@ -27,7 +27,7 @@ if {[catch {
   read_db $odb
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_wire_rc
 } message]} {
   give_up "corner $corner, mode $mode cannot be loaded: $message"
 }

@@ -25,7 +25,7 @@ proc load_parasitics {odb spef} {
       close $handle
     }
     if {[file exists $spef] && $stored eq $source} {
-      if {[catch {read_spef $spef} message]} { give_up "$spef cannot be read: $message" }
+      if {[catch {read_corner_spef $spef $::env(FLOW_CORNER)} message]} { give_up "$spef cannot be read: $message" }
       return "extracted with [file tail $rules] from the routing of $routed nets, read from $spef"
     } else {
       file delete $spef.source
@@ -33,7 +33,7 @@ proc load_parasitics {odb spef} {
       if {[catch {
         extract_parasitics -ext_model_file $rules
         write_spef $spef
-        read_spef $spef
+        read_corner_spef $spef $::env(FLOW_CORNER)
       } message]} {
         give_up "extraction failed: $message"
       }

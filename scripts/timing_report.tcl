@@ -40,7 +40,7 @@ if {[catch {
   read_db $odb
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_wire_rc
 } message]} {
   give_up "mode $mode, corner $corner cannot be loaded: $message"
 }
