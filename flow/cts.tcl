@@ -164,6 +164,41 @@ foreach net [clock_nets] {
 }
 puts "clock nets split for fanout: $split"
 
+# ---- Registers on trunk nets ----------------------------------------------------------------
+# The tree builder leaves a few registers on a net that otherwise drives
+# leaf buffers, up to 380 um from its driver (run r25, 159 ps of clock
+# transition at the typical corner). Each gets a buffer of its own beside
+# it, which puts it at the depth of the registers on the leaves around it.
+set leaf_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set moved 0
+foreach net [clock_nets] {
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^sg13g2_buf_} [$master getName]]} { incr buffers }
+    if {[string match sg13g2_sdf* [$master getName]] || [string match sg13g2_df* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffers} continue
+  foreach iterm $registers {
+    set name "[$net getName]_register_$moved"
+    set leaf [odb::dbNet_create [block] $name]
+    $leaf setSigType CLOCK
+    set buffer [odb::dbInst_create [block] $leaf_master "clkbuf_$name"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $iterm disconnect
+    $iterm connect $leaf
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "registers on trunk nets given a buffer: $moved"
+
 detailed_placement
 global_connect
 
