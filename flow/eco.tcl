@@ -62,6 +62,17 @@ foreach inst [[block] getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# The detailed router cannot read back its own wires at the SRAM pins and
+# the block's pins, where it ends them off the track grid (DRT-1010, a
+# non-orthogonal wire, on 61 nets of run r25). Those nets are routed again too.
+foreach net [[block] getNets] {
+  if {[$net isSpecial]} continue
+  set edge [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set edge 1 }
+  }
+  if {$edge} { dict set touched [$net getName] $net }
+}
 set cleared 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
