@@ -17,11 +17,7 @@ place_block_pins
 source $::env(FLOW_DIR)/scan_chains.tcl
 
 # ---- Placement -----------------------------------------------------------------------
-# The timing-driven passes weight nets by a trial repair but keep none of
-# its buffers, which the repair stage adds. Kept, they came to 60,580 um2
-# and took the starting utilization to 55.2% against the 52% of the
-# specification.
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -keep_resize_below_overflow 0
+global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
 # New buffers join the supply nets by the rules stored with the grid.
 global_connect
