@@ -227,7 +227,8 @@ signoff: gds
 # Through global placement, then the flow's own checks in each mode.
 CI_MODES ?= func shift
 ci-flow: global-place
-	@ODB=$(OUT)/5_1_global_place.odb $(OPENROAD) -log $(OUT)/logs/ci_floorplan.log scripts/check_floorplan.tcl
+	@ODB=$(OUT)/5_1_global_place.odb START_ODB=$(OUT)/4_pdn.odb \
+	  $(OPENROAD) -log $(OUT)/logs/ci_floorplan.log scripts/check_floorplan.tcl
 	@for mode in $(CI_MODES); do \
 	  MODE=$$mode STAGE_ODB=$(OUT)/5_1_global_place.odb \
 	    $(OPENROAD) -log $(OUT)/logs/ci_$$(basename $$mode).log flow/ci_checks.tcl || exit 1; \
@@ -240,7 +241,7 @@ ci-flow: global-place
 # ---- Floorplan and scan targets ------------------------------------------------
 ODB ?= $(OUT)/5_3_detail_place.odb
 check-floorplan:
-	@ODB=$(ODB) $(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	@ODB=$(ODB) START_ODB=$(OUT)/4_pdn.odb $(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 # ---- Landing checks ----------------------------------------------------------
 # Each step runs even when an earlier one fails, so one landing shows every miss.

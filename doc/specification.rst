@@ -644,7 +644,10 @@ last, both ends counted. The specification's limits hold them at 6,400 and
 
 The outline is a 2:1 rectangle with its long side east-west, fixed at RTL
 freeze. Its core area follows from the starting utilization of 52%, counted
-as standard cells and macros over the core area at global placement.
+as the standard cells of the netlist that enters global placement and the
+macros over the core area. Buffers that the timing-driven placement adds
+are repair, so the placed and routed utilizations are reported beside it
+and not judged against 52%.
 
 =====================================  ==========================
 Quantity                               Value

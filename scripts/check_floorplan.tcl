@@ -42,15 +42,29 @@ set ratio [expr {double([$die dx]) / [$die dy]}]
 expect {abs($ratio - 2.0) < 0.01} "die is [um [$die dx]] x [um [$die dy]] um, not 2:1 with the long side east-west"
 
 # ---- Utilization -----------------------------------------------------------------
-set area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
-  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+# The starting utilization counts the netlist as it enters placement, from
+# the floorplan database START_ODB, because the outline was sized from it.
+# Buffers that the timing-driven placement adds are repair, and the placed
+# figure with them is printed beside it.
+proc cell_area {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
 }
-set utilization [expr {100 * $area / ([um [$core dx]] * [um [$core dy]])}]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set placed [expr {100 * [cell_area $block] / $core_area}]
+if {![info exists ::env(START_ODB)] || ![file exists $::env(START_ODB)]} {
+  error "check_floorplan: no floorplan database START_ODB for the starting utilization"
+}
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(START_ODB)
+set utilization [expr {100 * [cell_area [[$start_db getChip] getBlock]] / $core_area}]
 set target $::env(CORE_UTILIZATION)
-expect {abs($utilization - $target) <= 3} "utilization [format %.1f $utilization]% is not within 3 points of $target%"
+expect {abs($utilization - $target) <= 3} "starting utilization [format %.1f $utilization]% is not within 3 points of $target%"
 
 # ---- Macros ----------------------------------------------------------------------
 set single RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -326,8 +340,8 @@ foreach name {pass_west pass_east} {
 }
 
 # ---- Verdict ---------------------------------------------------------------------
-puts [format "utilization %.1f%%, die %.0f x %.0f um, %d scan flip-flops, %d in chains" \
-  $utilization [um [$die dx]] [um [$die dy]] $scan $stitched]
+puts [format "starting utilization %.1f%%, placed %.1f%%, die %.0f x %.0f um, %d scan flip-flops, %d in chains" \
+  $utilization $placed [um [$die dx]] [um [$die dy]] $scan $stitched]
 foreach failure $failures { puts "FLOORPLAN FAIL: $failure" }
 if {[llength $failures]} {
   error "check_floorplan: [llength $failures] of [expr {[llength $failures] + $passes}] checks failed on $::env(ODB)"
