@@ -413,7 +413,9 @@ View                        Content
 Each timing model is written in a session of its own, with only its
 corner's Liberty loaded, without the port driving cells, derates and
 clock uncertainty. The kit's extraction rules hold one RC model, so the
-three SPEF files differ only in their header. The derated timing report
+three SPEF files are one extraction, whose capacitance unit carries the
+corner's wire scale (1.12 at the slow corner, 1 at the typical and 0.88
+at the fast one). The derated timing report
 (``final/timing``) and the clock trunk report
 (``final/seeder_clock_trunks.txt``) are written by ``make timing-report``
 and ``make check-trunks``.

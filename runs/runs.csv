@@ -49,3 +49,9 @@ r25-freeze,repair after tree,-0.026,-0.068,+0.033,,,979439
 r25-freeze,global route,-2.455,-267.376,-0.246,32,,979439
 r25-freeze,detailed route,,,,0,0,979439
 r25-freeze,sign-off (extracted),-4.770,-561.1,-0.547,,0,981340
+r26-trial-on-r25,clock tree,-1.375,-134.005,-0.569,,,
+r26-trial-on-r25,repair after tree,-0.010,-0.023,+0.038,,,
+r26-trial-on-r25,global route with repair,-0.152,-0.198,+0.036,14,,
+r26-trial-on-r25,routed r25 with corner RC,-4.770,-561.061,-0.547,,,
+r28-place-no-kept-buffers,repair,-7.827,-5045.163,-0.312,,,905061
+r28-place-no-kept-buffers,clock tree,-8.065,-5477.278,-0.473,,,1000529

@@ -67,7 +67,7 @@ routed ECO stage.
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test vectors (hits, expected seeds, configuration and counters) |
 | `constraints/` | SDC by mode (`func`, `shift`), electrical limits and the long-life derate |
-| `flow/` | Tcl flow by stage: synthesis, floorplan, scan, power grid, placement, clock trees, repair, routing, fill, views |
+| `flow/` | Tcl flow by stage: synthesis, floorplan, scan, power grid, placement, clock trees, repair, global routing with repair, detailed routing, routed ECO, fill, views |
 | `scripts/` | the project's own checks: floorplan and scan targets, outline, scan shift and four-state simulations, clock transitions, clock trunks, TopMetal2, derated timing report, feed points |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review and verification plan |
@@ -89,8 +89,10 @@ They run the lock, design, bench and coverage checks, the mutant check, the flow
 placement with its own checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, floorplan and scan targets), and the early sign-off on the placed
 database. Each stage of the flow can be run alone: `make synth`, `make floorplan`,
-`make global-place`, `make place`, `make cts`, `make route`, `make final`, `make gds`. Stages are
-redone only when the content of their inputs or their settings change.
+`make global-place`, `make place`, `make cts`, `make route`, `make final`, `make gds`. The route
+target holds the global route with its repair, the detailed route and the ECO round on the routed
+block (`7_3_eco`), which repairs on extracted parasitics and routes the touched nets again. Stages
+are redone only when the content of their inputs or their settings change.
 
     make signoff
 
