@@ -101,6 +101,13 @@ route: cts
 	  "$(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS)" \
 	  $(OUT)/7_1_global_route.odb flow/detail_route.tcl $(LIBRARY) -- \
 	  $(OPENROAD) -log $(OUT)/logs/7_2_detail_route.log flow/detail_route.tcl
+
+# ---- ECO round on the routed block -------------------------------------------------
+# Not yet in the chain to the final database: its detailed route on the
+# routed block did not converge in run r27. make final ROUTED=7_3_eco
+# takes its result.
+.PHONY: eco
+eco: route
 	@$(STAMP) $(OUT)/7_3_eco.stamp $(OUT)/7_3_eco.odb \
 	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN RCX_RULES)" \
 	  $(OUT)/7_2_detail_route.odb flow/eco.tcl $(LIBRARY) $(SDC) -- \
@@ -112,10 +119,13 @@ SRAM_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 SRAM_GDS  := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 PYTHON    := $(or $(PYTHON_EXE),python3)
 
+ROUTED ?= 7_2_detail_route
+export ROUTED
+
 final: route
 	@$(STAMP) $(OUT)/8_final.stamp $(FINAL)/$(NAME).odb \
-	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR FILL_CELLS RCX_RULES)" \
-	  $(OUT)/7_3_eco.odb flow/final.tcl $(LIBRARY) $(SDC) -- \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR FILL_CELLS RCX_RULES ROUTED)" \
+	  $(OUT)/$(ROUTED).odb flow/final.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/8_final.log flow/final.tcl
 
 # The layout technology names its LEFs relative to the DEF's folder, so it

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/lib.tcl
 
-open_stage 7_3_eco
+open_stage $::env(ROUTED)
 
 # Fill cells only: the kit's decap cells break Metal1 spacing (M1.b).
 filler_placement $::env(FILL_CELLS)
