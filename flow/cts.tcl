@@ -177,7 +177,12 @@ foreach net [clock_nets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[regexp {^sg13g2_buf_} [$master getName]]} { incr buffers }
+    # A dummy load of the tree builder (clkload*) drives nothing and does
+    # not count.
+    if {[regexp {^sg13g2_buf_} [$master getName]]} {
+      set output [[[$iterm getInst] findITerm X] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} { incr buffers }
+    }
     if {[string match sg13g2_sdf* [$master getName]] || [string match sg13g2_df* [$master getName]]} {
       lappend registers $iterm
     }
