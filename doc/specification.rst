@@ -826,8 +826,22 @@ register's clock-to-output and the macro's input setup. Cell delays are
 derated by 1.113, so the loop has about 6.36 ns of underated delay. The read
 registers stand in channels A and B. The pin edges of banks 1 and 2 are
 334 um apart, those of banks 0 and 3 841 um. The evolution unit at
-mid-height halves the longest wire into two legs of about 420 um. The
-loop's slack is not yet measured.
+mid-height halves the longest wire into two legs of about 420 um. In run
+r27, routed and extracted at the slow corner, the loop's worst path from a
+read register to a link bank's input had -0.309 ns, and the evolution
+unit's worst path overall (into its bank-collision flag) -0.847 ns.
+
+14.3 Wire parasitics
+--------------------
+
+The kit's extraction rules hold one RC model. Sign-off reads wire
+capacitance 12% higher at the slow corner and 12% lower at the fast one,
+and the flow scales its estimates and its extracted SPEF the same way, so
+that repair sizes for the loads that sign-off will see. Every cut keeps the
+technology LEF's resistance (20 ohms for Via1 to Via4), which the kit
+flow's wire settings would lower to 2 ohms in the estimates. Before this
+correlation the flow read 1 ns less setup miss than sign-off on the same
+routed block (run r26).
 
 14.3 Pass-through across the die
 --------------------------------

@@ -55,3 +55,12 @@ r26-trial-on-r25,global route with repair,-0.152,-0.198,+0.036,14,,
 r26-trial-on-r25,routed r25 with corner RC,-4.770,-561.061,-0.547,,,
 r28-place-no-kept-buffers,repair,-7.827,-5045.163,-0.312,,,905061
 r28-place-no-kept-buffers,clock tree,-8.065,-5477.278,-0.473,,,1000529
+r27-clean-signoff,global placement,-1.282,-51.551,-0.460,,,856058
+r27-clean-signoff,repair,-0.876,-20.162,-0.460,,,905135
+r27-clean-signoff,detailed placement,-0.852,-19.617,-0.462,,,905135
+r27-clean-signoff,clock tree,-0.967,-37.460,-0.645,,,996332
+r27-clean-signoff,repair after tree,-0.102,-0.158,+0.042,,,1004207
+r27-clean-signoff,global route with repair,-0.096,-0.685,+0.035,26,,1011296
+r27-clean-signoff,detailed route,-0.847,-11.180,+0.009,0,0,1013021
+r27-clean-signoff,ECO round (stopped),,,,,683788,
+r27-clean-signoff,sign-off (extracted),-0.847,-11.18,-0.448,,0,1013021

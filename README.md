@@ -10,7 +10,7 @@ of the kit's SRAM macros and, at `SLOTS` = 3, about 42,000 logic cells.
 
 ![Routed seeder](runs/seeder_routed.png)
 
-The picture is the routed layout of run r25: the bin index and two hit banks along the north
+The picture is the routed layout of run r27: the bin index and two hit banks along the north
 edge, two hit banks along the south edge, the four link banks in a column near the east edge, and
 the pass-through regions at mid-height on the west and east edges.
 
@@ -18,45 +18,48 @@ the pass-through regions at mid-height on the west and east edges.
 
 The table gives each target of the specification against the latest measurement. Sign-off figures
 come from the installed `signoff` command, the others from the project's flow, testbench and own
-checks. The RTL is frozen at commit f64a528 (run r25), and a later RTL change needs its reason from
-a report, a review finding or a failing test. The outline is fixed at a die of 2,340 x 1,170 um.
+checks. Run r27 is one `make signoff` from a clean checkout with the flow of commit ef61eea. The RTL
+is frozen at commit f64a528 (run r25), and a later RTL change needs its reason from a report, a
+review finding or a failing test. The outline is fixed at a die of 2,340 x 1,170 um.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | signoff bench, r25, commit f64a528 |
-| Load of the workload slice | at most 1,024 cycles | 1,024 | signoff bench (`bench_load_cycles`), r25 |
-| Last hit to last seed, workload | at most 6,400 cycles | 5,118 | signoff bench (`bench_slice_cycles`), r25 |
+| Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | signoff bench, r27, ef61eea |
+| Load of the workload slice | at most 1,024 cycles | 1,024 | signoff bench (`bench_load_cycles`), r27 |
+| Last hit to last seed, workload | at most 6,400 cycles | 5,118 | signoff bench (`bench_slice_cycles`), r27 |
 | Last hit to last seed, worst case (rows 28 to 31 full) | at most 6,400 cycles | 5,945 (load 1,207 cycles) | +test=uneven, commit d9f6554 |
-| Testbench on the synthesized and final netlists | all pass | 24 of 24 | signoff gatesim, r25 |
-| Coverage of RTL lines / branches | 90% / 90% | pass | signoff coverage, r25 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | signoff mutants, r25 |
-| Equivalence, netlist to RTL, structure, crossings | pass | pass | signoff logic, r25 |
-| Logic cells, buffers and ties aside | planned about 32,000, at most 64,000 | 42,524 (over the plan, see Seeder specification, section 1) | synthesis, r25 |
-| Placed standard cells, fill aside | at most 64,000 | 60,147 | check-outline, r25 |
-| Starting utilization, at global placement | 52% | 54.9% (59.9% routed) | check-floorplan, r25 |
-| Outline | 2:1, long side east-west, fixed at freeze | die 2,340 x 1,170 um, core 2,657,006 um2 | r25 |
-| `clk` setup at 7.30 ns, slow corner, derated, routed | no violation | -4.77 ns, 398 endpoints (typical +0.673, fast +2.104) | signoff slack, r25 |
-| `link_clk` setup, routed | no violation | met (+0.059 ns worst with nominal RC) | timing-report, r25 |
-| Shift mode setup at 50 ns | no violation | +36.4 ns | signoff slack, r25 |
-| Hold, every corner and mode | no violation | -0.547 ns slow, -0.205 ns fast | signoff slack, r25 |
-| Data transition 0.9 ns, capacitance, fanout 8 | no violation | 681 pins over 0.9 ns, 17 over 300 fF, 3 clock buffers at fanout 32 | signoff electrical, r25 |
-| Clock transition 0.4 ns, every corner and mode | no violation | 0.681 ns at one pin (slow), 0.338 ns worst at fast | check-clock-slew, r25 |
-| Clock trunks on Metal4 and Metal5 at double width | every segment | rule on all 340 trunks; 74 trunks with segments below Metal4 | check-trunks, r25 |
-| Nothing on TopMetal2 | no shape | none | check-topmetal2, r25 |
-| Scan chains shift | every chain | 10 of 10 | check-scan, r25 |
-| Control outputs known after reset | every output | 4 of 4 | check-reset-x, r25 |
-| Routing, DRC markers of the router | none | 0, routing passes | signoff routing, r25 |
-| Antennas | none | 4 nets | signoff antenna, r25 |
-| Power on the workload | measured | 49.1 mW (clock 18.1, macros 12.5) | signoff power, r25 |
-| Static IR drop | at most 3% per rail | 0.10% (1.2 mV) at the feed points of the assumed chip grid | signoff ir, r25 |
-| DRC (main rules), LVS | clean | DRC 3 of 3 items, LVS 12 of 12 items pass; the kit's extra rules were left out | signoff decks, r25 |
+| Testbench on the synthesized and final netlists | all pass | 24 of 24 | signoff gatesim, r27 |
+| Coverage of RTL lines / branches | 90% / 90% | 97.95% / 98.13% | signoff coverage, r27 |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 18 of 20 | signoff mutants, r27 |
+| Equivalence, netlist to RTL, structure, crossings | pass | pass | signoff logic, r27 |
+| Logic cells, buffers and ties aside | planned about 32,000, at most 64,000 | 42,524 (over the plan, see Seeder specification, section 1) | synthesis, r27 |
+| Placed standard cells, fill aside | at most 64,000 | 61,646 | check-outline, r27 |
+| Starting utilization, netlist entering placement | 52% | 51.9% (55.2% placed, 61.1% routed) | check-floorplan, r27 |
+| Outline | 2:1, long side east-west, fixed at freeze | die 2,340 x 1,170 um, core 2,657,006 um2 | r27 |
+| `clk` setup at 7.30 ns, slow corner, derated, routed | no violation | **-0.847 ns**, 83 endpoints, -11.18 ns in all (typical +1.705, fast +2.207) | signoff slack, r27 |
+| `link_clk` setup, routed | no violation | +1.501 ns | timing-report, r27 |
+| Shift mode setup at 50 ns | no violation | +33.31 ns | signoff slack, r27 |
+| Hold, every corner and mode | no violation | func passes (+0.028 ns fast); **shift -0.448 ns** slow, -0.263 ns fast on one path | signoff slack, r27 |
+| Data transition 0.9 ns, capacitance, fanout 8 | no violation | **172 pins over 0.9 ns** (worst 1.495 ns), **3 SRAM outputs over 64 fF**; fanout passes | signoff electrical, r27 |
+| Clock port skew and register clock transition | 0.5 ns, 150 ps at typical | 0.228 ns, 90.5 ps | signoff clocks, r27 |
+| Clock transition 0.4 ns at every tree pin, every corner and mode | no violation | **0.603 ns** at 4 pins (slow), 0.486 ns at fast | check-clock-slew, r27 |
+| Clock trunks on Metal4 and Metal5 at double width | every segment | rule on all 502 trunks; **194 trunks with segments below Metal4** | check-trunks, r27 |
+| Nothing on TopMetal2 | no shape | none | check-topmetal2, r27 |
+| Scan chains shift | every chain | 10 of 10 | check-scan, r27 |
+| Control outputs known after reset | every output | 4 of 4 | check-reset-x, r27 |
+| Routing, DRC markers of the router | none | 0, routing passes | signoff routing, r27 |
+| Antennas | none | 0 nets | signoff antenna, r27 |
+| Power on the workload | measured | 53.4 mW at the typical corner | signoff power, r27 |
+| Static IR drop | at most 3% per rail | 0.081% (0.98 mV) at the feed points of the assumed chip grid | signoff ir, r27 |
+| DRC (main rules), LVS | clean | DRC 3 of 3 items, LVS 12 of 12 items pass; the kit's extra rules were left out | signoff decks, r27 |
 
-The design is not signed off. The routed block misses setup at the slow corner by 4.77 ns, misses
-hold and the transition limits, and has 4 antenna nets and clock trunks that drop below Metal4 at
-74 nets; every miss stands in `signoff/pending` with its cause. The sign-off of run r25 ran in parts
-(`signoff run --only`), not as one `make signoff` from a clean checkout. The next work is a repair
-stage on global-route parasitics before detailed routing, a buffer beside each clock gate, and a
-routed ECO stage.
+The design is not signed off. The sign-off of run r27 ends in `SIGNOFF OPEN` (27 checks pass,
+slack and electrical are open): setup misses by 0.847 ns at the slow corner, one shift-mode hold
+path misses, and 172 data pins exceed the transition limit. The project's clock transition and
+clock trunk checks fail. Every miss stands in `signoff/pending` with its cause. The routed ECO round
+(`make eco`) is not yet in the chain to the final database, because its detailed route on the
+routed block did not converge in run r27. The clock tree stage of the current commit no longer
+buffers registers on leaf nets with a dummy load, which run r27 still did; it has not been routed.
 
 ## Repository
 
