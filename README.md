@@ -93,9 +93,11 @@ placement with its own checks (unconstrained endpoints, constraints that match n
 legality, supply connections, floorplan and scan targets), and the early sign-off on the placed
 database. Each stage of the flow can be run alone: `make synth`, `make floorplan`,
 `make global-place`, `make place`, `make cts`, `make route`, `make final`, `make gds`. The route
-target holds the global route with its repair, the detailed route and the ECO round on the routed
-block (`7_3_eco`), which repairs on extracted parasitics and routes the touched nets again. Stages
-are redone only when the content of their inputs or their settings change.
+target holds the global route with its repair and the detailed route with its antenna rounds.
+`make eco` runs the ECO round on the routed block (`7_3_eco`), which repairs on extracted
+parasitics and routes the touched nets again, and `make final ROUTED=7_3_eco` builds the final
+database from it; the round is not yet in the default chain. Stages are redone only when the
+content of their inputs or their settings change.
 
     make signoff
 
