@@ -107,6 +107,21 @@ electrical     open: 172 data pins over 0.9 ns at the slow corner (worst 1.495 n
 record         written by ``--record`` (runs/signoff.csv)
 =============  ======================================================================
 
+The worst paths by mode and corner, from the sign-off's reports:
+
+.. code-block:: text
+
+   func  slow  setup -0.847 u_link_evolution.stage2_row[1] -> u_link_evolution.stage3_collided/D
+   func  typ   setup +1.705 seed_ready -> seed_data[33]/D
+   func  fast  setup +2.207 seed_ready -> seed_data[33]/D
+   func  slow  hold  +0.166 find_wr_data[31] -> u_link_bank_3.u_macro/A_DIN[31]
+   func  typ   hold  +0.136 u_neighbor_finder.left[24] -> rows_complete[3]/SCD
+   func  fast  hold  +0.028 u_link_evolution.final_pass -> u_link_evolution.next_row_onehot[17]/SCD
+   shift slow  setup +33.31 rst_n -> u_reg_port.u_core_ready_sync.stage1/D
+   shift typ   setup +35.90        shift fast  setup +37.19   (the same path)
+   shift slow  hold  -0.448 sc_rst_n -> u_reg_port.u_sc_ready_sync.stage1/D
+   shift typ   hold  -0.293        shift fast  hold  -0.263   (the same path)
+
 With the r25 pending list the first sign-off ended in ``SIGNOFF FAIL``,
 because four rows no longer matched a miss (``nothing fails under the
 pending row ... remove the row``). The worst setup path runs inside the
