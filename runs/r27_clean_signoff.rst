@@ -104,8 +104,16 @@ slack          open: setup -0.847 ns at the slow corner in func, 83 endpoints,
                -0.263 fast on one endpoint; every other corner and mode passes
 electrical     open: 172 data pins over 0.9 ns at the slow corner (worst 1.495 ns)
                and 1 at the typical, 3 SRAM outputs over 64 fF (worst 79.8 fF)
-record         written by ``--record`` (runs/signoff.csv)
+record         written by the first sign-off (``--record``, runs/signoff.csv); the second
+               finds all 17 figures within 2% of it
 =============  ======================================================================
+
+The second sign-off ends in the line below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN seeder (not signed off): 27 passed; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
 
 The worst paths by mode and corner, from the sign-off's reports:
 
