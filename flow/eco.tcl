@@ -20,8 +20,7 @@ report_stage 7_3_eco_routed extracted
 report_units 7_3_eco_routed
 
 # ---- Repair ----------------------------------------------------------------------------
-# The cells as routed, so that the nets of every added, resized or moved
-# cell can be found afterwards.
+# The cells as routed, so that the unchanged ones can be held in place.
 set routed [dict create]
 foreach inst [[block] getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -48,39 +47,23 @@ detailed_placement
 dict for {name placement} $status { [[block] findInst $name] setPlacementStatus $placement }
 check_placement -verbose
 
-# ---- Nets to route again -------------------------------------------------------------------
-# A net whose pins were added, resized or moved loses its wires, and the
-# incremental global route gives it new guides.
-set touched [dict create]
-foreach inst [[block] getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
-# The detailed router cannot read back its own wires at the SRAM pins and
-# the block's pins, where it ends them off the track grid (DRT-1010, a
-# non-orthogonal wire, on 61 nets of run r25). Those nets are routed again too.
-foreach net [[block] getNets] {
-  if {[$net isSpecial]} continue
-  set edge [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} { set edge 1 }
-  }
-  if {$edge} { dict set touched [$net getName] $net }
-}
+# ---- Wires ---------------------------------------------------------------------------------
+# The detailed router cannot take the wires of a routed block as they are:
+# with only the touched nets cleared it read 683,788 violations after two
+# iterations (run r27), and before that it stopped on wires at the SRAM
+# and block pins (DRT-1010). Every signal wire is cleared instead, and the
+# block is routed again from its guides. Unchanged cells stay where they
+# were, so their guides still hold, and the incremental global route gives
+# the changed nets new ones.
 set cleared 0
-dict for {name net} $touched {
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-puts "eco: [dict size $touched] nets touched, $cleared routed nets cleared"
+puts "eco: wires of $cleared nets cleared"
 
 # The trunk rule is off for the global router, as in the first global route.
 set trunk_rule [[block] findNonDefaultRule clock_trunk]

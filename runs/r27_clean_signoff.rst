@@ -71,6 +71,21 @@ the kept wires as they were. The round was stopped in its third iteration
 and left out of the chain to the final database (commit ef61eea), which is
 built from the detailed route.
 
+A trial of the round on r27's detailed route then cleared every signal
+wire after the same repair, at six threads. The detailed router went from
+16,354 violations after its first iteration to none after its twelfth. The
+antenna check then found 30 nets, and the detailed route after their
+repair stopped at once:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 30 net violations.
+   [ERROR DRT-0352] Input route guides are congested.
+
+The session ended there without a database, so the round's timing was not
+measured. The stage now clears every signal wire, and
+its antenna rounds still need guides that the detailed router accepts.
+
 4. Sign-off
 ===========
 

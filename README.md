@@ -57,8 +57,9 @@ The design is not signed off. The sign-off of run r27 ends in `SIGNOFF OPEN` (27
 slack and electrical are open): setup misses by 0.847 ns at the slow corner, one shift-mode hold
 path misses, and 172 data pins exceed the transition limit. The project's clock transition and
 clock trunk checks fail. Every miss stands in `signoff/pending` with its cause. The routed ECO round
-(`make eco`) is not yet in the chain to the final database, because its detailed route on the
-routed block did not converge in run r27. The clock tree stage of the current commit no longer
+(`make eco`) is not yet in the chain to the final database: with only the touched nets cleared its
+detailed route did not converge in run r27, and with every wire cleared it routed clean but its
+antenna round stopped with DRT-0352 (congested guides). The clock tree stage of the current commit no longer
 buffers registers on leaf nets with a dummy load, which run r27 still did; it has not been routed.
 
 ## Repository
