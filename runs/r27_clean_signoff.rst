@@ -82,7 +82,7 @@ repair stopped at once:
    [INFO ANT-0002] Found 30 net violations.
    [ERROR DRT-0352] Input route guides are congested.
 
-The session ended there without a database, so the round's timing was not
+The run ended there without a database, so the round's timing was not
 measured. The stage now clears every signal wire, and
 its antenna rounds still need guides that the detailed router accepts.
 
