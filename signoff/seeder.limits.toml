@@ -100,3 +100,8 @@ max = 6400
 [[goal]]
 figure = "bench_load_cycles"
 max = 1024
+
+# Outline fixed at RTL freeze: 2,340 x 1,170 um die (2:1, long side east-west)
+[[goal]]
+figure = "die_area_um2"
+max = 2737800
