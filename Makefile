@@ -15,15 +15,15 @@ FLOW_DIR  := $(CURDIR)/flow
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.v))
 
 export NAME TOP SLOTS NUM_THREADS OUT FLOW_DIR RTL_FILES
-export KIT STDCELL_DIR CELL_LIB_DIR SRAM_DIR PLATFORM_DIR TECH_LEF CELL_LEF MACROS FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST
+export KIT STDCELL_DIR CELL_LIB_DIR SRAM_DIR PLATFORM_DIR TECH_LEF CELL_LEF MACROS FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS
 export ABC_PERIOD_PS ABC_DRIVER ABC_LOAD DONT_USE TIE_HIGH TIE_LOW
-export DIE_SIZE CORE_UTILIZATION DIE_MARGIN DIE_ROUNDING MACRO_HALO MACRO_GAP
+export DIE_SIZE CORE_UTILIZATION DIE_MARGIN DIE_ROUNDING MACRO_HALO MACRO_GAP READ_DISTANCE
 export LINK_EAST_BAND LINK_MIDDLE_GAP PASS_DEPTH PASS_HEIGHT PIN_HOR_LAYER PIN_VER_LAYER
 export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH
 export MACRO_M5_WIDTH MACRO_M5_PITCH
 export PLACE_DENSITY SCAN_COLUMN MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_BUFFER TIE_SEPARATION SLEW_MARGIN CAP_MARGIN
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
-export TRUNK_WIDTH TRUNK_SPACING CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN
+export TRUNK_WIDTH TRUNK_SPACING CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_MARGIN
 export ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS
 export ROUTE_CONGESTION_ITERATIONS ROUTE_ITERATIONS RCX_RULES FILL_CELLS
 
@@ -66,36 +66,40 @@ floorplan: synth
 # ---- Placement ---------------------------------------------------------------
 global-place: floorplan
 	@$(STAMP) $(OUT)/5_1_global_place.stamp $(OUT)/5_1_global_place.odb \
-	  "$(call settings,PLACE_DENSITY SCAN_COLUMN FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER)" \
+	  "$(call settings,PLACE_DENSITY SCAN_COLUMN FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER)" \
 	  $(OUT)/4_pdn.odb flow/global_place.tcl flow/scan_chains.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/5_1_global_place.log flow/global_place.tcl
 
 place: global-place
 	@$(STAMP) $(OUT)/5_2_repair.stamp $(OUT)/5_2_repair.odb \
-	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR PORT_BUFFER TIE_SEPARATION TIE_HIGH TIE_LOW SLEW_MARGIN CAP_MARGIN)" \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR PORT_BUFFER TIE_SEPARATION TIE_HIGH TIE_LOW SLEW_MARGIN CAP_MARGIN)" \
 	  $(OUT)/5_1_global_place.odb flow/repair.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/5_2_repair.log flow/repair.tcl
 	@$(STAMP) $(OUT)/5_3_detail_place.stamp $(OUT)/5_3_detail_place.odb \
-	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR)" \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR)" \
 	  $(OUT)/5_2_repair.odb flow/detail_place.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/5_3_detail_place.log flow/detail_place.tcl
 
 # ---- Clock trees and repair with the tree --------------------------------------
 cts: place
 	@$(STAMP) $(OUT)/6_1_cts.stamp $(OUT)/6_1_cts.odb \
-	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE TRUNK_WIDTH TRUNK_SPACING)" \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE TRUNK_WIDTH TRUNK_SPACING)" \
 	  $(OUT)/5_3_detail_place.odb flow/cts.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/6_1_cts.log flow/cts.tcl
 	@$(STAMP) $(OUT)/6_2_cts_repair.stamp $(OUT)/6_2_cts_repair.odb \
-	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN)" \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN)" \
 	  $(OUT)/6_1_cts.odb flow/cts_repair.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/6_2_cts_repair.log flow/cts_repair.tcl
+	@$(STAMP) $(OUT)/6_3_shift_hold.stamp $(OUT)/6_3_shift_hold.odb \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR HOLD_MARGIN)" \
+	  $(OUT)/6_2_cts_repair.odb flow/shift_hold.tcl $(LIBRARY) $(SDC) constraints/shift.sdc -- \
+	  $(OPENROAD) -log $(OUT)/logs/6_3_shift_hold.log flow/shift_hold.tcl
 
 # ---- Routing -----------------------------------------------------------------
 route: cts
 	@$(STAMP) $(OUT)/7_1_global_route.stamp $(OUT)/7_1_global_route.odb \
-	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ROUTE_CONGESTION_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN)" \
-	  $(OUT)/6_2_cts_repair.odb flow/global_route.tcl $(LIBRARY) $(SDC) -- \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ROUTE_CONGESTION_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN SLEW_MARGIN CAP_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN)" \
+	  $(OUT)/6_3_shift_hold.odb flow/global_route.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/7_1_global_route.log flow/global_route.tcl
 	@$(STAMP) $(OUT)/7_2_detail_route.stamp $(OUT)/7_2_detail_route.odb \
 	  "$(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS)" \
@@ -109,7 +113,7 @@ route: cts
 .PHONY: eco
 eco: route
 	@$(STAMP) $(OUT)/7_3_eco.stamp $(OUT)/7_3_eco.odb \
-	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN RCX_RULES)" \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN RCX_RULES)" \
 	  $(OUT)/7_2_detail_route.odb flow/eco.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/7_3_eco.log flow/eco.tcl
 
@@ -124,7 +128,7 @@ export ROUTED
 
 final: route
 	@$(STAMP) $(OUT)/8_final.stamp $(FINAL)/$(NAME).odb \
-	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST CELL_LIB_DIR FILL_CELLS RCX_RULES ROUTED)" \
+	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR FILL_CELLS RCX_RULES ROUTED)" \
 	  $(OUT)/$(ROUTED).odb flow/final.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/8_final.log flow/final.tcl
 
@@ -150,24 +154,50 @@ gds: final
 power-sources: floorplan
 	@ODB=$(OUT)/4_pdn.odb $(OPENROAD) -log $(OUT)/logs/power_sources.log scripts/power_sources.tcl
 
-# One session a corner, so that each timing model sees only its own Liberty.
+# Each view is written from the final database in a session of its own, so
+# that each timing model and SDC sees only its corner's Liberty. The timing
+# and clock trunk reports are the ones that make timing-report and
+# check-trunks wrote, taken only when they are newer than the database.
 VIEWS_DIR     ?= $(FINAL)/views
-VIEWS_CORNERS ?= slow typical fast
+VIEWS_GDS     ?= $(FINAL)/$(NAME).gds
+VIEWS_REPORTS ?= $(FINAL)
+VIEWS_CORNERS  = slow typical fast
+VIEWS_SESSION  = ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_REPORTS   = $(foreach mode,$(MODES),$(foreach corner,slow fast,timing/timing_$(mode)_$(corner).txt)) \
+                 $(NAME)_clock_trunks.txt
+VIEW_FILES     = $(NAME).gds $(NAME).lef $(NAME).v $(NAME)_pg.v \
+                 $(foreach corner,$(VIEWS_CORNERS),$(NAME)_$(corner).lib $(NAME)_$(corner).spef \
+                   $(foreach mode,$(MODES),$(NAME)_$(mode)_$(corner).sdc)) \
+                 $(addprefix reports/,$(notdir $(VIEW_REPORTS)))
 
-.PHONY: power-sources views
+.PHONY: power-sources views check-views
 views: gds
-	@mkdir -p $(VIEWS_DIR)/logs
-	@ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=netlist \
-	  $(OPENROAD) -log $(VIEWS_DIR)/logs/netlist.log flow/views.tcl
-	@for corner in $(VIEWS_CORNERS); do for step in func shift model; do \
-	  ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=$$step FLOW_CORNER=$$corner \
-	    $(OPENROAD) -log $(VIEWS_DIR)/logs/$${step}_$$corner.log flow/views.tcl || exit 1; \
-	done; done
-	@cp $(FINAL)/$(NAME).gds $(VIEWS_DIR)/
-	@missing=; cd $(VIEWS_DIR) && for view in $(NAME).gds $(NAME).lef $(NAME).v $(NAME)_pg.v \
-	  $(foreach corner,$(VIEWS_CORNERS),$(NAME)_$(corner).lib $(NAME)_$(corner).spef $(NAME)_func_$(corner).sdc $(NAME)_shift_$(corner).sdc); do \
-	  test -s $$view || { echo "views: $$view missing"; missing=1; }; \
-	done; test -z "$$missing"
+	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/reports
+	@cd $(VIEWS_DIR) && rm -f $(VIEW_FILES)
+	@$(VIEWS_SESSION) VIEWS_STEP=abstract $(OPENROAD) -log $(VIEWS_DIR)/logs/abstract.log flow/views.tcl
+	@$(PYTHON) scripts/abstract_lef.py write $(VIEWS_DIR)/logs/$(NAME)_openroad.lef $(VIEWS_DIR)/$(NAME).lef
+	@$(VIEWS_SESSION) VIEWS_STEP=spef $(OPENROAD) -log $(VIEWS_DIR)/logs/spef.log flow/views.tcl
+	@for corner in $(VIEWS_CORNERS); do \
+	  for mode in $(MODES); do \
+	    $(VIEWS_SESSION) VIEWS_STEP=sdc MODE=$$mode FLOW_CORNER=$$corner \
+	      $(OPENROAD) -log $(VIEWS_DIR)/logs/sdc_$${mode}_$$corner.log flow/views.tcl || exit 1; \
+	  done; \
+	  $(VIEWS_SESSION) VIEWS_STEP=model FLOW_CORNER=$$corner \
+	    $(OPENROAD) -log $(VIEWS_DIR)/logs/model_$$corner.log flow/views.tcl || exit 1; \
+	done
+	@cp $(VIEWS_GDS) $(VIEWS_DIR)/$(NAME).gds
+	@for report in $(addprefix $(VIEWS_REPORTS)/,$(VIEW_REPORTS)); do \
+	  test $$report -nt $(FINAL_ODB) || { \
+	    echo "views: $$report is missing or older than $(FINAL_ODB) (make timing-report check-trunks)"; exit 1; }; \
+	  cp $$report $(VIEWS_DIR)/reports/; \
+	done
+	@$(MAKE) --no-print-directory check-views
+
+# Every view must be present and load back into the tool that reads it at
+# the chip: OpenROAD for the abstract, models, netlists, SPEF and SDC, and
+# KLayout for the GDS.
+check-views:
+	@PYTHON=$(PYTHON) scripts/check_views.sh $(VIEWS_DIR) $(VIEW_FILES)
 
 # ---- The project's own checks on the final layout --------------------------------
 FINAL_ODB := $(FINAL)/$(NAME).odb

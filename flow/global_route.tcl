@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/lib.tcl
 
-open_stage_corners 6_2_cts_repair
+open_stage_corners 6_3_shift_hold
 set ::clock_tree_built 1
 read_constraints
 
@@ -47,7 +47,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_last_gasp
 remove_buffer_chains
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental

@@ -72,6 +72,9 @@ proc read_constraints {{mode flow}} {
 # capacitance 12% higher at the slow corner and 12% lower at the fast one.
 # The flow scales it the same way, corner by corner, so that repair sees
 # the loads that sign-off will see.
+# Metal5 and TopMetal1 take the capacitance fitted to the extraction
+# (WIRE_CAP_LAYERS), because the kit flow's figure for Metal5 is half the
+# extracted one and Metal5 carries a quarter of the routed wire here.
 proc wire_scale {corner} {
   return [dict get [list slow $::env(WIRE_CAP_SLOW) typical 1.0 fast $::env(WIRE_CAP_FAST)] $corner]
 }
@@ -94,6 +97,13 @@ proc read_wire_rc {} {
         regsub {\-capacitance\s+\S+} $line "-capacitance [expr {$value * $scale}]" line
       }
       eval $line $option
+    }
+    if {![info exists ::env(WIRE_CAP_LAYERS)]} {
+      puts "read_wire_rc: WIRE_CAP_LAYERS is not set, so Metal5 and TopMetal1 keep the kit flow's figures"
+      set ::env(WIRE_CAP_LAYERS) {}
+    }
+    foreach {layer capacitance} $::env(WIRE_CAP_LAYERS) {
+      set_layer_rc -layer $layer -capacitance [expr {$capacitance * $scale}] {*}$option
     }
   }
   kit_cut_resistance
@@ -142,6 +152,61 @@ proc read_corner_spef {spef corner} {
   } else {
     read_spef $copy
   }
+}
+
+# ---- SRAM read registers ---------------------------------------------------------
+# Each SRAM output pin with the register that captures it, or the single
+# buffer in between, as pairs of output iterm and first cell.
+proc macro_read_cells {macro} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm || [$load isOutputSignal]} continue
+      lappend found $iterm [$load getInst]
+    }
+  }
+  return $found
+}
+
+# The read registers stand in rows beside the macro's pin edge, just past
+# its halo, each as near its pin as the rows before it allow.
+proc place_read_cells {halo} {
+  set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+  set placed {}
+  foreach macro [[block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    set cells {}
+    foreach {iterm cell} [macro_read_cells $macro] {
+      lassign [$iterm getAvgXY] ok x y
+      lappend cells [list $x $y $cell]
+    }
+    if {![llength $cells]} continue
+    set pins_below [expr {abs([lindex $cells 0 1] - [$box yMin]) < abs([lindex $cells 0 1] - [$box yMax])}]
+    set free {}
+    foreach entry [lsort -integer -index 0 $cells] {
+      lassign $entry x y cell
+      set width [[$cell getMaster] getWidth]
+      set want [expr {(($x - $width / 2) / $site_width) * $site_width}]
+      for {set row 0} {$row < 4} {incr row} {
+        set left [expr {max($want, [dict exists $free $row] ? [dict get $free $row] : $want)}]
+        if {$left - $want <= $width || $row == 3} break
+      }
+      dict set free $row [expr {$left + $width}]
+      if {$pins_below} {
+        set bottom [expr {[$box yMin] - [dbu $halo] - ($row + 1) * $row_height}]
+      } else {
+        set bottom [expr {[$box yMax] + [dbu $halo] + $row * $row_height}]
+      }
+      $cell setLocation $left $bottom
+      $cell setPlacementStatus FIRM
+      lappend placed $cell
+    }
+  }
+  puts "read registers: [llength $placed] placed at their SRAM pins"
+  return $placed
 }
 
 # ---- Queries -------------------------------------------------------------------

@@ -20,6 +20,10 @@ CELL_LIB_DIR  := $(PLATFORM_DIR)/lib
 # extraction, as sign-off reads it.
 WIRE_CAP_SLOW := 1.12
 WIRE_CAP_FAST := 0.88
+# Typical capacitance in pF/um of the upper layers, fitted to the extraction
+# of run r27's routing by scripts/fit_wire_cap.py. The kit flow gives Metal5
+# 0.0857 fF/um and TopMetal1 nothing.
+WIRE_CAP_LAYERS := Metal5 1.695E-04 TopMetal1 1.362E-04
 
 # ---- Synthesis ---------------------------------------------------------------
 ABC_PERIOD_PS := 7300
@@ -41,6 +45,9 @@ DIE_MARGIN        := 10
 DIE_ROUNDING      := 10
 MACRO_HALO        := 20
 MACRO_GAP         := 40
+# Longest path from an SRAM output pin to its read register: the halo,
+# four rows of registers and one register's width along the pin edge.
+READ_DISTANCE     := 60
 LINK_EAST_BAND    := 200
 LINK_MIDDLE_GAP   := 60
 PASS_DEPTH        := 100
@@ -78,6 +85,9 @@ CLOCK_LAYERS         := Metal4-Metal5
 # ---- Repair after the tree ---------------------------------------------------
 SETUP_MARGIN      := 0.0
 HOLD_MARGIN       := 0.05
+# Setup margin of the repair on global-route parasitics, for the detours
+# that the detailed router adds to the nets across the link column.
+ROUTE_SETUP_MARGIN := 0.1
 
 # ---- Routing -----------------------------------------------------------------
 ADJUST_METAL2     := 0.65

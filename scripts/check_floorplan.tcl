@@ -133,6 +133,31 @@ foreach inst [concat $north $south $column] {
   expect {$crossing == 0} "$crossing rows reach into the keep-out of [$inst getName]"
 }
 
+# ---- SRAM read registers ---------------------------------------------------------
+# Every macro output is captured by a register at its pin, or by one
+# buffer there. The distance runs from the output pin to the input pin
+# of the first cell, along x and y.
+set read_bound $::env(READ_DISTANCE)
+set read_pins 0
+set read_worst 0.0
+foreach inst [concat $north $south $column] {
+  if {$inst eq ""} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] ok x y
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm || [$load isOutputSignal]} continue
+      lassign [$load getAvgXY] ok lx ly
+      set distance [um [expr {abs($lx - $x) + abs($ly - $y)}]]
+      set read_worst [expr {max($read_worst, $distance)}]
+      incr read_pins
+      expect {$distance <= $read_bound} [format "%s/%s reaches %s/%s over %.1f um, more than %s um" \
+        [$inst getName] [[$iterm getMTerm] getName] [[$load getInst] getName] [[$load getMTerm] getName] $distance $read_bound]
+    }
+  }
+}
+expect {$read_pins > 0} "no SRAM output drives a cell"
+
 # ---- Pins ------------------------------------------------------------------------
 set sides {
   west  {hit_* raw_in_*}
@@ -342,6 +367,7 @@ foreach name {pass_west pass_east} {
 # ---- Verdict ---------------------------------------------------------------------
 puts [format "starting utilization %.1f%%, placed %.1f%%, die %.0f x %.0f um, %d scan flip-flops, %d in chains" \
   $utilization $placed [um [$die dx]] [um [$die dy]] $scan $stitched]
+puts [format "SRAM outputs %d, farthest first cell %.1f um (bound %s um)" $read_pins $read_worst $read_bound]
 foreach failure $failures { puts "FLOORPLAN FAIL: $failure" }
 if {[llength $failures]} {
   error "check_floorplan: [llength $failures] of [expr {[llength $failures] + $passes}] checks failed on $::env(ODB)"
