@@ -702,6 +702,16 @@ beside the evolution unit, and the seed buffer and the second pass-through
 stage in the 200 um band east of the link column. The register port logic
 sits by its south pins, between ``u_hit_bank[3]`` and the link column.
 
+Every SRAM output is captured by a register at its pin. After the first
+placement pass these registers are set in up to four rows just outside the
+macro's 20 um halo, each as near its pin as the rows allow, and are held
+there while the rest of the logic is placed. The floorplan check measures
+the distance from each output pin to the input pin of the cell that it
+drives, along x and y, and fails beyond 60 um: the halo, four rows of
+3.78 um and one register's width of 16.8 um along the edge. In run r27,
+placed without this step, the farthest read register stood 1,200 um from
+its pin, and three link bank outputs drove more than their 64 fF limit.
+
 12.3 Pins
 ---------
 
@@ -798,6 +808,12 @@ clock's flops in columns of 150 um, north in one column and south in the
 next, and cuts the walk into equal chains, which gives chains 0 to 7 of 820
 or 821 flops, chain 8 of 260 and chain 9 of 84 at commit e503f36.
 
+Hold is repaired in both modes. The functional constraints hold
+``test_mode`` low, which shuts the reset bypasses, so a stage after the
+clock tree repairs hold with the shift constraints alone. In run r27, which
+lacked it, ``sc_rst_n`` reached the register port's synchronizer through
+the bypass with -0.448 ns of hold slack at the slow corner.
+
 
 14 Sizes and margins
 ====================
@@ -843,7 +859,32 @@ flow's wire settings would lower to 2 ohms in the estimates. Before this
 correlation the flow read 1 ns less setup miss than sign-off on the same
 routed block (run r26).
 
-14.3 Pass-through across the die
+The kit flow's wire settings give Metal5 half the capacitance of the other
+layers. The extracted capacitance of run r27's routed nets was fitted by
+least squares to their wire length on each layer, over the 28,264 nets
+with more than 20 um of wire (``scripts/fit_wire_cap.py``, median error
+10%). The result is given below in fF/um at the typical corner.
+
+==========  ========  ========  ====================
+Layer       Kit flow  Fitted    Share of routed wire
+==========  ========  ========  ====================
+Metal2      0.169     0.150     16.0%
+Metal3      0.183     0.181     35.3%
+Metal4      0.166     0.166     22.9%
+Metal5      0.086     0.170     25.4%
+TopMetal1   none      0.136     0.3%
+==========  ========  ========  ====================
+
+The flow takes the fitted figures for Metal5 and TopMetal1. Nets that cross
+the link column run over the banks on Metal5 or detour through the east
+band, and in run r27 they read 1.4 to 2.5 times their global-route
+estimate once extracted. The row select of the bank-collision check, for
+one, was estimated at 0.184 pF and extracted at 0.301 pF, so the repair at
+global route had sized its buf_2 driver for too little load. Repair at
+global route keeps a setup margin of 0.1 ns for the detours that the
+detailed router adds.
+
+14.4 Pass-through across the die
 --------------------------------
 
 The path from stage 1 at the west edge to stage 2 at the east edge spans
@@ -854,7 +895,7 @@ The stage 2 clock gate's enable takes the same route from the stage 1 valid
 flop. The equal west and east branches of the ``link_clk`` tree keep the
 skew between the two stages small. The path's slack is not yet measured.
 
-14.4 Port budgets
+14.5 Port budgets
 -----------------
 
 The port delays are the specification's limits. A port budget counts from
