@@ -743,6 +743,93 @@ def tiny(slots):
     return case
 
 
+def sweep_hold(piece):
+    """Sweep reads held back by the four-record queue, and its deepest fill.
+
+    A record is pushed two cycles after its read, only with a top, and
+    leaves after one start-list write per top.
+    """
+    highest = max(piece.fill(bank) for bank in range(model.BANKS))
+    tops = [sum(1 for bank in range(model.BANKS)
+                if address < piece.fill(bank)
+                and not piece.links[bank][address].covered
+                and piece.links[bank][address].length
+                >= piece.config.min_length)
+            for address in range(highest)]
+    queue = []
+    reads = [0, 0]
+    address = 0
+    held = 0
+    deepest = 0
+    while address < highest or any(reads) or queue:
+        in_flight = len(queue) + sum(1 for r in reads if r)
+        issue = address < highest and in_flight < 4
+        held += address < highest and not issue
+        arrived = reads[1]
+        if queue:
+            queue[0] -= 1
+            if queue[0] == 0:
+                queue.pop(0)
+        if arrived:
+            queue.append(arrived)
+        deepest = max(deepest, len(queue))
+        reads = [tops[address] if issue else 0, reads[0]]
+        address += issue
+    return held, deepest
+
+
+def stacked_tops(slots):
+    case = Case("stacked_tops", "180 four-row tracks at random rows, tops "
+                "of several banks at one address fill the sweep queue")
+    config = case.config()
+
+    def make(rng):
+        scene = Scene(rng)
+        for _ in range(20000):
+            if len(scene.tracks) == 180:
+                break
+            start = rng.randint(0, 28)
+            scene.add_track(random_track(rng, range(start, start + 4),
+                                         slope=1.0))
+        for row in range(ROWS):
+            if not scene.add_noise(row, max(0, rng.randint(22, 30)
+                                            - scene.count(row))):
+                return None
+        return scene
+
+    scene, words = build(random.Random(1507), make, config, slots)
+    piece = run_slice(words, config, slots)
+    held, deepest = sweep_hold(piece)
+    assert held > 0 and deepest == 4, (held, deepest)
+    case.slices.append(words)
+    case.notes.append("tracks %d, sweep held %d cycles"
+                      % (len(scene.tracks), held))
+    return case
+
+
+def counter_fill(slots):
+    case = Case("counter_fill", "771 unlinked hits, played 85 times to "
+                "bring HIT_COUNT to 0xFFFF before a core reset",
+                pad_window=0, time_window=0, pass_count=1)
+    config = case.config()
+    rng = random.Random(1401)
+
+    # odd rows sit four pads off the even rows, so no hit has a candidate
+    scene = Scene(rng, pad_window=0, time_window=0)
+    for row in range(ROWS):
+        for index in range(24 + (row < 3)):
+            scene.rows[row].append((8 * index + 4 * (row % 2),
+                                    rng.randint(0, 1023)))
+    words = scene.words()
+    piece = run_slice(words, config, slots)
+    assert piece.stored == 771 and 0xFFFF % piece.stored == 0
+    assert piece.over == 0 and piece.kept == 0 and not piece.seeds
+    case.slices.append(words)
+    case.notes.append("%d plays reach 0x%04X"
+                      % (0xFFFF // piece.stored, 0xFFFF))
+    return case
+
+
 def best_pair(piece, row, address, broken=None):
     """Best pair of a center with its slot positions and second differences.
 
@@ -852,7 +939,7 @@ def crowded(slots):
 CASES = (workload, uneven, worstcase, sparse, dense, config_min1,
          config_min40, lambda slots: hazards(slots, 1),
          lambda slots: hazards(slots, 4), edges, back_to_back, rowwait,
-         tiny, crowded)
+         tiny, crowded, stacked_tops, counter_fill)
 
 
 # ----------------------------------------------------------------------

@@ -1355,6 +1355,47 @@ module seeder_tb;
         ready_mode = READY_HIGH;
     endtask
 
+    // HIT_COUNT at 0xFFFF, its low half full, when rst_n is asserted
+    task automatic counter_reset();
+        int plays;
+        logic [31:0] value;
+
+        $display("reset test: rst_n with the low half of HIT_COUNT full");
+        reset_all();
+        load_case("counter_fill");
+        plays = 32'hFFFF / meta[7];
+        if (meta[5] != 1 || meta[6] != 0 || plays * meta[7] != 32'hFFFF) begin
+            fail("case counter_fill: one slice without seeds that divides 0xFFFF expected");
+            return;
+        end
+        configure_case();
+
+        seed_expected = 0;
+        seed_received = 0;
+        seed_expecting = 1'b1;
+        hits_accepted = 0;
+        slice_now = 0;
+        slice_hits = 0;
+        feed_abort = 1'b0;
+        hold_last = 1'b0;
+        ready_mode = READY_HIGH;
+        work_pending = 1'b1;
+        @(posedge clk);
+        for (int play = 0; play < plays; play++) feed_hits(GAPS_NONE, 0);
+        wait_slices(plays);
+        work_pending = 1'b0;
+        seed_expecting = 1'b0;
+        counters_expected = '{32'hFFFF, 32'h0, 32'h0, 32'h0, 32'h0, plays};
+        check_counters();
+
+        settle(3 + pick(10));
+        #(0.1 + 0.01 * pick(700));
+        pulse_reset(1'b1, 1'b0, 1'b0);
+        settle(3);
+        reg_expect(REG_HIT_COUNT, 32'h0, "HIT_COUNT after the reset");
+        run_case("counter_fill", GAPS_NONE, READY_HIGH, OPT_BOUND);
+    endtask
+
     task automatic test_resets();
         first_cycle_access(1'b1);
 
@@ -1367,6 +1408,8 @@ module seeder_tb;
         reset_in_traffic(1'b0, 1'b1, 1'b0, "sc_rst_n alone");
         reset_in_traffic(1'b0, 1'b0, 1'b1, "link_rst_n alone");
         reset_in_traffic(1'b1, 1'b1, 1'b1, "all resets");
+
+        counter_reset();
     endtask
 
     // Reset asserted in every sc_clk cycle of a write and of a read
@@ -1522,6 +1565,7 @@ module seeder_tb;
             "uneven": begin
                 test_case("uneven");
                 test_case("worstcase");
+                test_case("stacked_tops");
             end
             "sparse": begin
                 test_case("sparse");
