@@ -307,6 +307,7 @@ module seeder_tb;
     bit          seed_expecting = '0;
     int          seed_expected = '0;
     int          seed_received = '0;
+    int unsigned seed_cycle_first = '0;
     int unsigned seed_cycle_last = '0;
     bit          seed_waiting = '0;
     logic [63:0] seed_waiting_data = '0;
@@ -333,6 +334,7 @@ module seeder_tb;
             if (seed_data != seed_mem[seed_received])
                 fail($sformatf("case %s: seed %0d\n    got      %s\n    expected %s", case_name,
                                seed_received, seed_text(seed_data), seed_text(seed_mem[seed_received])));
+            if (seed_received == 0) seed_cycle_first = clk_cycle;
             seed_cycle_last = clk_cycle;
             seed_received++;
         end
@@ -1140,6 +1142,63 @@ module seeder_tb;
         if (raw_idle_checked < 100)
             fail($sformatf("test mode: only %0d pass-through cycles with valid low compared", raw_idle_checked));
         $display("test mode: %0d pass-through cycles with valid low compared", raw_idle_checked);
+
+        short_resets();
+    endtask
+
+    // In test mode rst_n reaches the core unsynchronized, so a pulse can fall
+    // between two clk edges. One pulse is placed in each of the cycles before
+    // the first seed of a slice, test mode is left two edges later, and the
+    // next slice must come out whole.
+    task automatic short_resets();
+        localparam int SPAN = 40;
+        int unsigned lead;
+        int unsigned pulse_cycle;
+
+        reset_all();
+        run_case("edges", GAPS_NONE, READY_HIGH, 0);
+        lead = seed_cycle_first - slice_last_cycle[0];
+        if (lead <= SPAN) begin
+            fail($sformatf("short resets: first seed %0d cycles after the last hit", lead));
+            return;
+        end
+
+        for (int offset = 1; offset <= SPAN; offset++) begin
+            reset_all();
+            load_case("edges");
+            configure_case();
+            seed_expected = case_seeds;
+            seed_received = 0;
+            seed_expecting = 1'b1;
+            hits_accepted = 0;
+            slice_now = 0;
+            slice_hits = 0;
+            feed_abort = 1'b0;
+            hold_last = 1'b0;
+            ready_mode = READY_HIGH;
+            work_pending = 1'b0;
+            @(posedge clk);
+            feed_hits(GAPS_NONE, 0);
+
+            pulse_cycle = slice_last_cycle[0] + lead - offset;
+            while (clk_cycle < pulse_cycle) @(posedge clk);
+            if (seed_received != 0) fail("short resets: seed before the pulse");
+            #(1.0);
+            rst_n = 1'b0;
+            core_asserted_at = $realtime;
+            #(2.0);
+            rst_n = 1'b1;
+            core_released_at = $realtime;
+            repeat (2) @(posedge clk);
+            #(SKEW);
+            test_mode = 1'b0;
+
+            run_case("edges", GAPS_NONE, READY_HIGH, OPT_BOUND);
+            #(SKEW);
+            test_mode = 1'b1;
+        end
+        $display("short resets: pulses 1 to %0d cycles before the first seed, %0d cycles after the last hit",
+                 SPAN, lead);
     endtask
 
     task automatic test_registers();
