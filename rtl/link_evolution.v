@@ -599,21 +599,44 @@ module link_evolution (
     // ------------------------------------------------------------------
     //  Checks
     // ------------------------------------------------------------------
+    // Checks start at the first reset, because simulation begins with
+    // random register contents. Synthesis skips the block.
+`ifndef SYNTHESIS
+    reg          reset_seen;
+    reg          checks_on;
+
+    initial begin
+        reset_seen = 1'b0;
+        checks_on  = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+            checks_on  <= 1'b0;
+        end else begin
+            checks_on  <= reset_seen;
+        end
+    end
+
     // An own read never meets a write of its address, and a down read that
     // meets one is either forwarded or marked as a collision.
     always @(posedge clk) begin
-        if (issue_now) begin
-            assert (!(lb_wr_en[issue_bank] && (lb_wr_addr[issue_bank*8 +: 8] == issue_address)));
-        end
-        if (down_read && lb_wr_en[down_bank] && (lb_wr_addr[down_bank*8 +: 8] == down_address)) begin
-            assert (collided || (own_bank == down_bank));
-        end
-        if (queue_push) begin
-            assert (queue_count != 3'd4 || queue_pop);
-        end
-        if (mode == SEEK || mode == FIRST || mode == WALK) begin
-            assert (counts == row_count);
+        if (checks_on) begin
+            if (issue_now) begin
+                assert (!(lb_wr_en[issue_bank] && (lb_wr_addr[issue_bank*8 +: 8] == issue_address)));
+            end
+            if (down_read && lb_wr_en[down_bank] && (lb_wr_addr[down_bank*8 +: 8] == down_address)) begin
+                assert (collided || (own_bank == down_bank));
+            end
+            if (queue_push) begin
+                assert (queue_count != 3'd4 || queue_pop);
+            end
+            if (mode == SEEK || mode == FIRST || mode == WALK) begin
+                assert (counts == row_count);
+            end
         end
     end
+`endif
 
 endmodule
