@@ -199,6 +199,28 @@ views: gds
 check-views:
 	@PYTHON=$(PYTHON) scripts/check_views.sh $(VIEWS_DIR) $(VIEW_FILES)
 
+# Tables of the integration notes, from the final database of the run named
+# in RUN. The clock arrivals take one session a corner, for its derate.
+TABLES := doc/generated
+
+.PHONY: integration-tables pin-map clock-ports
+integration-tables: pin-map clock-ports
+
+pin-map:
+	@test -n "$(RUN)" || { echo "pin-map: name the run of $(FINAL_ODB), such as RUN=r27"; exit 1; }
+	@mkdir -p $(TABLES) $(CHECKS)
+	@ODB=$(FINAL_ODB) TABLES=$(TABLES) RUN=$(RUN) \
+	  $(OPENROAD) -log $(CHECKS)/pin_map.log scripts/pin_map.tcl
+
+clock-ports:
+	@test -n "$(RUN)" || { echo "clock-ports: name the run of $(FINAL_ODB), such as RUN=r27"; exit 1; }
+	@mkdir -p $(TABLES) $(CHECKS)/clock_slew
+	@for corner in slow fast; do \
+	  ODB=$(FINAL_ODB) FLOW_CORNER=$$corner SPEF=$(CHECKS)/clock_slew/$(NAME).spef \
+	    TABLE=$(TABLES)/clocks_$$corner.rst RUN=$(RUN) \
+	    $(OPENROAD) -log $(CHECKS)/clock_ports_$$corner.log scripts/clock_ports.tcl || exit 1; \
+	done
+
 # ---- The project's own checks on the final layout --------------------------------
 FINAL_ODB := $(FINAL)/$(NAME).odb
 CHECKS    := $(OUT)/checks
@@ -246,7 +268,9 @@ timing-report:
 
 # ---- Sign-off ----------------------------------------------------------------
 # The build to GDS, the sign-off command over both modes and every corner,
-# then the project's own checks. Every step runs, and any failure fails.
+# then the project's own checks and the hand-off views, which take the
+# timing and trunk reports of those checks. Every step runs, and any
+# failure fails.
 OWN_CHECKS := check-outline check-scan check-reset-x check-clock-slew check-trunks check-topmetal2 timing-report
 
 .PHONY: signoff
@@ -260,6 +284,8 @@ signoff: gds
 	  echo "==== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "signoff: $$check failed"; }; \
 	done; \
+	echo "==== views"; \
+	$(MAKE) --no-print-directory views || { failed=$$((failed + 1)); echo "signoff: views failed"; }; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 

@@ -75,6 +75,7 @@ buffers registers on leaf nets with a dummy load, which run r27 still did; it ha
 | `scripts/` | the project's own checks: floorplan and scan targets, outline, scan shift and four-state simulations, clock transitions, clock trunks, TopMetal2, derated timing report, feed points |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review and verification plan |
+| `doc/integration.rst` | integration notes of the hand-off views, with tables from `make integration-tables` in `doc/generated/` |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
