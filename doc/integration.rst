@@ -6,9 +6,9 @@ Seeder integration notes
 ========
 
 The seeder is one flat hardened block on IHP SG13G2 with top module
-``seeder``. It holds about 61,600 placed standard cells and nine of the
-kit's SRAM macros, routes on Metal1 to TopMetal1, and leaves TopMetal2 to
-the chip. Its function, ports and registers are defined in the Seeder
+``seeder``. In run r27 it holds 61,646 placed standard cells, fill aside,
+and nine of the kit's SRAM macros. It routes on Metal1 to TopMetal1 and
+leaves TopMetal2 to the chip. Its function, ports and registers are defined in the Seeder
 specification and the Seeder interface. These notes give what the chip needs
 to place, supply, clock and time the block, and how each hand-off view is
 made and read.
@@ -179,10 +179,10 @@ specification, section 14.5. Every input is assumed driven by
 ``sg13g2_buf_4`` and every output loaded with 20 fF. A budget counts from
 the mean clock arrival at the port registers (section 4), not from the clock
 port, so the chip must add that insertion delay to its own clock arrival at
-the block's clock port. For example, a ``seed_data`` output is valid at
-most 4.0 ns before the next ``clk`` edge at the block's port registers,
-which the chip sees 1.966 ns after the edge at the block's ``clk`` port at
-the slow corner (run r27).
+the block's clock port. For example, the chip has 4.0 ns for a
+``seed_data`` output, counted back from the next ``clk`` edge as it arrives
+at the block's port registers, which is 1.966 ns after the edge at the
+block's ``clk`` port at the slow corner (run r27).
 
 The SDC views write each budget as a plain ``set_input_delay`` or
 ``set_output_delay`` with ``-reference_pin`` on the clock pin of the port
@@ -198,8 +198,7 @@ from the pin shapes themselves. The chip must not route or place anything on
 those layers within the outline. TopMetal2 is the chip's over the whole
 block, for its supply grid and its own wires, under the rule of section 3.3.
 The pins stand on the die edge, with the block's own wires inside the
-outline, so the chip joins each pin from outside. The block's core lies
-10 um inside the die edge, and the margin holds only the pin wires.
+outline, so the chip joins each pin from outside.
 
 
 8 Views
@@ -262,9 +261,9 @@ by the slack lost, a clock-to-output table by the arrival gained, and the
 load slope of an output table takes the cell derate. The slow and typical
 models give the late arrival at each output. The fast model gives the early
 arrival, so that hold at the chip sees the block's outputs as early as they
-can come. In run r27 the slow model's setup of ``hit_valid`` rose from
-1.315 ns to 1.684 ns and the clock-to-output of ``hit_ready`` from 2.898 ns
-to 3.215 ns at the smallest load. The models' supplies are ``pg_pin``
+can come. In run r27 the slow model's setup of a falling ``hit_valid``
+rose from 1.315 ns to 1.684 ns, and the rising clock-to-output of
+``hit_ready`` at the smallest load from 2.898 ns to 3.215 ns. The models' supplies are ``pg_pin``
 entries on the corner's voltage.
 
 The chip must not derate the block's arcs again. With OpenSTA this is
@@ -295,7 +294,20 @@ Constraints                         ``read_sdc seeder_MODE_CORNER.sdc`` after th
 Layout                              KLayout, top cell ``seeder``, with the SRAM cells inside
 ==================================  ================================================================
 
-In run r27 the views loaded back without a warning. The netlist, SPEF and
-SDC of each mode and corner gave the worst slacks of sign-off, for example
--0.847 ns setup and +0.166 ns hold in the functional mode at the slow corner
-and -0.448 ns hold in the shift mode there.
+The views of run r27 loaded back without a warning or error, and the SPEF
+left no driver with a load unannotated. The 549 drivers without a load
+(unread inputs, unused SRAM outputs and the tree builder's dummy loads) have
+no wire. The worst slacks of the
+netlist, SPEF and SDC views, clock uncertainty included, are given below.
+They equal the figures of the sign-off of run r27 to the picosecond.
+
+=======  ========  =============  ============
+Mode     Corner    Setup (ns)     Hold (ns)
+=======  ========  =============  ============
+func     slow      -0.847         +0.166
+func     typical   +1.705         +0.120
+func     fast      +2.207         +0.028
+shift    slow      +33.310        -0.448
+shift    typical   +35.896        -0.293
+shift    fast      +37.190        -0.263
+=======  ========  =============  ============

@@ -27,14 +27,16 @@ fi
 mkdir -p "$views/logs"
 
 # A session passes only with its PASS line and without any warning or error
-# in its log, which is how an SDC object that matches nothing shows.
+# in its log, which is how an SDC object that matches nothing shows. One
+# that crashes or runs past the time limit fails.
 session() {
     local name=$1
     shift
     local log="$views/logs/check_$name.log"
     rm -f "$log"
-    if ! env VIEWS_DIR="$views" "$@" $openroad_run -log "$log" "$here/check_views.tcl" >"$log.out" 2>&1; then
-        fail "$name: the session failed"
+    if ! env VIEWS_DIR="$views" "$@" timeout "${VIEWS_TIME_LIMIT:-1800}" $openroad_run -log "$log" \
+            "$here/check_views.tcl" >"$log.out" 2>&1; then
+        fail "$name: the session failed, see $log.out"
     elif ! grep -q '^check_views: PASS' "$log"; then
         fail "$name: the session ended without a verdict"
     fi
