@@ -175,7 +175,8 @@ views: gds
 	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/reports
 	@cd $(VIEWS_DIR) && rm -f $(VIEW_FILES)
 	@$(VIEWS_SESSION) VIEWS_STEP=abstract $(OPENROAD) -log $(VIEWS_DIR)/logs/abstract.log flow/views.tcl
-	@$(PYTHON) scripts/abstract_lef.py write $(VIEWS_DIR)/logs/$(NAME)_openroad.lef $(VIEWS_DIR)/$(NAME).lef
+	@$(PYTHON) scripts/abstract_lef.py write $(VIEWS_DIR)/logs/$(NAME)_openroad.lef \
+	  $(VIEWS_DIR)/logs/$(NAME)_pin_loads.txt $(VIEWS_DIR)/$(NAME).lef $(CELL_LEF) $(SRAM_LEFS)
 	@$(VIEWS_SESSION) VIEWS_STEP=spef $(OPENROAD) -log $(VIEWS_DIR)/logs/spef.log flow/views.tcl
 	@for corner in $(VIEWS_CORNERS); do \
 	  for mode in $(MODES); do \

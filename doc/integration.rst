@@ -141,8 +141,9 @@ their arrivals. The tables below give both at the slow and fast corners.
 .. include:: generated/clocks_fast.rst
 
 A chip that balances its tree to the block should aim at the mean of the
-port registers. The timing models carry the earliest and latest arrival over
-all sinks as their minimum and maximum clock tree paths.
+port registers. The minimum and maximum clock tree paths of the timing
+models are OpenSTA's, derated as in section 8.2, and need not equal the sink
+range above.
 
 
 5 Resets, scan and test mode
@@ -217,8 +218,8 @@ File                                  Made                                      
 ====================================  ==================================================  ========================================
 ``seeder.gds``                        the final layout with the kit's cells and the SRAM  nothing
                                       layouts merged (``make gds``), copied
-``seeder.lef``                        OpenROAD's ``write_abstract_lef``, with the         antenna figures of the pins,
-                                      obstructions written again by                       obstructions on cut layers
+``seeder.lef``                        OpenROAD's ``write_abstract_lef``, with the         the block's own wire on each pin's net,
+                                      obstructions and antenna figures written by         obstructions on cut layers
                                       ``scripts/abstract_lef.py``
 ``seeder.v``, ``seeder_pg.v``         ``write_verilog``, without and with supply pins     nothing
 ``seeder_CORNER.spef``                one extraction with the kit flow's rules, with the  separate RC corners, since the rules
@@ -235,11 +236,15 @@ File                                  Made                                      
 ====================================  ==================================================  ========================================
 
 The abstract from OpenROAD stopped each obstruction at the last shape of its
-layer, 12.7 um short of the north edge, and laid it over the pins.
-``scripts/abstract_lef.py`` therefore writes each layer's obstruction as the
-outline less the pin shapes on that layer, and fails where a supply pin
-lies off TopMetal1, a signal pin misses the die edge, any layer is left
-uncovered or any shape is on TopMetal2.
+layer, 12.7 um short of the north edge, laid it over the pins and gave the
+pins no antenna figures. ``scripts/abstract_lef.py`` therefore writes each
+layer's obstruction as the outline less the pin shapes on that layer, and
+gives each pin the gate area of the cell inputs and the diffusion area of
+the drivers and antenna diodes on its net, from the kit's LEFs. In run r27,
+223 input pins carry a gate area and 290 pins a diffusion area. The block's
+own wire between a pin and its cells is not counted. The script fails where
+a supply pin lies off TopMetal1, a signal pin misses the die edge, any layer
+is left uncovered or any shape is on TopMetal2.
 
 8.2 Timing models
 -----------------
@@ -261,10 +266,12 @@ by the slack lost, a clock-to-output table by the arrival gained, and the
 load slope of an output table takes the cell derate. The slow and typical
 models give the late arrival at each output. The fast model gives the early
 arrival, so that hold at the chip sees the block's outputs as early as they
-can come. In run r27 the slow model's setup of a falling ``hit_valid``
-rose from 1.315 ns to 1.684 ns, and the rising clock-to-output of
-``hit_ready`` at the smallest load from 2.898 ns to 3.215 ns. The models' supplies are ``pg_pin``
-entries on the corner's voltage.
+can come. The minimum and maximum clock tree paths move by the change of
+the earliest and latest register arrival. In run r27 the slow model's setup
+of a falling ``hit_valid`` rose from 1.315 ns to 1.684 ns, and the rising
+clock-to-output of ``hit_ready`` at the smallest load from 2.898 ns to
+3.215 ns. The models' supplies are ``pg_pin`` entries on the corner's
+voltage.
 
 The chip must not derate the block's arcs again. With OpenSTA this is
 ``set_timing_derate -cell_delay 1.0`` on the block's instance, early and

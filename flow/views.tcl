@@ -17,10 +17,20 @@ set ::clock_tree_built 1
 
 # ---- Abstract and netlists -----------------------------------------------------
 # OpenROAD's abstract leaves the strip above the last shape of each layer
-# open and lays its obstructions over the pins, so scripts/abstract_lef.py
-# writes the obstructions of seeder.lef again from this one.
+# open, lays its obstructions over the pins and gives the pins no antenna
+# figures. scripts/abstract_lef.py writes seeder.lef again from it, with
+# the gate and diffusion areas of the cell pins on each port's net.
 if {$step eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $views/logs/seeder_openroad.lef
+  set handle [open $views/logs/seeder_pin_loads.txt w]
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+    set pins [lmap iterm [[$bterm getNet] getITerms] {
+      string cat [[[$iterm getInst] getMaster] getName] / [[$iterm getMTerm] getName]
+    }]
+    puts $handle [join [linsert $pins 0 [$bterm getName]] " "]
+  }
+  close $handle
   write_verilog $views/seeder.v
   write_verilog -include_pwr_gnd $views/seeder_pg.v
   exit

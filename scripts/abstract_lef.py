@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# abstract_lef.py  Obstructions and rules of the seeder's abstract LEF
+# abstract_lef.py  Obstructions, antenna areas and rules of the abstract LEF
 # ============================================================================
-"""Usage: $PYTHON_EXE scripts/abstract_lef.py write OPENROAD_LEF LEF
-   or: $PYTHON_EXE scripts/abstract_lef.py check LEF"""
+"""Usage: $PYTHON_EXE scripts/abstract_lef.py write OPENROAD_LEF PIN_LOADS LEF CELL_LEF...
+   or: $PYTHON_EXE scripts/abstract_lef.py check LEF
+   PIN_LOADS holds a line for each port: its name, then MASTER/PIN of each cell pin on its net."""
 
 import re
 import sys
@@ -135,6 +136,66 @@ def check(lef):
     return failures, signals, edges
 
 
+# ---- Antenna figures ---------------------------------------------------------
+# A port carries the gate area of every cell input and the diffusion area of
+# every driver and diode on its net, as the chip's antenna check would count
+# them through the pin. The block's own wire up to those cells is left out.
+def cell_antennas(paths):
+    found = {}
+    for path in paths:
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            fail(f"{path} cannot be read: {error}")
+        for macro in re.finditer(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", text, re.S | re.M):
+            for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", macro.group(2), re.S | re.M):
+                gate = [float(value) for value in re.findall(r"ANTENNAGATEAREA\s+([0-9.]+)", pin.group(2))]
+                diff = [float(value) for value in re.findall(r"ANTENNADIFFAREA\s+([0-9.]+)", pin.group(2))]
+                found[f"{macro.group(1)}/{pin.group(1)}"] = (max(gate, default=0.0), max(diff, default=0.0))
+    if not found:
+        fail(f"no cell pins in {', '.join(paths)}")
+    return found
+
+
+def port_antennas(path, cells):
+    found = {}
+    masters = {name.split("/")[0] for name in cells}
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"{path} cannot be read: {error}")
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        gate = diff = 0.0
+        for pin in words[1:]:
+            if pin.split("/")[0] not in masters:
+                fail(f"{pin} on the net of {words[0]} belongs to no master of the cell LEFs")
+            area = cells.get(pin, (0.0, 0.0))
+            gate += area[0]
+            diff += area[1]
+        found[words[0]] = (gate, diff)
+    return found
+
+
+def with_antennas(text, ports):
+    def pin(match):
+        gate, diff = ports.get(match.group(1), (0.0, 0.0))
+        lines = []
+        if diff > 0:
+            lines.append(f"    ANTENNADIFFAREA {diff:.4f} ;")
+        if gate > 0:
+            lines += ["    ANTENNAMODEL OXIDE1 ;", f"      ANTENNAGATEAREA {gate:.4f} ;"]
+        if not lines:
+            return match.group(0)
+        return re.sub(r"^(\s*USE SIGNAL ;\s*)$", lambda use: use.group(1) + "\n" + "\n".join(lines),
+                      match.group(0), count=1, flags=re.M)
+    return re.sub(r"^  PIN (\S+)\s*$.*?^  END \1\s*$", pin, text, flags=re.S | re.M)
+
+
 # ---- Writing -----------------------------------------------------------------
 def obstruction(lef):
     die = db.Region(db.Box(0, 0, lef["width"], lef["height"]))
@@ -157,34 +218,38 @@ def obstruction(lef):
     return "\n".join(lines)
 
 
-def write(source, target):
+def write(source, loads, target, cell_lefs):
     lef = parse(source)
-    text = lef["text"]
+    text = with_antennas(lef["text"], port_antennas(loads, cell_antennas(cell_lefs)))
     body = re.sub(r"^  OBS\s*$.*?^  END\s*$", lambda _: obstruction(lef), text, count=1, flags=re.S | re.M)
     if body == text:
         body = re.sub(rf"^END {re.escape(lef['name'])}\s*$", lambda match: obstruction(lef) + "\n" + match.group(0),
                       text, count=1, flags=re.M)
-    header = ("# Abstract of the seeder, written by OpenROAD's write_abstract_lef; obstructions\n"
-              "# on Metal1 to TopMetal1 rewritten by scripts/abstract_lef.py to cover the whole\n"
-              "# outline except the pins. The block draws nothing on TopMetal2.\n")
+    header = ("# Abstract of the seeder, written by OpenROAD's write_abstract_lef. The\n"
+              "# obstructions on Metal1 to TopMetal1 cover the whole outline except the pins,\n"
+              "# and each pin carries the antenna areas of the cells on its net, both added\n"
+              "# by scripts/abstract_lef.py. The block draws nothing on TopMetal2.\n")
     with open(target, "w") as handle:
         handle.write(header + body)
 
 
 def main():
-    if len(sys.argv) == 4 and sys.argv[1] == "write":
-        write(sys.argv[2], sys.argv[3])
-        path = sys.argv[3]
+    if len(sys.argv) >= 6 and sys.argv[1] == "write":
+        write(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
+        path = sys.argv[4]
     elif len(sys.argv) == 3 and sys.argv[1] == "check":
         path = sys.argv[2]
     else:
         fail(__doc__.strip())
     lef = parse(path)
     failures, signals, edges = check(lef)
+    gates = sum(1 for pin in lef["pins"].values() if "ANTENNAGATEAREA" in pin["text"])
+    diffs = sum(1 for pin in lef["pins"].values() if "ANTENNADIFFAREA" in pin["text"])
     print(f"{path}: MACRO {lef['name']} {lef['width'] / NM:g} x {lef['height'] / NM:g} um, "
           f"{signals} signal pins ({', '.join(f'{edge} {count}' for edge, count in edges.items())}), "
           f"supply pins {', '.join(name for name in SUPPLIES if name in lef['pins'])}, "
-          f"obstructions on {', '.join(sorted({layer for layer, _ in lef['obstruction']}))}")
+          f"obstructions on {', '.join(sorted({layer for layer, _ in lef['obstruction']}))}, "
+          f"gate areas on {gates} pins, diffusion areas on {diffs}")
     for failure in failures[:40]:
         print(f"ABSTRACT FAIL: {failure}")
     if len(failures) > 40:
