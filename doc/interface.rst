@@ -397,25 +397,6 @@ block's.
 ----------
 
 ``make views`` writes the hand-off views of the final database into
-``final/views`` of the build folder. They are listed below.
-
-==========================  ================================================
-View                        Content
-==========================  ================================================
-``seeder.gds``              layout, with the kit's cells and SRAMs
-``seeder.lef``              abstract, obstructions over every used layer
-``seeder.v``                netlist, and ``seeder_pg.v`` with supply pins
-``seeder_CORNER.lib``       timing model of the functional mode, one corner
-``seeder_CORNER.spef``      extracted parasitics
-``seeder_MODE_CORNER.sdc``  constraints of each mode as read after the tree
-==========================  ================================================
-
-Each timing model is written in a session of its own, with only its
-corner's Liberty loaded, without the port driving cells, derates and
-clock uncertainty. The kit's extraction rules hold one RC model, so the
-three SPEF files are one extraction, whose capacitance unit carries the
-corner's wire scale (1.12 at the slow corner, 1 at the typical and 0.88
-at the fast one). The derated timing report
-(``final/timing``) and the clock trunk report
-(``final/seeder_clock_trunks.txt``) are written by ``make timing-report``
-and ``make check-trunks``.
+``final/views`` of the build folder and loads each one back. The views,
+how each is made and what each leaves out are described in the Seeder
+integration notes, section 8.
