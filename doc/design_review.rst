@@ -10,7 +10,7 @@ concrete cases through it and recomputing its budgets. Every finding was
 shown by a failing case, and the plan was then fixed. The findings are listed
 below with the fix, or the reason why there is none, and the testbench run or
 sign-off run that covers each with its outcome. The testbench outcomes are
-those of the bench check at commit 1e9e5f9, in which all eleven runs pass.
+those of the bench check at commit d0a54a7, in which all twelve runs pass.
 Sections cited are those of the Seeder specification unless the Seeder
 interface is named.
 
