@@ -1417,7 +1417,6 @@ module seeder_tb;
     // HIT_COUNT at 0xFFFF, its low half full, when rst_n is asserted
     task automatic counter_reset();
         int plays;
-        logic [31:0] value;
 
         $display("reset test: rst_n with the low half of HIT_COUNT full");
         reset_all();
