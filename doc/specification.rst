@@ -779,19 +779,30 @@ The maximum transition is 0.9 ns on data nets and 0.4 ns on clock nets.
 
 The clock ports stand on Metal4 at the middle of the south edge. The tree
 builder gives the free ``clk`` registers and each gated clock an H-tree of
-its own, buffered every 250 um, and balances them at the root. Its trunk,
-from the root port to the last buffer before the leaves, carries a
-non-default rule of twice the minimum width and spacing (0.40 um and
-0.42 um), and every clock net is routed on Metal4 and Metal5. Leaves use the
-default width with at most 8 sinks a buffer. The SRAM clock pins are taken
-off the clock net for the tree builder and are then each driven by a buffer
-of their own on the parent net of the leaf that clocks most of the macro's
-read registers, so each macro and its read registers see the same tree
-depth (run r17). The ``link_clk`` tree feeds the two pass-through stages at
-the west and east edges. Clock
-gates (``sg13g2_slgcp_1`` in ``clock_gate``) stop the loader, finder,
-evolution unit and fitter when their phase is idle, and gate the two
-pass-through data stages.
+its own, buffered every 250 um, and balances them at the root. Leaves use
+the default width with at most 8 sinks a buffer. The SRAM clock pins are
+taken off the clock net for the tree builder and are then each driven by a
+buffer of their own on the parent net of the leaf that clocks most of the
+macro's read registers, so each macro and its read registers see the same
+tree depth (run r17). The ``link_clk`` tree feeds the two pass-through
+stages at the west and east edges. Clock gates (``sg13g2_slgcp_1`` in
+``clock_gate``) stop the loader, finder, evolution unit and fitter when
+their phase is idle, and gate the two pass-through data stages.
+
+The trunk of a tree, from the root port to the last buffer before the
+leaves, carries a non-default rule of twice the minimum width and spacing
+(0.40 um and 0.42 um) and is routed on Metal4 and Metal5. The macros block
+Metal1 to Metal4, so a trunk cannot cross a macro upright, and no tree
+buffer drives a load across a macro. A tree cell that the tree builder
+leaves over a macro is moved to the macro corner with the shortest free
+paths to the cells it connects, and a connection that would cross a macro
+gets a buffer at each macro corner on its way around (in run r27 a buffer
+in the gap between link banks 1 and 2 drove 2 mm of wire around link bank 2
+and missed the clock transition limit). A trunk may have wire below Metal4
+only in a connected piece that reaches one of its pins with at most 10 um
+of wire. That allowance is needed because the cells' clock pins are on
+Metal1, and where no via can stand on a pin under a free Metal4 track the
+router reaches it with a short wire on Metal2 or Metal3.
 
 Each domain's reset is asserted asynchronously and released through a
 two-flop reset synchronizer, which ``test_mode`` bypasses. The behavior of

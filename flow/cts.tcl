@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/lib.tcl
+source $::env(FLOW_DIR)/clock_detours.tcl
 
 open_stage 5_3_detail_place
 read_constraints
@@ -203,6 +204,9 @@ foreach net [clock_nets] {
   }
 }
 puts "registers on trunk nets given a buffer: $moved"
+
+# ---- Detours around the macros ----------------------------------------------------------
+route_clocks_around_macros
 
 detailed_placement
 global_connect
