@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Timing repair on the routed block
+# eco.tcl  Timing repair and incremental routing on the routed block
 # ============================================================================
 
 source $::env(FLOW_DIR)/lib.tcl
@@ -9,63 +9,69 @@ set ::clock_tree_built 1
 read_constraints
 
 # ---- Extracted parasitics --------------------------------------------------------------
+# The extractor rewrites every wire in its own order, without the router's
+# min-area patches, and the detailed router then reads the block as 686,649
+# violations (run r27) or stops with DRT-1010 (run r26). Each wire is kept
+# in the net's global wire during extraction and written back after it.
 proc extract_corners {spef} {
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    [odb::dbWire_create $net 1] append [$net getWire]
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  foreach net [[block] getNets] {
+    set copy [$net getGlobalWire]
+    if {$copy eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $copy
+    odb::dbWire_destroy $copy
+  }
   foreach corner $::flow_corners { read_corner_spef $spef $corner }
 }
+
+proc report_corners {stage} {
+  foreach corner $::flow_corners {
+    puts [format "%s %-4s  setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns" $stage $corner \
+      [sta::worst_slack -corner $corner -max] \
+      [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min]]
+  }
+}
+
 extract_corners $out/7_3_eco.routed.spef
 report_stage 7_3_eco_routed extracted
 report_units 7_3_eco_routed
+report_corners 7_3_eco_routed
 
-# ---- Repair ----------------------------------------------------------------------------
-# The cells as routed, so that the unchanged ones can be held in place.
-set routed [dict create]
-foreach inst [[block] getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# ---- Cells and nets as routed ----------------------------------------------------------
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
 }
 
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-remove_buffer_chains
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-# Cells of an unchanged master are locked while the new and resized ones
-# are legalized. The legalizer would otherwise turn every mirrored cell
-# back to its row's orientation and move its pins under the routing.
-set status [dict create]
+set routed_cells [dict create]
 foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed $name]} continue
-  if {[lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} continue
-  dict set status $name [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
+  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-detailed_placement
-dict for {name placement} $status { [[block] findInst $name] setPlacementStatus $placement }
-check_placement -verbose
-
-# ---- Wires ---------------------------------------------------------------------------------
-# The detailed router cannot take the wires of a routed block as they are:
-# with only the touched nets cleared it read 683,788 violations after two
-# iterations (run r27), and before that it stopped on wires at the SRAM
-# and block pins (DRT-1010). Every signal wire is cleared instead, and the
-# block is routed again from its guides. Unchanged cells stay where they
-# were, so their guides still hold, and the incremental global route gives
-# the changed nets new ones.
-set cleared 0
+set routed_nets [dict create]
 foreach net [[block] getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
+  if {[$net isSpecial]} continue
+  dict set routed_nets [$net getName] [net_pins $net]
 }
-puts "eco: wires of $cleared nets cleared"
 
-# The trunk rule is off for the global router, as in the first global route.
+# ---- Incremental global route ----------------------------------------------------------
+# Settings of the first global route. The global router's callbacks are
+# live during repair and crash in addDirtyNet unless it has been started.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ADJUST_UPPER)
+
 set trunk_rule [[block] findNonDefaultRule clock_trunk]
 set trunk_nets {}
 foreach net [clock_nets] {
@@ -74,15 +80,99 @@ foreach net [clock_nets] {
     $net setNonDefaultRule NULL
   }
 }
+global_route -start_incremental
+
+# ---- Repair ----------------------------------------------------------------------------
+# Changed nets are estimated from placement, the others keep the SPEF.
+est::set_parasitics_src placement
+
+# Slew and load come first. After a resize, repair_design cannot build a
+# tree from the marked net's global route (RSZ-0074).
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Sizing touches only the nets of one cell, so it goes before buffering.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+remove_buffer_chains
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# ---- Legalization ----------------------------------------------------------------------
+# Unchanged cells are locked, since the legalizer would otherwise turn
+# every mirrored cell back to its row's orientation under the routing.
+set status [dict create]
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_cells $name]} continue
+  if {[lindex [dict get $routed_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  dict set status $name [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {name placement} $status { [[block] findInst $name] setPlacementStatus $placement }
+check_placement -verbose
+
+# ---- Changed nets ----------------------------------------------------------------------
+set changed_cells [dict create]
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $routed_cells $name] || [dict get $routed_cells $name] ne $now} {
+    dict set changed_cells $name 1
+  }
+}
+set signal_nets 0
+set changed_nets {}
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  incr signal_nets
+  set name [$net getName]
+  set changed [expr {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} { set changed 1 }
+  }
+  if {!$changed} continue
+  lappend changed_nets $net
+}
+
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts [format "eco: %d cells changed, wires of %d of %d signal nets cleared (%.2f%%)" \
+  [dict size $changed_cells] [llength $changed_nets] $signal_nets \
+  [expr {100.0 * [llength $changed_nets] / $signal_nets}]]
+
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $out/reports/7_3_eco.congestion.rpt
 foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
 global_connect
 
-route_details 7_3_eco
+# ---- Detailed routing ------------------------------------------------------------------
+proc route_changes {stage} {
+  detailed_route \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -output_drc $::out/reports/$stage.drc.rpt \
+    -save_guide_updates \
+    -verbose 1
+  set handle [open $::out/reports/$stage.drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  puts "eco: $markers routing violations after detailed routing"
+}
+route_changes 7_3_eco
+
+# ---- Antennas --------------------------------------------------------------------------
+for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) \
+    -allow_congestion
+  route_changes 7_3_eco
+}
+check_antennas -report_file $out/reports/7_3_eco.antenna.rpt
+global_connect
 save_stage 7_3_eco
 
-# ---- Timing after the round ------------------------------------------------------------------
+# ---- Timing after the round ------------------------------------------------------------
 extract_corners $out/7_3_eco.spef
 report_stage 7_3_eco extracted
 report_units 7_3_eco
+report_corners 7_3_eco
