@@ -88,6 +88,10 @@ HOLD_MARGIN       := 0.05
 # Setup margin of the repair on global-route parasitics, for the detours
 # that the detailed router adds to the nets across the link column.
 ROUTE_SETUP_MARGIN := 0.1
+# Hold margin of the shift-mode repair, which works on placement estimates:
+# routing took 0.077 ns from a shift-mode removal check in run r29, and the
+# shift paths have over 30 ns of setup slack to give.
+SHIFT_HOLD_MARGIN := 0.15
 
 # ---- Routing -----------------------------------------------------------------
 ADJUST_METAL2     := 0.65

@@ -14,7 +14,7 @@ read_constraints shift
 estimate_parasitics -placement
 report_worst_slack -min
 
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect
