@@ -106,16 +106,24 @@ route: cts
 	  $(OUT)/7_1_global_route.odb flow/detail_route.tcl $(LIBRARY) -- \
 	  $(OPENROAD) -log $(OUT)/logs/7_2_detail_route.log flow/detail_route.tcl
 
-# ---- ECO round on the routed block -------------------------------------------------
-# Not yet in the chain to the final database: its detailed route on the
-# routed block did not converge in run r27. make final ROUTED=7_3_eco
-# takes its result.
+# ---- ECO rounds on the routed block ------------------------------------------------
+# The functional round repairs slew, load, setup and hold on the extracted
+# routing, and the shift round hold in shift mode. make final ROUTED=7_4_eco_shift
+# takes their result.
+ECO_SETTINGS := FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN RCX_RULES
+
 .PHONY: eco
 eco: route
 	@$(STAMP) $(OUT)/7_3_eco.stamp $(OUT)/7_3_eco.odb \
-	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN RCX_RULES)" \
+	  "$(call settings,$(ECO_SETTINGS))" \
 	  $(OUT)/7_2_detail_route.odb flow/eco.tcl $(LIBRARY) $(SDC) -- \
+	  env ECO_FROM=7_2_detail_route ECO_STAGE=7_3_eco ECO_MODE=flow \
 	  $(OPENROAD) -log $(OUT)/logs/7_3_eco.log flow/eco.tcl
+	@$(STAMP) $(OUT)/7_4_eco_shift.stamp $(OUT)/7_4_eco_shift.odb \
+	  "$(call settings,$(ECO_SETTINGS))" \
+	  $(OUT)/7_3_eco.odb flow/eco.tcl $(LIBRARY) $(SDC) constraints/shift.sdc -- \
+	  env ECO_FROM=7_3_eco ECO_STAGE=7_4_eco_shift ECO_MODE=shift \
+	  $(OPENROAD) -log $(OUT)/logs/7_4_eco_shift.log flow/eco.tcl
 
 # ---- Fill, final database and GDS --------------------------------------------------
 FINAL := $(OUT)/final

@@ -4,30 +4,34 @@
 
 source $::env(FLOW_DIR)/lib.tcl
 
-open_stage_corners 7_2_detail_route
+# A round repairs one mode. The functional round repairs slew, load, setup
+# and hold; the shift round, on the functional round's result, repairs only
+# hold with the shift constraints, which open the reset bypasses.
+set stage $::env(ECO_STAGE)
+set mode  $::env(ECO_MODE)
+open_stage_corners $::env(ECO_FROM)
 set ::clock_tree_built 1
-read_constraints
+read_constraints $mode
 
 # ---- Extracted parasitics --------------------------------------------------------------
 # The extractor rewrites every wire in its own order, without the router's
 # min-area patches, and the detailed router then reads the block as 686,649
-# violations (run r27) or stops with DRT-1010 (run r26). Each wire is kept
-# in the net's global wire during extraction and written back after it.
-proc extract_corners {spef} {
-  foreach net [[block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    [odb::dbWire_create $net 1] append [$net getWire]
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach net [[block] getNets] {
-    set copy [$net getGlobalWire]
-    if {$copy eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    [odb::dbWire_create $net] append $copy
-    odb::dbWire_destroy $copy
-  }
+# violations (run r27) or stops with DRT-1010 (run r26). Copying each wire
+# aside and back lost the pin segment of link_clk and every taper of the
+# trunk rule (run r29). A saved database is therefore extracted in an
+# OpenROAD session of its own, and this session only reads the SPEF.
+proc extract_corners {odb spef} {
+  set script [file rootname $spef].extract.tcl
+  set handle [open $script w]
+  puts $handle "source $::env(FLOW_DIR)/lib.tcl"
+  puts $handle "read_db $odb"
+  puts $handle "kit_cut_resistance"
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $handle "write_spef $spef"
+  close $handle
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+    -log [file rootname $spef].extract.log $script >@ stdout 2>@ stderr
   foreach corner $::flow_corners { read_corner_spef $spef $corner }
 }
 
@@ -40,10 +44,10 @@ proc report_corners {stage} {
   }
 }
 
-extract_corners $out/7_3_eco.routed.spef
-report_stage 7_3_eco_routed extracted
-report_units 7_3_eco_routed
-report_corners 7_3_eco_routed
+extract_corners $out/$::env(ECO_FROM).odb $out/$stage.routed.spef
+report_stage ${stage}_routed extracted
+report_units ${stage}_routed
+report_corners ${stage}_routed
 
 # ---- Cells and nets as routed ----------------------------------------------------------
 proc net_pins {net} {
@@ -88,13 +92,15 @@ est::set_parasitics_src placement
 
 # Slew and load come first. After a resize, repair_design cannot build a
 # tree from the marked net's global route (RSZ-0074).
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+if {$mode ne "shift"} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
-# Sizing touches only the nets of one cell, so it goes before buffering.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-remove_buffer_chains
+  # Sizing touches only the nets of one cell, so it goes before buffering.
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+  remove_buffer_chains
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # ---- Legalization ----------------------------------------------------------------------
@@ -143,7 +149,7 @@ puts [format "eco: %d cells changed, wires of %d of %d signal nets cleared (%.2f
   [expr {100.0 * [llength $changed_nets] / $signal_nets}]]
 
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $out/reports/7_3_eco.congestion.rpt
+  -congestion_report_file $out/reports/$stage.congestion.rpt
 foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
 global_connect
 
@@ -159,20 +165,20 @@ proc route_changes {stage} {
   close $handle
   puts "eco: $markers routing violations after detailed routing"
 }
-route_changes 7_3_eco
+if {[llength $changed_nets]} { route_changes $stage }
 
 # ---- Antennas --------------------------------------------------------------------------
 for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) \
     -allow_congestion
-  route_changes 7_3_eco
+  route_changes $stage
 }
-check_antennas -report_file $out/reports/7_3_eco.antenna.rpt
+check_antennas -report_file $out/reports/$stage.antenna.rpt
 global_connect
-save_stage 7_3_eco
+save_stage $stage
 
 # ---- Timing after the round ------------------------------------------------------------
-extract_corners $out/7_3_eco.spef
-report_stage 7_3_eco extracted
-report_units 7_3_eco
-report_corners 7_3_eco
+extract_corners $out/$stage.odb $out/$stage.spef
+report_stage $stage extracted
+report_units $stage
+report_corners $stage

@@ -64,3 +64,9 @@ r27-clean-signoff,global route with repair,-0.096,-0.685,+0.035,26,,1011296
 r27-clean-signoff,detailed route,-0.847,-11.180,+0.009,0,0,1013021
 r27-clean-signoff,ECO round (stopped),,,,,683788,
 r27-clean-signoff,sign-off (extracted),-0.847,-11.18,-0.448,,0,1013021
+r29-wire-model,global placement,-0.544,-5.121,-0.208,,,850754
+r29-wire-model,detailed placement,-0.608,-11.057,-0.248,,,897678
+r29-wire-model,repair after the tree,-0.034,-0.034,+0.038,,,979355
+r29-wire-model,global route with repair,+0.027,0.000,+0.038,0,,983510
+r29-wire-model,detailed route,+0.302,0.000,+0.140,0,0,983510
+r29-wire-model,sign-off (extracted),+0.302,0.000,-0.028,,0,984890

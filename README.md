@@ -10,7 +10,7 @@ of the kit's SRAM macros and, at `SLOTS` = 3, about 42,000 logic cells.
 
 ![Routed seeder](runs/seeder_routed.png)
 
-The picture is the routed layout of run r27: the bin index and two hit banks along the north
+The picture is the routed layout of run r29: the bin index and two hit banks along the north
 edge, two hit banks along the south edge, the four link banks in a column near the east edge, and
 the pass-through regions at mid-height on the west and east edges.
 
@@ -18,49 +18,56 @@ the pass-through regions at mid-height on the west and east edges.
 
 The table gives each target of the specification against the latest measurement. Sign-off figures
 come from the installed `signoff` command, the others from the project's flow, testbench and own
-checks. Run r27 is one `make signoff` from a clean checkout with the flow of commit ef61eea. The RTL
-is frozen at commit f64a528 (run r25), and a later RTL change needs its reason from a report, a
-review finding or a failing test. The outline is fixed at a die of 2,340 x 1,170 um.
+checks. Run r29 built the block from r27's frozen netlist with the flow of commit 951c55d, in a
+checkout of its own, and its final database was signed off with the scripts, testbench and pending
+list of commits 32f5042 and 8caf955; it is not a `make signoff` from a clean checkout (see
+runs/r29_wire_model_read_registers.rst). Moving the evolution checks out of synthesis (commit d0a54a7)
+changed the synthesized netlist in structure, so a clean run of the current commit starts from a new
+netlist. The outline is fixed at a die of 2,340 x 1,170 um.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | signoff bench, r27, ef61eea |
-| Load of the workload slice | at most 1,024 cycles | 1,024 | signoff bench (`bench_load_cycles`), r27 |
-| Last hit to last seed, workload | at most 6,400 cycles | 5,118 | signoff bench (`bench_slice_cycles`), r27 |
+| Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | signoff bench, r29, 32f5042 |
+| Load of the workload slice | at most 1,024 cycles | 1,024 | signoff bench (`bench_load_cycles`), r29 |
+| Last hit to last seed, workload | at most 6,400 cycles | 5,118 | signoff bench (`bench_slice_cycles`), r29 |
 | Last hit to last seed, worst case (rows 28 to 31 full) | at most 6,400 cycles | 5,945 (load 1,207 cycles) | +test=uneven, commit d9f6554 |
-| Testbench on the synthesized and final netlists | all pass | 24 of 24 | signoff gatesim, r27 |
-| Coverage of RTL lines / branches | 90% / 90% | 97.95% / 98.13% | signoff coverage, r27 |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 18 of 20 | signoff mutants, r27 |
-| Equivalence, netlist to RTL, structure, crossings | pass | pass | signoff logic, r27 |
-| Logic cells, buffers and ties aside | planned about 32,000, at most 64,000 | 42,524 (over the plan, see Seeder specification, section 1) | synthesis, r27 |
-| Placed standard cells, fill aside | at most 64,000 | 61,646 | check-outline, r27 |
-| Starting utilization, netlist entering placement | 52% | 51.9% (55.2% placed, 61.1% routed) | check-floorplan, r27 |
-| Outline | 2:1, long side east-west, fixed at freeze | die 2,340 x 1,170 um, core 2,657,006 um2 | r27 |
-| `clk` setup at 7.30 ns, slow corner, derated, routed | no violation | **-0.847 ns**, 83 endpoints, -11.18 ns in all (typical +1.705, fast +2.207) | signoff slack, r27 |
-| `link_clk` setup, routed | no violation | +1.501 ns | timing-report, r27 |
-| Shift mode setup at 50 ns | no violation | +33.31 ns | signoff slack, r27 |
-| Hold, every corner and mode | no violation | func passes (+0.028 ns fast); **shift -0.448 ns** slow, -0.263 ns fast on one path | signoff slack, r27 |
-| Data transition 0.9 ns, capacitance, fanout 8 | no violation | **172 pins over 0.9 ns** (worst 1.495 ns), **3 SRAM outputs over 64 fF**; fanout passes | signoff electrical, r27 |
-| Clock port skew and register clock transition | 0.5 ns, 150 ps at typical | 0.228 ns, 90.5 ps | signoff clocks, r27 |
-| Clock transition 0.4 ns at every tree pin, every corner and mode | no violation | **0.603 ns** at 4 pins (slow), 0.486 ns at fast | check-clock-slew, r27 |
-| Clock trunks on Metal4 and Metal5 at double width | every segment | rule on all 502 trunks; **194 trunks with segments below Metal4** | check-trunks, r27 |
-| Nothing on TopMetal2 | no shape | none | check-topmetal2, r27 |
-| Scan chains shift | every chain | 10 of 10 | check-scan, r27 |
-| Control outputs known after reset | every output | 4 of 4 | check-reset-x, r27 |
-| Routing, DRC markers of the router | none | 0, routing passes | signoff routing, r27 |
-| Antennas | none | 0 nets | signoff antenna, r27 |
-| Power on the workload | measured | 53.4 mW at the typical corner | signoff power, r27 |
-| Static IR drop | at most 3% per rail | 0.081% (0.98 mV) at the feed points of the assumed chip grid | signoff ir, r27 |
-| DRC (main rules), LVS | clean | DRC 3 of 3 items, LVS 12 of 12 items pass; the kit's extra rules were left out | signoff decks, r27 |
+| Testbench on the synthesized and final netlists | all pass | 24 of 24 | signoff gatesim, r29 |
+| Coverage of RTL lines / branches | 90% / 90% | 97.97% / 98.14% | signoff coverage, r29 |
+| Mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20; survivor 12 open, survivor 95 proved to change no output (Seeder verification plan, section 5) | signoff mutants, r29 |
+| Equivalence, netlist to RTL, structure, crossings | pass | pass | signoff logic, r29 |
+| Logic cells, buffers and ties aside | planned about 32,000, at most 64,000 | 42,524 (over the plan, see Seeder specification, section 1) | synthesis, r27 netlist |
+| Placed standard cells, fill aside | at most 64,000 | 60,550 | check-outline, r29 |
+| Starting utilization, netlist entering placement | 52% | 51.9% (55.0% placed, 60.0% routed) | check-floorplan, r29 |
+| Read register to its SRAM output | at most 60 um | 32.8 um after placement, 45.6 um legalized | check-floorplan, r29 |
+| Outline | 2:1, long side east-west, fixed at freeze | die 2,340 x 1,170 um, core 2,657,006 um2 | signoff goals, r29 |
+| `clk` setup at 7.30 ns, slow corner, derated, routed | no violation | +0.302 ns (typical +1.674, fast +2.178) | signoff slack, r29 |
+| `link_clk` setup, routed | no violation | +1.561 ns | timing-report, r29 |
+| Shift mode setup at 50 ns | no violation | +34.52 ns | signoff slack, r29 |
+| Hold, removal, every corner and mode | no violation | func passes (+0.042 ns fast); **shift-mode removal -0.028 ns** at the fast corner on `link_rst_n` to `u_link_reset.stage1` | signoff slack, r29 |
+| Data transition, capacitance, fanout 8 | no violation | **13 pins over their limit** at the slow corner (worst SRAM `A_DIN[27]` 0.696 ns against its 0.595 ns, `place21336/A` 0.974 ns); capacitance (worst 10.2 fF at an SRAM output) and fanout pass | signoff electrical, r29 |
+| Clock port skew and register clock transition | 0.5 ns, 150 ps at typical | skew 0.183 ns; **263 ps at `raw_out_valid/CLK`**, 2 pins | signoff clocks, r29 |
+| Clock transition 0.4 ns at every tree pin, every corner and mode | no violation | 0.322 ns worst (slow) | check-clock-slew, r29 |
+| Clock trunks on Metal4 and Metal5 at double width | every segment | rule on every trunk; **40 trunks with segments below Metal4** | check-trunks, r29 |
+| Nothing on TopMetal2 | no shape | none | check-topmetal2, r29 |
+| Scan chains shift | every chain | 10 of 10 | check-scan, r29 |
+| Control outputs known after reset | every output | 4 of 4 | check-reset-x, r29 |
+| Routing, DRC markers of the router | none | 0, routing passes | signoff routing, r29 |
+| Antennas | none | 0 nets | signoff antenna, r29 |
+| Power on the workload | measured | 47.7 mW at the typical corner | signoff power, r29 |
+| Static IR drop | at most 3% per rail | 0.061% (0.74 mV) on VDD, 0.044% on VSS, at the feed points of the assumed chip grid | signoff ir, r29 |
+| DRC (main rules), LVS | clean | DRC 3 of 3 items, LVS 12 of 12 items pass; the kit's extra rules were left out | signoff decks, r29 |
+| Hand-off views load back | every view | every view present and loaded back, on r27's final database | `make views`, commit 0c19bd1 |
 
-The design is not signed off. The sign-off of run r27 ends in `SIGNOFF OPEN` (27 checks pass,
-slack and electrical are open): setup misses by 0.847 ns at the slow corner, one shift-mode hold
-path misses, and 172 data pins exceed the transition limit. The project's clock transition and
-clock trunk checks fail. Every miss stands in `signoff/pending` with its cause. The routed ECO round
-(`make eco`) is not yet in the chain to the final database: with only the touched nets cleared its
-detailed route did not converge in run r27, and with every wire cleared it routed clean but its
-antenna round stopped with DRT-0352 (congested guides). The clock tree stage of the current commit no longer
-buffers registers on leaf nets with a dummy load, which run r27 still did; it has not been routed.
+The design is not signed off. The sign-off of run r29 fails on slack, electrical and clocks: one
+shift-mode removal check misses by 0.028 ns, 13 pins exceed their transition limit at the slow
+corner, and two register clock pins of `link_clk` exceed 150 ps at the typical corner. The project's
+clock trunk check fails on 40 trunks. Every miss stands in `signoff/pending` with its cause. Setup,
+hold in the functional mode, the SRAM output loads and the clock transitions of the tree, which
+failed in run r27, pass. The routed ECO rounds (`make eco`, a functional and a shift-mode round) are
+not yet in the chain to the final database: their first trial on r29 lost the pin segment of
+`link_clk` when it copied wires aside during extraction, and the fixed round had not finished its
+trial when this was written. The clock tree of commit 4f36803, which keeps every tree buffer from
+driving across a macro, has not been routed with the whole block.
 
 ## Repository
 
@@ -96,9 +103,10 @@ legality, supply connections, floorplan and scan targets), and the early sign-of
 database. Each stage of the flow can be run alone: `make synth`, `make floorplan`,
 `make global-place`, `make place`, `make cts`, `make route`, `make final`, `make gds`. The route
 target holds the global route with its repair and the detailed route with its antenna rounds.
-`make eco` runs the ECO round on the routed block (`7_3_eco`), which repairs on extracted
-parasitics and routes the touched nets again, and `make final ROUTED=7_3_eco` builds the final
-database from it; the round is not yet in the default chain. Stages are redone only when the
+`make eco` runs the ECO rounds on the routed block: `7_3_eco` repairs slew, load, setup and
+hold on extracted parasitics in the functional mode, and `7_4_eco_shift` repairs hold in shift
+mode. Each routes again only the nets whose cells changed. `make final ROUTED=7_4_eco_shift` builds
+the final database from them; the rounds are not yet in the default chain. Stages are redone only when the
 content of their inputs or their settings change.
 
     make signoff
@@ -106,7 +114,7 @@ content of their inputs or their settings change.
 builds everything to GDS, runs `signoff run signoff/seeder.toml` over both modes and every corner,
 and then the project's own checks on the final database: `check-floorplan`, `check-outline`,
 `check-scan`, `check-reset-x`, `check-clock-slew`, `check-trunks`, `check-topmetal2` and
-`timing-report`. It fails where any one fails, and takes hours. `make views` writes the hand-off
-views (GDS, abstract LEF, Liberty by corner, netlists, SPEF, SDC by mode) into
-`build/seeder/final/views`, and `make power-sources` regenerates the feed points of
+`timing-report`, and last `make views`. It fails where any one fails, and takes hours. `make views`
+writes the hand-off views (GDS, abstract LEF, Liberty by corner, netlists, SPEF, SDC by mode, the
+derated timing and clock-trunk reports) into `build/seeder/final/views` and loads each one back, and `make power-sources` regenerates the feed points of
 `signoff/seeder.power.toml`. `python3 model/gen_cases.py` regenerates the test vectors.
