@@ -823,7 +823,11 @@ Hold is repaired in both modes. The functional constraints hold
 ``test_mode`` low, which shuts the reset bypasses, so a stage after the
 clock tree repairs hold with the shift constraints alone. In run r27, which
 lacked it, ``sc_rst_n`` reached the register port's synchronizer through
-the bypass with -0.448 ns of hold slack at the slow corner.
+the bypass with -0.448 ns of hold slack at the slow corner. The stage works
+on placement estimates with 0.15 ns of margin, since routing took 0.077 ns
+from a shift-mode removal check that it had repaired to 0.05 ns (run r29),
+and the shift paths have over 30 ns of setup slack. The routed ECO has a
+shift-mode round of its own that repairs hold on the extracted routing.
 
 
 14 Sizes and margins
