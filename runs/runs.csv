@@ -70,3 +70,4 @@ r29-wire-model,repair after the tree,-0.034,-0.034,+0.038,,,979355
 r29-wire-model,global route with repair,+0.027,0.000,+0.038,0,,983510
 r29-wire-model,detailed route,+0.302,0.000,+0.140,0,0,983510
 r29-wire-model,sign-off (extracted),+0.302,0.000,-0.028,,0,984890
+r29-wire-model,ECO round (link_clk port segment lost),,,,,0,

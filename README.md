@@ -64,9 +64,9 @@ corner, and two register clock pins of `link_clk` exceed 150 ps at the typical c
 clock trunk check fails on 40 trunks. Every miss stands in `signoff/pending` with its cause. Setup,
 hold in the functional mode, the SRAM output loads and the clock transitions of the tree, which
 failed in run r27, pass. The routed ECO rounds (`make eco`, a functional and a shift-mode round) are
-not yet in the chain to the final database: their first trial on r29 lost the pin segment of
-`link_clk` when it copied wires aside during extraction, and the fixed round had not finished its
-trial when this was written. The clock tree of commit 4f36803, which keeps every tree buffer from
+not yet in the chain to the final database: on r29's route the functional round repaired 27 slew
+and 13 hold misses and rerouted 109 nets (0.18%) to no violation, but its result had lost the
+Metal4 segment at the `link_clk` port (run r29, section 4). The clock tree of commit 4f36803, which keeps every tree buffer from
 driving across a macro, has not been routed with the whole block.
 
 ## Repository
