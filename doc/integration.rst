@@ -13,11 +13,13 @@ specification and the Seeder interface. These notes give what the chip needs
 to place, supply, clock and time the block, and how each hand-off view is
 made and read.
 
-Every figure names the run that made it. Run r27 is the block's latest
-complete run. Its sign-off ended open: setup at the slow corner misses by
-0.847 ns, one shift-mode hold path misses, and 172 data pins exceed the
-transition limit. The views of run r27 carry those misses, and a later run
-replaces them. The tables of sections 2, 3 and 4 are generated from the
+Every figure names the run that made it. The views and the figures of
+these notes come from run r27, whose sign-off ended open: setup at the slow
+corner missed by 0.847 ns, one shift-mode hold path missed, and 172 data
+pins exceeded the transition limit. The later run r29 closed setup
+(+0.302 ns) and left a shift-mode removal check, 13 slew pins and two
+register clock pins open; its views were not built. The block is not
+signed off, and the views are replaced from the run that signs it off. The tables of sections 2, 3 and 4 are generated from the
 final database by ``make integration-tables RUN=rNN``, and each says so in
 its first line.
 
