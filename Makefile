@@ -108,8 +108,9 @@ route: cts
 
 # ---- ECO rounds on the routed block ------------------------------------------------
 # The functional round repairs slew, load, setup and hold on the extracted
-# routing, and the shift round hold in shift mode. make final ROUTED=7_4_eco_shift
-# takes their result.
+# routing, and the shift round hold in shift mode. The final database takes
+# the shift round's result; make final ROUTED=7_2_detail_route takes the
+# detailed route's instead.
 ECO_SETTINGS := FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN RCX_RULES
 
 .PHONY: eco
@@ -131,10 +132,10 @@ SRAM_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 SRAM_GDS  := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 PYTHON    := $(or $(PYTHON_EXE),python3)
 
-ROUTED ?= 7_2_detail_route
+ROUTED ?= 7_4_eco_shift
 export ROUTED
 
-final: route
+final: $(if $(filter 7_1% 7_2%,$(ROUTED)),route,eco)
 	@$(STAMP) $(OUT)/8_final.stamp $(FINAL)/$(NAME).odb \
 	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR FILL_CELLS RCX_RULES ROUTED)" \
 	  $(OUT)/$(ROUTED).odb flow/final.tcl $(LIBRARY) $(SDC) -- \

@@ -165,6 +165,60 @@ foreach net [clock_nets] {
 }
 puts "clock nets split for fanout: $split"
 
+# ---- Leaves that span the die -----------------------------------------------------------------
+# The link_clk register tree has four sinks: the pass-through valid bits at
+# the west and east edges and the reset synchronizer near the middle of the
+# south edge. The tree builder paired an edge register with a middle one on
+# each leaf, so one leaf buffer drove 1.2 mm of wire into a register clock
+# pin (run r29, 263 ps of clock transition at raw_out_valid at the typical
+# corner). A leaf whose farthest register lies more than FAR_LEAF um from
+# its driver is made a trunk: every register on it gets a buffer of its own
+# beside it, so its registers keep one depth, and the long wire takes the
+# trunk rule and drives buffer inputs only. In run r29 only the two
+# link_clk leaves were past 150 um; the farthest clk, fit_clk, find_clk or
+# sc_clk register was 133 um from its leaf buffer.
+set far_leaf 300
+set leaf_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set far_buffers 0
+foreach net [clock_nets] {
+  set driver ""
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $registers]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set farthest 0
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    if {$distance > $farthest} { set farthest $distance }
+  }
+  if {$farthest <= $far_leaf} continue
+  set index 0
+  foreach iterm $registers {
+    set name "[$net getName]_far_$index"
+    set leaf [odb::dbNet_create [block] $name]
+    $leaf setSigType CLOCK
+    set buffer [odb::dbInst_create [block] $leaf_master "clkbuf_$name"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $iterm disconnect
+    $iterm connect $leaf
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    incr index
+    incr far_buffers
+  }
+  puts [format "%-40s farthest register %.0f um: %d registers given a buffer" \
+    [$net getName] $farthest [llength $registers]]
+}
+puts "registers on far leaves given a buffer: $far_buffers"
+
 # ---- Registers on trunk nets ----------------------------------------------------------------
 # The tree builder leaves a few registers on a net that otherwise drives
 # leaf buffers, up to 380 um from its driver (run r25, 159 ps of clock

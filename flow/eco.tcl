@@ -20,6 +20,22 @@ read_constraints $mode
 # aside and back lost the pin segment of link_clk and every taper of the
 # trunk rule (run r29). A saved database is therefore extracted in an
 # OpenROAD session of its own, and this session only reads the SPEF.
+# A net whose wires no longer reach its pins is written with an empty
+# *CONN section; sign-off would then time it as unconnected. Seen to fail on
+# the functional round of run r29, where link_clk (*47797) had lost its port
+# segment.
+proc check_spef_connections {spef} {
+  set empty [exec awk {
+    /^\*D_NET/ { net = $2; pins = 0; conn = 0 }
+    /^\*CONN/  { conn = 1; next }
+    conn && /^\*[PI] / { pins++ }
+    /^\*CAP/   { if (conn && pins == 0) print net; conn = 0 }
+  } $spef]
+  if {$empty ne ""} {
+    error "eco: [llength $empty] nets with no connection in $spef: [lrange $empty 0 9]"
+  }
+}
+
 proc extract_corners {odb spef} {
   set script [file rootname $spef].extract.tcl
   set handle [open $script w]
@@ -32,6 +48,7 @@ proc extract_corners {odb spef} {
   close $handle
   exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
     -log [file rootname $spef].extract.log $script >@ stdout 2>@ stderr
+  check_spef_connections $spef
   foreach corner $::flow_corners { read_corner_spef $spef $corner }
 }
 
@@ -141,6 +158,16 @@ foreach net [[block] getNets] {
   lappend changed_nets $net
 }
 
+# The detailed router, reading the routed block back, turned the Metal4
+# segment from the link_clk port to its first via into a point, with no net
+# cleared, and the extraction then found link_clk with no connection (run
+# r29). Trunk-rule nets that reach a port are therefore routed again as
+# well; they are the clock roots, a few short nets.
+foreach net $trunk_nets {
+  if {[llength [$net getBTerms]] && [lsearch -exact $changed_nets $net] < 0} {
+    lappend changed_nets $net
+  }
+}
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }

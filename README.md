@@ -105,8 +105,10 @@ database. Each stage of the flow can be run alone: `make synth`, `make floorplan
 target holds the global route with its repair and the detailed route with its antenna rounds.
 `make eco` runs the ECO rounds on the routed block: `7_3_eco` repairs slew, load, setup and
 hold on extracted parasitics in the functional mode, and `7_4_eco_shift` repairs hold in shift
-mode. Each routes again only the nets whose cells changed. `make final ROUTED=7_4_eco_shift` builds
-the final database from them; the rounds are not yet in the default chain. Stages are redone only when the
+mode. Each routes again only the nets whose cells changed, and the clock root nets at the ports,
+and fails if its extraction finds a net with no connection. `make final` builds the final database
+from the shift round; `make final ROUTED=7_2_detail_route` builds it from the detailed route
+without the rounds. Stages are redone only when the
 content of their inputs or their settings change.
 
     make signoff
