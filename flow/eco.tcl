@@ -116,7 +116,7 @@ if {$mode ne "shift"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-  remove_buffer_chains
+  buffer_chains
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

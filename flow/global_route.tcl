@@ -46,14 +46,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
-# The incremental route is opened ahead of the timing repair: removing a
-# buffer that repair had inserted with the router closed crashed in
-# GlobalRouter::removeNet (run r30).
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_last_gasp
-remove_buffer_chains
+buffer_chains
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $out/reports/7_1_global_route.congestion.rpt

@@ -494,7 +494,9 @@ proc drives_clock_sink {net} {
 # ---- Buffer chains ---------------------------------------------------------------------
 # Setup repair can string long runs of small buffers on a side path and then
 # fail on it. Runs of four or more are removed, and the caller repairs again.
-proc remove_buffer_chains {{shortest 4}} {
+# With the global router live, removing them crashes in
+# GlobalRouter::removeNet (run r30), so the routed stages only count them.
+proc buffer_chains {{shortest 4}} {
   set members {}
   foreach inst [[block] getInsts] {
     if {![string match rebuffer* [$inst getName]]} continue
@@ -532,6 +534,11 @@ proc remove_buffer_chains {{shortest 4}} {
   }
   set names [lsort -unique $names]
   puts "buffer chains: [llength $names] buffers in runs of $shortest or more"
+  return $names
+}
+
+proc remove_buffer_chains {{shortest 4}} {
+  set names [buffer_chains $shortest]
   if {[llength $names]} {
     remove_buffers {*}$names
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_buffering
