@@ -785,7 +785,13 @@ taken off the clock net for the tree builder and are then each driven by a
 buffer of their own on the parent net of the leaf that clocks most of the
 macro's read registers, so each macro and its read registers see the same
 tree depth (run r17). The ``link_clk`` tree feeds the two pass-through
-stages at the west and east edges. Clock gates (``sg13g2_slgcp_1`` in
+stages at the west and east edges and the reset synchronizer near the
+middle of the south edge. A leaf whose farthest register lies more than
+300 um from its buffer gives each of its registers a buffer of its own,
+so that the long wire drives buffer inputs on the trunk rule. In run r29
+the tree builder put a pass-through valid register and the reset
+synchronizer, 1 mm apart, on one ``link_clk`` leaf, and the register's
+clock transition was 263 ps at the typical corner, against 150 ps. Clock gates (``sg13g2_slgcp_1`` in
 ``clock_gate``) stop the loader, finder, evolution unit and fitter when
 their phase is idle, and gate the two pass-through data stages.
 
