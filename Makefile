@@ -108,9 +108,10 @@ route: cts
 
 # ---- ECO rounds on the routed block ------------------------------------------------
 # The functional round repairs slew, load, setup and hold on the extracted
-# routing, and the shift round hold in shift mode. The final database takes
-# the shift round's result; make final ROUTED=7_2_detail_route takes the
-# detailed route's instead.
+# routing, and the shift round hold in shift mode. make final
+# ROUTED=7_4_eco_shift takes their result. They stay out of the default
+# chain: on run r29's route the functional round left 72 clock nets
+# partly unconnected, and the shift round stopped with DRT-0206 on 42.
 ECO_SETTINGS := FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN RCX_RULES
 
 .PHONY: eco
@@ -132,7 +133,7 @@ SRAM_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 SRAM_GDS  := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 PYTHON    := $(or $(PYTHON_EXE),python3)
 
-ROUTED ?= 7_4_eco_shift
+ROUTED ?= 7_2_detail_route
 export ROUTED
 
 final: $(if $(filter 7_1% 7_2%,$(ROUTED)),route,eco)

@@ -106,9 +106,10 @@ target holds the global route with its repair and the detailed route with its an
 `make eco` runs the ECO rounds on the routed block: `7_3_eco` repairs slew, load, setup and
 hold on extracted parasitics in the functional mode, and `7_4_eco_shift` repairs hold in shift
 mode. Each routes again only the nets whose cells changed, and the clock root nets at the ports,
-and fails if its extraction finds a net with no connection. `make final` builds the final database
-from the shift round; `make final ROUTED=7_2_detail_route` builds it from the detailed route
-without the rounds. Stages are redone only when the
+and fails if its extraction finds a net with no connection. `make final ROUTED=7_4_eco_shift`
+builds the final database from them. The rounds are not in the default chain, since on run r29's
+route the functional round left 72 clock nets partly unconnected and the shift round stopped
+with DRT-0206. Stages are redone only when the
 content of their inputs or their settings change.
 
     make signoff
