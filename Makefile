@@ -110,8 +110,9 @@ route: cts
 # The functional round repairs slew, load, setup and hold on the extracted
 # routing, and the shift round hold in shift mode. make final
 # ROUTED=7_4_eco_shift takes their result. They stay out of the default
-# chain: on run r29's route the functional round left 72 clock nets
-# partly unconnected, and the shift round stopped with DRT-0206 on 42.
+# chain: the shift round stopped with DRT-0206 on 42 clock nets of run
+# r29's route, and the functional round, which routes every trunk again,
+# left 87 trunks with wire below Metal4 there (68 before it).
 ECO_SETTINGS := FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN RCX_RULES
 
 .PHONY: eco

@@ -158,15 +158,13 @@ foreach net [[block] getNets] {
   lappend changed_nets $net
 }
 
-# The detailed router, reading the routed block back, turned the Metal4
-# segment from the link_clk port to its first via into a point, with no net
-# cleared, and the extraction then found link_clk with no connection (run
-# r29). Trunk-rule nets that reach a port are therefore routed again as
-# well; they are the clock roots, a few short nets.
+# The detailed router, reading the routed block back, breaks wires of the
+# trunk rule: with no net cleared it turned the Metal4 segment at the
+# link_clk port into a point, and after a round that rerouted only the
+# clock roots 72 trunk nets had partial parasitics (run r29). Every trunk
+# net is therefore routed again.
 foreach net $trunk_nets {
-  if {[llength [$net getBTerms]] && [lsearch -exact $changed_nets $net] < 0} {
-    lappend changed_nets $net
-  }
+  if {[lsearch -exact $changed_nets $net] < 0} { lappend changed_nets $net }
 }
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
