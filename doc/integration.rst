@@ -21,11 +21,10 @@ data pins exceed their transition limit in both modes, the worst
 corners pass. The project's trunk check finds wire below Metal4 on 90 of the
 368 clock trunk nets. Setup at the slow corner is met by +0.051 ns, and the
 shift-mode removal and register clock slew checks, open in run r29, pass in
-run r32. Every other check passes. Three checks of the sign-off still report
-a failure that is not in the design: the slack and clock checks, because
-their pending rows for those two items had nothing left to cover, and the
-record check, because its setup slack and wire length were recorded from
-run r29. The views are replaced from the run that signs the block off.
+run r32. Every other check passes, and the sign-off command, run on the
+build with the pending list of release 1.0, ends in ``SIGNOFF OPEN`` with
+only the electrical check open. The views are replaced from the run that
+signs the block off.
 
 The tables of sections 2, 3 and 4 are generated from the final database by
 ``make integration-tables RUN=rNN``, and each says so in its first line.

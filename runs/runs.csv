@@ -71,3 +71,13 @@ r29-wire-model,global route with repair,+0.027,0.000,+0.038,0,,983510
 r29-wire-model,detailed route,+0.302,0.000,+0.140,0,0,983510
 r29-wire-model,sign-off (extracted),+0.302,0.000,-0.028,,0,984890
 r29-wire-model,ECO round (link_clk port segment lost),,,,,0,
+r30-new-netlist,global route with repair (crashed in GlobalRouter::removeNet),,,,,,
+r31-far-leaves,global route with repair (crashed in GlobalRouter::removeNet),,,,,,
+r32-release,global placement,-0.563,-4.760,-0.280,,,852327
+r32-release,detailed placement,-0.107,-1.090,-0.238,,,899084
+r32-release,clock tree,-0.332,-9.111,-0.774,,,972562
+r32-release,repair after the tree,+0.027,0.000,+0.032,,,983144
+r32-release,shift-mode hold,,0.000,+0.145,,,997399
+r32-release,global route with repair,-0.029,-0.029,+0.042,0,,1002516
+r32-release,detailed route,,,,0,0,1002516
+r32-release,sign-off (extracted),+0.051,0.000,+0.039,,0,1004035
