@@ -45,8 +45,10 @@ route was reported unchanged there. The first sign-off in that make asked
 for two pending rows to be removed, since the shift-mode removal and the
 register clock transition now pass, and found the figures recorded from
 run r29 moved. Commit d1403e2 narrowed the pending list, and the sign-off
-command ran again on the same build with ``--record``. The run's record is
-runs/r32_release_route.rst.
+command ran again on the same build with ``--record``. The run is
+described in run record r32, "Clean build of the release, far clock leaves". A single
+``make signoff`` from a clean checkout of the release commit itself has
+not been run, so that confirmation is still open.
 
 3 Figures
 =========
@@ -110,19 +112,23 @@ Item                                   Cause
 Data transition, 28 pins               14 long data nets, up to ``_54064_/C1`` at 1.048 ns, and two
                                        SRAM data inputs of link bank 1 at 0.599 and 0.597 ns against
                                        the macro's own 0.595 ns. The nets were sized on global-route
-                                       estimates. The routed ECO round, which repairs them on
-                                       extracted parasitics (28 pins to 8 on r32's route, outside
-                                       the chain), is not in the chain, since it routes every trunk
-                                       again and then leaves more trunks below Metal4 (111).
+                                       estimates. The routed ECO round repairs them on extracted
+                                       parasitics (28 pins to 8 on r32's route, run outside the
+                                       chain), but it routes every trunk again and then leaves 111
+                                       trunks below Metal4, so it is not in the chain.
 Clock trunks, 90 of 368                The detailed router joins load pins of one trunk that sit in
                                        neighboring global-route cells on Metal2 and Metal3. Three
                                        attempts have not closed it (Seeder specification, section 13,
-                                       and runs/r32_release_route.rst, section 5).
+                                       and run record r32, section 5).
 Mutant 12                              Hit bank 3 read enable during writes. The fitter never uses
                                        a written-through word (proved). The finder's case is not
                                        proved (Seeder verification plan, section 5.2).
 Routed ECO rounds                      Out of the default chain. The shift-mode round stopped with
                                        DRT-0206 on run r29's route.
+Clean build at the release commit      Run r32 was built at a7a3952 and 765b9e3 and signed off at
+                                       d1403e2 (section 2); the release commit adds only records and
+                                       documents, and no ``make signoff`` has run from its own clean
+                                       checkout.
 =====================================  ==============================================================
 
 6 Hand-off views

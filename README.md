@@ -14,7 +14,7 @@ The picture is the routed layout of run r32, the build of release 1.0: the bin i
 banks along the north edge, two hit banks along the south edge, the four link banks in a column in
 the east half, and the pass-through regions at mid-height on the west and east edges.
 
-**The block is not signed off.** Release 1.0 (doc/release.rst) ends in `SIGNOFF OPEN`: 28 data pins
+**The block is not signed off.** Release 1.0 (Seeder release 1.0, the release note) ends in `SIGNOFF OPEN`: 28 data pins
 exceed their transition limit at the slow corner, and the project's clock trunk check fails on 90
 of 368 trunks. Both stand in `signoff/pending` with their causes. Every other check of the sign-off
 command and of the project passes.
@@ -24,7 +24,7 @@ command and of the project passes.
 The table gives each target of the specification against run r32. Run r32 built the block from a
 clean checkout of commit a7a3952 through the detailed route, and finished the chain in the same
 checkout at commit 765b9e3, which takes the final database from the detailed route; its sign-off
-with `--record` ran at commit d1403e2 (runs/r32_release_route.rst). Sign-off figures come from the
+with `--record` ran at commit d1403e2 (run record r32, "Clean build of the release, far clock leaves"). Sign-off figures come from the
 installed `signoff` command, the others from the project's flow, testbench and own checks. The
 outline is fixed at a die of 2,340 x 1,170 um.
 
@@ -64,7 +64,7 @@ outline is fixed at a die of 2,340 x 1,170 um.
 The routed ECO rounds (`make eco`) are not in the chain to the final database. Run outside the
 chain on r32's route, the functional round, which routes every trunk net again, took the slew
 misses from 28 pins to 8, but left 111 trunks below Metal4 (90 before). On run r29's route the
-shift-mode round stopped with DRT-0206 (runs/r32_release_route.rst, section 5).
+shift-mode round stopped with DRT-0206 (run record r32, section 5).
 
 ## Repository
 
