@@ -903,7 +903,10 @@ estimate once extracted. The row select of the bank-collision check, for
 one, was estimated at 0.184 pF and extracted at 0.301 pF, so the repair at
 global route had sized its buf_2 driver for too little load. Repair at
 global route keeps a setup margin of 0.1 ns for the detours that the
-detailed router adds.
+detailed router adds, and a slew margin of 30%. With 10%, the 28 pins over
+the slow-corner slew limit of run r32 had been estimated at 0.70 to 0.80 ns
+at global route, under the 0.81 ns that the repair worked to, and read 0.92
+to 1.05 ns extracted, up to 1.33 times the estimate.
 
 14.4 Pass-through across the die
 --------------------------------

@@ -41,7 +41,7 @@ global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_c
 # then setup at the slow corner and hold at the fast one, each followed by
 # an incremental global route of the nets that changed.
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -88,6 +88,9 @@ HOLD_MARGIN       := 0.05
 # Setup margin of the repair on global-route parasitics, for the detours
 # that the detailed router adds to the nets across the link column.
 ROUTE_SETUP_MARGIN := 0.1
+# Slew margin of the same repair, in percent: routed and extracted, the
+# long data nets read up to 1.33 times their global-route slew (run r32).
+ROUTE_SLEW_MARGIN := 30
 # Hold margin of the shift-mode repair, which works on placement estimates:
 # routing took 0.077 ns from a shift-mode removal check in run r29, and the
 # shift paths have over 30 ns of setup slack to give.
