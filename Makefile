@@ -101,9 +101,13 @@ route: cts
 	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ROUTE_CONGESTION_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ROUTE_SLEW_MARGIN CAP_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN)" \
 	  $(OUT)/6_3_shift_hold.odb flow/global_route.tcl $(LIBRARY) $(SDC) -- \
 	  $(OPENROAD) -log $(OUT)/logs/7_1_global_route.log flow/global_route.tcl
+	@$(STAMP) $(OUT)/7_1_trunk_route.stamp $(OUT)/7_1_trunk_route.odb \
+	  "$(call settings,ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS)" \
+	  $(OUT)/7_1_global_route.odb flow/trunk_route.tcl $(LIBRARY) -- \
+	  $(OPENROAD) -log $(OUT)/logs/7_1_trunk_route.log flow/trunk_route.tcl
 	@$(STAMP) $(OUT)/7_2_detail_route.stamp $(OUT)/7_2_detail_route.odb \
-	  "$(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS)" \
-	  $(OUT)/7_1_global_route.odb flow/detail_route.tcl $(LIBRARY) -- \
+	  "$(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS TRUNK_SPACING ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS)" \
+	  $(OUT)/7_1_trunk_route.odb flow/detail_route.tcl $(LIBRARY) -- \
 	  $(OPENROAD) -log $(OUT)/logs/7_2_detail_route.log flow/detail_route.tcl
 
 # ---- ECO rounds on the routed block ------------------------------------------------

@@ -810,6 +810,15 @@ of wire. That allowance is needed because the cells' clock pins are on
 Metal1, and where no via can stand on a pin under a free Metal4 track the
 router reaches it with a short wire on Metal2 or Metal3.
 
+The trunks are routed before the other nets, alone and on Metal4 and Metal5
+only, with stacked vias down to their pins. The detailed route of the other
+nets then holds each trunk as fixed shapes, whose Metal4 and Metal5
+segments are widened by the extra 0.21 um of spacing of the rule, and the
+trunk wires are put back after it. Routed together with the other nets,
+the router had joined load pins of one trunk in neighbouring global-route
+cells on Metal2 and Metal3, which left 90 trunks with wire below Metal4 in
+run r32.
+
 Each domain's reset is asserted asynchronously and released through a
 two-flop reset synchronizer, which ``test_mode`` bypasses. The behavior of
 each reset alone and the minimum lengths are given in the Seeder interface,
