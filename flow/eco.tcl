@@ -158,14 +158,6 @@ foreach net [[block] getNets] {
   lappend changed_nets $net
 }
 
-# The detailed router, reading the routed block back, breaks wires of the
-# trunk rule: with no net cleared it turned the Metal4 segment at the
-# link_clk port into a point, and after a round that rerouted only the
-# clock roots 72 trunk nets had partial parasitics (run r29). Every trunk
-# net is therefore routed again.
-foreach net $trunk_nets {
-  if {[lsearch -exact $changed_nets $net] < 0} { lappend changed_nets $net }
-}
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -177,6 +169,65 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $out/reports/$stage.congestion.rpt
 foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
 global_connect
+
+# ---- Trunks held ---------------------------------------------------------------------
+# The detailed router, reading the routed block back, breaks wires of the
+# trunk rule: with no net cleared it turned the Metal4 segment at the
+# link_clk port into a point, and after a round that rerouted only the
+# clock roots 72 trunk nets had partial parasitics (run r29). Routed again,
+# they came out with more wire below Metal4. Each unchanged trunk is held
+# instead as a special net of the same shapes, as in the detailed route,
+# and its wire is put back after routing. The pin access of the routed
+# block is dropped, since the router crashed writing it back for held
+# nets.
+foreach inst [[block] getInsts] {
+  foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        set patterns [llength [$mpin getPinAccess]]
+        for {set index 0} {$index < $patterns} {incr index} { $mpin clearPinAccess $index }
+      }
+    }
+  }
+}
+set trunk_layers {Metal4 Metal5}
+set grow [expr {round(($::env(TRUNK_SPACING) - [[[ord::get_db_tech] findLayer Metal4] getSpacing] \
+                       / double([[block] getDbUnitsPerMicron])) * [[block] getDbUnitsPerMicron])}]
+set held [dict create]
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set step  [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [odb::dbWirePathShape_shape_get $step]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $step]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        set box [$shape getBox]
+        set layer [$shape getTechLayer]
+        set extra [expr {[$layer getName] in $trunk_layers ? $grow : 0}]
+        odb::dbSBox_create $swire $layer [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
+          [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}] NONE
+      }
+    }
+  }
+  $wire detach
+  dict set held $net $wire
+  $net clearGuides
+  $net setSpecial
+}
+puts "eco: [dict size $held] trunk nets held"
 
 # ---- Detailed routing ------------------------------------------------------------------
 proc route_changes {stage} {
@@ -197,6 +248,12 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr ro
   repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) \
     -allow_congestion
   route_changes $stage
+}
+dict for {net wire} $held {
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} { error "eco: [$net getName] was routed again" }
+  $wire attach $net
 }
 check_antennas -report_file $out/reports/$stage.antenna.rpt
 global_connect
