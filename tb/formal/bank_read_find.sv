@@ -22,7 +22,7 @@ module bank_read_find_check (
     reg first = 1'b1;
 
     always @(posedge clk) first <= 1'b0;
-    always @* if (first) assume (!rst_n);
+    always @* if (first) reset_first: assume (!rst_n);
 
     // ------------------------------------------------------------------
     //  Written-through word in bank 3
@@ -73,7 +73,7 @@ module bank_read_find_check (
     // bank has no write in that cycle (the property) and the tracked word
     // check holds for every address.
     always @* begin
-        if (seeder.u_neighbor_finder.rd_en_2[1]) assume (read_data[37:33] == center_row_2);
+        if (seeder.u_neighbor_finder.rd_en_2[1]) center_data: assume (read_data[37:33] == center_row_2);
     end
 
     // ------------------------------------------------------------------
@@ -209,6 +209,13 @@ module bank_read_find_check (
     wire [2:0] match_down_top = {seeder.u_neighbor_finder.win_flags[6][3], seeder.u_neighbor_finder.win_flags[5][3],
                                  seeder.u_neighbor_finder.win_flags[4][3]};
     wire       match_head     = seeder.u_neighbor_finder.head_flags[0][3];
+    wire [3:0] match_up       = {seeder.u_neighbor_finder.win_flags[10][3], seeder.u_neighbor_finder.win_flags[9][3],
+                                 seeder.u_neighbor_finder.win_flags[8][3], seeder.u_neighbor_finder.win_flags[7][3]};
+    wire [2:0] match_up_top   = {seeder.u_neighbor_finder.win_flags[13][3], seeder.u_neighbor_finder.win_flags[12][3],
+                                 seeder.u_neighbor_finder.win_flags[11][3]};
+    wire       match_up_head  = seeder.u_neighbor_finder.head_flags[1][3];
+    wire [5:0] cand_down      = seeder.u_neighbor_finder.cand_row[0];
+    wire [5:0] cand_up        = seeder.u_neighbor_finder.cand_row[1];
     wire [8:0] fill_bank_0    = bank_fill[8:0];
     wire [8:0] fill_bank_1    = bank_fill[17:9];
     wire [8:0] fill_bank_2    = bank_fill[26:18];
@@ -281,8 +288,10 @@ module bank_read_find_check (
     reg  [4:0] count_0;
     reg  [4:0] count_2;
     reg  [3:0] center_place;
+    reg  [4:0] offset;
     reg        one_hot_ok;
     reg        rows_ok;
+    reg        counted_ok;
 
     always @* begin
         center_count = 5'd0;
@@ -299,9 +308,13 @@ module bank_read_find_check (
                   && one_hot({1'b0, center_read}) && one_hot({1'b0, center_write});
         rows_ok    = 1'b1;
         for (k = 0; k < 14; k = k + 1) begin
-            if ((k + 14 - center_place) % 14 < center_count)
-                rows_ok = rows_ok && {1'b0, center_entry[k]} < up_row;
+            offset = (k[4:0] >= {1'b0, center_place}) ? k[4:0] - {1'b0, center_place}
+                                                      : k[4:0] + 5'd14 - {1'b0, center_place};
+            if (offset < center_count) rows_ok = rows_ok && {1'b0, center_entry[k]} < up_row;
         end
+        counted_ok = 1'b1;
+        for (k = 0; k < 32; k = k + 1)
+            if (count_of[k] != 12'd0) counted_ok = counted_ok && prev_valid && k[4:0] <= prev_row;
     end
 
     // write place is the read place plus the fill
@@ -329,143 +342,149 @@ module bank_read_find_check (
 
     always @* begin
         // property: no finder read meets a loader write of its bank
-        if (fr_en[0] && ld_we) assert (read_row_0 < ld_row && {1'b0, read_row_0} + 6'd4 > {1'b0, ld_row});
-        if (fr_en[1] && ld_we) assert (read_row_1 < ld_row && {1'b0, read_row_1} + 6'd4 > {1'b0, ld_row});
-        if (fr_en[2] && ld_we) assert (read_row_2 < ld_row && {1'b0, read_row_2} + 6'd4 > {1'b0, ld_row});
+        if (fr_en[0] && ld_we) collide_down: assert (read_row_0 < ld_row && {1'b0, read_row_0} + 6'd4 > {1'b0, ld_row});
+        if (fr_en[1] && ld_we) collide_center: assert (read_row_1 < ld_row && {1'b0, read_row_1} + 6'd4 > {1'b0, ld_row});
+        if (fr_en[2] && ld_we) collide_up: assert (read_row_2 < ld_row && {1'b0, read_row_2} + 6'd4 > {1'b0, ld_row});
 
         // property: no use of a written-through word of bank 3
-        if (rd_en_2[0] && role_bank_2[1:0] == 2'd3) assert (!written_q);
-        if (rd_en_2[1] && role_bank_2[3:2] == 2'd3) assert (!written_q);
-        if (rd_en_2[2] && role_bank_2[5:4] == 2'd3) assert (!written_q);
-        if (rd_en_1[0] && role_bank_1[1:0] == 2'd3) assert (!written);
-        if (rd_en_1[1] && role_bank_1[3:2] == 2'd3) assert (!written);
-        if (rd_en_1[2] && role_bank_1[5:4] == 2'd3) assert (!written);
-        if (fr_en != 3'd0) assert (phase == 2'd0);
-        if (rd_en_1 != 3'd0) assert (phase == 2'd0);
-        if (rd_en_2 != 3'd0) assert (phase == 2'd0);
+        if (rd_en_2[0] && role_bank_2[1:0] == 2'd3) through_down: assert (!written_q);
+        if (rd_en_2[1] && role_bank_2[3:2] == 2'd3) through_center: assert (!written_q);
+        if (rd_en_2[2] && role_bank_2[5:4] == 2'd3) through_up: assert (!written_q);
+        if (rd_en_1[0] && role_bank_1[1:0] == 2'd3) written_down: assert (!written);
+        if (rd_en_1[1] && role_bank_1[3:2] == 2'd3) written_center: assert (!written);
+        if (rd_en_1[2] && role_bank_1[5:4] == 2'd3) written_up: assert (!written);
+        if (fr_en != 3'd0) phase_issue: assert (phase == 2'd0);
+        if (rd_en_1 != 3'd0) phase_first: assert (phase == 2'd0);
+        if (rd_en_2 != 3'd0) phase_second: assert (phase == 2'd0);
 
         // reads driven now lie between the floor and the loader's row
-        if (read_next[0]) assert ({1'b0, next_row_0} >= floor && (rows_complete == 6'd32 || {1'b0, next_row_0} < rows_complete));
-        if (read_next[1]) assert ({1'b0, next_row_1} >= floor && (rows_complete == 6'd32 || {1'b0, next_row_1} < rows_complete));
-        if (read_next[2]) assert ({1'b0, next_row_2} >= floor && (rows_complete == 6'd32 || {1'b0, next_row_2} < rows_complete));
-        if (store) assert (rows_complete == {1'b0, head_row} && {1'b0, head_row} < floor + 6'd4);
+        if (read_next[0]) bound_down: assert ({1'b0, next_row_0} >= floor && (rows_complete == 6'd32 || {1'b0, next_row_0} < rows_complete));
+        if (read_next[1]) bound_center: assert ({1'b0, next_row_1} >= floor && (rows_complete == 6'd32 || {1'b0, next_row_1} < rows_complete));
+        if (read_next[2]) bound_up: assert ({1'b0, next_row_2} >= floor && (rows_complete == 6'd32 || {1'b0, next_row_2} < rows_complete));
+        if (store) store_floor: assert (rows_complete == {1'b0, head_row} && {1'b0, head_row} < floor + 6'd4);
 
         // tracked word
         if (track_addr < bank_fill[track_bank*9 +: 9] && !(ld_we && ld_bank == track_bank && ld_addr == track_addr))
-            assert (track_row[1:0] == track_bank && start_of[track_row] <= {4'd0, track_addr}
+            track_range: assert (track_row[1:0] == track_bank && start_of[track_row] <= {4'd0, track_addr}
                     && {4'd0, track_addr} < start_of[track_row] + count_of[track_row]);
 
         // center reads inside their row
-        if (fr_en[1]) assert (start_of[read_row_1] <= {4'd0, fr_addr[15:8]}
+        if (fr_en[1]) center_range: assert (start_of[read_row_1] <= {4'd0, fr_addr[15:8]}
                               && {4'd0, fr_addr[15:8]} < start_of[read_row_1] + count_of[read_row_1]);
 
         // loader input registers and state
-        if (state == 2'd0) assert (!head_valid && !skid_valid && (!in_valid || (taken && in_first)));
-        if (state == 2'd1) assert (!ended && !dir_ptr[8] && load_enable && phase == 2'd0);
-        if (state == 2'd2) assert (!hit_ready && !taken && (!load_enable || slice_loaded));
-        if (state == 2'd3) assert (!head_valid && !skid_valid && !in_valid && !taken && ended && rows_complete == 6'd32);
-        if (taken) assert (load_enable && phase == 2'd0 && in_valid && in_first == (state == 2'd0));
-        if (hit_ready) assert (load_enable && (state == 2'd0 || state == 2'd1));
-        if (head_valid && head_last) assert (!skid_valid && !in_valid);
-        if (skid_valid && skid_last) assert (!in_valid);
-        if (in_valid && in_last) assert (!hit_ready);
+        if (state == 2'd0) state_armed: assert (!head_valid && !skid_valid && (!in_valid || (taken && in_first)));
+        if (state == 2'd1) state_loading: assert (!ended && !dir_ptr[8] && load_enable && phase == 2'd0);
+        if (state == 2'd2) state_closing: assert (!hit_ready && !taken && (!load_enable || slice_loaded));
+        if (state == 2'd3) state_done: assert (!head_valid && !skid_valid && !in_valid && !taken && ended && rows_complete == 6'd32);
+        if (taken) taken_input: assert (load_enable && phase == 2'd0 && in_valid && in_first == (state == 2'd0));
+        if (hit_ready) ready_input: assert (load_enable && (state == 2'd0 || state == 2'd1));
+        if (head_valid && head_last) last_head: assert (!skid_valid && !in_valid);
+        if (skid_valid && skid_last) last_skid: assert (!in_valid);
+        if (in_valid && in_last) last_input: assert (!hit_ready);
         if ((head_valid && head_last) || (skid_valid && skid_last) || (in_valid && in_last && !taken))
-            assert (state == 2'd2);
-        if (ended && !taken) assert (!in_valid && !skid_valid && !head_valid);
-        if (slice_loaded) assert (phase == 2'd0 && !loaded && load_enable && state == 2'd2);
-        assert (rows_complete <= 6'd32);
-        if (rows_complete == 6'd32) assert (dir_ptr[8] && !dir_we && (state == 2'd0 || state == 2'd3) && !ld_we);
-        if (loaded) assert (!load_enable && phase == 2'd0);
-        if (load_enable) assert (phase == 2'd0);
+            last_closing: assert (state == 2'd2);
+        if (ended && !taken) ended_empty: assert (!in_valid && !skid_valid && !head_valid);
+        if (slice_loaded) loaded_closing: assert (phase == 2'd0 && !loaded && load_enable && state == 2'd2);
+        complete_range: assert (rows_complete <= 6'd32);
+        if (rows_complete == 6'd32) complete_done: assert (dir_ptr[8] && !dir_we && (state == 2'd0 || state == 2'd3) && !ld_we);
+        if (loaded) loaded_idle: assert (!load_enable && phase == 2'd0);
+        if (load_enable) enable_phase: assert (phase == 2'd0);
 
         // bin directory
-        assert (dir_ptr <= 9'd256);
-        assert (queue_count <= 2'd2);
-        if (dir_ptr[8]) assert (queue_count == 2'd0 && !cur_open && ended);
-        if (queue_count != 2'd0) assert ({1'b0, key_0} >= dir_ptr && cur_open && key_0 < cur_key);
-        if (queue_count == 2'd2) assert (key_0 < key_1 && key_1 < cur_key);
-        if (queue_count == 2'd0 && cur_open) assert ({1'b0, cur_key} >= dir_ptr);
-        if (!ended && !cur_open) assert (queue_count == 2'd0 && dir_ptr == 9'd0);
-        if (cur_open) assert (prev_valid && cur_key <= prev_key);
+        directory_range: assert (dir_ptr <= 9'd256);
+        pending_range: assert (queue_count <= 2'd2);
+        if (dir_ptr[8]) directory_done: assert (queue_count == 2'd0 && !cur_open && ended);
+        if (queue_count != 2'd0) pending_first: assert ({1'b0, key_0} >= dir_ptr && cur_open && key_0 < cur_key);
+        if (queue_count == 2'd2) pending_second: assert (key_0 < key_1 && key_1 < cur_key);
+        if (queue_count == 2'd0 && cur_open) open_key: assert ({1'b0, cur_key} >= dir_ptr);
+        if (!ended && !cur_open) directory_start: assert (queue_count == 2'd0 && dir_ptr == 9'd0);
+        if (cur_open) open_previous: assert (prev_valid && cur_key <= prev_key);
 
         // loader rows and fill levels
         if (state != 2'd0 && rows_complete != 6'd32) begin
-            assert (head_valid || prev_valid);
-            if (head_valid && prev_valid) assert (rows_complete == {1'b0, (prev_row > head_row) ? prev_row : head_row});
-            if (head_valid && !prev_valid) assert (rows_complete == {1'b0, head_row});
-            if (!head_valid && prev_valid) assert (rows_complete == {1'b0, prev_row});
+            rows_held: assert (head_valid || prev_valid);
+            if (head_valid && prev_valid) rows_both: assert (rows_complete == {1'b0, (prev_row > head_row) ? prev_row : head_row});
+            if (head_valid && !prev_valid) rows_head: assert (rows_complete == {1'b0, head_row});
+            if (!head_valid && prev_valid) rows_previous: assert (rows_complete == {1'b0, prev_row});
         end
-        if (state == 2'd0 && rows_complete != 6'd32) assert (rows_complete == 6'd0 && !prev_valid && active && !entered);
-        if (prev_valid && rows_complete != 6'd32) assert ({1'b0, prev_row} <= rows_complete);
-        for (k = 0; k < 32; k = k + 1)
-            if (count_of[k] != 12'd0) assert (prev_valid && k[4:0] <= prev_row);
-        assert ({3'd0, fill_bank_0} == start_of[32] && {3'd0, fill_bank_1} == start_of[33] && {3'd0, fill_bank_2} == start_of[34] && {3'd0, fill_bank_3} == start_of[35]);
-        assert (fill_bank_0 <= 9'd256 && fill_bank_1 <= 9'd256 && fill_bank_2 <= 9'd256 && fill_bank_3 <= 9'd256);
-        if (ld_we) assert (phase == 2'd0 && prev_valid && ld_row == prev_row && ld_bank == ld_row[1:0]
+        if (state == 2'd0 && rows_complete != 6'd32) rows_armed: assert (rows_complete == 6'd0 && !prev_valid && active && !entered);
+        if (prev_valid && rows_complete != 6'd32) previous_bound: assert ({1'b0, prev_row} <= rows_complete);
+        rows_counted: assert (counted_ok);
+        fill_sum: assert ({3'd0, fill_bank_0} == start_of[32] && {3'd0, fill_bank_1} == start_of[33] && {3'd0, fill_bank_2} == start_of[34] && {3'd0, fill_bank_3} == start_of[35]);
+        fill_range: assert (fill_bank_0 <= 9'd256 && fill_bank_1 <= 9'd256 && fill_bank_2 <= 9'd256 && fill_bank_3 <= 9'd256);
+        if (ld_we) write_previous: assert (phase == 2'd0 && prev_valid && ld_row == prev_row && ld_bank == ld_row[1:0]
                            && {1'b0, ld_addr} + 9'd1 == fill_ld && count_of[ld_row] != 12'd0);
 
         // finder state
-        if (phase != 2'd0) assert (!active && !finder_done && rows_complete == 6'd32 && dir_ptr[8] && !dir_we
+        if (phase != 2'd0) phase_finder: assert (!active && !finder_done && rows_complete == 6'd32 && dir_ptr[8] && !dir_we
                                    && !load_enable && !hit_ready && !taken);
-        if (active && target >= 6'd32) assert (rows_complete == 6'd32);
-        if (active && rows_complete == 6'd32) assert (!load_enable && !hit_ready && !taken);
-        if (finder_done) assert (!active && rows_complete == 6'd32 && !load_enable && !hit_ready && !taken);
-        if (!active) assert (fr_en == 3'd0 && rd_en_1 == 3'd0 && rd_en_2 == 3'd0 && !ovs_busy && left_zero == 3'b111
+        if (active && target >= 6'd32) target_complete: assert (rows_complete == 6'd32);
+        if (active && rows_complete == 6'd32) complete_closed: assert (!load_enable && !hit_ready && !taken);
+        if (finder_done) done_idle: assert (!active && rows_complete == 6'd32 && !load_enable && !hit_ready && !taken);
+        if (!active) idle_reads: assert (fr_en == 3'd0 && rd_en_1 == 3'd0 && rd_en_2 == 3'd0 && !ovs_busy && left_zero == 3'b111
                              && !cur_valid && !snap_fire);
-        if (!active && rows_complete != 6'd32) assert (phase == 2'd0);
-        if (entered) assert (target == up_row + 6'd1 && up_row <= 6'd33);
-        else assert (target == 6'd0 && up_row == 6'd0 && left_zero == 3'b111 && n_p == 9'd0 && n_d == 9'd0
+        if (!active && rows_complete != 6'd32) idle_phase: assert (phase == 2'd0);
+        if (entered) entered_target: assert (target == up_row + 6'd1 && up_row <= 6'd33);
+        else start_slots: assert (target == 6'd0 && up_row == 6'd0 && left_zero == 3'b111 && n_p == 9'd0 && n_d == 9'd0
                      && n_c == 9'd0 && n_u == 9'd0 && base_p == 9'd0 && base_d == 9'd0 && base_c == 9'd0
                      && base_u == 9'd0 && center_total == 11'd0);
-        if (active && entered && rows_complete != 6'd32) assert (up_row < rows_complete);
-        if (entered && up_row == 6'd33) assert (left_zero == 3'b111);
-        assert (target_hot == ((target < 6'd32) ? (32'd1 << target) : 32'd0));
-        if (active && !advanced) assert ({3'd0, count_seen} + {11'd0, bump} == count_of[target] && zero_seen == (count_seen == 9'd0)
+        if (active && entered && rows_complete != 6'd32) up_complete: assert (up_row < rows_complete);
+        if (entered && up_row == 6'd33) finished_streams: assert (left_zero == 3'b111);
+        target_select: assert (target_hot == ((target < 6'd32) ? (32'd1 << target) : 32'd0));
+        if (active && !advanced) target_count: assert ({3'd0, count_seen} + {11'd0, bump} == count_of[target] && zero_seen == (count_seen == 9'd0)
                                          && one_seen == (count_seen == 9'd1));
-        if (active) assert ({3'd0, n_u} == (entered ? count_of[up_row] : 12'd0) && {3'd0, base_u} == (entered ? start_of[up_row] : 12'd0));
-        if (active) assert ({3'd0, n_c} == (has_c ? count_of[row_c] : 12'd0) && {3'd0, base_c} == (has_c ? start_of[row_c] : 12'd0));
-        if (active) assert ({3'd0, n_d} == (has_d ? count_of[row_d] : 12'd0) && {3'd0, base_d} == (has_d ? start_of[row_d] : 12'd0));
-        if (active) assert ({3'd0, n_p} == (has_p ? count_of[row_p] : 12'd0) && {3'd0, base_p} == (has_p ? start_of[row_p] : 12'd0));
+        if (active) slot_up: assert ({3'd0, n_u} == (entered ? count_of[up_row] : 12'd0) && {3'd0, base_u} == (entered ? start_of[up_row] : 12'd0));
+        if (active) slot_center: assert ({3'd0, n_c} == (has_c ? count_of[row_c] : 12'd0) && {3'd0, base_c} == (has_c ? start_of[row_c] : 12'd0));
+        if (active) slot_down: assert ({3'd0, n_d} == (has_d ? count_of[row_d] : 12'd0) && {3'd0, base_d} == (has_d ? start_of[row_d] : 12'd0));
+        if (active) slot_previous: assert ({3'd0, n_p} == (has_p ? count_of[row_p] : 12'd0) && {3'd0, base_p} == (has_p ? start_of[row_p] : 12'd0));
 
         // role streams
-        assert (left_zero[0] == (left_0 == 9'd0) && left_zero[1] == (left_1 == 9'd0) && left_zero[2] == (left_2 == 9'd0));
-        assert (down_one == (left_0 == 9'd1));
-        if (!left_zero[0]) assert (has_d && {3'd0, left_0} <= count_of[row_d] && {4'd0, ptr_0} + {3'd0, left_0} == start_of[row_d] + count_of[row_d]);
-        if (!left_zero[1]) assert (has_c && {3'd0, left_1} <= count_of[row_c] && {4'd0, ptr_1} + {3'd0, left_1} == start_of[row_c] + count_of[row_c]);
-        if (!left_zero[2]) assert (entered && {3'd0, left_2} <= count_of[up_row] && {4'd0, ptr_2} + {3'd0, left_2} == start_of[up_row] + count_of[up_row]);
-        assert (floor == floor_expected);
+        left_flags: assert (left_zero[0] == (left_0 == 9'd0) && left_zero[1] == (left_1 == 9'd0) && left_zero[2] == (left_2 == 9'd0));
+        down_flag: assert (down_one == (left_0 == 9'd1));
+        if (!left_zero[0]) stream_down: assert (has_d && {3'd0, left_0} <= count_of[row_d] && {4'd0, ptr_0} + {3'd0, left_0} == start_of[row_d] + count_of[row_d]);
+        if (!left_zero[1]) stream_center: assert (has_c && {3'd0, left_1} <= count_of[row_c] && {4'd0, ptr_1} + {3'd0, left_1} == start_of[row_c] + count_of[row_c]);
+        if (!left_zero[2]) stream_up: assert (entered && {3'd0, left_2} <= count_of[up_row] && {4'd0, ptr_2} + {3'd0, left_2} == start_of[up_row] + count_of[up_row]);
+        floor_value: assert (floor == floor_expected);
 
         // queues and credits
-        assert (center_write == write_expected[27:14]);
-        assert (one_hot_ok && center_count <= 5'd14 && count_0 <= 5'd14 && count_2 <= 5'd14);
-        assert (credit_0 <= 5'd14 && credit_1 <= 5'd14 && credit_2 <= 5'd14);
-        assert ({2'd0, credit_0} == {2'd0, count_0} + {6'd0, fr_en[0] & !rd_ovs_0[0]} + {6'd0, rd_en_1[0] & !rd_ovs_1[0]} + {6'd0, rd_en_2[0] & !rd_ovs_2[0]});
-        assert ({2'd0, credit_1} == {2'd0, center_count} + {6'd0, fr_en[1]} + {6'd0, rd_en_1[1]} + {6'd0, rd_en_2[1]});
-        assert ({2'd0, credit_2} == {2'd0, count_2} + {6'd0, fr_en[2] & !rd_ovs_0[2]} + {6'd0, rd_en_1[2] & !rd_ovs_1[2]} + {6'd0, rd_en_2[2] & !rd_ovs_2[2]});
-        assert ((rd_ovs_0 & ~fr_en) == 3'd0 && (rd_ovs_1 & ~rd_en_1) == 3'd0 && (rd_ovs_2 & ~rd_en_2) == 3'd0);
-        assert (rd_ovs_0[1] == 1'b0 && rd_ovs_1[1] == 1'b0 && rd_ovs_2[1] == 1'b0);
+        ring_places: assert (center_write == write_expected[27:14]);
+        fill_flags: assert (one_hot_ok && center_count <= 5'd14 && count_0 <= 5'd14 && count_2 <= 5'd14);
+        credit_range: assert (credit_0 <= 5'd14 && credit_1 <= 5'd14 && credit_2 <= 5'd14);
+        credit_down: assert ({2'd0, credit_0} == {2'd0, count_0} + {6'd0, fr_en[0] & !rd_ovs_0[0]} + {6'd0, rd_en_1[0] & !rd_ovs_1[0]} + {6'd0, rd_en_2[0] & !rd_ovs_2[0]});
+        credit_center: assert ({2'd0, credit_1} == {2'd0, center_count} + {6'd0, fr_en[1]} + {6'd0, rd_en_1[1]} + {6'd0, rd_en_2[1]});
+        credit_up: assert ({2'd0, credit_2} == {2'd0, count_2} + {6'd0, fr_en[2] & !rd_ovs_0[2]} + {6'd0, rd_en_1[2] & !rd_ovs_1[2]} + {6'd0, rd_en_2[2] & !rd_ovs_2[2]});
+        over_enable: assert ((rd_ovs_0 & ~fr_en) == 3'd0 && (rd_ovs_1 & ~rd_en_1) == 3'd0 && (rd_ovs_2 & ~rd_en_2) == 3'd0);
+        over_roles: assert (rd_ovs_0[1] == 1'b0 && rd_ovs_1[1] == 1'b0 && rd_ovs_2[1] == 1'b0);
 
         // center rows
-        assert (rows_ok);
-        if (center_count != 5'd0) assert ({1'b0, center_head} < up_row);
-        if (center_count > 5'd1) assert ({1'b0, center_second} < up_row);
-        if (fr_en[1]) assert (has_c && {1'b0, read_row_1} < up_row);
-        if (rd_en_1[1]) assert ({1'b0, center_row_1} < up_row);
-        if (rd_en_2[1]) assert ({1'b0, center_row_2} < up_row);
-        if (cur_valid) assert (entered && {1'b0, cur_row} < up_row);
-        if (cur_valid) assert (cand_none[0] == (cur_row == 5'd0));
-        if (cur_valid && cand_none[0]) assert (match_down == 4'd0 && match_down_top == 3'd0 && !match_head);
+        queue_rows: assert (rows_ok);
+        if (center_count != 5'd0) head_row_bound: assert ({1'b0, center_head} < up_row);
+        if (center_count > 5'd1) second_row_bound: assert ({1'b0, center_second} < up_row);
+        if (fr_en[1]) issue_row: assert (has_c && {1'b0, read_row_1} < up_row);
+        if (rd_en_1[1]) flight_row_first: assert ({1'b0, center_row_1} < up_row);
+        if (rd_en_2[1]) flight_row_second: assert ({1'b0, center_row_2} < up_row);
+        if (cur_valid) current_row: assert (entered && {1'b0, cur_row} < up_row);
+        if (cur_valid) current_none: assert (cand_none[0] == (cur_row == 5'd0));
+        if (cur_valid && cand_none[0]) bottom_match: assert (match_down == 4'd0 && match_down_top == 3'd0 && !match_head);
+        if (cur_valid) candidate_rows: assert (cand_down == {1'b0, cur_row} - 6'd1 && cand_up == {1'b0, cur_row} + 6'd1 && !cand_none[1]);
+
+        // a row 31 center has no up candidate row
+        if (cur_valid && cur_row == 5'd31) top_match: assert (match_up == 4'd0 && match_up_top == 3'd0 && !match_up_head);
 
         // over-slot groups
-        if (ovs_busy) assert (cur_valid && active && !snap_fire);
-        assert (ovs_issued_0 <= ovs_need_0 && ovs_issued_1 <= ovs_need_1);
-        if (ovs_need_0 != 3'd0) assert (ovs_over[0]);
-        if (ovs_busy && ovs_over[0]) assert (!cand_none[0]);
+        if (ovs_busy) over_busy: assert (cur_valid && active && !snap_fire);
+        over_issued: assert (ovs_issued_0 <= ovs_need_0 && ovs_issued_1 <= ovs_need_1);
+        over_need: assert (ovs_need_0 <= 3'd3 && ovs_need_1 <= 3'd3);
+        if (ovs_need_0 != 3'd0) over_down: assert (ovs_over[0]);
+        if (ovs_need_1 != 3'd0) over_up: assert (ovs_over[1]);
+        if (ovs_busy && ovs_over[0]) over_bottom: assert (!cand_none[0]);
+        if (ovs_busy && ovs_over[1]) over_top: assert (cur_row != 5'd31);
 
         // every center ends in exactly one link write
-        if (active) assert ({1'b0, center_total} == {1'b0, links_written} + centers_open);
-        else assert (centers_open == 12'd0);
-        if (active) assert ({1'b0, center_total} == (has_c ? below[up_row] : 12'd0));
+        if (active) links_open: assert ({1'b0, center_total} == {1'b0, links_written} + centers_open);
+        else links_idle: assert (centers_open == 12'd0);
+        if (active) links_total: assert ({1'b0, center_total} == (has_c ? below[up_row] : 12'd0));
     end
 
 endmodule
