@@ -112,11 +112,11 @@ route: cts
 
 # ---- ECO rounds on the routed block ------------------------------------------------
 # The functional round repairs slew, load, setup and hold on the extracted
-# routing, and the shift round hold in shift mode. make final
-# ROUTED=7_4_eco_shift takes their result. They stay out of the default
-# chain: the shift round stopped with DRT-0206 on 42 clock nets of run
-# r29's route, and the functional round, which routes every trunk again,
-# left 87 trunks with wire below Metal4 there (68 before it).
+# routing and is in the chain to the final database. Both rounds hold the
+# trunks as routed. The shift round repairs hold in shift mode and stays
+# out of the chain (make final ROUTED=7_4_eco_shift): it stopped with
+# DRT-0206 on 42 clock nets of run r29's route, when the rounds still
+# routed every trunk again, and has not been run since.
 ECO_SETTINGS := FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS TRUNK_SPACING ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN RCX_RULES
 
 .PHONY: eco
@@ -126,6 +126,9 @@ eco: route
 	  $(OUT)/7_2_detail_route.odb flow/eco.tcl $(LIBRARY) $(SDC) -- \
 	  env ECO_FROM=7_2_detail_route ECO_STAGE=7_3_eco ECO_MODE=flow \
 	  $(OPENROAD) -log $(OUT)/logs/7_3_eco.log flow/eco.tcl
+
+.PHONY: eco-shift
+eco-shift: eco
 	@$(STAMP) $(OUT)/7_4_eco_shift.stamp $(OUT)/7_4_eco_shift.odb \
 	  "$(call settings,$(ECO_SETTINGS))" \
 	  $(OUT)/7_3_eco.odb flow/eco.tcl $(LIBRARY) $(SDC) constraints/shift.sdc -- \
@@ -138,10 +141,10 @@ SRAM_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 SRAM_GDS  := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 PYTHON    := $(or $(PYTHON_EXE),python3)
 
-ROUTED ?= 7_2_detail_route
+ROUTED ?= 7_3_eco
 export ROUTED
 
-final: $(if $(filter 7_1% 7_2%,$(ROUTED)),route,eco)
+final: $(if $(filter 7_1% 7_2%,$(ROUTED)),route,$(if $(filter 7_4%,$(ROUTED)),eco-shift,eco))
 	@$(STAMP) $(OUT)/8_final.stamp $(FINAL)/$(NAME).odb \
 	  "$(call settings,FLOW_CORNER WIRE_CAP_SLOW WIRE_CAP_FAST WIRE_CAP_LAYERS CELL_LIB_DIR FILL_CELLS RCX_RULES ROUTED)" \
 	  $(OUT)/$(ROUTED).odb flow/final.tcl $(LIBRARY) $(SDC) -- \
