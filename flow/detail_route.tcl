@@ -25,13 +25,17 @@ foreach lib [[ord::get_db] getLibs] {
 
 # ---- Trunks held ---------------------------------------------------------------------
 # The router moves and joins routed trunks like any other net. Each trunk
-# is held instead as a special net of the same shapes, which the router
-# keeps as it is. Its Metal4 and Metal5 segments are widened by the extra
-# spacing of the trunk rule, so that other nets keep that spacing from the
-# real wire, which stays aside and is put back after routing.
+# is held instead as a special net of its shapes, which the router keeps
+# as they are, and the real wire stays aside and is put back after routing.
+# The path iterator gives no min-area patches, which reach up to 0.575 um
+# past a via or a segment end along the layer (33 shorts against held
+# trunks in run r35), so every shape above Metal1 is lengthened by 0.6 um
+# each way. Metal4 and Metal5 shapes are widened by the extra spacing of
+# the trunk rule, so that other nets keep that spacing from the real wire.
 set trunk_layers {Metal4 Metal5}
-set grow [expr {round(($::env(TRUNK_SPACING) - [[[ord::get_db_tech] findLayer Metal4] getSpacing] \
-                       / double([[block] getDbUnitsPerMicron])) * [[block] getDbUnitsPerMicron])}]
+set spacing [expr {round(($::env(TRUNK_SPACING) - [[[ord::get_db_tech] findLayer Metal4] getSpacing] \
+                          / double([[block] getDbUnitsPerMicron])) * [[block] getDbUnitsPerMicron])}]
+set patch [expr {round(0.6 * [[block] getDbUnitsPerMicron])}]
 set held [dict create]
 foreach net [[block] getNets] {
   if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
@@ -40,6 +44,7 @@ foreach net [[block] getNets] {
   set paths [odb::dbWirePathItr]
   set path  [odb::dbWirePath]
   set step  [odb::dbWirePathShape]
+  set shapes {}
   $paths begin $wire
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $step]} {
@@ -49,14 +54,28 @@ foreach net [[block] getNets] {
         set via [$shape getTechVia]
         if {$via eq "NULL"} { set via [$shape getVia] }
         odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
+          lappend shapes $layer [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]
+        }
       } else {
         set box [$shape getBox]
-        set layer [$shape getTechLayer]
-        set extra [expr {[$layer getName] in $trunk_layers ? $grow : 0}]
-        odb::dbSBox_create $swire $layer [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
-          [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}] NONE
+        lappend shapes [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
     }
+  }
+  foreach {layer x0 y0 x1 y1} $shapes {
+    set grow [expr {[$layer getName] in $trunk_layers ? $spacing : 0}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set dx [expr {$grow + $patch}]
+      set dy $grow
+    } else {
+      set dx $grow
+      set dy [expr {$grow + $patch}]
+    }
+    odb::dbSBox_create $swire $layer [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}] NONE
   }
   $wire detach
   dict set held $net $wire

@@ -176,8 +176,9 @@ global_connect
 # link_clk port into a point, and after a round that rerouted only the
 # clock roots 72 trunk nets had partial parasitics (run r29). Routed again,
 # they came out with more wire below Metal4. Each unchanged trunk is held
-# instead as a special net of the same shapes, as in the detailed route,
-# and its wire is put back after routing. The pin access of the routed
+# instead as a special net of its shapes, lengthened for the min-area
+# patches and widened for the rule as in the detailed route, and its wire
+# is put back after routing. The pin access of the routed
 # block is dropped, since the router crashed writing it back for held
 # nets.
 foreach inst [[block] getInsts] {
@@ -194,8 +195,9 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set trunk_layers {Metal4 Metal5}
-set grow [expr {round(($::env(TRUNK_SPACING) - [[[ord::get_db_tech] findLayer Metal4] getSpacing] \
-                       / double([[block] getDbUnitsPerMicron])) * [[block] getDbUnitsPerMicron])}]
+set spacing [expr {round(($::env(TRUNK_SPACING) - [[[ord::get_db_tech] findLayer Metal4] getSpacing] \
+                          / double([[block] getDbUnitsPerMicron])) * [[block] getDbUnitsPerMicron])}]
+set patch [expr {round(0.6 * [[block] getDbUnitsPerMicron])}]
 set held [dict create]
 foreach net [[block] getNets] {
   if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
@@ -204,6 +206,7 @@ foreach net [[block] getNets] {
   set paths [odb::dbWirePathItr]
   set path  [odb::dbWirePath]
   set step  [odb::dbWirePathShape]
+  set shapes {}
   $paths begin $wire
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $step]} {
@@ -213,14 +216,28 @@ foreach net [[block] getNets] {
         set via [$shape getTechVia]
         if {$via eq "NULL"} { set via [$shape getVia] }
         odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
+          lappend shapes $layer [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]
+        }
       } else {
         set box [$shape getBox]
-        set layer [$shape getTechLayer]
-        set extra [expr {[$layer getName] in $trunk_layers ? $grow : 0}]
-        odb::dbSBox_create $swire $layer [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
-          [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}] NONE
+        lappend shapes [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
     }
+  }
+  foreach {layer x0 y0 x1 y1} $shapes {
+    set grow [expr {[$layer getName] in $trunk_layers ? $spacing : 0}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set dx [expr {$grow + $patch}]
+      set dy $grow
+    } else {
+      set dx $grow
+      set dy [expr {$grow + $patch}]
+    }
+    odb::dbSBox_create $swire $layer [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}] NONE
   }
   $wire detach
   dict set held $net $wire
