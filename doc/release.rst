@@ -127,8 +127,11 @@ Routed ECO rounds                      Out of the default chain. The shift-mode 
                                        DRT-0206 on run r29's route.
 Clean build at the release commit      Run r32 was built at a7a3952 and 765b9e3 and signed off at
                                        d1403e2 (section 2); the release commit adds only records and
-                                       documents, and no ``make signoff`` has run from its own clean
-                                       checkout.
+                                       documents. Run r33, a ``make signoff`` from a clean checkout
+                                       of af6bd57 at seven threads, equalled r32 in every stage
+                                       stamp and figure up to the global route and in the detailed
+                                       router's first 18 violation counts, and was then stopped, so
+                                       no such run has ended.
 =====================================  ==============================================================
 
 6 Hand-off views

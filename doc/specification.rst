@@ -812,9 +812,11 @@ router reaches it with a short wire on Metal2 or Metal3.
 
 The trunks are routed before the other nets, alone and on Metal4 and Metal5
 only, with stacked vias down to their pins. The detailed route of the other
-nets then holds each trunk as fixed shapes, whose Metal4 and Metal5
-segments are widened by the extra 0.21 um of spacing of the rule, and the
-trunk wires are put back after it. Routed together with the other nets,
+nets and the ECO round then hold each trunk as fixed shapes and put the
+trunk wires back after routing. Each held shape above Metal1 is lengthened
+by 0.6 um each way along its layer, to cover the router's min-area patches
+of up to 0.575 um, and the Metal4 and Metal5 shapes are widened by the
+extra 0.21 um of spacing of the rule. Routed together with the other nets,
 the router had joined load pins of one trunk in neighbouring global-route
 cells on Metal2 and Metal3, which left 90 trunks with wire below Metal4 in
 run r32.
@@ -842,7 +844,9 @@ the bypass with -0.448 ns of hold slack at the slow corner. The stage works
 on placement estimates with 0.15 ns of margin, since routing took 0.077 ns
 from a shift-mode removal check that it had repaired to 0.05 ns (run r29),
 and the shift paths have over 30 ns of setup slack. The routed ECO has a
-shift-mode round of its own that repairs hold on the extracted routing.
+shift-mode round of its own that repairs hold on the extracted routing. It
+is kept out of the chain to the final database, which takes only the
+functional round, and has not run since the rounds hold the trunks.
 
 
 14 Sizes and margins
