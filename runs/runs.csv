@@ -81,3 +81,11 @@ r32-release,shift-mode hold,,0.000,+0.145,,,997399
 r32-release,global route with repair,-0.029,-0.029,+0.042,0,,1002516
 r32-release,detailed route,,,,0,0,1002516
 r32-release,sign-off (extracted),+0.051,0.000,+0.039,,0,1004035
+r34-slew-margin,global route with repair,-0.009,-0.014,+0.042,0,,1004927
+r34-slew-margin,detailed route,,,,0,0,1004927
+r34-slew-margin,sign-off (extracted),-0.276,-1.279,+0.044,,0,1006288
+r35-trunks-first,trunk route,,,,,0,1004927
+r35-trunks-first,detailed route,,,,0,0,1004927
+r35-trunks-first,sign-off (extracted),-0.239,-0.344,+0.037,,150,1006201
+r37-eco-held-trunks,ECO functional round (extracted),-0.055,-0.057,+0.020,,0,
+r37-eco-held-trunks,sign-off (extracted),-0.055,-0.057,+0.036,,0,1006328

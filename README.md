@@ -61,10 +61,25 @@ outline is fixed at a die of 2,340 x 1,170 um.
 | DRC (main rules), LVS | clean | DRC 3 of 3 items, LVS 12 of 12 items pass; the kit's extra rules were left out | r32, signoff decks |
 | Hand-off views load back | every view | 21 of 21 views present and loaded back into OpenROAD or KLayout | r32, `make views` |
 
-The routed ECO rounds (`make eco`) are not in the chain to the final database. Run outside the
-chain on r32's route, the functional round, which routes every trunk net again, took the slew
-misses from 28 pins to 8, but left 111 trunks below Metal4 (90 before). On run r29's route the
-shift-mode round stopped with DRT-0206 (run record r32, section 5).
+## After release 1.0
+
+The flow at the head of the repository differs from release 1.0 in three stages, each aimed at
+an open item of the release. Their runs are described in run record r34, "Slew margin, trunks
+first, ECO in the chain", and their figures are given below.
+
+| Change | Run | Result |
+|---|---|---|
+| Global-route repair works to a slew margin of 30% (commit 0f11807) | r34, clean checkout | no slew pin over its limit at any corner (worst 0.786 ns at the slow corner); setup fell to -0.276 ns on 14 endpoints of the evolution unit, through repair buffer chains on long nets; trunk check 93 of 368 failing |
+| Clock trunks routed first and alone on Metal4 and Metal5, then held while the other nets are routed (commits 396eb29, 371aaaa) | r35, on r34's global route | trunk check passes on all 368 trunks; the held shapes lacked the router's min-area patches, and sign-off found 33 Metal3 shorts and 117 spacing errors between trunks and other nets, which commit 371aaaa covers |
+| ECO functional round in the chain to the final database, holding the trunks (commits a11f24f, 8e9609f) | r37, on r35's route | the round repaired r35's -0.239 ns to +0.010 ns by its own estimate, then moved the nets that met the held trunks' patch shapes, and the sign-off read -0.055 ns on 2 endpoints; routing, LVS, DRC, antenna and slew pass, and the trunk check passes on all 368 trunks |
+
+Run r37 is the best layout so far, but it is not a build of one commit: it takes r35's detailed
+route, which held the trunks without their patches, and the ECO round of commit 371aaaa. Its
+sign-off (`make -o route signoff`) passed 28 checks and failed only slack, with setup at the slow
+corner 0.055 ns short on two endpoints (`u_hit_loader.head_key[6]` to `row_count[145]`). That
+miss is now in `signoff/pending`. The detailed route with the patch shapes held from the start has
+not run, and no `make signoff` has run from a clean checkout of the head. The release stays 1.0,
+from run r32.
 
 ## Repository
 
@@ -99,14 +114,15 @@ They run the lock, design, bench and coverage checks, the mutant check, the flow
 placement with its own checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, floorplan and scan targets), and the early sign-off on the placed
 database. Each stage of the flow can be run alone: `make synth`, `make floorplan`,
-`make global-place`, `make place`, `make cts`, `make route`, `make final`, `make gds`. The route
-target holds the global route with its repair and the detailed route with its antenna rounds.
-`make eco` runs the ECO rounds on the routed block: `7_3_eco` repairs slew, load, setup and
-hold on extracted parasitics in the functional mode, and `7_4_eco_shift` repairs hold in shift
-mode. Each routes again the nets whose cells changed and every trunk net, and fails if its
-extraction finds a net with no connection. `make final ROUTED=7_4_eco_shift` builds the final
-database from them. The rounds are not in the default chain, for the reasons given above. Stages are redone only when the
-content of their inputs or their settings change.
+`make global-place`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds`.
+The route target holds the global route with its repair, the route of the clock trunks alone on
+Metal4 and Metal5, and the detailed route of the other nets with its antenna rounds, which holds the
+trunks as fixed shapes. `make eco` runs the functional ECO round (`7_3_eco`) on the routed block: it
+repairs slew, load, setup and hold on extracted parasitics, routes again the nets whose cells
+changed while it holds the trunks, and fails if its extraction finds a net with no connection. The
+final database takes its result. The shift-mode round (`make eco-shift`, `7_4_eco_shift`) is out of
+the chain and has not run since the rounds hold the trunks. Stages are redone only when the content
+of their inputs or their settings change.
 
     make signoff
 
