@@ -200,11 +200,27 @@ bench, rtl     17 of 17, gatesim 24 of 24, coverage 97.97% / 98.14%, mutants 29 
                30 and 19 of 20, equiv and crossings pass
 =============  ======================================================================
 
-The trunk check on r37's final database, run on its own, passes on all 368
-trunks with one pin stub of 3.76 um. A second ECO round on r37's result
-(outside the chain) changed 2 cells and 4 nets; it had not ended when this
-record was written. The pending list now holds the setup miss, and the
-sign-off command was started again on the same build with that list.
+The trunk check on r37's final database passes on all 368 trunks with one
+pin stub of 3.76 um, and so do the floorplan, outline, scan, reset,
+clock transition and TopMetal2 checks of its ``make signoff``. The pending
+list now holds the setup miss (commit 4c9a1ad), and the sign-off command
+was started again on the same build with that list.
+
+A second functional round on r37's result, outside the chain (stage
+``7_3b_eco``, 02:36 to 02:56 at eight threads), resized one cell, added one
+hold buffer, cleared 4 of 62,030 nets, and routed them from 23 violations
+to none in two iterations. Its own extraction read +0.001 ns of setup at
+the slow corner and +0.064 ns of hold at the fast one. A final database
+built from it (``make -o route -o eco gds ROUTED=7_3b_eco``) passed the
+sign-off's slack and electrical checks alone:
+
+.. code-block:: text
+
+   pass setup/func/slow_1p08V_125C | 0.00069 ns (at least 0), u_hit_loader.head_bank[1]$_DFF_P_/Q to row_count[145]$_DFFE_PN0P_/D
+   PASS  electrical   19 of 19 items passed, 205 s
+   PASS  slack        42 of 42 items passed, 206 s
+
+The other checks were not run on it, and the chain still has one round.
 
 7. Before and after
 ===================

@@ -89,3 +89,4 @@ r35-trunks-first,detailed route,,,,0,0,1004927
 r35-trunks-first,sign-off (extracted),-0.239,-0.344,+0.037,,150,1006201
 r37-eco-held-trunks,ECO functional round (extracted),-0.055,-0.057,+0.020,,0,
 r37-eco-held-trunks,sign-off (extracted),-0.055,-0.057,+0.036,,0,1006328
+r37-second-eco-round,sign-off slack and electrical only (extracted),+0.001,0.000,+0.036,,,
