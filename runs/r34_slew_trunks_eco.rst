@@ -1,5 +1,5 @@
 ==========================================================
-r34 to r36 Slew margin, trunks first, ECO in the chain
+r34 to r37 Slew margin, trunks first, ECO in the chain
 ==========================================================
 
 1. Runs
