@@ -203,8 +203,12 @@ bench, rtl     17 of 17, gatesim 24 of 24, coverage 97.97% / 98.14%, mutants 29 
 The trunk check on r37's final database passes on all 368 trunks with one
 pin stub of 3.76 um, and so do the floorplan, outline, scan, reset,
 clock transition and TopMetal2 checks of its ``make signoff``. The pending
-list now holds the setup miss (commit 4c9a1ad), and the sign-off command
-was started again on the same build with that list.
+list now holds the setup miss (commit 4c9a1ad). The sign-off command, run
+again on the same build from that commit, ends as follows:
+
+.. code-block:: text
+
+   SIGNOFF OPEN seeder (not signed off): 29 passed; open: slack; not applicable: frozen, rebuilt, levels, faults
 
 A second functional round on r37's result, outside the chain (stage
 ``7_3b_eco``, 02:36 to 02:56 at eight threads), resized one cell, added one

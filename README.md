@@ -77,7 +77,8 @@ Run r37 is the best layout so far, but it is not a build of one commit: it takes
 route, which held the trunks without their patches, and the ECO round of commit 371aaaa. Its
 sign-off (`make -o route signoff`) passed 28 checks and failed only slack, with setup at the slow
 corner 0.055 ns short on two endpoints (`u_hit_loader.head_key[6]` to `row_count[145]`). That
-miss is now in `signoff/pending`. A second functional round on r37's result, run outside the
+miss is now in `signoff/pending`, and the sign-off command, run again on r37's build with that
+list, ends in `SIGNOFF OPEN seeder (not signed off): 29 passed; open: slack`. A second functional round on r37's result, run outside the
 chain, brought setup to +0.0007 ns, and the sign-off's slack and electrical checks alone pass on
 it; the other checks were not run there. The detailed route with the patch shapes held from the start has
 not run, and no `make signoff` has run from a clean checkout of the head. The release stays 1.0,
