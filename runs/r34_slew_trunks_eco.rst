@@ -202,7 +202,9 @@ bench, rtl     17 of 17, gatesim 24 of 24, coverage 97.97% / 98.14%, mutants 29 
 
 The trunk check on r37's final database passes on all 368 trunks with one
 pin stub of 3.76 um, and so do the floorplan, outline, scan, reset,
-clock transition and TopMetal2 checks of its ``make signoff``. The pending
+clock transition, TopMetal2 and timing report checks of its ``make
+signoff``. Its ``make views`` had not ended when this record was written,
+so no hand-off view of r37 is given. The pending
 list now holds the setup miss (commit 4c9a1ad). The sign-off command, run
 again on the same build from that commit, ends as follows:
 
