@@ -846,7 +846,10 @@ from a shift-mode removal check that it had repaired to 0.05 ns (run r29),
 and the shift paths have over 30 ns of setup slack. The routed ECO has a
 shift-mode round of its own that repairs hold on the extracted routing. It
 is kept out of the chain to the final database, which takes only the
-functional round, and has not run since the rounds hold the trunks.
+functional round, and has not run since the rounds hold the trunks. The
+functional round times the nets that it changes on placement estimates, so
+it repairs setup to a margin of 0.1 ns. In run r37, without the margin, it
+reached +0.010 ns on the estimate and the routed result read -0.055 ns.
 
 
 14 Sizes and margins

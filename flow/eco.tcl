@@ -113,9 +113,9 @@ if {$mode ne "shift"} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
   # Sizing touches only the nets of one cell, so it goes before buffering.
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
   buffer_chains
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

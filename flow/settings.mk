@@ -95,6 +95,10 @@ ROUTE_SLEW_MARGIN := 30
 # routing took 0.077 ns from a shift-mode removal check in run r29, and the
 # shift paths have over 30 ns of setup slack to give.
 SHIFT_HOLD_MARGIN := 0.15
+# Setup margin of the routed ECO, which estimates the nets that it changes
+# from placement: in run r37 it reached +0.010 ns on that estimate and the
+# routed result read -0.055 ns.
+ECO_SETUP_MARGIN  := 0.1
 
 # ---- Routing -----------------------------------------------------------------
 ADJUST_METAL2     := 0.65
