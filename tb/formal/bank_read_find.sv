@@ -83,7 +83,6 @@ module bank_read_find_check (
     // count and first address of each row in its bank, rows 32 to 35 empty
     wire [11:0] count_of [0:35];
     wire [11:0] start_of [0:35];
-    wire [11:0] below [0:35];
 
     genvar g;
     generate
@@ -92,11 +91,6 @@ module bank_read_find_check (
                 assign count_of[g] = {3'd0, row_count[g*9 +: 9]};
             end else begin : g_empty
                 assign count_of[g] = 12'd0;
-            end
-            if (g == 0) begin : g_none
-                assign below[g] = 12'd0;
-            end else begin : g_sum
-                assign below[g] = below[g-1] + count_of[g-1];
             end
             if (g < 4) begin : g_base
                 assign start_of[g] = 12'd0;
@@ -336,6 +330,15 @@ module bank_read_find_check (
 
     wire       bump           = ld_we && !target[5] && ld_row == target[4:0];
 
+    // Centers counted so far. In the up row's bank the lower rows end at
+    // base_u, and in every other bank at the end of its slot row, so the
+    // total needs no sum over the row table.
+    wire [9:0]  slot_end_u    = {1'b0, base_u} + {1'b0, n_u};
+    wire [9:0]  slot_end_c    = {1'b0, base_c} + {1'b0, n_c};
+    wire [9:0]  slot_end_d    = {1'b0, base_d} + {1'b0, n_d};
+    wire [9:0]  slot_end_p    = {1'b0, base_p} + {1'b0, n_p};
+    wire [11:0] slot_sum      = {3'd0, base_u} + {2'd0, slot_end_c} + {2'd0, slot_end_d} + {2'd0, slot_end_p};
+
     // ------------------------------------------------------------------
     //  Checks
     // ------------------------------------------------------------------
@@ -438,6 +441,7 @@ module bank_read_find_check (
         if (active) slot_center: assert ({3'd0, n_c} == (has_c ? count_of[row_c] : 12'd0) && {3'd0, base_c} == (has_c ? start_of[row_c] : 12'd0));
         if (active) slot_down: assert ({3'd0, n_d} == (has_d ? count_of[row_d] : 12'd0) && {3'd0, base_d} == (has_d ? start_of[row_d] : 12'd0));
         if (active) slot_previous: assert ({3'd0, n_p} == (has_p ? count_of[row_p] : 12'd0) && {3'd0, base_p} == (has_p ? start_of[row_p] : 12'd0));
+        slot_ends: assert (slot_end_u <= 10'd256 && slot_end_c <= 10'd256 && slot_end_d <= 10'd256 && slot_end_p <= 10'd256);
 
         // role streams
         left_flags: assert (left_zero[0] == (left_0 == 9'd0) && left_zero[1] == (left_1 == 9'd0) && left_zero[2] == (left_2 == 9'd0));
@@ -484,7 +488,7 @@ module bank_read_find_check (
         // every center ends in exactly one link write
         if (active) links_open: assert ({1'b0, center_total} == {1'b0, links_written} + centers_open);
         else links_idle: assert (centers_open == 12'd0);
-        if (active) links_total: assert ({1'b0, center_total} == (has_c ? below[up_row] : 12'd0));
+        links_total: assert ({1'b0, center_total} == slot_sum);
     end
 
 endmodule
