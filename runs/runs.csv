@@ -90,3 +90,7 @@ r35-trunks-first,sign-off (extracted),-0.239,-0.344,+0.037,,150,1006201
 r37-eco-held-trunks,ECO functional round (extracted),-0.055,-0.057,+0.020,,0,
 r37-eco-held-trunks,sign-off (extracted),-0.055,-0.057,+0.036,,0,1006328
 r37-second-eco-round,sign-off slack and electrical only (extracted),+0.001,0.000,+0.036,,,
+r38-clean-eco-margin,detailed route,,,,0,0,
+r38-clean-eco-margin,ECO functional round (extracted),+0.108,0.000,+0.033,,0,
+r38-clean-eco-margin,sign-off (extracted),+0.108,0.000,+0.040,,0,1006449
+r38-eco-trial,ECO round with the margin on r35's route (extracted),+0.108,0.000,+0.026,,0,
