@@ -819,7 +819,8 @@ of up to 0.575 um, and the Metal4 and Metal5 shapes are widened by the
 extra 0.21 um of spacing of the rule. Routed together with the other nets,
 the router had joined load pins of one trunk in neighbouring global-route
 cells on Metal2 and Metal3, which left 90 trunks with wire below Metal4 in
-run r32.
+run r32. Routed first and held, all 368 trunks keep to the rule in run r38,
+with one pin stub of 3.76 um below Metal4.
 
 Each domain's reset is asserted asynchronously and released through a
 two-flop reset synchronizer, which ``test_mode`` bypasses. The behavior of
@@ -849,7 +850,9 @@ is kept out of the chain to the final database, which takes only the
 functional round, and has not run since the rounds hold the trunks. The
 functional round times the nets that it changes on placement estimates, so
 it repairs setup to a margin of 0.1 ns. In run r37, without the margin, it
-reached +0.010 ns on the estimate and the routed result read -0.055 ns.
+reached +0.010 ns on the estimate and the routed result read -0.055 ns. In
+run r38, with it, the round reached +0.123 ns on the estimate and +0.108 ns
+routed.
 
 
 14 Sizes and margins
