@@ -6,7 +6,7 @@ Seeder integration notes
 ========
 
 The seeder is one flat hardened block on IHP SG13G2 with top module
-``seeder``. In run r32 it holds 61,859 placed standard cells, fill aside,
+``seeder``. In run r38 it holds 61,976 placed standard cells, fill aside,
 and nine of the kit's SRAM macros. It routes on Metal1 to TopMetal1 and
 leaves TopMetal2 to the chip. Its function, ports and registers are defined
 in the Seeder specification and the Seeder interface. These notes give what
@@ -14,17 +14,12 @@ the chip needs to place, supply, clock and time the block, and how each
 hand-off view is made and read.
 
 Every figure names the run that made it. The views and the figures of
-these notes come from run r32, the build of release 1.0. The block is not
-signed off, because two checks are open in run r32. At the slow corner 28
-data pins exceed their transition limit in both modes, the worst
-(``_54064_/C1``) at 1.048 ns against 0.9 ns, while the typical and fast
-corners pass. The project's trunk check finds wire below Metal4 on 90 of the
-368 clock trunk nets. Setup at the slow corner is met by +0.051 ns, and the
-shift-mode removal and register clock slew checks, open in run r29, pass in
-run r32. Every other check passes, and the sign-off command, run on the
-build with the pending list of release 1.0, ends in ``SIGNOFF OPEN`` with
-only the electrical check open. The views are replaced from the run that
-signs the block off.
+these notes come from run r38, the build of release 1.1, and from run r38b,
+which ran the sign-off, the own checks and the views again on the same
+build with an empty pending list. The block is signed off: the sign-off
+command ends in ``SIGNOFF PASS``, and every own check of the project
+passes. Setup at the slow corner, with the long-life derate, is met by
++0.108 ns.
 
 The tables of sections 2, 3 and 4 are generated from the final database by
 ``make integration-tables RUN=rNN``, and each says so in its first line.
@@ -81,7 +76,7 @@ Strap width                        10.0 um
 Straps                             ``VDD`` and ``VSS`` alternating
 Center to center                   75.6 um (each net every 151.2 um)
 First ``VDD`` center               37.8 um above the block's south die edge
-Feed points (run r32)              240 on ``VDD``, 217 on ``VSS``
+Feed points (run r38)              240 on ``VDD``, 217 on ``VSS``
 =================================  ========================================
 
 The feed points are listed in ``signoff/seeder.power.toml``, which
@@ -104,30 +99,30 @@ technology LEF's minimum width and spacing of TopMetal2 are 2.0 um each.
 3.4 Power and static drop
 -------------------------
 
-The figures below come from the sign-off of run r32, on the testbench's
+The figures below come from the sign-off of run r38b, on the testbench's
 workload run at the typical corner in the functional mode. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 
 ========================  ==========
-Power, run r32            mW
+Power, run r38b           mW
 ========================  ==========
-Total                     48.60
-Internal                  40.35
-Switching                 8.24
+Total                     48.62
+Internal                  40.37
+Switching                 8.23
 Leakage                   0.015
-Clock network             17.50
+Clock network             17.46
 SRAMs                     12.51
 ========================  ==========
 
-The static drop of run r32 is given below, with ideal supplies at the feed
+The static drop of run r38b is given below, with ideal supplies at the feed
 points of section 3.2. The specification's limit is 3% on each rail. The
 chip's own drop down to its TopMetal2 straps adds to these figures.
 
 =======  ======  =====  ===============================
 Rail     Drop    mV     Worst instance
 =======  ======  =====  ===============================
-``VDD``  0.074%  0.885  ``clkbuf_3_3_0_evolve_clk``
-``VSS``  0.055%  0.656  ``clkload264``
+``VDD``  0.093%  1.112  ``wire30363``
+``VSS``  0.052%  0.620  ``clkload264``
 =======  ======  =====  ===============================
 
 
@@ -168,7 +163,7 @@ In operation ``scan_en`` and ``test_mode`` must be held low. For test,
 ``test_mode`` bypasses the reset synchronizers and opens the clock gates,
 and ``scan_en`` shifts every flop at up to 20 MHz on all three clocks (Seeder
 interface, section 9). The block has ten chains, each from ``scan_in[i]`` to
-``scan_out[i]``, and no chain mixes clocks. Their lengths in run r32 are
+``scan_out[i]``, and no chain mixes clocks. Their lengths in run r38 are
 given below, from the flow's chain file.
 
 =========  ============  ========
@@ -190,8 +185,8 @@ the mean clock arrival at the port registers (section 4), not from the clock
 port, so the chip must add that insertion delay to its own clock arrival at
 the block's clock port. For example, the chip has 4.0 ns for a
 ``seed_data`` output, counted back from the next ``clk`` edge as it arrives
-at the block's port registers, which is 1.884 ns after the edge at the
-block's ``clk`` port at the slow corner (run r32).
+at the block's port registers, which is 1.872 ns after the edge at the
+block's ``clk`` port at the slow corner (run r38).
 
 The SDC views write each budget as a plain ``set_input_delay`` or
 ``set_output_delay`` with ``-reference_pin`` on the clock pin of the port
@@ -248,8 +243,8 @@ layer, 12.7 um short of the north edge, laid it over the pins and gave the
 pins no antenna figures. ``scripts/abstract_lef.py`` therefore writes each
 layer's obstruction as the outline less the pin shapes on that layer, and
 gives each pin the gate area of the cell inputs and the diffusion area of
-the drivers and antenna diodes on its net, from the kit's LEFs. In run r32,
-223 input pins carry a gate area and 292 pins a diffusion area. The block's
+the drivers and antenna diodes on its net, from the kit's LEFs. In run r38,
+223 input pins carry a gate area and 293 pins a diffusion area. The block's
 own wire between a pin and its cells is not counted. The script fails where
 a supply pin lies off TopMetal1, a signal pin misses the die edge, any layer
 is left uncovered or any shape is on TopMetal2.
@@ -275,10 +270,10 @@ load slope of an output table takes the cell derate. The slow and typical
 models give the late arrival at each output. The fast model gives the early
 arrival, so that hold at the chip sees the block's outputs as early as they
 can come. The minimum and maximum clock tree paths move by the change of
-the earliest and latest register arrival. In run r32 the slow model's setup
-of a falling ``hit_valid`` rose from 0.706 ns to 1.001 ns, and the rising
-clock-to-output of ``hit_ready`` at the smallest load from 2.972 ns to
-3.296 ns. The models' supplies are ``pg_pin`` entries on the corner's
+the earliest and latest register arrival. In run r38 the slow model's setup
+of a falling ``hit_valid`` rose from 0.654 ns to 0.941 ns, and the rising
+clock-to-output of ``hit_ready`` at the smallest load from 2.842 ns to
+3.152 ns. The models' supplies are ``pg_pin`` entries on the corner's
 voltage.
 
 The chip must not derate the block's arcs again. With OpenSTA this is
@@ -309,20 +304,20 @@ Constraints                         ``read_sdc seeder_MODE_CORNER.sdc`` after th
 Layout                              KLayout, top cell ``seeder``, with the SRAM cells inside
 ==================================  ================================================================
 
-The views of run r32 loaded back without a warning or error, and the SPEF
+The views of runs r38 and r38b loaded back without a warning or error, and the SPEF
 left no driver with a load unannotated. The 536 drivers without a load
 (unread inputs, unused SRAM outputs and the tree builder's dummy loads) have
 no wire. The worst slacks of the netlist, SPEF and SDC views, clock
 uncertainty included, are given below. They equal the figures of the
-sign-off of run r32 to the picosecond.
+sign-off of run r38b to the picosecond.
 
 =======  ========  =============  ============
 Mode     Corner    Setup (ns)     Hold (ns)
 =======  ========  =============  ============
-func     slow      +0.051         +0.115
-func     typical   +1.554         +0.107
-func     fast      +2.096         +0.047
-shift    slow      +35.160        +0.094
-shift    typical   +37.063        +0.094
-shift    fast      +37.917        +0.039
+func     slow      +0.108         +0.119
+func     typical   +1.545         +0.109
+func     fast      +2.093         +0.047
+shift    slow      +35.016        +0.102
+shift    typical   +37.023        +0.098
+shift    fast      +37.908        +0.040
 =======  ========  =============  ============

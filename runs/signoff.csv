@@ -1,16 +1,16 @@
 name,figure,value
 seeder,bench_load_cycles,1024
 seeder,bench_slice_cycles,5118
-seeder,cell_area_um2,1.00403e+06
+seeder,cell_area_um2,1.00645e+06
 seeder,core_area_um2,2.65701e+06
 seeder,die_area_um2,2.7378e+06
 seeder,excepted_endpoints,500
 seeder,exceptions,16
-seeder,hold_slack_ns,0.038512
+seeder,hold_slack_ns,0.039823
 seeder,max_delays_ns,63.537
 seeder,period_ns,7.3
-seeder,power_mw,48.604
-seeder,setup_slack_ns,0.050786
+seeder,power_mw,48.6173
+seeder,setup_slack_ns,0.108254
 seeder,synth_cells,55320
 seeder,timed_endpoints,37236
-seeder,wire_length_um,4.03882e+06
+seeder,wire_length_um,4.05223e+06
