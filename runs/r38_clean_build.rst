@@ -26,6 +26,9 @@ r38b   2e57b8e     10        the same checkout and build folder moved to the
                              command, the own checks and the views ran
 eco-t  50ba349     4         the ECO round alone on run r35's detailed route
                              (the input of run r37), outside the chain
+r38c   2e57b8e     default   the sign-off command alone on r38's build with
+                             ``--record`` (07:07 to 07:34), then with
+                             ``--release`` (07:34 to 07:58)
 =====  ==========  ========  ==================================================
 
 The stages of run r38 took the wall times below.
@@ -180,6 +183,11 @@ and ran the sign-off command, which ends as follows:
 .. code-block:: text
 
    SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its own checks and ``make views`` passed again (``signoff: 0 steps
+failed``, 06:40 to 07:39). Run r38c then renewed ``runs/signoff.csv`` from
+this build with ``--record``, and the run with ``--release`` against the
+new record ended in the same line, ``SIGNOFF PASS seeder: 29 passed``.
 
 The lock check has nothing to compare in a checkout that stands alone, no
 view is listed for the rebuilt check, and the block has no frozen part,
