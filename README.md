@@ -16,7 +16,8 @@ the east half, and the pass-through regions at mid-height on the west and east e
 
 **The block is signed off.** Release 1.1 (Seeder release 1.1, the release note) ends in
 `SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`, and every
-own check of the project and `make views` pass on the same build. The pending list is empty.
+own check of the project and `make views` pass on the same build. `signoff run --release` passes
+on it too (run r38c). The pending list is empty.
 
 ## Targets and measured results
 
