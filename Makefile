@@ -161,7 +161,7 @@ gds: final
 	  sh -c '$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LAYOUT_TECH) \
 	    --output $(FINAL)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
 	    --reference-dir $(FINAL) --map-files $(PLATFORM_DIR)/sg13g2.map && \
-	  GDS_ALLOW_EMPTY='"'"'$(SRAM_KIT_CELLS)'"'"' klayout -zz -rd design_name=$(NAME) -rd in_def=$(FINAL)/$(NAME).def \
+	  GDS_ALLOW_EMPTY='"'"'$(SRAM_KIT_CELLS)'"'"' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FINAL)/$(NAME).def \
 	    -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" \
 	    -rd out_file=$(FINAL)/$(NAME).gds -rd tech_file=$(FINAL)/klayout.lyt \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
@@ -176,6 +176,7 @@ power-sources: floorplan
 # that each timing model and SDC sees only its corner's Liberty. The timing
 # and clock trunk reports are the ones that make timing-report and
 # check-trunks wrote, taken only when they are newer than the database.
+# The views carry the top module's name in either release.
 VIEWS_DIR     ?= $(FINAL)/views
 VIEWS_GDS     ?= $(FINAL)/$(NAME).gds
 VIEWS_REPORTS ?= $(FINAL)
@@ -183,9 +184,9 @@ VIEWS_CORNERS  = slow typical fast
 VIEWS_SESSION  = ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR)
 VIEW_REPORTS   = $(foreach mode,$(MODES),$(foreach corner,slow fast,timing/timing_$(mode)_$(corner).txt)) \
                  $(NAME)_clock_trunks.txt
-VIEW_FILES     = $(NAME).gds $(NAME).lef $(NAME).v $(NAME)_pg.v \
-                 $(foreach corner,$(VIEWS_CORNERS),$(NAME)_$(corner).lib $(NAME)_$(corner).spef \
-                   $(foreach mode,$(MODES),$(NAME)_$(mode)_$(corner).sdc)) \
+VIEW_FILES     = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pg.v \
+                 $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef \
+                   $(foreach mode,$(MODES),$(TOP)_$(mode)_$(corner).sdc)) \
                  $(addprefix reports/,$(notdir $(VIEW_REPORTS)))
 
 .PHONY: power-sources views check-views
@@ -193,8 +194,8 @@ views: gds
 	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/reports
 	@cd $(VIEWS_DIR) && rm -f $(VIEW_FILES)
 	@$(VIEWS_SESSION) VIEWS_STEP=abstract $(OPENROAD) -log $(VIEWS_DIR)/logs/abstract.log flow/views.tcl
-	@$(PYTHON) scripts/abstract_lef.py write $(VIEWS_DIR)/logs/$(NAME)_openroad.lef \
-	  $(VIEWS_DIR)/logs/$(NAME)_pin_loads.txt $(VIEWS_DIR)/$(NAME).lef $(CELL_LEF) $(SRAM_LEFS)
+	@$(PYTHON) scripts/abstract_lef.py write $(VIEWS_DIR)/logs/$(TOP)_openroad.lef \
+	  $(VIEWS_DIR)/logs/$(TOP)_pin_loads.txt $(VIEWS_DIR)/$(TOP).lef $(CELL_LEF) $(SRAM_LEFS)
 	@$(VIEWS_SESSION) VIEWS_STEP=spef $(OPENROAD) -log $(VIEWS_DIR)/logs/spef.log flow/views.tcl
 	@for corner in $(VIEWS_CORNERS); do \
 	  for mode in $(MODES); do \
@@ -204,7 +205,7 @@ views: gds
 	  $(VIEWS_SESSION) VIEWS_STEP=model FLOW_CORNER=$$corner \
 	    $(OPENROAD) -log $(VIEWS_DIR)/logs/model_$$corner.log flow/views.tcl || exit 1; \
 	done
-	@cp $(VIEWS_GDS) $(VIEWS_DIR)/$(NAME).gds
+	@cp $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).gds
 	@for report in $(addprefix $(VIEWS_REPORTS)/,$(VIEW_REPORTS)); do \
 	  test $$report -nt $(FINAL_ODB) || { \
 	    echo "views: $$report is missing or older than $(FINAL_ODB) (make timing-report check-trunks)"; exit 1; }; \
@@ -274,7 +275,7 @@ check-trunks:
 	  $(OPENROAD) -log $(CHECKS)/check_trunks.log scripts/check_clock_trunks.tcl
 
 check-topmetal2:
-	@$(PYTHON) scripts/check_no_topmetal2.py $(FINAL)/$(NAME).gds $(NAME)
+	@$(PYTHON) scripts/check_no_topmetal2.py $(FINAL)/$(NAME).gds $(TOP)
 
 timing-report:
 	@failed=0; \
@@ -288,8 +289,8 @@ timing-report:
 # ---- Sign-off ----------------------------------------------------------------
 # The build to GDS, the sign-off command over both modes and every corner,
 # then the project's own checks and the hand-off views, which take the
-# timing and trunk reports of those checks. Every step runs, and any
-# failure fails.
+# timing and trunk reports of those checks, and release 1.2's ECO with its
+# own sign-off, checks and views. Every step runs, and any failure fails.
 OWN_CHECKS := check-outline check-scan check-reset-x check-clock-slew check-trunks check-topmetal2 timing-report
 
 .PHONY: signoff
@@ -305,7 +306,80 @@ signoff: gds
 	done; \
 	echo "==== views"; \
 	$(MAKE) --no-print-directory views || { failed=$$((failed + 1)); echo "signoff: views failed"; }; \
+	echo "==== release 1.2"; \
+	$(MAKE) --no-print-directory eco1-signoff || { failed=$$((failed + 1)); echo "signoff: eco1-signoff failed"; }; \
 	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
+
+# ---- Release 1.2: drop flag by functional ECO on release 1.1 ---------------------
+# The patches of eco/eco1 apply to a copy of the frozen sources, in which
+# the test cases are written again by the patched model. The copy is
+# synthesized by the frozen script, and eco/eco1/eco.tcl turns release
+# 1.1's final database into the ECO's. The later steps are the flow's own
+# targets, run for the ECO's name with the stages before them held.
+ECO1_NAME    := seeder-eco1
+ECO1_OUT     := $(BUILD)/$(ECO1_NAME)
+ECO1_SOURCE  := $(ECO1_OUT)/source
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_RTL      = $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
+ECO1_MAKE     = $(MAKE) --no-print-directory NAME=$(ECO1_NAME) START_ODB=$(OUT)/4_pdn.odb -o final
+ECO1_SIGNOFF := signoff run signoff/$(ECO1_NAME).toml
+
+.PHONY: eco1-source eco1-synth eco1 eco1-gds eco1-signoff eco1-picture
+
+eco1-source:
+	@rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE)
+	@cp -r rtl model tb tests $(ECO1_SOURCE)/
+	@for patch in $(ECO1_PATCHES); do \
+	  patch --quiet --batch --forward -p1 -d $(ECO1_SOURCE) < $$patch || { echo "eco1-source: $$patch does not apply"; exit 1; }; \
+	done
+	@cd $(ECO1_SOURCE) && python3 model/gen_cases.py --slots $(SLOTS) --out tests/cases > ../gen_cases.log \
+	  || { echo "eco1-source: the patched model wrote no cases"; exit 1; }
+
+eco1-synth: eco1-source
+	@mkdir -p $(ECO1_OUT)/logs
+	@$(STAMP) $(ECO1_OUT)/1_synth.stamp $(ECO1_OUT)/1_synth.v \
+	  "$(call settings,TOP SLOTS ABC_PERIOD_PS ABC_DRIVER ABC_LOAD DONT_USE TIE_HIGH TIE_LOW STDCELL_DIR SRAM_DIR MACROS)" \
+	  $(ECO1_RTL) flow/synth.tcl flow/abc.script -- \
+	  env OUT=$(ECO1_OUT) RTL_FILES="$(ECO1_RTL)" yosys -q -l $(ECO1_OUT)/logs/1_synth.log -c flow/synth.tcl
+	@cat $(ECO1_OUT)/1_synth.cells.txt
+
+ECO1_SETTINGS := $(ECO_SETTINGS) FILL_CELLS
+
+eco1: eco1-synth final
+	@$(STAMP) $(ECO1_OUT)/eco1.stamp $(ECO1_OUT)/final/$(ECO1_NAME).odb \
+	  "$(call settings,$(ECO1_SETTINGS))" \
+	  $(FINAL_ODB) $(OUT)/reports/scan_chains.txt $(OUT)/1_synth.v $(ECO1_OUT)/1_synth.v eco/eco1/eco.tcl eco/eco1/cones.py \
+	  $(LIBRARY) $(SDC) constraints/shift.sdc -- \
+	  env BASE_ODB=$(FINAL_ODB) BASE_CHAINS=$(OUT)/reports/scan_chains.txt ECO_NETLIST=$(ECO1_OUT)/1_synth.v \
+	  OUT=$(ECO1_OUT) NAME=$(ECO1_NAME) \
+	  $(OPENROAD) -log $(ECO1_OUT)/logs/eco1.log eco/eco1/eco.tcl
+
+eco1-gds: eco1
+	@$(ECO1_MAKE) gds
+
+# The ECO's layout with the added cells marked, whole and around the change.
+eco1-picture:
+	@mkdir -p $(ECO1_OUT)/images
+	@ODB=$(ECO1_OUT)/final/$(ECO1_NAME).odb CHANGES=$(ECO1_OUT)/reports/eco1_changes.txt \
+	  PICTURE=$(ECO1_OUT)/images/eco1.png \
+	  $(OPENROAD) -log $(ECO1_OUT)/logs/eco1_picture.log eco/eco1/picture.tcl
+
+# The ECO's sign-off, the project's own checks on its database and its
+# hand-off views. Every step runs, and any failure fails.
+eco1-signoff: eco1-gds
+	@failed=0; \
+	echo "==== signoff run $(ECO1_NAME)"; \
+	$(ECO1_SIGNOFF) || failed=$$((failed + 1)); \
+	echo "==== check-floorplan $(ECO1_NAME)"; \
+	$(ECO1_MAKE) check-floorplan ODB=$(ECO1_OUT)/final/$(ECO1_NAME).odb || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  echo "==== $$check $(ECO1_NAME)"; \
+	  $(ECO1_MAKE) $$check || { failed=$$((failed + 1)); echo "eco1-signoff: $$check failed"; }; \
+	done; \
+	echo "==== views $(ECO1_NAME)"; \
+	$(ECO1_MAKE) -o gds views || { failed=$$((failed + 1)); echo "eco1-signoff: views failed"; }; \
+	echo "eco1-signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
 # ---- Continuous integration --------------------------------------------------
@@ -324,9 +398,10 @@ ci-flow: global-place
 	@echo "ci-flow: passed"
 
 # ---- Floorplan and scan targets ------------------------------------------------
-ODB ?= $(OUT)/5_3_detail_place.odb
+ODB       ?= $(OUT)/5_3_detail_place.odb
+START_ODB ?= $(OUT)/4_pdn.odb
 check-floorplan:
-	@ODB=$(ODB) START_ODB=$(OUT)/4_pdn.odb $(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	@ODB=$(ODB) START_ODB=$(START_ODB) $(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 # ---- Landing checks ----------------------------------------------------------
 # Each step runs even when an earlier one fails, so one landing shows every miss.
@@ -346,13 +421,15 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-bench:
+# Release 1.1's RTL and tests are frozen, so the bench, coverage and
+# mutants run on release 1.2's patched copy.
+ci-bench: eco1-source
 	@mkdir -p $(CI_OUT)
-	$(SIGNOFF) --only lock,design,bench,coverage --out $(CI_OUT)/bench
+	$(ECO1_SIGNOFF) --only lock,design,bench,coverage --out $(CI_OUT)/bench
 
-ci-mutants:
+ci-mutants: eco1-source
 	@mkdir -p $(CI_OUT)
-	$(SIGNOFF) --only mutants --out $(CI_OUT)/mutants
+	$(ECO1_SIGNOFF) --only mutants --out $(CI_OUT)/mutants
 
 ci-early: global-place
 	@mkdir -p $(CI_OUT)

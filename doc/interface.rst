@@ -2,6 +2,10 @@
 Seeder interface
 ==================
 
+This document specifies release 1.1 of the seeder. Release 1.2 changes only
+the registers ``ID`` and ``STATUS``, as given in section 11. Everything else
+holds for both releases.
+
 1 Ports
 =======
 
@@ -129,12 +133,26 @@ design ``sc_ack`` rises four to five ``sc_clk`` cycles after ``sc_req``, and a
 whole access with its return to idle takes about ten. The master must wait
 for ``sc_ack`` and not count cycles.
 
+The ``clk`` cycle in which the ``clk`` side performs an access is its access
+cycle. Let s be the ``sc_clk`` edge at which the block takes the request,
+which for a master that follows the steps above, with both domains out of
+reset, is the first edge at which ``sc_req`` is sampled high. The access
+cycle begins at the second ``clk`` edge after s (counting only edges
+strictly after s) and ends at the third. A read returns every register's
+value as left by the edge that begins the access cycle, so it sees each
+change made at that edge or earlier and none made later. A write takes
+effect at the edge that ends the access cycle.
+The clocks are asynchronous, so in silicon the request's synchronizer may
+miss the first ``clk`` edge after s, and the access cycle then comes one
+``clk`` cycle later.
+
 
 6 Registers
 ===========
 
 The registers are 32 bits wide and live in the ``clk`` domain. ``sc_addr``
-is the register index. The register map is given below. Unused bits of a
+is the register index. The register map of release 1.1 is given below.
+Section 11.1 gives the two rows that release 1.2 changes. Unused bits of a
 register read 0.
 
 =====  ===============  ======  ============  =======  ===================================================
@@ -179,7 +197,8 @@ minimum length) sampled when its first hit is accepted. A register read
 returns the written value at once, while a slice already begun keeps its
 sampled values.
 
-``STATUS`` has the following fields:
+``STATUS`` has the following fields in release 1.1. Release 1.2 changes
+bit 2 (section 11.1).
 
 =====  ==============================================================================
 Bits   Content
@@ -400,3 +419,117 @@ block's.
 ``final/views`` of the build folder and loads each one back. The views,
 how each is made and what each leaves out are described in the Seeder
 integration notes, section 8.
+
+
+11 Release 1.2
+==============
+
+11.1 Registers
+--------------
+
+Release 1.2 gives the block a new identifier and one more status bit,
+``DROPPED``, which tells whether a finished slice dropped a hit. The rows of
+the register map of section 6 that it changes are given below.
+
+=====  ===============  ======  ============  =======  ===================================================
+Index  Name             Access  Reset         Bits     Content
+=====  ===============  ======  ============  =======  ===================================================
+0x00   ``ID``           RO      0x5EED0101    31:0     block identifier
+0x05   ``STATUS``       RO      0             4:0      phase, drop flag, slice in progress, bin data valid
+=====  ===============  ======  ============  =======  ===================================================
+
+In release 1.2 ``STATUS`` has the following fields. Only bit 2 differs from
+release 1.1.
+
+=====  ==============================================================================
+Bits   Content
+=====  ==============================================================================
+1:0    phase of slice control: 0 load, 1 evolve, 2 sweep, 3 fit
+2      ``DROPPED``: 1 when the slice last counted in ``SLICE_COUNT`` dropped at least
+       one hit, 0 when it dropped none or when no slice has been counted since
+       ``rst_n``
+3      1 while a slice is between the acceptance of its first hit and its finish
+4      1 when ``BIN_DATA`` holds the entry at ``BIN_ADDR``
+=====  ==============================================================================
+
+The hits of a slice are the words accepted from its first word to its word
+marked last, both included, and the slice dropped a hit when
+``DROP_COUNT`` counted one of them. The first word of a slice is always
+stored. A slice's ``DROPPED`` value therefore depends only on its hit
+words, never on timing or the configuration.
+
+11.2 When a read sees the flag
+------------------------------
+
+The next slice is loaded while the previous one is still fitted and sends
+its seeds, so the flag travels with its slice through three registers: a
+loading flag, a fitting flag and ``STATUS[2]`` itself. Only ``STATUS[2]``
+can be read. The edges below are rising ``clk`` edges, and a read sees a
+change according to its access cycle (section 5).
+
+==================================================  ==============================================================
+Event                                               Effect on the flags
+==================================================  ==============================================================
+A word of the slice is accepted at edge A and       The loading flag is set at the edge at which ``DROP_COUNT``
+dropped                                             counts the word: edge A+4 when the loader does not stall,
+                                                    later by the cycles that it stalls.
+The slice's first word is accepted at edge F        The loading flag is cleared at edge F+2, unless a drop is
+                                                    counted at the same edge (the set wins). No drop of a slice
+                                                    is counted before F+5.
+The slice's fit starts: ``STATUS[1:0]`` becomes 3   The fitting flag takes the loading flag at edge P+1. Every
+at edge P                                           drop of the slice has been counted before P, and the next
+                                                    slice's first word is accepted after P+1.
+``SLICE_COUNT`` counts the slice at edge K          ``STATUS[2]`` takes the fitting flag at the same edge K.
+==================================================  ==============================================================
+
+For a slice with seeds, K is T+4, where T is the edge at which the slice's
+last seed is transferred at the output (``SEED_COUNT`` counts that seed at
+edge T+2). For a slice without seeds, K is the edge at which its fit ends,
+which no port marks. Apart from ``rst_n``, ``STATUS[2]`` changes at no
+other edge than K, at which ``SLICE_COUNT`` increments. A read whose access
+cycle begins at edge K or later sees the new ``SLICE_COUNT`` and the new
+``STATUS[2]``, and a read whose access cycle begins before K sees the old
+values of both. A read taken right after the last seed's transfer may thus
+still see the previous slice's count and flag.
+
+The next slice's fit can start at edge K-1 at the earliest, so
+``STATUS[1:0]`` may read 3 for the next slice in the cycle before
+``SLICE_COUNT`` counts the slice before it. Its fitting flag is then loaded
+at edge K, the edge at which ``STATUS[2]`` takes the earlier slice's
+flag, and the two flags stay apart.
+
+A flag set by the loading of slice N+1 does not show in ``STATUS[2]`` until
+``SLICE_COUNT`` counts N+1. This holds for an out-of-order word of slice
+N+1 dropped before slice N has finished: until N+1 is counted, ``STATUS[2]``
+gives slice N's flag, or that of an earlier slice if N has not been counted
+yet.
+
+11.3 Resets
+-----------
+
+``rst_n`` clears the loading flag, the fitting flag and ``STATUS[2]`` at
+once, with the other registers (section 7.1). ``STATUS[2]`` then reads 0
+until the first slice after the reset is counted, and the drops of a slice
+cut by the reset are lost with it. ``sc_rst_n`` and ``link_rst_n`` leave all
+three flags unchanged: ``STATUS[2]`` keeps the flag of the slice last
+counted, and a slice being loaded or fitted keeps its own.
+
+The three flag registers are ``clk`` scan flops, each on one of chains 0 to
+7. The chain file of a build gives their places (section 9).
+
+11.4 Reading the flag of a slice
+--------------------------------
+
+Software reads the flag of a slice as follows:
+
+#. Read ``SLICE_COUNT``, then ``STATUS``, then ``SLICE_COUNT`` again.
+#. If the two counts differ, repeat step 1.
+#. When both counts are c, ``STATUS[2]`` belongs to the slice that brought
+   ``SLICE_COUNT`` to c, the c-th slice counted since ``rst_n``. For c = 0
+   it reads 0.
+
+``STATUS[2]`` and ``SLICE_COUNT`` change at the same edge, and the access
+cycle of the ``STATUS`` read lies between those of the two ``SLICE_COUNT``
+reads, so equal counts mean that no slice was counted in between. A
+``STATUS`` read alone may belong to either of two slices. The sequence
+assumes that no ``rst_n`` falls within it.

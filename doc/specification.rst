@@ -834,8 +834,20 @@ chain ends on the first stage of a synchronizer or on a flop that drives a
 port. The scan ports stand in the RTL with their outputs tied low, and the
 flow stitches the chains after the first placement pass. It walks each
 clock's flops in columns of 150 um, north in one column and south in the
-next, and cuts the walk into equal chains, which gives chains 0 to 7 of 820
-or 821 flops, chain 8 of 260 and chain 9 of 84 at commit e503f36.
+next, and cuts the walk into equal chains. The chain lengths of release 1.1,
+from its scan report, are given below.
+
+==========  ============  ======
+Chains      Clock         Flops
+==========  ============  ======
+0 to 3      ``clk``       862
+4 to 7      ``clk``       863
+8           ``link_clk``  260
+9           ``sc_clk``    84
+==========  ============  ======
+
+Release 1.2 adds its three flag flops to three of chains 0 to 3, which then
+hold 863 flops, while the fourth keeps 862 (section 15).
 
 Hold is repaired in both modes. The functional constraints hold
 ``test_mode`` low, which shuts the reset bypasses, so a stage after the
@@ -962,3 +974,66 @@ driven by the output registers at the east pins with no logic after them.
 ``seed_ready`` passes a single select gate into the output and skid
 registers at the same pins (section 7.3). The hit input and
 ``hit_ready`` are registered at the west pins in the same way.
+
+
+15 Release 1.2: drop flag
+=========================
+
+15.1 Function
+-------------
+
+Release 1.2 adds bit 2 of ``STATUS``, ``DROPPED``, and changes ``ID`` to
+0x5EED0101. ``DROPPED`` reads 1 when the slice last counted in
+``SLICE_COUNT`` dropped at least one hit (section 3), and 0 when it dropped
+none or when no slice has been counted since ``rst_n``. ``DROP_COUNT``
+counts the drops of all slices together, and the flag tells which slice
+dropped.
+
+The flag must travel with its slice, because the next slice is loaded while
+the previous one is still fitted and sends its seeds (section 11.1). A
+single flag cleared when a slice starts would be cleared by the next
+slice's first hit before the earlier slice is counted, and a drop in the
+next slice's load would be given to the earlier slice. The flag is
+therefore carried by three registers in the register file, given below.
+
+==================  =============================================  =================================
+Register            Set or loaded                                  Cleared
+==================  =============================================  =================================
+``drop_loading``    set in the cycle in which a dropped hit is     by the registered slice-start
+                    counted, by the registered event that          pulse, raised after the slice's
+                    increments ``DROP_COUNT``; the set wins        first hit is accepted
+``drop_fitting``    loaded from ``drop_loading`` when the slice's  by ``rst_n`` only
+                    fit starts (``start_fit``)
+``drop_shown``      loaded from ``drop_fitting`` in the cycle in   by ``rst_n`` only
+(``STATUS[2]``)     which ``SLICE_COUNT`` counts the slice, by
+                    the same registered event
+==================  =============================================  =================================
+
+Every drop of a slice is counted before its fit starts, and the next
+slice's first hit is accepted only after that, so ``drop_loading`` holds
+exactly the drops of the slice being loaded. The next slice's fit starts
+one cycle before the earlier slice is counted at the earliest, so its
+``drop_fitting`` is loaded in the same cycle as ``drop_shown`` takes the
+earlier slice's flag, never before. ``STATUS[2]`` and ``SLICE_COUNT``
+change in the same cycle, so software that reads ``SLICE_COUNT``,
+``STATUS`` and ``SLICE_COUNT`` again, until the two counts agree, knows
+which slice the flag belongs to. ``rst_n`` clears the three registers, and
+``sc_rst_n`` and ``link_rst_n`` leave them alone. The cycles and the read
+sequence are specified in the Seeder interface, section 11.
+
+15.2 Functional ECO
+-------------------
+
+Release 1.2 is made as a functional ECO on release 1.1's signed-off
+database. The frozen design's RTL, model, tests and stage scripts stay as
+they are. The changes to the RTL, the model and the tests are patches in
+``eco/eco1``, which are applied to a copy of the sources, where the patched
+model writes the test cases again. The copy is synthesized by the frozen
+synthesis script. The ECO script copies the fan-in cones of the changed
+registers from the ECO's netlist into release 1.1's final database,
+matching the registers by name, and sweeps the gates that then drive
+nothing. The three new flops are scan flops and join the ``clk`` chains,
+which stay within one flop of each other (section 13). The new cells are
+placed in free sites, the new nets are repaired, and the changed nets are
+rerouted with the clock trunks held. The ECO's figures are not yet
+measured.
