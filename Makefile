@@ -358,12 +358,11 @@ eco1: eco1-synth final
 eco1-gds: eco1
 	@$(ECO1_MAKE) gds
 
-# The ECO's layout with the added cells marked, whole and around the change.
+# The ECO's layout with the added cells marked.
 eco1-picture:
 	@mkdir -p $(ECO1_OUT)/images
-	@ODB=$(ECO1_OUT)/final/$(ECO1_NAME).odb CHANGES=$(ECO1_OUT)/reports/eco1_changes.txt \
-	  PICTURE=$(ECO1_OUT)/images/eco1.png \
-	  $(OPENROAD) -log $(ECO1_OUT)/logs/eco1_picture.log eco/eco1/picture.tcl
+	@$(PYTHON) eco/eco1/picture.py $(ECO1_OUT)/final/$(ECO1_NAME).gds $(ECO1_OUT)/final/$(ECO1_NAME).def \
+	  $(ECO1_OUT)/reports/eco1_changes.txt $(ECO1_OUT)/images/eco1_marked.png
 
 # The ECO's sign-off, the project's own checks on its database and its
 # hand-off views. Every step runs, and any failure fails.

@@ -214,7 +214,15 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] { if {[$shape getTechLayer] eq $top2} { incr drawn } }
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $step]} {
+        if {[odb::dbWirePathShape_layer_get $step] eq $top2} { incr drawn }
+      }
+    }
   }
 }
 foreach bterm [$block getBTerms] {
@@ -266,7 +274,8 @@ foreach number {0 1 2 3 4 5 6 7 8 9} {
 
 # ---- Scan chains -----------------------------------------------------------------
 # Each chain is traced from scan_in through the scan inputs of its flops to
-# scan_out, through port buffers where there are any.
+# scan_out, through port buffers where there are any and, on a routed
+# database, through the buffers and delay cells of hold repair.
 proc scan_loads {net port} {
   set found {}
   set queue [list $net]
@@ -281,7 +290,7 @@ proc scan_loads {net port} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found $inst
-      } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         lappend queue [[$inst findITerm X] getNet]
       }
     }

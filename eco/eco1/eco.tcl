@@ -505,6 +505,22 @@ foreach net [[block] getNets] {
   incr signal_nets
 }
 set changed [changed_nets]
+
+# Wires of the other nets, to tell the nets that the router moves
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return "" }
+  set box [$wire getBBox]
+  return [list [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set cleared [dict create]
+foreach net $changed { dict set cleared [$net getName] 1 }
+set start_wires [dict create]
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $cleared [$net getName]]} continue
+  dict set start_wires [$net getName] [wire_print $net]
+}
+
 foreach net $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -632,6 +648,17 @@ dict for {net wire} $held {
 }
 check_antennas -report_file $out/reports/$stage.antenna.rpt
 global_connect
+
+set moved {}
+dict for {net_name print} $start_wires {
+  set net [[block] findNet $net_name]
+  if {$net eq "NULL" || [wire_print $net] ne $print} { lappend moved $net_name }
+}
+set handle [open $out/reports/eco1_changes.txt a]
+puts $handle "nets moved    [llength $moved] by the router, besides the nets changed"
+foreach net_name $moved { puts $handle "moved   $net_name" }
+close $handle
+puts "eco1: [llength $changed] nets rerouted for their changed pins, [llength $moved] more moved by the router"
 
 # ---- Fill and the ECO's database -------------------------------------------------------------------
 filler_placement $::env(FILL_CELLS)
