@@ -289,7 +289,7 @@
          for (int i = REG_HIT_COUNT; i < 256; i++) reg_expect(i, 32'h0, "after writes");
  
          // status phases, counters and the bin index of a workload slice
-@@ -1267,6 +1401,254 @@
+@@ -1267,6 +1401,259 @@
      endtask
  
      // -----------------------------------------------------------------------
@@ -311,12 +311,10 @@
 +        end
 +    endtask
 +
-+    // With the last seed of a slice waiting at the output, a read of index is
-+    // placed so that its access cycle begins delta edges after K = T + 4,
-+    // where T is the edge at which that seed is then taken. The access cycle
-+    // begins at the second clk edge after the sc_clk edge that takes the
-+    // request (Seeder interface, sections 5 and 11.2), and the synchronizer
-+    // never misses an edge in simulation.
++    // With the last seed of a slice waiting at the output, the read's access
++    // cycle is made to begin delta edges after K = T + 4, T being the edge at
++    // which the seed is then taken (Seeder interface, sections 5 and 11.2).
++    // In simulation the request synchronizer never misses an edge.
 +    task automatic timed_read(input logic [7:0] index, input int delta, output logic [31:0] value);
 +        real taken, access, first, raised;
 +        bit placed;
@@ -391,6 +389,9 @@
 +
 +        reset_all();
 +        load_case(name);
++        if (action == HAND_SLOW_RESET && (case_slices < 9 || !slice_dropped[3] || !slice_dropped[4]
++                || slice_dropped[5] || slice_dropped[6] || !slice_dropped[7] || !slice_dropped[8]))
++            fail({"case ", name, ": slices 3 to 8 do not drop as the sc_rst_n test needs"});
 +        configure_case();
 +        for (int i = 0; i < 6; i++) counters_expected[i] = meta[7 + i];
 +        slice_base = 0;
@@ -429,7 +430,8 @@
 +
 +                    // the next slice is loaded and its drops counted
 +                    if (s + 1 < case_slices) begin
-+                        if (slice_now < s + 2) fail($sformatf("%s: slice %0d not loaded during the hold", what, s + 1));
++                        if (slice_now < s + 2)
++                            fail($sformatf("%s: slice %0d not loaded during the hold", what, s + 1));
 +                        reg_expect(REG_DROP_COUNT, dropped + slice_drops[s + 1], {what, ": drops of the next slice"});
 +                    end
 +                    check_flag({what, ": last seed held"}, s, count, status);
@@ -438,6 +440,8 @@
 +                    reg_write(REG_STATUS, status[2] ? 32'h0 : 32'hFFFFFFFF);
 +                    check_flag({what, ": after a STATUS write"}, s, count, status);
 +
++                    // Slice 4 holds with slices 3 and 4 dropping and 5 clean, slice 7
++                    // with 6 clean and 7 and 8 dropping.
 +                    if (action == HAND_SLOW_RESET && (s == 4 || s == 7)) begin
 +                        settle(3);
 +                        #(0.1 + 0.01 * pick(700));
@@ -451,7 +455,8 @@
 +                        timed_read(timed_index[slot], timed_delta[slot], value);
 +                        fresh = timed_delta[slot] >= 0;
 +                        $display("%s: %s read with its access cycle %0d edges after K gives %h", what,
-+                                 timed_index[slot] == REG_STATUS ? "STATUS" : "SLICE_COUNT", timed_delta[slot], value);
++                                 timed_index[slot] == REG_STATUS ? "STATUS" : "SLICE_COUNT", timed_delta[slot],
++                                 value);
 +                        if (timed_index[slot] == REG_SLICE_COUNT && value != (fresh ? s + 1 : s))
 +                            fail($sformatf("%s: SLICE_COUNT reads %0d with the access cycle %0d edges after K",
 +                                           what, value, timed_delta[slot]));
@@ -544,7 +549,7 @@
      //  Reset tests
      // -----------------------------------------------------------------------
  
-@@ -1328,6 +1710,7 @@
+@@ -1328,6 +1715,7 @@
      // transfer open when the reset is asserted
      task automatic reset_in_traffic(input bit core, input bit slow, input bit link, input string what);
          logic [31:0] value;
@@ -552,7 +557,7 @@
          int outcome;
          bit feed_finished;
          real acked_at;
-@@ -1349,6 +1732,8 @@
+@@ -1349,6 +1737,8 @@
          work_pending = 1'b0;
          feed_finished = 1'b0;
          for (int i = 0; i < 6; i++) counters_expected[i] = meta[7 + i];
@@ -561,7 +566,7 @@
  
          fork
              begin
-@@ -1410,6 +1795,8 @@
+@@ -1410,6 +1800,8 @@
              work_pending = 1'b0;
              seed_expecting = 1'b0;
              check_counters();
@@ -570,7 +575,7 @@
          end
          ready_mode = READY_HIGH;
      endtask
-@@ -1468,6 +1855,9 @@
+@@ -1468,6 +1860,9 @@
          reset_in_traffic(1'b1, 1'b1, 1'b1, "all resets");
  
          counter_reset();
