@@ -223,3 +223,85 @@ and its outcome in the same bench check.
      - ``+test=dense``, crowded hits whose best pair lies beyond the first
        slot group, compared with the model, with ``OVER_COUNT`` checked
        (214 at ``SLOTS`` 3). Passes.
+
+
+3 Review of release 1.2
+=======================
+
+Before the design work of release 1.2, the plan of the drop flag ECO was
+reviewed in the same way, by working concrete cases through it. The
+findings are listed below with the fix, or the reason why there is none,
+and the run that covers each with its outcome. The outcomes are those of
+run r39 on the ECO's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by, outcome
+   * - E1
+     - Slice N drops 44 hits of an overfull bank. The next slice loads as
+       soon as N's fitter has issued its last read, so the first hit of
+       N+1 is accepted about 12 cycles before ``SLICE_COUNT`` counts N, and
+       a single flag cleared by that hit would read 0 for N. An
+       out-of-order word of N+1 dropped before N has finished would report
+       a clean N as dropped.
+     - serious
+     - The flag is carried with its slice, in a loading flag, a fitting
+       flag copied when the fit starts, and ``STATUS[2]``, which is loaded
+       when ``SLICE_COUNT`` counts the slice. Software reads
+       ``SLICE_COUNT``, ``STATUS`` and ``SLICE_COUNT`` until the two counts
+       agree (Seeder interface, section 11).
+     - ``+test=stall`` and ``+test=resets``, with held slices whose next
+       slice loads and drops first, timed reads around the count and each
+       reset alone with the flags set (Seeder verification plan, section
+       6.2). Both pass.
+   * - E2
+     - The register file's flops are on chain 2, which then held 862
+       flops. Stitching the flags there would give a spread of 2 between
+       the ``clk`` chains and fail the floorplan check.
+     - serious
+     - Each flag flop joins a different one of the shortest ``clk``
+       chains, between the two neighbors that lengthen its scan wire
+       least.
+     - Chains 0 to 7 hold 863, 862, 863, 863, 863, 863, 863 and 863 flops.
+       The floorplan check passes all 793 checks on the ECO's database,
+       and scan shift passes on 10 of 10 chains.
+   * - E3
+     - The cone attaches at register outputs. A new branch from the
+       loader's first-hit pulse to the register file is long enough to
+       exceed 0.9 ns of transition if the flop drives it alone. Each flag
+       flop's two new scan links are hold paths like the block's worst
+       hold path (+0.047 ns).
+     - serious
+     - ``repair_design`` and hold repair in both modes act on the new and
+       changed nets only, before routing, and timing is checked after
+       routing.
+     - Repair found 3 slew violations, inserted 2 buffers and resized 2
+       new cells, and hold repair inserted 1 buffer in each mode. The
+       sign-off passes electrical on 19 of 19 items and slack on 42 of 42.
+       Setup is +0.108 ns at the slow corner, and hold +0.047 ns (func)
+       and +0.040 ns (shift) at the fast corner, equal to those of release
+       1.1.
+   * - E4
+     - A flag flop on a gated ``clk`` leaf fails equivalence. The router
+       also moves nets next to the changed ones, so more nets are rerouted
+       than changed. Without patches the reference model, the cases and CI
+       would still check the frozen design.
+     - minor
+     - The flags join ungated ``clk`` leaves with fewer than 8 sinks each,
+       and reset and scan-enable nets with a free load under the fanout
+       limit of 8. The goal for rerouted nets is 1% of the signal nets, and
+       the ECO's record separates changed nets from moved ones. The
+       reference model and the cases are patched too, and CI runs the ECO
+       configuration's bench and mutants in place of the frozen design's.
+       Set and clear of the loading flag cannot meet, so no requirement
+       rests on a priority between them.
+     - Sign-off equiv passes 6 of 6, the clock_tree and placement items of
+       the frozen check pass with the except list, and goals pass 6 of 6.
+       256 nets are changed, and the sign-off's ``nets_rerouted`` is 374
+       against the limit of 620.

@@ -492,6 +492,13 @@ cycle begins at edge K or later sees the new ``SLICE_COUNT`` and the new
 values of both. A read taken right after the last seed's transfer may thus
 still see the previous slice's count and flag.
 
+``STATUS[3]`` falls at edge T+2, two edges before K, unless the next
+slice's first hit has already been accepted, so a read whose access cycle
+begins at T+2 or T+3 shows the slice as finished while ``STATUS[2]`` and
+``SLICE_COUNT`` still hold the previous slice's values. Software must use
+the read sequence of section 11.4, not ``STATUS[3]``, to decide which slice
+``STATUS[2]`` belongs to.
+
 The next slice's fit can start at edge K-1 at the earliest, so
 ``STATUS[1:0]`` may read 3 for the next slice in the cycle before
 ``SLICE_COUNT`` counts the slice before it. Its fitting flag is then loaded

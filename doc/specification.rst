@@ -1035,5 +1035,9 @@ matching the registers by name, and sweeps the gates that then drive
 nothing. The three new flops are scan flops and join the ``clk`` chains,
 which stay within one flop of each other (section 13). The new cells are
 placed in free sites, the new nets are repaired, and the changed nets are
-rerouted with the clock trunks held. The ECO's figures are not yet
-measured.
+rerouted with the clock trunks held. In run r39 the cones held 164 cells
+over 45 register outputs of release 1.1, and the sweep removed 24 of the 94
+cells of the old cones. With the repair buffers the ECO added 171 cells,
+moved no start cell and cleared 256 of 62,177 signal nets for the router,
+0.41% (run record r39, "Release 1.2 drop flag, functional ECO on release
+1.1").

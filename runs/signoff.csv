@@ -14,3 +14,18 @@ seeder,setup_slack_ns,0.108254
 seeder,synth_cells,55320
 seeder,timed_endpoints,37236
 seeder,wire_length_um,4.05223e+06
+seeder-eco1,bench_load_cycles,1024
+seeder-eco1,bench_slice_cycles,5118
+seeder-eco1,cell_area_um2,1.00772e+06
+seeder-eco1,core_area_um2,2.65701e+06
+seeder-eco1,die_area_um2,2.7378e+06
+seeder-eco1,excepted_endpoints,500
+seeder-eco1,exceptions,16
+seeder-eco1,hold_slack_ns,0.039938
+seeder-eco1,max_delays_ns,63.537
+seeder-eco1,period_ns,7.3
+seeder-eco1,power_mw,48.7697
+seeder-eco1,setup_slack_ns,0.107534
+seeder-eco1,synth_cells,55577
+seeder-eco1,timed_endpoints,37254
+seeder-eco1,wire_length_um,4.06263e+06
