@@ -510,8 +510,7 @@ set changed [changed_nets]
 proc wire_print {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return "" }
-  set box [$wire getBBox]
-  return [list [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  return [list [$wire length] [$wire count]]
 }
 set cleared [dict create]
 foreach net $changed { dict set cleared [$net getName] 1 }
