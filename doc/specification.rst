@@ -846,8 +846,8 @@ Chains      Clock         Flops
 9           ``sc_clk``    84
 ==========  ============  ======
 
-Release 1.2 adds its three flag flops to three of chains 0 to 3, which then
-hold 863 flops, while the fourth keeps 862 (section 15).
+Release 1.2 adds its three flag flops to chains 0, 2 and 3, which then hold
+863 flops, while chain 1 keeps 862 (section 15, run r39).
 
 Hold is repaired in both modes. The functional constraints hold
 ``test_mode`` low, which shuts the reset bypasses, so a stage after the

@@ -16,7 +16,7 @@ Run     Commit      Threads   What ran
 r39     d87d7c5     8         ``make eco1`` on run r38's final database, then the
                               GDS, ``signoff run signoff/seeder-eco1.toml``, the
                               own checks and ``make views`` for the ECO's name
-r39b    dee7598     8         ``make eco1`` again into a folder of its own with
+r39b    ec69f09     8         ``make eco1`` again into a folder of its own with
                               the script as fixed in section 4; its DEF, chain
                               report and change counts equal those of r39, and
                               its stamp now stands for r39's database

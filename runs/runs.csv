@@ -95,3 +95,5 @@ r38-clean-eco-margin,ECO functional round (extracted),+0.108,0.000,+0.033,,0,
 r38-clean-eco-margin,sign-off (extracted),+0.108,0.000,+0.040,,0,1006449
 r38-eco-trial,ECO round with the margin on r35's route (extracted),+0.108,0.000,+0.026,,0,
 r38b-empty-pending,sign-off with the pending list emptied (extracted),+0.108,0.000,+0.040,,0,1006449
+r39-eco1-drop-flag,ECO on r38's final database (sign-off seeder-eco1; extracted),+0.108,0.000,+0.040,,0,1007720
+r39b-eco1-rerun,ECO again with the fixed script (DEF equal to r39's),,,,,0,
