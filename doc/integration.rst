@@ -24,6 +24,13 @@ passes. Setup at the slow corner, with the long-life derate, is met by
 The tables of sections 2, 3 and 4 are generated from the final database by
 ``make integration-tables RUN=rNN``, and each says so in its first line.
 
+Release 1.2 adds the drop flag as a functional ECO that keeps release 1.1's
+pins, outline, placement, clock trees and trunks (Seeder specification,
+section 15). Its views are written from its own final database into
+``build/seeder-eco1/final/views``, with the same file names, pins and
+supplies. The tables of these notes are those of release 1.1, and the
+Seeder release 1.2 note gives release 1.2's figures where they differ.
+
 
 2 Outline and pins
 ==================
@@ -173,6 +180,9 @@ Chains     Clock         Flops
 8          ``link_clk``  260
 9          ``sc_clk``    84
 =========  ============  ========
+
+In release 1.2 the three flag flops join chains 0, 2 and 3, which then hold
+863 flops, and chain 1 keeps 862, 6,903 in all (run r39).
 
 
 6 Port budgets
