@@ -82,20 +82,36 @@ why the sign-off's count is larger.
 The sign-off figures of release 1.1 (run r38b) and of the ECO (run r39) are
 given below.
 
-==========================================  ==============  ==============
-Figure                                      Release 1.1     Release 1.2
-==========================================  ==============  ==============
-setup, func, slow, derated                  +0.108 ns       +0.108 ns
-setup, func, typical / fast                 +1.545 / +2.093 +1.545 / +2.093
-setup, shift, slow                          +35.02 ns       +35.01 ns
-hold, func, fast                            +0.047 ns       +0.047 ns
-hold and removal, shift, fast               +0.040 ns       +0.040 ns
-evolution loop, arrival at the slow corner  8.492 ns        8.493 ns
-clock tree pin, worst slew                  0.244 ns        0.244 ns
-power on the workload                       48.62 mW        48.77 mW
-IR drop, VDD                                0.093%          0.092%
-placed cells, fill aside                    61,976          62,127
-==========================================  ==============  ==============
+Slacks are in ns, from the sign-off's slack check.
+
+======  ==============  ==============  ============  ============
+Mode    Corner          Check           Release 1.1   Release 1.2
+======  ==============  ==============  ============  ============
+func    slow, derated   setup           +0.108        +0.108
+func    typical         setup           +1.545        +1.545
+func    fast            setup           +2.093        +2.093
+shift   slow, derated   setup           +35.016       +35.014
+shift   typical         setup           +37.023       +37.022
+shift   fast            setup           +37.908       +37.907
+func    slow            hold            +0.119        +0.119
+func    typical         hold            +0.109        +0.108
+func    fast            hold            +0.047        +0.047
+shift   slow            hold, removal   +0.102        +0.102
+shift   typical         hold, removal   +0.098        +0.098
+shift   fast            hold, removal   +0.040        +0.040
+======  ==============  ==============  ============  ============
+
+The other figures are given below.
+
+==========================================  ============  ============
+Figure                                      Release 1.1   Release 1.2
+==========================================  ============  ============
+evolution loop, arrival at the slow corner  8.492 ns      8.493 ns
+clock tree pin, worst slew                  0.244 ns      0.244 ns
+power on the workload                       48.62 mW      48.77 mW
+IR drop, VDD                                0.093%        0.092%
+placed cells, fill aside                    61,976        62,127
+==========================================  ============  ============
 
 The worst setup path is still release 1.1's evolution loop, from
 ``lb_rd_data[8]`` to ``u_link_evolution.queue_length[44]``, with 8.600 ns
