@@ -20,6 +20,9 @@ r39b    ec69f09     8         ``make eco1`` again into a folder of its own with
                               the script as fixed in section 4; its DEF, chain
                               report and change counts equal those of r39, and
                               its stamp now stands for r39's database
+r39c    ec69f09     default   ``signoff run signoff/seeder-eco1.toml`` with
+                              ``--record`` on r39's database, then with
+                              ``--release``
 ======  ==========  ========  ====================================================
 
 The ECO stage took about 45 minutes in run r39b, beside other runs, and
@@ -129,8 +132,17 @@ The sign-off of the ECO ended:
             error run: runs/signoff.csv has no row for seeder-eco1
     SIGNOFF FAIL seeder-eco1 (not signed off): 30 passed; failed: record
 
-The record rows of seeder-eco1 were then written with ``--record``. Every
-own check passed on the ECO's database: the floorplan check (793 checks),
+The record rows of seeder-eco1 were then written with ``--record``, which
+ended ``SIGNOFF PASS seeder-eco1: 30 passed``, and a run with ``--release``
+on the same database, the patches of commit ec69f09 and the record of
+commit dee7598 ended as below (run r39c).
+
+::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS seeder-eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check passed on the ECO's database: the floorplan check (793 checks),
 outline (62,127 placed cells), scan shift (10 chains), four-state reset (4
 outputs), clock transitions (0.244 ns worst), trunks (368 trunk nets, one
 pin stub of 3.76 um), TopMetal2 and the derated timing report.
