@@ -1,128 +1,177 @@
 ===================
-Seeder release 1.1
+Seeder release 1.2
 ===================
 
 1 Release
 =========
 
-Release 1.1 of the seeder block is the commit that carries this note. Its
-layout, views and sign-off come from run r38. Its RTL, constraints, stage
-scripts and sign-off configuration are those of commit 50ba349, where the
-build started, and of commit 2e57b8e, which empties the pending list. The
-release commit changes only records and documents since then. The block is
-signed off. The sign-off command ends in the line below.
+Release 1.2 of the seeder block adds the drop flag ``STATUS[2]``
+(``DROPPED``) and the identifier 0x5EED0101 to release 1.1 (Seeder
+interface, section 11). It is made as a functional ECO on release 1.1's
+signed-off database (Seeder specification, section 15), so its pins,
+outline, placement, clock trees and trunks are those of release 1.1.
+Release 1.2 is the commit that carries this note. Its layout, views and
+sign-off come from run r40, one ``make signoff`` from a clean checkout of
+commit ec69f09 into an empty build folder, which built and signed off
+release 1.1 and then release 1.2. The release commit changes only records
+and documents since then. Both releases are signed off. The sign-off
+command ends in the lines below.
 
 .. code-block:: text
 
    SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 The lock check has nothing to compare in a checkout that stands alone, no
-view is listed for the rebuilt check, and the block has no frozen part,
-hardened sub-block or planted fault. Every own check of the project and
-``make views`` pass on the same build, and so does ``signoff run
---release`` (section 2).
+view is listed for the rebuilt check, and the block has no hardened
+sub-block or planted fault. Release 1.1 has no frozen part, while release
+1.2's frozen check holds it to release 1.1. Every own check of the project
+and ``make views`` pass on both releases' databases in the same run.
+``signoff run signoff/seeder-eco1.toml --release`` passes on run r39's
+ECO database, whose DEF equals that of run r40 (run r39c, ``SIGNOFF PASS
+seeder-eco1: 31 passed``, where the lock check found the project's copy of
+the limits equal).
+
+Release 1.1 stays buildable and signed off by itself. Its RTL, model,
+tests, stage scripts and sign-off configuration are unchanged, ``make
+gds`` builds its database alone, and its figures are those of its own
+release note, repeated by run r40 (section 6).
 
 2 Build
 =======
 
-Run r38 is one ``make signoff`` from a clean checkout of commit 50ba349
-into an empty build folder, at ten threads. The stages are given below with
-their wall times.
+Run r40 ran at fourteen threads. Its steps are given below with their wall
+times.
 
-==============================================  ===========  ==============
-Stages                                          Commit       Wall time
-==============================================  ===========  ==============
-synthesis to global route with repair           50ba349      03:44 to 04:08
-trunk route and detailed route                  50ba349      04:08 to 05:19
-ECO functional round, final database and GDS    50ba349      05:19 to 05:45
-sign-off command, own checks, views             50ba349      05:45 to 06:39
-sign-off command, own checks, views (r38b)      2e57b8e      06:40 to 07:39
-sign-off command with ``--record``              2e57b8e      07:07 to 07:34
-sign-off command with ``--release``             2e57b8e      07:34 to 07:58
-==============================================  ===========  ==============
+==============================================  ==============
+Steps                                           Wall time
+==============================================  ==============
+release 1.1, synthesis to global route          12:26 to 12:54
+release 1.1, trunk route and detailed route     12:54 to 13:48
+release 1.1, ECO round, final database, GDS     13:48 to 14:08
+release 1.1, sign-off command                   14:08 to 14:28
+release 1.1, own checks and views               14:28 to 14:57
+release 1.2, copy, synthesis, ECO, GDS          14:57 to 15:13
+release 1.2, sign-off command                   15:13 to 15:30
+release 1.2, own checks and views               15:31 to 15:57
+==============================================  ==============
 
-The sign-off of commit 50ba349 failed on one item only: the pending row
-for setup at the slow corner, left by the previous build, under which
-nothing failed any more. Commit 2e57b8e empties the pending list. The same
-checkout was moved to that commit and ``make signoff`` ran again (run
-r38b). Every stage reported its inputs unchanged, and the sign-off command,
-the own checks and the views ran on the same build. The run is described
-in run record r38, "Clean build with the ECO setup margin".
+The release 1.2 part runs as ``make eco1-signoff``: the patches of
+``eco/eco1`` applied to a copy of the sources, whose test cases the
+patched model writes again, the copy's synthesis by the frozen script, the
+ECO script on release 1.1's final database, the GDS, ``signoff run
+signoff/seeder-eco1.toml``, the own checks and the views. The ECO was
+developed in run r39, described in run record r39, "Release 1.2 drop flag,
+functional ECO on release 1.1".
 
-A separate run of the sign-off command with ``--record`` on the same build
-wrote r38's figures to ``runs/signoff.csv``, and the run with
-``--release`` then applied the release bars against that record. It ends
-as below. The kit's extra DRC rules were not run there either, since the
-block has over 10,000 cells.
+3 The change
+============
 
-.. code-block:: text
+The ECO copied the fan-in cones of five registers from the ECO's netlist
+into release 1.1's final database: the three flag registers and the read
+data of ``ID`` bit 0 and ``STATUS`` bit 2 in the register port. Its counts
+are given below.
 
-   SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+=============================================  ==========  ==============
+Figure                                         Run r40     Goal
+=============================================  ==========  ==============
+cone cells copied                              164
+cells added, with repair                       171
+cells removed (swept)                          24          at most 94
+start cells moved or resized                   0           0
+nets with changed pins                         256
+nets rerouted, sign-off                        374         at most 620
+=============================================  ==========  ==============
 
-No ``make signoff`` has run into an empty build folder at commit 2e57b8e
-itself. The stages of run r38b are those of r38, which its stamps report
-unchanged, because the commits differ only in the pending list.
+The router went 668, 296, 282 and 0 in four iterations, and its antenna
+round 79, 3, 3 and 0. Of the other signal nets, at least 84 were moved by
+the router. The DEF of run r40 equals that of run r39, made at eight
+threads. The three flag flops are scan flops on chains 0, 2 and 3, so the ``clk``
+chains hold 863 flops but chain 1, which holds 862. Their clock pins are
+on ungated ``clk`` leaves of fewer than 8 sinks, and their reset and scan
+enable pins on nets with a free load under the fanout limit of 8.
 
-3 Figures
+4 Figures
 =========
 
-The figures of release 1.1 are given below against the specification's
-targets, all from runs r38 and r38b but the worst-case slice, which comes
-from the bench at commit d9f6554.
+The figures of release 1.2 are given below against the specification's
+targets, all from run r40 but the worst-case slice, which comes from the
+bench at commit d9f6554.
 
 ======================================================  ==========================  ===============================================
-Target                                                  Limit                       Release 1.1
+Target                                                  Limit                       Release 1.2
 ======================================================  ==========================  ===============================================
 Testbench on RTL, 12 runs                               all pass                    17 of 17 items
 Load of the workload slice                              at most 1,024 cycles        1,024
 Last hit to last seed, workload                         at most 6,400 cycles        5,118
 Last hit to last seed, rows 28 to 31 full               at most 6,400 cycles        5,945
 Testbench on the synthesized and final netlists         all pass                    24 of 24
-Coverage of lines / branches                            90% / 90%                   97.97% / 98.14%
+Coverage of lines / branches                            90% / 90%                   97.98% / 98.16%
 Mutants caught, all / control                           85% / 70%                   29 of 30 / 19 of 20
-Equivalence, netlist to RTL, structure, crossings       pass                        pass
-Logic cells, buffers and ties aside                     at most 64,000              42,571 (planned about 32,000)
-Placed standard cells, fill aside                       at most 64,000              61,976
-Starting utilization                                    52%                         51.9% (60.8% routed)
-Read register to its SRAM output                        at most 60 um               32.8 um
+Equivalence with the ECO's netlist, RTL, structure      pass                        pass
+Held to release 1.1 (frozen), goals of the ECO          pass                        pass, 0 moved, 24 removed, 374 rerouted
+Logic cells, buffers and ties aside                     at most 64,000              42,892 (planned about 32,000)
+Placed standard cells, fill aside                       at most 64,000              62,127
+Starting utilization                                    52%                         51.9% (60.9% routed)
 Die                                                     2:1, fixed                  2,340 x 1,170 um
 ``clk`` setup at 7.30 ns, slow corner, derated          no violation                +0.108 ns (typical +1.545, fast +2.093)
 ``link_clk`` setup                                      no violation                +1.456 ns
-Shift-mode setup at 50 ns                               no violation                +35.02 ns
+Shift-mode setup at 50 ns                               no violation                +35.01 ns
 Hold and removal, every corner and mode                 no violation                +0.047 ns func, +0.040 ns shift (fast)
-Data transition, capacitance, fanout                    no violation                none over, worst slew 0.788 ns (slow)
+Data transition, capacitance, fanout                    no violation                pass at every corner
 Clock port skew, register clock transition              0.5 ns, 150 ps              0.265 ns, 34.4 ps
 Clock transition at every tree pin                      0.4 ns                      0.244 ns
 Clock trunks on Metal4 and Metal5                       every trunk                 368 of 368, one pin stub of 3.76 um
 TopMetal2                                               no shape                    none
 Scan chains, control outputs after reset                every one                   10 of 10, 4 of 4
 Router markers, antennas                                none                        0, 0
-Power on the workload, typical corner                   measured                    48.6 mW
-Static IR drop                                          at most 3% per rail         0.093% VDD, 0.052% VSS
+Power on the workload, typical corner                   measured                    48.8 mW
+Static IR drop                                          at most 3% per rail         0.092% VDD
 DRC (main rules), LVS                                   clean                       pass
 Hand-off views                                          every view loads back       21 of 21 present, loaded back
 ======================================================  ==========================  ===============================================
 
-4 Signed off
+5 Signed off
 ============
 
-Every check of the sign-off command that applies passes on release 1.1:
+Every check of the sign-off command that applies passes on release 1.2:
 design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs,
-corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions, goals and record. The project's own checks pass too:
-floorplan, outline, scan shift, reset four-state, clock transition, clock
-trunks, TopMetal2, the derated timing report and the views.
+crossings, frozen, placement, macros, grid, routing, antenna, power, ir,
+drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions, goals and record. The project's own checks pass
+on its database too: floorplan, outline, scan shift through every chain
+at its new length, reset four-state, clock transition, clock trunks,
+TopMetal2, the derated timing report and the views.
 
-The two mutants that survive the sign-off's mutant check change no output,
-each shown by a proof (Seeder verification plan, sections 5.1 and 5.2).
-The proof for mutant 12 assumes that a read of an SRAM returns the last
-word written to its address, as the kit's model does.
+The two mutants that survive the sign-off's mutant check are those of
+release 1.1, each shown by a proof to change no output (Seeder
+verification plan, sections 5.1 and 5.2). No mutant of either draw falls
+in the drop flag logic, which is covered by faults of the project's own
+(Seeder verification plan, section 6.4).
 
-5 Limits of this release
+6 Release 1.1 in the same run
+=============================
+
+Run r40 built release 1.1 from the same checkout before the ECO, and its
+sign-off and own checks passed with the figures below.
+
+======================================================  ===============================================
+Figure                                                  Release 1.1, run r40
+======================================================  ===============================================
+Sign-off                                                SIGNOFF PASS, 29 passed
+``clk`` setup at the slow corner, derated               +0.108 ns
+Hold and removal at the fast corner                     +0.047 ns func, +0.040 ns shift
+Power on the workload                                   48.6 mW
+Static IR drop                                          0.093% VDD
+Placed standard cells, fill aside                       61,976
+Router violations after the detailed route              20,235 at the first iteration, 0 at the end
+Own checks and views                                    all pass, 21 of 21 views
+======================================================  ===============================================
+
+7 Limits of this release
 ========================
 
-The items below are not covered by the sign-off of release 1.1.
+The items below are not covered by the sign-off of release 1.2.
 
 =====================================  ==============================================================
 Item                                   Reason
@@ -132,26 +181,38 @@ The kit's extra DRC rules and density  The sign-off command runs the main rules 
 Inside the SRAM macros                 DRC and LVS treat the three macro types as black boxes.
 Glitch power                           The workload's activity comes from a run without cell
                                        delays.
-Shift-mode ECO round                   ``make eco-shift`` is out of the chain and has not run since
-                                       the rounds hold the trunks. Shift-mode hold and removal pass
-                                       without it (+0.040 ns at the fast corner).
-Cells over the plan                    42,571 logic cells against about 32,000 planned, within the
-                                       limit of 64,000 (Seeder specification, section 1).
+Shift-mode ECO round                   ``make eco-shift`` is out of release 1.1's chain and has not
+                                       run since the rounds hold the trunks. Shift-mode hold and
+                                       removal pass without it in both releases.
+Drop flag faults no test can see       Three faults of the flag logic change no output (Seeder
+                                       verification plan, section 6.5), shown by reasoning and
+                                       simulation, not by a proof.
+Flag hand-over without a spare cycle   The next slice's fitting flag is loaded at the edge at which
+                                       ``STATUS[2]`` takes the earlier slice's, and no assertion
+                                       guards the order (Seeder verification plan, section 6.6).
+Cells over the plan                    42,892 logic cells in the ECO's netlist against about 32,000
+                                       planned, within the limit of 64,000 (Seeder specification,
+                                       section 1).
 =====================================  ==============================================================
 
-6 Hand-off views
+8 Hand-off views
 ================
 
 ``make views`` wrote the views of section 8 of the Seeder integration notes
-from the final database of run r38 into ``build/seeder/final/views`` and
-loaded each one back into OpenROAD or KLayout. The integration notes give
-their figures, the clocks at the ports and the supplies.
+from each release's final database of run r40, into
+``build/seeder/final/views`` for release 1.1 and
+``build/seeder-eco1/final/views`` for release 1.2, and loaded each one back
+into OpenROAD or KLayout. The views of release 1.2 carry the block's name,
+``seeder``, as those of release 1.1 do. The integration notes give release
+1.1's figures, the clocks at the ports and the supplies, which the ECO
+leaves as they were except where section 4 gives new figures.
 
-7 Earlier release
-=================
+9 Earlier releases
+==================
 
-Release 1.0 came from run r32 and was not signed off. It ended in
-``SIGNOFF OPEN``, with 28 data pins over their transition limit at the slow
-corner and 90 of 368 clock trunks with wire below Metal4, and mutant 12 was
-not settled. Its build was not a single ``make signoff`` of the release
-commit. Release 1.1 closes each of these items.
+Release 1.1 came from run r38 and was the first release signed off
+(``SIGNOFF PASS seeder: 29 passed``). Release 1.0 came from run r32 and was
+not signed off. It ended in ``SIGNOFF OPEN``, with 28 data pins over their
+transition limit at the slow corner and 90 of 368 clock trunks with wire
+below Metal4, and mutant 12 was not settled. Release 1.1 closed each of
+these items.

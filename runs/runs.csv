@@ -97,3 +97,5 @@ r38-eco-trial,ECO round with the margin on r35's route (extracted),+0.108,0.000,
 r38b-empty-pending,sign-off with the pending list emptied (extracted),+0.108,0.000,+0.040,,0,1006449
 r39-eco1-drop-flag,ECO on r38's final database (sign-off seeder-eco1; extracted),+0.108,0.000,+0.040,,0,1007720
 r39b-eco1-rerun,ECO again with the fixed script (DEF equal to r39's),,,,,0,
+r40-clean-release-1.1,sign-off of release 1.1 in the clean build of ec69f09 (extracted),+0.108,0.000,+0.040,,0,1006449
+r40-clean-release-1.2,sign-off of release 1.2 in the same build (extracted),+0.108,0.000,+0.040,,0,1007720

@@ -6,81 +6,90 @@ hit banks, links hits of neighboring pad rows by the straightest up-down pair, k
 links over up to four evolution passes, and fits every chain of sufficient length into a 64-bit seed
 for the track follower. A 128-bit raw-cluster bus passes through the block in two `link_clk`
 stages, and a slow-control register port holds the configuration and counters. The design uses nine
-of the kit's SRAM macros and, at `SLOTS` = 3, about 42,000 logic cells.
+of the kit's SRAM macros and, at `SLOTS` = 3, about 42,000 logic cells. Release 1.2 adds a drop
+flag to the register port (`STATUS[2]`, `DROPPED`) and identifier 0x5EED0101, made as a functional
+ECO on release 1.1's signed-off layout (Seeder specification, section 15).
 
-![Routed seeder](runs/seeder_routed.png)
+![Routed seeder, release 1.2](runs/seeder_eco1.png)
 
-The picture is the routed layout of run r38, the build of release 1.1: the bin index and two hit
-banks along the north edge, two hit banks along the south edge, the four link banks in a column in
-the east half, and the pass-through regions at mid-height on the west and east edges.
+The picture is the routed layout of release 1.2 from run r39, whose DEF equals r40's, with the 171 cells that the ECO added
+marked in red: the read-data cones of `ID` and `STATUS` between the register port in the south and
+the register file, and the three flag registers. Metal1 is drawn in grey, Metal5 in blue and
+TopMetal1 in light grey, and the macros are the bin index and two hit banks along the north edge, two hit banks along the south edge
+and the four link banks in a column in the east half.
 
-**The block is signed off.** Release 1.1 (Seeder release 1.1, the release note) ends in
-`SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`, and every
-own check of the project and `make views` pass on the same build. `signoff run --release` passes
-on it too (run r38c). The pending list is empty.
+**Release 1.2 is signed off.** One `make signoff` at fourteen threads from a clean checkout of
+commit ec69f09 into an empty build folder (run r40, 12:26 to 15:57) built release 1.1 and then
+release 1.2, and its two sign-offs ended as below. Every own check of the project and both sets of
+views passed on the same run (`signoff: 0 steps failed`). `signoff run signoff/seeder-eco1.toml
+--release` passes on run r39's ECO database, whose DEF equals r40's (run r39c). The pending list is
+empty.
+
+    SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Release 1.1 stays buildable and signed off by itself, as the section Releases below describes.
 
 ## Targets and measured results
 
-The table gives each target of the specification against run r38. Run r38 built the block with one
-`make signoff` from a clean checkout of commit 50ba349 into an empty build folder. Its sign-off
-failed only on the pending row that the previous build had left for setup, since nothing failed
-under it any more. Run r38b moved the same checkout to commit 2e57b8e, which empties the pending
-list, and ran `make signoff` again: every stage reported its inputs unchanged, and the sign-off
-passed (run record r38, "Clean build with the ECO setup margin"). Sign-off figures come from the
-installed `signoff` command, the others from the project's flow, testbench and own checks. The
-outline is fixed at a die of 2,340 x 1,170 um.
+The table gives each target of the specification against release 1.2, from run r40 at commit
+ec69f09. Sign-off figures come from `signoff run signoff/seeder-eco1.toml`, the others from the
+project's flow, testbench and own checks on the ECO's database. Release 1.1's figures, repeated by
+the same run, are in the release note (Seeder release 1.2, section 6). The outline is fixed at a
+die of 2,340 x 1,170 um.
 
-| Target | Limit | Measured | Run, source |
+| Target | Limit | Release 1.2 | Run, source |
 |---|---|---|---|
-| Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | r38b, signoff bench |
-| Load of the workload slice | at most 1,024 cycles | 1,024 | r38b, signoff bench (`bench_load_cycles`) |
-| Last hit to last seed, workload | at most 6,400 cycles | 5,118 | r38b, signoff bench (`bench_slice_cycles`) |
+| Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | r40, signoff bench |
+| Load of the workload slice | at most 1,024 cycles | 1,024 | r40, signoff bench (`bench_load_cycles`) |
+| Last hit to last seed, workload | at most 6,400 cycles | 5,118 | r40, signoff bench (`bench_slice_cycles`) |
 | Last hit to last seed, worst case (rows 28 to 31 full) | at most 6,400 cycles | 5,945 (load 1,207 cycles) | commit d9f6554, +test=uneven |
-| Testbench on the synthesized and final netlists | all pass | 24 of 24 | r38b, signoff gatesim |
-| Coverage of RTL lines / branches | 90% / 90% | 97.97% / 98.14% | r38b, signoff coverage |
-| Mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20; survivors 12 and 95 proved to change no output (Seeder verification plan, sections 5.1 and 5.2) | r38b, signoff mutants |
-| Equivalence, netlist to RTL, structure, crossings | pass | pass | r38b, signoff logic |
-| Logic cells, buffers and ties aside | planned about 32,000, at most 64,000 | 42,571 (over the plan, see Seeder specification, section 1) | r38, synthesis |
-| Placed standard cells, fill aside | at most 64,000 | 61,976 | r38, check-outline |
-| Starting utilization, netlist entering placement | 52% | 51.9% (55.1% placed, 60.8% routed) | r38, check-floorplan |
-| Read register to its SRAM output | at most 60 um | 32.8 um after placement | r38, check-floorplan |
-| Outline | 2:1, long side east-west, fixed at freeze | die 2,340 x 1,170 um, core 2,657,006 um2 | r38b, signoff goals |
-| `clk` setup at 7.30 ns, slow corner, derated, routed | no violation | +0.108 ns (typical +1.545, fast +2.093) | r38b, signoff slack |
-| `link_clk` setup, routed | no violation | +1.456 ns | r38, timing-report |
-| Shift mode setup at 50 ns | no violation | +35.02 ns | r38b, signoff slack |
-| Hold, removal, every corner and mode | no violation | pass (func +0.047 ns, shift +0.040 ns, both at the fast corner) | r38b, signoff slack |
-| Data transition, capacitance, fanout 8 | no violation | pass at every corner, worst slew 0.788 ns at the slow corner | r38b, signoff electrical |
-| Clock port skew and register clock transition | 0.5 ns, 150 ps at typical | skew 0.265 ns, transition 34.4 ps | r38b, signoff clocks |
-| Clock transition 0.4 ns at every tree pin, every corner and mode | no violation | 0.244 ns worst (slow) | r38, check-clock-slew |
-| Clock trunks on Metal4 and Metal5 at double width | every segment | rule on all 368 trunks, none below Metal4 beyond one pin stub of 3.76 um | r38, check-trunks |
-| Nothing on TopMetal2 | no shape | none | r38, check-topmetal2 |
-| Scan chains shift | every chain | 10 of 10 | r38, check-scan |
-| Control outputs known after reset | every output | 4 of 4 | r38, check-reset-x |
-| Routing, DRC markers of the router | none | 0, routing passes | r38b, signoff routing |
-| Antennas | none | 0 nets | r38b, signoff antenna |
-| Power on the workload | measured | 48.6 mW at the typical corner | r38b, signoff power |
-| Static IR drop | at most 3% per rail | 0.093% (1.11 mV) on VDD, 0.052% on VSS, at the feed points of the assumed chip grid | r38b, signoff ir |
-| DRC (main rules), LVS | clean | DRC 3 of 3 items, LVS 12 of 12 items pass; the kit's extra rules were left out | r38b, signoff decks |
-| Hand-off views load back | every view | 21 of 21 views present and loaded back into OpenROAD or KLayout | r38, `make views` |
+| Testbench on the synthesized and final netlists | all pass | 24 of 24 | r40, signoff gatesim |
+| Coverage of RTL lines / branches | 90% / 90% | 97.98% / 98.16% | r40, signoff coverage |
+| Mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20, survivors 12 and 95 as in release 1.1 (Seeder verification plan, sections 5 and 6) | r40, signoff mutants |
+| Equivalence with the ECO's netlist, netlist to RTL, structure, crossings | pass | pass | r40, signoff logic |
+| ECO held to release 1.1: ports, pins, outline, placement, clock tree | unchanged but the listed cells | pass, 24 swept cells and 3 new flops listed | r40, signoff frozen |
+| ECO goals: start cells moved, cells removed, nets rerouted | 0, at most 94, at most 620 | 0, 24, 374 | r40, signoff goals |
+| Logic cells of the ECO's netlist, buffers and ties aside | planned about 32,000, at most 64,000 | 42,892 (over the plan, see Seeder specification, section 1) | r40, synthesis |
+| Placed standard cells, fill aside | at most 64,000 | 62,127 | r40, check-outline |
+| Starting utilization, netlist entering placement | 52% | 51.9% (60.9% routed) | r40, check-floorplan |
+| Outline | 2:1, long side east-west, fixed at freeze | die 2,340 x 1,170 um, core 2,657,006 um2 | r40, signoff goals |
+| `clk` setup at 7.30 ns, slow corner, derated, routed | no violation | +0.108 ns (typical +1.545, fast +2.093) | r40, signoff slack |
+| `link_clk` setup, routed | no violation | +1.456 ns | r40, timing-report |
+| Shift mode setup at 50 ns | no violation | +35.01 ns | r40, signoff slack |
+| Hold, removal, every corner and mode | no violation | pass (func +0.047 ns, shift +0.040 ns, both at the fast corner) | r40, signoff slack |
+| Data transition, capacitance, fanout 8 | no violation | pass at every corner | r40, signoff electrical |
+| Clock port skew and register clock transition | 0.5 ns, 150 ps at typical | skew 0.265 ns, transition 34.4 ps | r40, signoff clocks |
+| Clock transition 0.4 ns at every tree pin, every corner and mode | no violation | 0.244 ns worst (slow) | r40, check-clock-slew |
+| Clock trunks on Metal4 and Metal5 at double width | every segment | rule on all 368 trunks, none below Metal4 beyond one pin stub of 3.76 um | r40, check-trunks |
+| Nothing on TopMetal2 | no shape | none | r40, check-topmetal2 |
+| Scan chains shift, at their new lengths | every chain | 10 of 10 (clk chains 862 or 863 flops) | r40, check-scan |
+| Control outputs known after reset | every output | 4 of 4 | r40, check-reset-x |
+| Routing, DRC markers of the router | none | 0, routing passes | r40, signoff routing |
+| Antennas | none | 0 nets | r40, signoff antenna |
+| Power on the workload | measured | 48.8 mW at the typical corner | r40, signoff power |
+| Static IR drop | at most 3% per rail | 0.092% (1.10 mV) on VDD, at the feed points of the assumed chip grid | r40, signoff ir |
+| DRC (main rules), LVS | clean | pass; the kit's extra rules were left out | r40, signoff decks |
+| Hand-off views load back | every view | 21 of 21 views present and loaded back into OpenROAD or KLayout | r40, `make views` |
 
 The kit's extra DRC rules are not run by the sign-off command on a design of over 10,000 cells,
-and the SRAM macros are black boxes to DRC and LVS. The shift-mode ECO round (`make eco-shift`)
-has not run since the rounds hold the trunks; shift-mode hold passes without it.
+and the SRAM macros are black boxes to DRC and LVS.
 
 ## Releases
 
-Release 1.0 came from run r32 and was not signed off: 28 data pins exceeded their transition
-limit at the slow corner, and 90 of 368 clock trunks had wire below Metal4. Three changes to the
-flow closed these, each described in run record r34, "Slew margin, trunks first, ECO in the
-chain", and run record r38. They are listed below.
+Release 1.2 is release 1.1 with the drop flag, made as a functional ECO. The RTL, model, tests
+and stage scripts of release 1.1 are unchanged, and `make gds` still builds release 1.1's
+database by itself. The changes of release 1.2 are patches in `eco/eco1/`, applied to a copy
+under `build/seeder-eco1/source`, and the ECO script `eco/eco1/eco.tcl` turns release 1.1's
+final database into release 1.2's. `signoff/seeder.toml` signs off release 1.1 and
+`signoff/seeder-eco1.toml` release 1.2, with the same locked limits (run record r39, "Release 1.2
+drop flag, functional ECO on release 1.1").
 
-| Change | Commits | Effect |
-|---|---|---|
-| Global-route repair works to a slew margin of 30% | 0f11807 | no slew pin over its limit at any corner (r34 and later) |
-| Clock trunks routed first and alone on Metal4 and Metal5, then held as shapes that cover their min-area patches while the other nets and the ECO are routed | 396eb29, 371aaaa, a11f24f | trunk check passes on all 368 trunks (r35, r37, r38) |
-| ECO functional round in the chain to the final database, repairing setup to a 0.1 ns margin | 8e9609f, 50ba349 | setup at the slow corner from -0.262 ns after the detailed route to +0.108 ns (r38) |
-
-Release 1.1 is the build of run r38 and the first one signed off.
+Release 1.1 came from run r38 and was the first release signed off. Release 1.0 came from run r32
+and was not signed off: 28 data pins exceeded their transition limit at the slow corner, and 90 of
+368 clock trunks had wire below Metal4. The changes that closed these are described in run records
+r34, "Slew margin, trunks first, ECO in the chain", and r38, "Clean build with the ECO setup
+margin". The release note (Seeder release 1.2) gives each release's build.
 
 ## Repository
 
@@ -93,16 +102,17 @@ Release 1.1 is the build of run r38 and the first one signed off.
 | `constraints/` | SDC by mode (`func`, `shift`), electrical limits and the long-life derate |
 | `flow/` | Tcl flow by stage: synthesis, floorplan, scan, power grid, placement, clock trees, repair, global routing with repair, detailed routing, routed ECO, fill, views |
 | `scripts/` | the project's own checks: floorplan and scan targets, outline, scan shift and four-state simulations, clock transitions, clock trunks, TopMetal2, derated timing report, feed points |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.1 (`seeder.toml`) and release 1.2 (`seeder-eco1.toml`), the specification's limits and the pending list |
 | `doc/` | specification, interface, design review and verification plan |
 | `doc/integration.rst` | integration notes of the hand-off views, with tables from `make integration-tables` in `doc/generated/` |
-| `doc/release.rst` | release note of release 1.1: commit, run, figures, what is signed off and what is open |
+| `doc/release.rst` | release note of release 1.2: commit, run, figures, what is signed off and what is open |
+| `eco/eco1/` | release 1.2: patches of the RTL, model, testbench and case generator, the ECO's design file, the cone extractor, the ECO script and the marked picture |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off), Yosys with `read_slang`,
-OpenROAD, Verilator 5, Icarus Verilog, KLayout, GNU make and Python 3, and the IHP SG13G2 kit in
+OpenROAD, Verilator 5, Icarus Verilog, KLayout, GNU make, GNU patch and Python 3, and the IHP SG13G2 kit in
 `$PDK_ROOT`. `build/` may be a link to a folder outside the checkout.
 
 ## Use
@@ -111,8 +121,9 @@ The landing checks, which CI runs through `.ci/run`, are:
 
     make ci
 
-They run the lock, design, bench and coverage checks, the mutant check, the flow through global
-placement with its own checks (unconstrained endpoints, constraints that match nothing, macro
+They run the lock, design, bench and coverage checks and the mutant check of release 1.2's
+configuration, on the patched copy that `make eco1-source` writes, since release 1.1's RTL and
+tests are frozen. They then run release 1.1's flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, floorplan and scan targets), and the early sign-off on the placed
 database. Each stage of the flow can be run alone: `make synth`, `make floorplan`,
 `make global-place`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds`.
@@ -127,11 +138,15 @@ of their inputs or their settings change.
 
     make signoff
 
-builds everything to GDS, runs `signoff run signoff/seeder.toml` over both modes and every corner,
+builds release 1.1 to GDS, runs `signoff run signoff/seeder.toml` over both modes and every corner,
 and then the project's own checks on the final database: `check-floorplan`, `check-outline`,
 `check-scan`, `check-reset-x`, `check-clock-slew`, `check-trunks`, `check-topmetal2` and
-`timing-report`, and last `make views`. It fails where any one fails, and took 2 h 55 min at ten
-threads in run r38. `make views`
-writes the hand-off views (GDS, abstract LEF, Liberty by corner, netlists, SPEF, SDC by mode, the
-derated timing and clock-trunk reports) into `build/seeder/final/views` and loads each one back, and `make power-sources` regenerates the feed points of
-`signoff/seeder.power.toml`. `python3 model/gen_cases.py` regenerates the test vectors.
+`timing-report`, and `make views`. It then builds release 1.2 (`make eco1-signoff`): the patched
+copy, its synthesis, the ECO on release 1.1's final database (`make eco1`), its GDS, `signoff run
+signoff/seeder-eco1.toml`, the same own checks and views on the ECO's database, in
+`build/seeder-eco1`. It fails where any one fails. `make views` writes the hand-off views (GDS,
+abstract LEF, Liberty by corner, netlists, SPEF, SDC by mode, the derated timing and clock-trunk
+reports) into `final/views` of the release's build folder and loads each one back,
+`make eco1-picture` draws the ECO's layout with the added cells marked, and `make power-sources`
+regenerates the feed points of `signoff/seeder.power.toml`. `python3 model/gen_cases.py`
+regenerates release 1.1's test vectors.
