@@ -287,27 +287,48 @@ timing-report:
 	test $$failed -eq 0
 
 # ---- Sign-off ----------------------------------------------------------------
-# The build to GDS, the sign-off command over both modes and every corner,
-# then the project's own checks and the hand-off views, which take the
-# timing and trunk reports of those checks, and release 1.2's ECO with its
-# own sign-off, checks and views. Every step runs, and any failure fails.
+# Each release is built to GDS and signed off by the sign-off command, and
+# its own checks and views then run in the background beside the next
+# release's ECO: release 1.1, then release 1.2 on it, then release 1.3 on
+# release 1.2. Every step runs, and any failure fails. The own checks and
+# views of each release are logged in its build folder and printed at the
+# end.
 OWN_CHECKS := check-outline check-scan check-reset-x check-clock-slew check-trunks check-topmetal2 timing-report
 
-.PHONY: signoff
+.PHONY: signoff own-checks
+
+# The floorplan check, the own checks and the views of one release, with
+# the floorplan check on FLOORPLAN_ODB.
+FLOORPLAN_ODB ?= $(OUT)/5_1_global_place.odb
+own-checks:
+	@failed=0; \
+	echo "==== check-floorplan $(NAME)"; \
+	$(MAKE) --no-print-directory -o final check-floorplan ODB=$(FLOORPLAN_ODB) || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  echo "==== $$check $(NAME)"; \
+	  $(MAKE) --no-print-directory -o final $$check || { failed=$$((failed + 1)); echo "own-checks: $$check failed"; }; \
+	done; \
+	echo "==== views $(NAME)"; \
+	$(MAKE) --no-print-directory -o final -o gds views || { failed=$$((failed + 1)); echo "own-checks: views failed"; }; \
+	echo "own-checks $(NAME): $$failed steps failed"; \
+	test $$failed -eq 0
+
+OWN_LOG = $(BUILD)/$(1)/logs/own_checks.log
+
 signoff: gds
 	@failed=0; \
-	echo "==== signoff run"; \
+	echo "==== signoff run $(NAME)"; \
 	$(SIGNOFF) || failed=$$((failed + 1)); \
-	echo "==== check-floorplan"; \
-	$(MAKE) --no-print-directory check-floorplan ODB=$(OUT)/5_1_global_place.odb || failed=$$((failed + 1)); \
-	for check in $(OWN_CHECKS); do \
-	  echo "==== $$check"; \
-	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "signoff: $$check failed"; }; \
-	done; \
-	echo "==== views"; \
-	$(MAKE) --no-print-directory views || { failed=$$((failed + 1)); echo "signoff: views failed"; }; \
+	$(MAKE) --no-print-directory own-checks > $(call OWN_LOG,$(NAME)) 2>&1 & release11=$$!; \
 	echo "==== release 1.2"; \
-	$(MAKE) --no-print-directory eco1-signoff || { failed=$$((failed + 1)); echo "signoff: eco1-signoff failed"; }; \
+	$(MAKE) --no-print-directory eco1-gds && $(ECO1_SIGNOFF) || failed=$$((failed + 1)); \
+	$(ECO1_MAKE) own-checks FLOORPLAN_ODB=$(ECO1_OUT)/final/$(ECO1_NAME).odb > $(call OWN_LOG,$(ECO1_NAME)) 2>&1 & release12=$$!; \
+	echo "==== release 1.3"; \
+	$(MAKE) --no-print-directory eco2-gds && $(ECO2_SIGNOFF) || failed=$$((failed + 1)); \
+	$(ECO2_MAKE) own-checks FLOORPLAN_ODB=$(ECO2_OUT)/final/$(ECO2_NAME).odb > $(call OWN_LOG,$(ECO2_NAME)) 2>&1 || failed=$$((failed + 1)); \
+	wait $$release11 || failed=$$((failed + 1)); \
+	wait $$release12 || failed=$$((failed + 1)); \
+	for name in $(NAME) $(ECO1_NAME) $(ECO2_NAME); do cat $(BUILD)/$$name/logs/own_checks.log; done; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
@@ -370,15 +391,97 @@ eco1-signoff: eco1-gds
 	@failed=0; \
 	echo "==== signoff run $(ECO1_NAME)"; \
 	$(ECO1_SIGNOFF) || failed=$$((failed + 1)); \
-	echo "==== check-floorplan $(ECO1_NAME)"; \
-	$(ECO1_MAKE) check-floorplan ODB=$(ECO1_OUT)/final/$(ECO1_NAME).odb || failed=$$((failed + 1)); \
-	for check in $(OWN_CHECKS); do \
-	  echo "==== $$check $(ECO1_NAME)"; \
-	  $(ECO1_MAKE) $$check || { failed=$$((failed + 1)); echo "eco1-signoff: $$check failed"; }; \
-	done; \
-	echo "==== views $(ECO1_NAME)"; \
-	$(ECO1_MAKE) -o gds views || { failed=$$((failed + 1)); echo "eco1-signoff: views failed"; }; \
+	$(ECO1_MAKE) own-checks FLOORPLAN_ODB=$(ECO1_OUT)/final/$(ECO1_NAME).odb || failed=$$((failed + 1)); \
 	echo "eco1-signoff: $$failed steps failed"; \
+	test $$failed -eq 0
+
+# ---- Release 1.3: power and area recovery by ECO on release 1.2 -------------------
+# eco/eco2 turns release 1.2's final database into release 1.3's in steps,
+# each with a database of its own: ties shared, data buffers removed and
+# cells downsized. Steps 2 and 3 are made in the functional mode and then
+# judged again in fresh sessions of each mode, where misses are undone, and
+# each step's result is timed at every corner in both modes before the
+# next. The route step
+# routes the changed nets and ends with fill and extraction. The later
+# steps are the flow's own targets, run for the ECO's name.
+ECO2_NAME    := seeder-eco2
+ECO2_OUT     := $(BUILD)/$(ECO2_NAME)
+ECO2_BASE    := $(ECO1_OUT)/final/$(ECO1_NAME)
+ECO2_MAKE     = $(MAKE) --no-print-directory NAME=$(ECO2_NAME) START_ODB=$(OUT)/4_pdn.odb -o final
+ECO2_SIGNOFF := signoff run signoff/$(ECO2_NAME).toml
+ECO2_LIB     := eco/eco2/eco2_lib.tcl $(LIBRARY)
+ECO2_ENV      = env OUT=$(ECO2_OUT) NAME=$(ECO2_NAME) BASE_ODB=$(ECO2_BASE).odb BASE_SPEF=$(ECO2_BASE).spef \
+                TIE_DISTANCE=$(TIE_DISTANCE)
+ECO2_TIMING   = for mode in $(MODES); do \
+                  $(ECO2_ENV) STEP=$(1) MODE=$$mode \
+                    $(OPENROAD) -log $(ECO2_OUT)/logs/$(1)_$$mode.log eco/eco2/timing.tcl || exit 1; \
+                done
+# Loads of one constant within this distance share a tie cell.
+TIE_DISTANCE := 40
+
+.PHONY: eco2-census eco2-census-after eco2 eco2-gds eco2-signoff eco2-picture
+
+# Cells and power of release 1.2 by role, group and unit, with the power
+# table of release 1.2's sign-off (make eco1-signoff).
+eco2-census:
+	@mkdir -p $(ECO2_OUT)/logs $(ECO2_OUT)/reports
+	@test -f $(BUILD)/signoff/$(ECO1_NAME)/power/instances.tsv || \
+	  { echo "eco2-census: release 1.2's sign-off has not written its power table"; exit 1; }
+	@$(ECO2_ENV) POWER_TABLE=$(BUILD)/signoff/$(ECO1_NAME)/power/instances.tsv \
+	  CENSUS=$(ECO2_OUT)/reports/eco2_census.txt \
+	  $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_census.log eco/eco2/census.tcl
+
+# The same census of release 1.3's final database, with the power table of
+# its own sign-off (make eco2-signoff), to compare role by role.
+eco2-census-after:
+	@test -f $(BUILD)/signoff/$(ECO2_NAME)/power/instances.tsv || \
+	  { echo "eco2-census-after: release 1.3's sign-off has not written its power table"; exit 1; }
+	@$(ECO2_ENV) BASE_ODB=$(ECO2_OUT)/final/$(ECO2_NAME).odb \
+	  POWER_TABLE=$(BUILD)/signoff/$(ECO2_NAME)/power/instances.tsv \
+	  CENSUS=$(ECO2_OUT)/reports/eco2_census_after.txt \
+	  $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_census_after.log eco/eco2/census.tcl
+
+eco2: eco1-gds
+	@mkdir -p $(ECO2_OUT)/logs $(ECO2_OUT)/reports
+	@$(STAMP) $(ECO2_OUT)/eco2_1_ties.stamp $(ECO2_OUT)/eco2_1_ties.odb \
+	  "$(call settings,TIE_DISTANCE)" \
+	  $(ECO2_BASE).odb $(ECO2_BASE).spef eco/eco2/ties.tcl eco/eco2/timing.tcl $(ECO2_LIB) $(SDC) constraints/shift.sdc -- \
+	  sh -c '$(ECO2_ENV) $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_1_ties.log eco/eco2/ties.tcl && \
+	    $(call ECO2_TIMING,eco2_1_ties)'
+	@$(STAMP) $(ECO2_OUT)/eco2_2_buffers.stamp $(ECO2_OUT)/eco2_2_buffers.odb "" \
+	  $(ECO2_OUT)/eco2_1_ties.odb eco/eco2/buffers.tcl eco/eco2/check.tcl eco/eco2/timing.tcl $(ECO2_LIB) $(SDC) constraints/shift.sdc -- \
+	  sh -c '$(ECO2_ENV) $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_2_buffers_func.log eco/eco2/buffers.tcl && \
+	    $(ECO2_ENV) STEP=eco2_2_buffers PREVIOUS=eco2_1_ties MODE=func $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_2_buffers_check_func.log eco/eco2/check.tcl && \
+	    $(ECO2_ENV) STEP=eco2_2_buffers PREVIOUS=eco2_1_ties MODE=shift $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_2_buffers_check_shift.log eco/eco2/check.tcl && \
+	    $(call ECO2_TIMING,eco2_2_buffers)'
+	@$(STAMP) $(ECO2_OUT)/eco2_3_sizing.stamp $(ECO2_OUT)/eco2_3_sizing.odb "" \
+	  $(ECO2_OUT)/eco2_2_buffers.odb eco/eco2/sizing.tcl eco/eco2/check.tcl eco/eco2/timing.tcl $(ECO2_LIB) $(SDC) constraints/shift.sdc -- \
+	  sh -c '$(ECO2_ENV) $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_3_sizing_func.log eco/eco2/sizing.tcl && \
+	    $(ECO2_ENV) STEP=eco2_3_sizing PREVIOUS=eco2_2_buffers MODE=func $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_3_sizing_check_func.log eco/eco2/check.tcl && \
+	    $(ECO2_ENV) STEP=eco2_3_sizing PREVIOUS=eco2_2_buffers MODE=shift $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_3_sizing_check_shift.log eco/eco2/check.tcl && \
+	    $(call ECO2_TIMING,eco2_3_sizing)'
+	@$(STAMP) $(ECO2_OUT)/eco2_4_route.stamp $(ECO2_OUT)/final/$(ECO2_NAME).odb \
+	  "$(call settings,$(ECO1_SETTINGS))" \
+	  $(ECO2_OUT)/eco2_3_sizing.odb eco/eco2/route.tcl $(ECO2_LIB) -- \
+	  $(ECO2_ENV) $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_4_route.log eco/eco2/route.tcl
+
+eco2-gds: eco2
+	@$(ECO2_MAKE) gds
+
+# The ECO's layout with the removed and resized cells marked.
+eco2-picture:
+	@mkdir -p $(ECO2_OUT)/images
+	@$(PYTHON) eco/eco2/picture.py $(ECO2_OUT)/final/$(ECO2_NAME).gds $(ECO1_OUT)/final/$(ECO1_NAME).def \
+	  $(ECO2_OUT)/final/$(ECO2_NAME).def $(ECO2_OUT)/reports/eco2_changes.txt $(ECO2_OUT)/images/eco2_marked.png
+
+# The ECO's sign-off, the project's own checks on its database and its
+# hand-off views. Every step runs, and any failure fails.
+eco2-signoff: eco2-gds
+	@failed=0; \
+	echo "==== signoff run $(ECO2_NAME)"; \
+	$(ECO2_SIGNOFF) || failed=$$((failed + 1)); \
+	$(ECO2_MAKE) own-checks FLOORPLAN_ODB=$(ECO2_OUT)/final/$(ECO2_NAME).odb || failed=$$((failed + 1)); \
+	echo "eco2-signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
 # ---- Continuous integration --------------------------------------------------
@@ -403,18 +506,35 @@ check-floorplan:
 	@ODB=$(ODB) START_ODB=$(START_ODB) $(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 # ---- Landing checks ----------------------------------------------------------
-# Each step runs even when an earlier one fails, so one landing shows every miss.
+# Each step runs even when an earlier one fails, so one landing shows every
+# miss. The bench steps and the flow steps share no file, so they run in
+# two lanes side by side, and each step's output is printed when both
+# lanes have ended.
 CI_OUT   := $(BUILD)/ci
+CI_LANES := "ci-bench ci-mutants" "ci-flow ci-early"
 CI_STEPS := ci-bench ci-mutants ci-flow ci-early
 SIGNOFF  := signoff run signoff/$(NAME).toml
 
 .PHONY: ci $(CI_STEPS)
 
 ci:
+	@rm -rf $(CI_OUT)/steps && mkdir -p $(CI_OUT)/steps
+	@for lane in $(CI_LANES); do \
+	  ( for step in $$lane; do \
+	      start=$$(date +%s); \
+	      $(MAKE) --no-print-directory $$step > $(CI_OUT)/steps/$$step.log 2>&1; \
+	      echo "$$? $$(( $$(date +%s) - start ))" > $(CI_OUT)/steps/$$step.result; \
+	    done ) & \
+	done; \
+	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  cat $(CI_OUT)/steps/$$step.log; \
+	  if [ -f $(CI_OUT)/steps/$$step.result ]; then read code seconds < $(CI_OUT)/steps/$$step.result; \
+	  else code=1; seconds=0; fi; \
+	  echo "ci: $$step took $$seconds s"; \
+	  if [ "$$code" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \

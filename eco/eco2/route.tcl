@@ -1,0 +1,252 @@
+# ============================================================================
+# route.tcl  Recovery changes routed, antennas, fill and extraction
+# ============================================================================
+
+source [file dirname [info script]]/eco2_lib.tcl
+
+set eco_name $::env(NAME)
+read_start_state $out/eco2_start.tcl
+read_views
+read_db $out/eco2_3_sizing.odb
+
+# ---- Incremental global route ----------------------------------------------------------------
+# As in release 1.2's ECO, the router is started before the nets are
+# opened, and the trunks lose their rule until the end of the global route.
+# The recovery steps changed the netlist in earlier sessions, so each
+# changed net, and each net of a resized cell, is opened here by taking one
+# pin off and back on.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ADJUST_UPPER)
+
+set trunk_rule [[block] findNonDefaultRule clock_trunk]
+set trunk_nets {}
+foreach net [clock_nets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_nets $net
+    $net setNonDefaultRule NULL
+  }
+}
+global_route -start_incremental
+remove_fillers
+
+set changed [dict create]
+foreach net [changed_nets] { dict set changed [$net getName] $net }
+set ::eco2_resized {}
+source $out/reports/eco2_sizing.tcl
+foreach entry $::eco2_resized {
+  foreach net [cell_nets [[block] findInst [lindex $entry 0]]] { dict set changed [$net getName] $net }
+}
+set signal_count [llength [signal_nets]]
+
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return "" }
+  return [list [$wire length] [$wire count]]
+}
+set start_wires [dict create]
+foreach net [signal_nets] {
+  if {[dict exists $changed [$net getName]]} continue
+  dict set start_wires [$net getName] [wire_print $net]
+}
+
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set iterm [lindex [$net getITerms] end]
+  $iterm disconnect
+  $iterm connect $net
+}
+puts [format "eco2: wires of %d of %d signal nets cleared (%.2f%%)" [dict size $changed] $signal_count \
+  [expr {100.0 * [dict size $changed] / $signal_count}]]
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $out/reports/eco2.congestion.rpt
+foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
+global_connect
+
+set stage eco2
+
+# ---- Trunks held ---------------------------------------------------------------------
+# The detailed router, reading the routed block back, breaks wires of the
+# trunk rule: with no net cleared it turned the Metal4 segment at the
+# link_clk port into a point, and after a round that rerouted only the
+# clock roots 72 trunk nets had partial parasitics (run r29). Routed again,
+# they came out with more wire below Metal4. Each unchanged trunk is held
+# instead as a special net of its shapes, lengthened for the min-area
+# patches and widened for the rule as in the detailed route, and its wire
+# is put back after routing. The pin access of the routed
+# block is dropped, since the router crashed writing it back for held
+# nets.
+foreach inst [[block] getInsts] {
+  foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        set patterns [llength [$mpin getPinAccess]]
+        for {set index 0} {$index < $patterns} {incr index} { $mpin clearPinAccess $index }
+      }
+    }
+  }
+}
+set trunk_layers {Metal4 Metal5}
+set spacing [expr {round(($::env(TRUNK_SPACING) - [[[ord::get_db_tech] findLayer Metal4] getSpacing] \
+                          / double([[block] getDbUnitsPerMicron])) * [[block] getDbUnitsPerMicron])}]
+set patch [expr {round(0.6 * [[block] getDbUnitsPerMicron])}]
+set held [dict create]
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set step  [odb::dbWirePathShape]
+  set shapes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [odb::dbWirePathShape_shape_get $step]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $step]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
+          lappend shapes $layer [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]
+        }
+      } else {
+        set box [$shape getBox]
+        lappend shapes [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  foreach {layer x0 y0 x1 y1} $shapes {
+    set grow [expr {[$layer getName] in $trunk_layers ? $spacing : 0}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set dx [expr {$grow + $patch}]
+      set dy $grow
+    } else {
+      set dx $grow
+      set dy [expr {$grow + $patch}]
+    }
+    odb::dbSBox_create $swire $layer [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}] NONE
+  }
+  $wire detach
+  dict set held $net $wire
+  $net clearGuides
+  $net setSpecial
+}
+puts "eco2: [dict size $held] trunk nets held"
+
+# ---- Detailed routing ------------------------------------------------------------------
+proc route_changes {stage} {
+  detailed_route \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -output_drc $::out/reports/$stage.drc.rpt \
+    -save_guide_updates \
+    -verbose 1
+  set handle [open $::out/reports/$stage.drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  puts "eco2: $markers routing violations after detailed routing"
+}
+route_changes $stage
+
+# ---- Antennas --------------------------------------------------------------------------
+for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) \
+    -allow_congestion
+  route_changes $stage
+}
+dict for {net wire} $held {
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} { error "eco2: [$net getName] was routed again" }
+  $wire attach $net
+}
+check_antennas -report_file $out/reports/$stage.antenna.rpt
+global_connect
+
+# ---- Cells and nets changed ---------------------------------------------------------------------------
+set added {}
+set moved_cells {}
+set resized {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+  if {![dict exists $::start_cells $name]} {
+    lappend added [list $name [[$inst getMaster] getName]]
+    continue
+  }
+  lassign [dict get $::start_cells $name] master x y orient
+  lassign [cell_state $inst] now_master now_x now_y now_orient
+  if {$x != $now_x || $y != $now_y || $orient ne $now_orient} { lappend moved_cells $name }
+  if {$master ne $now_master} { lappend resized [list $name $master $now_master] }
+}
+set removed {}
+dict for {name state} $::start_cells {
+  if {[string match sg13g2_fill* [lindex $state 0]]} continue
+  if {[[block] findInst $name] eq "NULL"} { lappend removed [list $name [lindex $state 0]] }
+}
+if {[llength $moved_cells]} { error "eco2: start cells moved: $moved_cells" }
+
+set moved_nets {}
+dict for {name print} $start_wires {
+  set net [[block] findNet $name]
+  if {$net eq "NULL" || [wire_print $net] ne $print} { lappend moved_nets $name }
+}
+set handle [open $out/reports/eco2_changes.txt w]
+puts $handle "cells added   [llength $added]"
+puts $handle "cells removed [llength $removed]"
+puts $handle "cells resized [llength $resized]"
+puts $handle "nets changed  [dict size $changed] of $signal_count signal nets"
+puts $handle "nets moved    [llength $moved_nets] by the router, besides the nets changed"
+foreach entry [lsort -index 0 $added] { puts $handle "added   [join $entry { }]" }
+foreach entry [lsort -index 0 $removed] { puts $handle "removed [join $entry { }]" }
+foreach entry [lsort -index 0 $resized] { puts $handle "resized [join $entry { }]" }
+foreach name [lsort [dict keys $changed]] { puts $handle "net     $name" }
+foreach name $moved_nets { puts $handle "moved   $name" }
+close $handle
+puts "eco2: [llength $added] cells added, [llength $removed] removed, [llength $resized] resized, [dict size $changed] nets rerouted for their changes, [llength $moved_nets] more moved by the router"
+
+# ---- Fill and the ECO's database -------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+file mkdir $out/final
+write_db  $out/final/$eco_name.odb
+write_def $out/final/$eco_name.def
+write_verilog $out/final/$eco_name.v
+
+# ---- Extraction --------------------------------------------------------------------------------------
+# Extracted in a session of its own, as in the flow's ECO round, since the
+# extractor rewrites the wires of the session that runs it.
+proc extract {odb spef} {
+  set script [file rootname $spef].extract.tcl
+  set handle [open $script w]
+  puts $handle "source $::env(FLOW_DIR)/lib.tcl"
+  puts $handle "read_db $odb"
+  puts $handle "kit_cut_resistance"
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $handle "write_spef $spef"
+  close $handle
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+    -log [file rootname $spef].extract.log $script >@ stdout 2>@ stderr
+  set empty [exec awk {
+    /^\*D_NET/ { net = $2; pins = 0; conn = 0 }
+    /^\*CONN/  { conn = 1; next }
+    conn && /^\*[PI] / { pins++ }
+    /^\*CAP/   { if (conn && pins == 0) print net; conn = 0 }
+  } $spef]
+  if {$empty ne ""} { error "eco2: [llength $empty] nets with no connection in $spef: [lrange $empty 0 9]" }
+}
+extract $out/final/$eco_name.odb $out/final/$eco_name.spef
+puts "eco2: done"
