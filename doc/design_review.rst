@@ -305,3 +305,76 @@ run r39 on the ECO's sign-off configuration.
        the frozen check pass with the except list, and goals pass 6 of 6.
        256 nets are changed, and the sign-off's ``nets_rerouted`` is 374
        against the limit of 620.
+
+4 Review of release 1.3
+=======================
+
+Before the design work of release 1.3, the plan of the power and area
+recovery ECO was reviewed in the same way, by working concrete cases
+through it. The findings are listed below with the fix, or the reason why
+there is none, and the run that covers each with its outcome. The outcomes
+are those of run RUNX on the ECO's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by, outcome
+   * - P1
+     - A buffer removal accepted at +0.100 ns of setup on placement
+       estimates can read up to 0.065 ns worse when routed (run r37),
+       leaving +0.035 ns. A hold path accepted at +0.030 ns can read
+       -0.047 ns (0.077 ns error in shift removal, run r29), and a net
+       estimated at 0.80 ns of slew can read over 0.9 ns (run r34, 0.793
+       to 1.048 ns).
+     - serious
+     - Removals are judged on estimates with the recorded errors added:
+       setup at least +0.165 ns, hold and removal at least +0.107 ns, and
+       slew within 70% of the limit. A removal whose routed result misses
+       a target is undone by restoring the buffer under its own name and
+       place.
+     - P1OUT
+   * - P2
+     - Both modes hold ``scan_en`` and ``test_mode`` constant, so no timer
+       sees the slew, load or fanout of their trees (about 900 leaf
+       buffers for 7,247 scan flops). Removing them passes every rule and
+       the sign-off, and on the tester ``scan_en`` would then switch
+       thousands of pins through a few drivers.
+     - serious
+     - The ``scan_en`` and ``test_mode`` buffer trees keep every cell.
+     - P2OUT
+   * - P3
+     - The ``sc_rdata`` and ``raw_out`` port buffers have several ns of
+       slack, so removal or downsizing passes timing. The sign-off wants a
+       buffer at each switching port, and a smaller input buffer cuts the
+       gate area in the abstract by 1.74 times, unknown to chip
+       integration's antenna check.
+     - serious
+     - Port buffers keep their cell and place.
+     - P3OUT
+   * - P4
+     - The link banks' ``A_DIN`` hold time is 0.982 ns at the slow corner
+       and 0.337 ns at the fast one (2.9 times), while cell delays grow 2.0
+       to 2.2 times, so an ``A_DIN`` path left at +0.030 ns at the fast
+       corner reads -0.20 to -0.11 ns at the slow one.
+     - serious
+     - Hold and removal are held to +0.030 ns at every corner in both
+       modes, every change is judged at the slow, typical and fast corners
+       together, and no cell that drives an SRAM pin is removed or
+       resized.
+     - P4OUT
+   * - P5
+     - The goal of no added cell beyond hold repair has no figure, and
+       antenna repair on thousands of rerouted nets adds diodes. The 1.47
+       mW to be saved must come from about 18.8 mW, since the clock network
+       (17.46 mW) and the SRAMs (12.51 mW) stay, and downsizing flip-flops
+       saves no clock energy.
+     - minor
+     - ``cells_added`` has a bound of 100 from the census, and the record
+       lists the diodes and restored cells within it. Flip-flops are left
+       alone. The census gives the power that each step can recover.
+     - P5OUT

@@ -77,19 +77,24 @@ and the SRAM macros are black boxes to DRC and LVS.
 
 ## Releases
 
-Release 1.2 is release 1.1 with the drop flag, made as a functional ECO. The RTL, model, tests
-and stage scripts of release 1.1 are unchanged, and `make gds` still builds release 1.1's
-database by itself. The changes of release 1.2 are patches in `eco/eco1/`, applied to a copy
-under `build/seeder-eco1/source`, and the ECO script `eco/eco1/eco.tcl` turns release 1.1's
-final database into release 1.2's. `signoff/seeder.toml` signs off release 1.1 and
-`signoff/seeder-eco1.toml` release 1.2, with the same locked limits (run record r39, "Release 1.2
-drop flag, functional ECO on release 1.1").
+Release 1.3 is release 1.2 with tie cells shared, data buffers and hold delay cells removed and
+cells downsized, made as an ECO on release 1.2's final database (Seeder specification, section
+16). Release 1.2 is release 1.1 with the drop flag, made as a functional ECO on release 1.1's
+(section 15). The RTL, model, tests and stage scripts of release 1.1 are unchanged, and `make gds`
+still builds release 1.1's database by itself. The changes of release 1.2 are patches in
+`eco/eco1/`, applied to a copy under `build/seeder-eco1/source`, and `eco/eco1/eco.tcl` turns
+release 1.1's final database into release 1.2's, which `make eco1-gds` builds. Release 1.3 adds no
+patch: its bench, design file and function are release 1.2's, and the steps in `eco/eco2/` turn
+release 1.2's final database into release 1.3's (`make eco2-gds`). `signoff/seeder.toml` signs
+off release 1.1, `signoff/seeder-eco1.toml` release 1.2 and `signoff/seeder-eco2.toml` release
+1.3, with the same locked limits. Releases 1.1 and 1.2 stay buildable and signed off by
+themselves.
 
 Release 1.1 came from run r38 and was the first release signed off. Release 1.0 came from run r32
 and was not signed off: 28 data pins exceeded their transition limit at the slow corner, and 90 of
 368 clock trunks had wire below Metal4. The changes that closed these are described in run records
 r34, "Slew margin, trunks first, ECO in the chain", and r38, "Clean build with the ECO setup
-margin". The release note (Seeder release 1.2) gives each release's build.
+margin". The release note (Seeder release 1.3) gives each release's build.
 
 ## Repository
 
@@ -102,11 +107,12 @@ margin". The release note (Seeder release 1.2) gives each release's build.
 | `constraints/` | SDC by mode (`func`, `shift`), electrical limits and the long-life derate |
 | `flow/` | Tcl flow by stage: synthesis, floorplan, scan, power grid, placement, clock trees, repair, global routing with repair, detailed routing, routed ECO, fill, views |
 | `scripts/` | the project's own checks: floorplan and scan targets, outline, scan shift and four-state simulations, clock transitions, clock trunks, TopMetal2, derated timing report, feed points |
-| `signoff/` | sign-off configurations of release 1.1 (`seeder.toml`) and release 1.2 (`seeder-eco1.toml`), the specification's limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.1 (`seeder.toml`), release 1.2 (`seeder-eco1.toml`) and release 1.3 (`seeder-eco2.toml`), the specification's limits and the pending list |
 | `doc/` | specification, interface, design review and verification plan |
 | `doc/integration.rst` | integration notes of the hand-off views, with tables from `make integration-tables` in `doc/generated/` |
-| `doc/release.rst` | release note of release 1.2: commit, run, figures, what is signed off and what is open |
+| `doc/release.rst` | release note of release 1.3: commit, run, figures, what is signed off and what is open |
 | `eco/eco1/` | release 1.2: patches of the RTL, model, testbench and case generator, the ECO's design file, the cone extractor, the ECO script and the marked picture |
+| `eco/eco2/` | release 1.3: the census, the recovery steps (ties, buffers, sizing), their checks in each mode, the route of the changed nets and the marked picture |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -123,9 +129,11 @@ The landing checks, which CI runs through `.ci/run`, are:
 
 They run the lock, design, bench and coverage checks and the mutant check of release 1.2's
 configuration, on the patched copy that `make eco1-source` writes, since release 1.1's RTL and
-tests are frozen. They then run release 1.1's flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, macro
-legality, supply connections, floorplan and scan targets), and the early sign-off on the placed
-database. Each stage of the flow can be run alone: `make synth`, `make floorplan`,
+tests are frozen and release 1.3 runs release 1.2's bench. Beside them, in a second lane, they run
+release 1.1's flow through global placement with its own checks (unconstrained endpoints,
+constraints that match nothing, macro legality, supply connections, floorplan and scan targets),
+and the early sign-off on the placed database. Each step's output and wall time are printed when
+both lanes have ended. Each stage of the flow can be run alone: `make synth`, `make floorplan`,
 `make global-place`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds`.
 The route target holds the global route with its repair, the route of the clock trunks alone on
 Metal4 and Metal5, and the detailed route of the other nets with its antenna rounds, which holds the
@@ -138,15 +146,19 @@ of their inputs or their settings change.
 
     make signoff
 
-builds release 1.1 to GDS, runs `signoff run signoff/seeder.toml` over both modes and every corner,
-and then the project's own checks on the final database: `check-floorplan`, `check-outline`,
-`check-scan`, `check-reset-x`, `check-clock-slew`, `check-trunks`, `check-topmetal2` and
-`timing-report`, and `make views`. It then builds release 1.2 (`make eco1-signoff`): the patched
-copy, its synthesis, the ECO on release 1.1's final database (`make eco1`), its GDS, `signoff run
-signoff/seeder-eco1.toml`, the same own checks and views on the ECO's database, in
-`build/seeder-eco1`. It fails where any one fails. `make views` writes the hand-off views (GDS,
-abstract LEF, Liberty by corner, netlists, SPEF, SDC by mode, the derated timing and clock-trunk
-reports) into `final/views` of the release's build folder and loads each one back,
-`make eco1-picture` draws the ECO's layout with the added cells marked, and `make power-sources`
-regenerates the feed points of `signoff/seeder.power.toml`. `python3 model/gen_cases.py`
-regenerates release 1.1's test vectors.
+builds release 1.1 to GDS and runs `signoff run signoff/seeder.toml` over both modes and every
+corner. It then builds release 1.2 (the patched copy, its synthesis, the ECO on release 1.1's final
+database and its GDS) and runs `signoff run signoff/seeder-eco1.toml`, and then release 1.3 (the
+recovery steps on release 1.2's final database and its GDS) and runs `signoff run
+signoff/seeder-eco2.toml`. The project's own checks of each release (`check-floorplan`,
+`check-outline`, `check-scan`, `check-reset-x`, `check-clock-slew`, `check-trunks`,
+`check-topmetal2`, `timing-report`) and its views (`make views`) run in the background beside the
+next release's ECO, through `make own-checks`, and their logs are printed at the end. It fails where
+any one fails. `make eco1-signoff` and `make eco2-signoff` run one release's sign-off, own checks
+and views alone. `make views` writes the hand-off views (GDS, abstract LEF, Liberty by corner,
+netlists, SPEF, SDC by mode, the derated timing and clock-trunk reports) into `final/views` of the
+release's build folder and loads each one back. `make eco2-census` writes the census of release
+1.2 from its sign-off's power table, `make eco2-census-after` the same census of release 1.3,
+`make eco1-picture` and `make eco2-picture` draw the ECOs' layouts with their changed cells marked,
+and `make power-sources` regenerates the feed points of `signoff/seeder.power.toml`. `python3
+model/gen_cases.py` regenerates release 1.1's test vectors.
