@@ -403,7 +403,8 @@ eco1-signoff: eco1-gds
 # each step's result is timed at every corner in both modes before the
 # next. The route step
 # routes the changed nets and ends with fill and extraction. The later
-# steps are the flow's own targets, run for the ECO's name.
+# steps are the flow's own targets, run for the ECO's name. The scan chains
+# are release 1.2's, since no flop moves between chains.
 ECO2_NAME    := seeder-eco2
 ECO2_OUT     := $(BUILD)/$(ECO2_NAME)
 ECO2_BASE    := $(ECO1_OUT)/final/$(ECO1_NAME)
@@ -443,6 +444,7 @@ eco2-census-after:
 
 eco2: eco1-gds
 	@mkdir -p $(ECO2_OUT)/logs $(ECO2_OUT)/reports
+	@cp $(ECO1_OUT)/reports/scan_chains.txt $(ECO2_OUT)/reports/scan_chains.txt
 	@$(STAMP) $(ECO2_OUT)/eco2_1_ties.stamp $(ECO2_OUT)/eco2_1_ties.odb \
 	  "$(call settings,TIE_DISTANCE)" \
 	  $(ECO2_BASE).odb $(ECO2_BASE).spef eco/eco2/ties.tcl eco/eco2/timing.tcl $(ECO2_LIB) $(SDC) constraints/shift.sdc -- \

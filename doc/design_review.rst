@@ -313,7 +313,8 @@ Before the design work of release 1.3, the plan of the power and area
 recovery ECO was reviewed in the same way, by working concrete cases
 through it. The findings are listed below with the fix, or the reason why
 there is none, and the run that covers each with its outcome. The outcomes
-are those of run RUNX on the ECO's sign-off configuration.
+are those of run r42 on the ECO's sign-off configuration, which is not
+signed off, so several findings are still open.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +338,13 @@ are those of run RUNX on the ECO's sign-off configuration.
        slew within 70% of the limit. A removal whose routed result misses
        a target is undone by restoring the buffer under its own name and
        place.
-     - P1OUT
+     - Open. Run r42 judged 4,793 removals and 2,362 resizes so, and its
+       checks in fresh sessions of each mode undid 19 and 201 of them.
+       Routed, setup at the slow corner read -0.414 ns on 5 endpoints and
+       15 pins read up to 1.361 ns of slew, on nets of downsized
+       wire-length buffers that were routed again longer than the wires
+       that the step was judged on. The undo after routing is not written
+       yet (run record r42, section 5).
    * - P2
      - Both modes hold ``scan_en`` and ``test_mode`` constant, so no timer
        sees the slew, load or fanout of their trees (about 900 leaf
@@ -346,7 +353,8 @@ are those of run RUNX on the ECO's sign-off configuration.
        thousands of pins through a few drivers.
      - serious
      - The ``scan_en`` and ``test_mode`` buffer trees keep every cell.
-     - P2OUT
+     - The census of the ECO's database counts 1,374 cells in the two
+       trees, as in release 1.2 (run r42).
    * - P3
      - The ``sc_rdata`` and ``raw_out`` port buffers have several ns of
        slack, so removal or downsizing passes timing. The sign-off wants a
@@ -355,7 +363,9 @@ are those of run RUNX on the ECO's sign-off configuration.
        integration's antenna check.
      - serious
      - Port buffers keep their cell and place.
-     - P3OUT
+     - Port buffers are not candidates in any step. The sign-off's
+       electrical check passes its port-buffer items, and the abstract's
+       antenna gate areas equal release 1.2's (run r42).
    * - P4
      - The link banks' ``A_DIN`` hold time is 0.982 ns at the slow corner
        and 0.337 ns at the fast one (2.9 times), while cell delays grow 2.0
@@ -366,7 +376,10 @@ are those of run RUNX on the ECO's sign-off configuration.
        modes, every change is judged at the slow, typical and fast corners
        together, and no cell that drives an SRAM pin is removed or
        resized.
-     - P4OUT
+     - Sign-off hold and removal are at least +0.038 ns at every corner
+       in both modes (shift, fast corner), with +0.141, +0.120 and +0.053
+       ns in the functional mode at the slow, typical and fast corners
+       (run r42).
    * - P5
      - The goal of no added cell beyond hold repair has no figure, and
        antenna repair on thousands of rerouted nets adds diodes. The 1.47
@@ -377,4 +390,8 @@ are those of run RUNX on the ECO's sign-off configuration.
      - ``cells_added`` has a bound of 100 from the census, and the record
        lists the diodes and restored cells within it. Flip-flops are left
        alone. The census gives the power that each step can recover.
-     - P5OUT
+     - The census gives under 1 mW of recoverable power for all the
+       candidates (run r41), and run r42 reached 48.40 mW, so the power
+       goal stays open. The command counts no added cell in run r42, whose
+       antenna rounds added 135 diodes by the ECO's own count, over the
+       census bound.

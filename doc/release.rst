@@ -1,9 +1,153 @@
 ===================
-Seeder release 1.2
+Seeder release 1.3
 ===================
 
 1 Release
 =========
+
+Release 1.3 of the seeder block is release 1.2 with tie cells shared, data
+buffers and hold delay cells removed and cells downsized, made as an ECO on
+release 1.2's final database (Seeder specification, section 16). Its
+function, bench and design file are release 1.2's. Release 1.3 is the
+commit that carries this note, and its layout and sign-off come from run
+r42, which ran ``make eco2``, ``make eco2-gds``, the sign-off command and
+the own checks and views on a copy of run r40's build, with the step
+scripts of commit 7c5332f.
+
+**Release 1.3 is not signed off.** Its sign-off ends as below, and every
+failed check stands in ``signoff/pending`` with its figure and cause.
+
+.. code-block:: text
+
+   SIGNOFF FAIL seeder-eco2 (not signed off): 22 passed; failed: frozen, routing, antenna,
+     lvs, parasitics, slack, electrical, goals, record; not applicable: rebuilt, levels, faults
+
+The frozen check failed on an except list that the command did not match,
+and passes on the corrected list of this commit (``--only frozen`` on the
+same database, 8 of 8 items). Release 1.3 has not been built by one ``make
+signoff`` from a clean checkout. Release 1.2 stays the signed-off release
+for chip integration (section 6), and releases 1.1 and 1.2 stay buildable
+and signed off by themselves.
+
+2 Build
+=======
+
+The steps of run r42 and their wall times are given below. They ran at
+eight threads.
+
+==============================================  ==============
+Steps                                           Wall time
+==============================================  ==============
+step 1, ties, and its timing in both modes      17:48 to 17:52
+step 2, buffers, checks and timing              18:05 to 18:20
+step 3, downsizing, checks and timing           18:20 to 18:34
+route of the changed nets, fill, extraction     18:34 to 20:29
+GDS                                             20:29 to 20:30
+sign-off command, own checks and views          20:30 to 20:48
+==============================================  ==============
+
+The census that chose the steps is run r41 (run record r41, "Census of
+release 1.2 for the recovery"), and the recovery is described in run
+record r42, "Release 1.3 recovery ECO on release 1.2".
+
+3 The change
+============
+
+The counts of the recovery are given below.
+
+=============================================  ==========
+Figure                                         Run r42
+=============================================  ==========
+tie cells removed                              3,956
+data buffers removed                           2,358
+hold delay cells removed                       858
+cells downsized                                1,338
+changes undone by the checks before routing    220
+start cells moved                              0
+antenna diodes added                           135
+nets whose wires were cleared                  6,382
+nets moved by the router besides               1,209
+nets rerouted, sign-off                        14,833
+=============================================  ==========
+
+The ``scan_en`` and ``test_mode`` trees keep their 1,374 cells, the port
+buffers their cells and places, and the clock trees, trunks and scan
+chains are release 1.2's. The abstract's pins and antenna areas equal
+release 1.2's.
+
+4 Figures
+=========
+
+The figures of release 1.3 are given below against the targets of the
+recovery and the specification's limits, all from run r42.
+
+======================================================  ==========================  ==========================  ===============
+Figure                                                  Target or limit             Release 1.3, run r42        Release 1.2
+======================================================  ==========================  ==========================  ===============
+Power on the workload, typical corner                   at most 47.3 mW             48.40 mW                    48.77 mW
+Standard-cell area                                      at most 960,000 um2         937,555 um2                 1,007,720 um2
+Placed standard cells, fill aside                       at most 56,000              55,090                      62,127
+``clk`` setup, slow corner, derated                     at least +0.100 ns          -0.414 ns (5 endpoints)     +0.108 ns
+Hold and removal, every corner and mode                 at least +0.030 ns          +0.038 ns (shift, fast)     +0.040 ns
+Testbench on RTL and netlists                           all pass                    17 of 17, 24 of 24          the same
+Coverage of lines / branches                            90% / 90%                   97.98% / 98.16%             the same
+Mutants caught, all / control                           85% / 70%                   29 of 30 / 19 of 20         the same
+Equivalence with release 1.2's netlist, RTL, structure  pass                        pass                        pass
+Held to release 1.2 (frozen)                            pass                        pass on the corrected list  pass
+Data transition, slow corner                            0.9 ns                      15 pins over, 1.361 ns      pass
+Capacitance, fanout                                     no violation                pass                        pass
+Clock port skew, clock transitions, trunks              as release 1.2              pass                        pass
+Routing, LVS, parasitics                                clean                       19 open nets                clean
+Antennas                                                none                        2 nets                      0
+Static IR drop                                          at most 3% per rail         0.088% VDD                  0.092%
+DRC (main rules)                                        clean                       pass                        pass
+Own checks                                              pass                        all but the views           pass
+======================================================  ==========================  ==========================  ===============
+
+5 Signed off and open
+=====================
+
+Release 1.3 passes 22 checks of the sign-off command: design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, power, ir, drc, corners, clocks, sdc,
+constrained, exceptions and lock. The items below are open.
+
+=====================================  ==============================================================
+Item                                   Cause and what follows
+=====================================  ==============================================================
+Power, 48.40 mW against 47.3 mW        The clock network, flip-flops and SRAMs draw 45.4 mW and stay
+                                       by the plan, and every candidate of the three steps holds
+                                       under 1 mW (run r41). One attempt was made, with the planned
+                                       steps.
+Setup and slew at the slow corner      Nets of removed and downsized buffers were routed longer than
+                                       the wires that the steps were judged on. The changes on the
+                                       failing paths are to be restored under their own names and
+                                       places, a step that is not written yet.
+Two antenna nets                       Two pass-through nets became single Metal3 runs after a
+                                       repeater was removed; to be restored the same way.
+19 open nets                           Output nets of buffers that a check put back had no wire and
+                                       were not routed. The route script now opens every net without
+                                       a wire, and has not run since.
+Views                                  The views fail their load-back check on the open nets. The
+                                       scan check failed for a missing chain list, which ``make
+                                       eco2`` now copies from release 1.2, and passed on the same
+                                       database when run again.
+Record                                 No sign-off row for ``seeder-eco2`` until a run passes.
+Antenna diodes over the census bound   135 diodes against the bound of 100, which the command's
+                                       count of added cells (0) does not show.
+Clean build                            Release 1.3 has not been built by ``make signoff`` from a
+                                       clean checkout.
+=====================================  ==============================================================
+
+6 Release 1.2
+=============
+
+Release 1.2 is the signed-off release of the block. Its note is given
+below as it was released.
+
+
+6.1 Release
+-----------
 
 Release 1.2 of the seeder block adds the drop flag ``STATUS[2]``
 (``DROPPED``) and the identifier 0x5EED0101 to release 1.1 (Seeder
@@ -35,10 +179,10 @@ the limits equal).
 Release 1.1 stays buildable and signed off by itself. Its RTL, model,
 tests, stage scripts and sign-off configuration are unchanged, ``make
 gds`` builds its database alone, and its figures are those of its own
-release note, repeated by run r40 (section 6).
+release note, repeated by run r40 (section 6.6).
 
-2 Build
-=======
+6.2 Build
+---------
 
 Run r40 ran at fourteen threads. Its steps are given below with their wall
 times.
@@ -64,8 +208,8 @@ signoff/seeder-eco1.toml``, the own checks and the views. The ECO was
 developed in run r39, described in run record r39, "Release 1.2 drop flag,
 functional ECO on release 1.1".
 
-3 The change
-============
+6.3 The change
+--------------
 
 The ECO copied the fan-in cones of five registers from the ECO's netlist
 into release 1.1's final database: the three flag registers and the read
@@ -91,8 +235,8 @@ chains hold 863 flops but chain 1, which holds 862. Their clock pins are
 on ungated ``clk`` leaves of fewer than 8 sinks, and their reset and scan
 enable pins on nets with a free load under the fanout limit of 8.
 
-4 Figures
-=========
+6.4 Figures
+-----------
 
 The figures of release 1.2 are given below against the specification's
 targets, all from run r40 but the worst-case slice, which comes from the
@@ -131,8 +275,8 @@ DRC (main rules), LVS                                   clean                   
 Hand-off views                                          every view loads back       21 of 21 present, loaded back
 ======================================================  ==========================  ===============================================
 
-5 Signed off
-============
+6.5 Signed off
+--------------
 
 Every check of the sign-off command that applies passes on release 1.2:
 design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
@@ -149,8 +293,8 @@ verification plan, sections 5.1 and 5.2). No mutant of either draw falls
 in the drop flag logic, which is covered by faults of the project's own
 (Seeder verification plan, section 6.4).
 
-6 Release 1.1 in the same run
-=============================
+6.6 Release 1.1 in the same run
+-------------------------------
 
 Run r40 built release 1.1 from the same checkout before the ECO, and its
 sign-off and own checks passed with the figures below.
@@ -168,8 +312,8 @@ Router violations after the detailed route              20,235 at the first iter
 Own checks and views                                    all pass, 21 of 21 views
 ======================================================  ===============================================
 
-7 Limits of this release
-========================
+6.7 Limits of this release
+--------------------------
 
 The items below are not covered by the sign-off of release 1.2.
 
@@ -195,8 +339,8 @@ Cells over the plan                    42,892 logic cells in the ECO's netlist a
                                        section 1).
 =====================================  ==============================================================
 
-8 Hand-off views
-================
+6.8 Hand-off views
+------------------
 
 ``make views`` wrote the views of section 8 of the Seeder integration notes
 from each release's final database of run r40, into
@@ -205,10 +349,10 @@ from each release's final database of run r40, into
 into OpenROAD or KLayout. The views of release 1.2 carry the block's name,
 ``seeder``, as those of release 1.1 do. The integration notes give release
 1.1's figures, the clocks at the ports and the supplies, which the ECO
-leaves as they were except where section 4 gives new figures.
+leaves as they were except where section 6.4 gives new figures.
 
-9 Earlier releases
-==================
+6.9 Earlier releases
+--------------------
 
 Release 1.1 came from run r38 and was the first release signed off
 (``SIGNOFF PASS seeder: 29 passed``). Release 1.0 came from run r32 and was

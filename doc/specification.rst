@@ -1041,3 +1041,163 @@ cells of the old cones. With the repair buffers the ECO added 171 cells,
 moved no start cell and cleared 256 of 62,177 signal nets for the router,
 0.41% (run record r39, "Release 1.2 drop flag, functional ECO on release
 1.1").
+
+16 Release 1.3: power and area recovery
+=======================================
+
+16.1 Purpose
+------------
+
+Release 1.3 recovers power and area from release 1.2 without a change of
+function. It is made as an ECO on release 1.2's final database, so the
+pins, outline, clock trees and trunks of release 1.2 stay, no kept cell
+moves, and the RTL, testbench and design file are release 1.2's. The
+targets are given below.
+
+========================================  ===================  ===================
+Figure                                    Release 1.2 (r40)    Release 1.3 target
+========================================  ===================  ===================
+Power on the workload                     48.77 mW             at most 47.3 mW
+Standard-cell area                        1,007,720 um2        at most 960,000 um2
+Placed standard cells, fill aside         62,127               at most 56,000
+``clk`` setup, slow corner, derated       +0.108 ns            at least +0.100 ns
+Hold and removal, every corner and mode   +0.040 ns            at least +0.030 ns
+========================================  ===================  ===================
+
+16.2 Census of release 1.2
+--------------------------
+
+The recovery steps were chosen from a census of release 1.2's final
+database and of the per-instance power that its sign-off measured on the
+workload (run record r41, "Census of release 1.2 for the recovery"). The
+census gives every instance one role and sums cells, area and power by
+role, by the sign-off's groups and by unit. Its main rows are given below.
+
+======================================  =======  ==========  =========
+Role                                    Cells    Area (um2)  Power (mW)
+======================================  =======  ==========  =========
+clock-tree cells                        1,779    73,478      17.608
+flip-flops                              7,247    460,950     15.388
+SRAM macros                             9        611,148     12.374
+buffers of the placement repair         8,256    71,923      1.158
+logic                                   35,387   311,035     1.041
+hold delay cells                        1,512    24,745      0.567
+buffers of the wire-length repair       404      6,414       0.330
+port buffers                            456      6,628       0.270
+``scan_en`` and ``test_mode`` trees     1,374    11,164      0.000
+tie cells                               5,284    38,349      0.000
+======================================  =======  ==========  =========
+
+The clock network, the flip-flops and the SRAMs draw 45.4 of the 48.77 mW
+and stay. Every cell that the recovery may touch lies in the sign-off's
+combinational group, which draws 3.38 mW. A removed buffer saves its own
+internal and leakage power and the switching of its input pin, while the
+net that it drove keeps switching. Taken together, every candidate of the
+three steps holds under 1 mW of such power (0.19 mW in data buffers, 0.34
+mW in hold delay cells and 0.26 mW of internal power in the cells that
+have a smaller size), so the power target of 47.3 mW cannot be reached by
+these steps. The area and cell targets can: the ties give 3,956 cells and
+28,711 um2, and the buffer and downsizing candidates hold 5,723 cells and
+84,161 um2.
+
+16.3 Recovery steps
+-------------------
+
+The ECO runs in steps, each in a database of its own under
+``build/seeder-eco2``, and each step's result is timed at the slow, typical
+and fast corners in both modes before the next step starts.
+
+Tie sharing moves the loads of each constant onto a kept tie cell of the
+same constant within 40 um, at most eight loads a tie (the fanout limit).
+Ties are visited row by row from the south-west, and a tie is kept while
+one of its own loads has not been taken by an earlier tie. The ties that
+are left without a load are removed with their nets. No cell is added or
+moved, and the constant nets are not timed.
+
+Buffer removal takes the data buffers of the repair steps and the hold
+delay cells, largest first. A buffer is removed by moving its loads onto
+its input net. The removal is kept only where the joined net keeps the
+fanout limit of 8 and, at every corner, setup at least +0.165 ns, hold and
+removal at least +0.107 ns and every pin's slew within 70% of the 0.9 ns
+limit. The joined net has no extracted parasitics until it is routed, so it
+is judged on a placement estimate, and these margins add to the targets
+the estimate errors measured in runs r37 (setup, 0.065 ns), r29 (removal,
+0.077 ns) and r34 (slew, 30%). The timer gives a cell's output the worst
+slew of all its inputs, so a slower net also slows paths that only share
+the next cell's output. Each removal is therefore judged at the driver of
+the joined net and at the outputs of the cells that it drives, and no
+corner's worst slack that lies under the margin may get lower. A buffer
+next to one already removed in the step is left, so that every removal can
+be undone by itself, under the buffer's own name, cell and place.
+
+The following cells are kept whatever their slack:
+
+* the port buffers, cell and place, since sign-off wants a buffer at each
+  switching port and the abstract's gate areas come from them;
+* every cell of the ``scan_en`` and ``test_mode`` buffer trees, which
+  neither mode times because both hold the two ports constant;
+* the clock-tree cells and clock gates;
+* the flip-flops, since the kit's smaller scan flip-flop has the same
+  clock pin and only loses slack;
+* every cell that drives an SRAM pin, whose slew limits and hold times
+  are the block's tightest.
+
+Downsizing gives a logic cell or a remaining data buffer the smallest cell
+of its function that keeps the same margins at its output, at the outputs
+of the cells that it drives, and for hold at the cells that drive it.
+
+Steps 2 and 3 are made in the functional mode. The step's own session
+leaves placement estimates on the nets of the changes that it tried and
+undid, so its result is judged again with the same margins in a fresh
+session of each mode, where every unchanged net has its extracted wires.
+Every change that misses them there is undone, from the last change back,
+and where a corner's worst slack under the margin has fallen, the changes
+on the paths below the previous worst are undone too. The changed nets, and
+the nets of every resized cell, are then routed again with the clock
+trunks held as in release 1.2, and antenna repair, fill and extraction
+follow.
+
+16.4 Sign-off of the ECO
+------------------------
+
+``signoff/seeder-eco2.toml`` includes the same locked limits and power
+file, runs release 1.2's testbench and design file, and compares the
+final netlist with release 1.2's synthesized netlist. Its ``[frozen]``
+table starts from release 1.2's final database and keeps the ports, logic,
+pins, pin order, outline, placement and clock tree. The removed cells are
+listed under ``except`` by role: the tie cells, named after the flip-flop
+or SRAM pin that they held, and the data buffers and hold delay cells,
+named after the repair step that made them. The nine SRAMs are listed as
+well, because the clock-tree item counts a macro's tie-off pins among its
+connections. The goals are the targets of section 16.1, no start
+cell moved, and at most 100 added cells. Only antenna diodes and restored
+cells may be added, and the bound is three times release 1.1's diode rate
+(261 diodes on 62,030 signal nets) on the nets that the ECO may route
+again.
+
+16.5 State of the recovery
+--------------------------
+
+Run r42 made the recovery on release 1.2's final database of run r40. It
+shared 3,956 ties, removed 2,358 data buffers and 858 hold delay cells and
+downsized 1,338 cells, and its results are given below against the
+targets (run record r42, "Release 1.3 recovery ECO on release 1.2").
+
+========================================  ===================  ===================
+Figure                                    Target               Run r42
+========================================  ===================  ===================
+Power on the workload                     at most 47.3 mW      48.40 mW
+Standard-cell area                        at most 960,000 um2  937,555 um2
+Placed standard cells, fill aside         at most 56,000       55,090
+``clk`` setup, slow corner, derated       at least +0.100 ns   -0.414 ns
+Hold and removal, every corner and mode   at least +0.030 ns   +0.038 ns
+========================================  ===================  ===================
+
+Release 1.3 is not signed off. The power target is out of reach of the
+steps, as section 16.2 gives. Routed, the setup and slew misses lie on
+nets of removed and downsized buffers that the router made longer than
+the wires that the steps were judged on, two pass-through nets broke the
+antenna rule, and 19 nets were left open by a fault of the route script,
+since fixed. The misses are to be undone by restoring the changes on the
+failing paths under their own names and places, and that step has not
+been run.

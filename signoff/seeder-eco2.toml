@@ -22,13 +22,17 @@ keep   = ["ports", "logic", "pins", "pin_order", "outline", "placement", "clock_
 except = [
   # Tie cells, named after the flip-flop or SRAM pin that each held, whose
   # loads joined a kept tie of the same constant within 40 um
-  "*$_DFF*__[0-9]*", "u_*.u_macro_[0-9]*",
-  # Data buffers, named after the repair step that made them: timing-driven
-  # placement, wire length, setup repair, load repair, release 1.1's routed
-  # ECO round, and hold repair, whose joined nets keep the margins
-  "place[0-9]*", "wire[0-9]*", "rebuffer[0-9]*", "load[0-9]*", "eco[0-9]*", "hold[0-9]*",
+  "*$_*DFF*__*", "u_*.u_macro_*",
+  # Data buffers and hold delay cells, named after the repair step that made
+  # them: timing-driven placement, wire length, setup repair, load repair,
+  # release 1.1's routed ECO round and hold repair
+  "place*", "wire*", "rebuffer*", "load*", "eco*", "hold*",
+  # The SRAMs are clock sinks, and their tie-off pins joined shared ties
+  "u_bin_index.u_macro", "u_hit_bank_0.u_macro", "u_hit_bank_1.u_macro", "u_hit_bank_2.u_macro",
+  "u_hit_bank_3.u_macro", "u_link_bank_0.u_macro", "u_link_bank_1.u_macro", "u_link_bank_2.u_macro",
+  "u_link_bank_3.u_macro",
 ]
-reason = "tie cells whose loads joined a nearby tie of the same constant, and data buffers of the repair steps whose joined nets keep the margins (Seeder specification, section 16)"
+reason = "tie cells whose loads joined a nearby tie of the same constant, data buffers and hold delay cells of the repair steps whose joined nets keep the margins, and the SRAMs, whose tie-off pins joined shared ties while their clock pins stay (Seeder specification, section 16)"
 
 # ---- Goals of the ECO -------------------------------------------------------------
 [[goal]]

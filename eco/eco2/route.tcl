@@ -32,8 +32,15 @@ foreach net [clock_nets] {
 global_route -start_incremental
 remove_fillers
 
+# A buffer that a check put back has a new output net without wire, whose
+# pins equal the start's, so every signal net without wire is opened too.
 set changed [dict create]
 foreach net [changed_nets] { dict set changed [$net getName] $net }
+foreach net [signal_nets] {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set changed [$net getName] $net
+  }
+}
 set ::eco2_resized {}
 source $out/reports/eco2_sizing.tcl
 foreach entry $::eco2_resized {

@@ -8,69 +8,68 @@ for the track follower. A 128-bit raw-cluster bus passes through the block in tw
 stages, and a slow-control register port holds the configuration and counters. The design uses nine
 of the kit's SRAM macros and, at `SLOTS` = 3, about 42,000 logic cells. Release 1.2 adds a drop
 flag to the register port (`STATUS[2]`, `DROPPED`) and identifier 0x5EED0101, made as a functional
-ECO on release 1.1's signed-off layout (Seeder specification, section 15).
+ECO on release 1.1's signed-off layout (Seeder specification, section 15). Release 1.3 recovers
+area and power without a change of function, by an ECO on release 1.2's layout that shares tie
+cells, removes data buffers and hold delay cells, and downsizes cells (section 16).
 
-![Routed seeder, release 1.2](runs/seeder_eco1.png)
+![Routed seeder, release 1.3](runs/seeder_eco2.png)
 
-The picture is the routed layout of release 1.2 from run r39, whose DEF equals r40's, with the 171 cells that the ECO added
-marked in red: the read-data cones of `ID` and `STATUS` between the register port in the south and
-the register file, and the three flag registers. Metal1 is drawn in grey, Metal5 in blue and
-TopMetal1 in light grey, and the macros are the bin index and two hit banks along the north edge, two hit banks along the south edge
-and the four link banks in a column in the east half.
+The picture is the routed layout of release 1.3 from run r42, with the 7,172 cells that the
+recovery removed marked in red at their old places, the 1,338 downsized cells in blue and the 135
+antenna diodes in green. Metal1 is drawn in grey, Metal5 in blue and TopMetal1 in light grey, and
+the macros are the bin index and two hit banks along the north edge, two hit banks along the south
+edge and the four link banks in a column in the east half.
 
-**Release 1.2 is signed off.** One `make signoff` at fourteen threads from a clean checkout of
-commit ec69f09 into an empty build folder (run r40, 12:26 to 15:57) built release 1.1 and then
-release 1.2, and its two sign-offs ended as below. Every own check of the project and both sets of
-views passed on the same run (`signoff: 0 steps failed`). `signoff run signoff/seeder-eco1.toml
---release` passes on run r39's ECO database, whose DEF equals r40's (run r39c). The pending list is
-empty.
+**Release 1.3 is not signed off. Release 1.2 is, and stays the release for chip integration.**
+Run r42 made release 1.3 on release 1.2's database of run r40 (`make eco2`, with the step scripts
+of commit 7c5332f), and its sign-off ended `SIGNOFF FAIL seeder-eco2: 22 passed`. The misses stand
+in `signoff/pending`: power (the steps cannot reach the target, as the census of run r41 shows),
+setup and slew at the slow corner and two antenna nets on nets that the router made longer than
+the steps had judged them, 19 nets left open by a fault of the route script (since fixed, not run
+again) and the views that fail on them. The undo of the changes on the failing paths after routing
+is not written yet, and release 1.3 has not been built by `make signoff` from a clean checkout.
+Release 1.2's sign-off, from one `make signoff` of commit ec69f09 in an empty build folder (run
+r40), is:
 
     SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-Release 1.1 stays buildable and signed off by itself, as the section Releases below describes.
-
 ## Targets and measured results
 
-The table gives each target of the specification against release 1.2, from run r40 at commit
-ec69f09. Sign-off figures come from `signoff run signoff/seeder-eco1.toml`, the others from the
-project's flow, testbench and own checks on the ECO's database. Release 1.1's figures, repeated by
-the same run, are in the release note (Seeder release 1.2, section 6). The outline is fixed at a
-die of 2,340 x 1,170 um.
+The table gives the targets of release 1.3 and the specification's limits against release 1.3
+from run r42 (step scripts of commit 7c5332f, on run r40's build) and release 1.2 from run r40
+(commit ec69f09). Sign-off figures come from `signoff run signoff/seeder-eco2.toml` and
+`signoff/seeder-eco1.toml`, the others from the project's flow, testbench and own checks. The
+outline is fixed at a die of 2,340 x 1,170 um. The release note (Seeder release 1.3) gives release
+1.2's full table.
 
-| Target | Limit | Release 1.2 | Run, source |
+| Target | Limit | Release 1.3 (r42) | Release 1.2 (r40) |
 |---|---|---|---|
-| Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | r40, signoff bench |
-| Load of the workload slice | at most 1,024 cycles | 1,024 | r40, signoff bench (`bench_load_cycles`) |
-| Last hit to last seed, workload | at most 6,400 cycles | 5,118 | r40, signoff bench (`bench_slice_cycles`) |
-| Last hit to last seed, worst case (rows 28 to 31 full) | at most 6,400 cycles | 5,945 (load 1,207 cycles) | commit d9f6554, +test=uneven |
-| Testbench on the synthesized and final netlists | all pass | 24 of 24 | r40, signoff gatesim |
-| Coverage of RTL lines / branches | 90% / 90% | 97.98% / 98.16% | r40, signoff coverage |
-| Mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20, survivors 12 and 95 as in release 1.1 (Seeder verification plan, sections 5 and 6) | r40, signoff mutants |
-| Equivalence with the ECO's netlist, netlist to RTL, structure, crossings | pass | pass | r40, signoff logic |
-| ECO held to release 1.1: ports, pins, outline, placement, clock tree | unchanged but the listed cells | pass, 24 swept cells and 3 new flops listed | r40, signoff frozen |
-| ECO goals: start cells moved, cells removed, nets rerouted | 0, at most 94, at most 620 | 0, 24, 374 | r40, signoff goals |
-| Logic cells of the ECO's netlist, buffers and ties aside | planned about 32,000, at most 64,000 | 42,892 (over the plan, see Seeder specification, section 1) | r40, synthesis |
-| Placed standard cells, fill aside | at most 64,000 | 62,127 | r40, check-outline |
-| Starting utilization, netlist entering placement | 52% | 51.9% (60.9% routed) | r40, check-floorplan |
-| Outline | 2:1, long side east-west, fixed at freeze | die 2,340 x 1,170 um, core 2,657,006 um2 | r40, signoff goals |
-| `clk` setup at 7.30 ns, slow corner, derated, routed | no violation | +0.108 ns (typical +1.545, fast +2.093) | r40, signoff slack |
-| `link_clk` setup, routed | no violation | +1.456 ns | r40, timing-report |
-| Shift mode setup at 50 ns | no violation | +35.01 ns | r40, signoff slack |
-| Hold, removal, every corner and mode | no violation | pass (func +0.047 ns, shift +0.040 ns, both at the fast corner) | r40, signoff slack |
-| Data transition, capacitance, fanout 8 | no violation | pass at every corner | r40, signoff electrical |
-| Clock port skew and register clock transition | 0.5 ns, 150 ps at typical | skew 0.265 ns, transition 34.4 ps | r40, signoff clocks |
-| Clock transition 0.4 ns at every tree pin, every corner and mode | no violation | 0.244 ns worst (slow) | r40, check-clock-slew |
-| Clock trunks on Metal4 and Metal5 at double width | every segment | rule on all 368 trunks, none below Metal4 beyond one pin stub of 3.76 um | r40, check-trunks |
-| Nothing on TopMetal2 | no shape | none | r40, check-topmetal2 |
-| Scan chains shift, at their new lengths | every chain | 10 of 10 (clk chains 862 or 863 flops) | r40, check-scan |
-| Control outputs known after reset | every output | 4 of 4 | r40, check-reset-x |
-| Routing, DRC markers of the router | none | 0, routing passes | r40, signoff routing |
-| Antennas | none | 0 nets | r40, signoff antenna |
-| Power on the workload | measured | 48.8 mW at the typical corner | r40, signoff power |
-| Static IR drop | at most 3% per rail | 0.092% (1.10 mV) on VDD, at the feed points of the assumed chip grid | r40, signoff ir |
-| DRC (main rules), LVS | clean | pass; the kit's extra rules were left out | r40, signoff decks |
-| Hand-off views load back | every view | 21 of 21 views present and loaded back into OpenROAD or KLayout | r40, `make views` |
+| Power on the workload, typical corner | at most 47.3 mW for release 1.3 | 48.40 mW (open) | 48.77 mW |
+| Standard-cell area | at most 960,000 um2 for release 1.3 | 937,555 um2 | 1,007,720 um2 |
+| Placed standard cells, fill aside | at most 56,000 for release 1.3 (64,000 by the limits) | 55,090 | 62,127 |
+| `clk` setup at 7.30 ns, slow corner, derated, routed | at least +0.100 ns for release 1.3 | -0.414 ns on 5 endpoints (open) | +0.108 ns |
+| Hold and removal, every corner and mode | at least +0.030 ns for release 1.3 | +0.038 ns (shift, fast) | +0.040 ns |
+| Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | 17 of 17 |
+| Load and slice cycles of the workload | at most 1,024 and 6,400 | 1,024 and 5,118 | 1,024 and 5,118 |
+| Testbench on the synthesized and final netlists | all pass | 24 of 24 | 24 of 24 |
+| Coverage of RTL lines / branches | 90% / 90% | 97.98% / 98.16% | 97.98% / 98.16% |
+| Mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
+| Equivalence with the starting netlist, netlist to RTL, structure, crossings | pass | pass (with release 1.2's synthesized netlist) | pass |
+| Held to the starting release: ports, logic, pins, outline, placement, clock tree | unchanged but the listed cells | pass with the corrected except list (`--only frozen`) | pass |
+| Data transition, slow corner | 0.9 ns | 15 pins over, worst 1.361 ns (open) | pass |
+| Capacitance, fanout 8, port buffers | no violation | pass | pass |
+| Clock port skew, register clock transition | 0.5 ns, 150 ps at typical | 0.262 ns, 34.5 ps | 0.265 ns, 34.4 ps |
+| Clock transition 0.4 ns at every tree pin, every corner and mode | no violation | 0.241 ns worst (slow, check-clock-slew) | 0.244 ns worst |
+| Clock trunks on Metal4 and Metal5 at double width | every segment | pass, one pin stub of 3.76 um (check-trunks) | 368 of 368 |
+| Nothing on TopMetal2 | no shape | none | none |
+| Scan chains shift, control outputs known after reset | every one | 10 of 10, 4 of 4 | 10 of 10, 4 of 4 |
+| Routing, LVS, parasitics | clean | 19 open nets (open) | pass |
+| Antennas | none | 2 nets (open) | 0 |
+| Static IR drop | at most 3% per rail | 0.088% | 0.092% |
+| DRC (main rules) | clean | pass | pass |
+| Hand-off views load back | every view | fail on the 19 open nets | 21 of 21 |
+| CI, `bash .ci/run` on a clean clone | about 20 min | 4 passed, 931 s at commit 266fbbc, beside run r42's route | 4 passed, 28 min beside run r40 |
 
 The kit's extra DRC rules are not run by the sign-off command on a design of over 10,000 cells,
 and the SRAM macros are black boxes to DRC and LVS.
