@@ -1155,7 +1155,11 @@ and where a corner's worst slack under the margin has fallen, the changes
 on the paths below the previous worst are undone too. The changed nets, and
 the nets of every resized cell, are then routed again with the clock
 trunks held as in release 1.2, and antenna repair, fill and extraction
-follow.
+follow. The routed result is then timed with its own extraction. Every
+removed buffer whose joined net holds a cell of a path under the targets,
+a pin over its slew limit or a net over the antenna ratio is put back
+under its own name, cell and place, and so is every resized cell on them,
+and the nets of these changes are routed again in the same way.
 
 16.4 Sign-off of the ECO
 ------------------------

@@ -99,3 +99,5 @@ r39-eco1-drop-flag,ECO on r38's final database (sign-off seeder-eco1; extracted)
 r39b-eco1-rerun,ECO again with the fixed script (DEF equal to r39's),,,,,0,
 r40-clean-release-1.1,sign-off of release 1.1 in the clean build of ec69f09 (extracted),+0.108,0.000,+0.040,,0,1006449
 r40-clean-release-1.2,sign-off of release 1.2 in the same build (extracted),+0.108,0.000,+0.040,,0,1007720
+r41-census-release-1.2,census of r40's release 1.2 database with its sign-off power table,,,,,,1007720
+r42-eco2-recovery,recovery ECO on r40's release 1.2 database (sign-off seeder-eco2; extracted; not signed off),-0.414,-0.762,+0.038,,0,937555

@@ -6,8 +6,11 @@ source [file dirname [info script]]/eco2_lib.tcl
 
 set eco_name $::env(NAME)
 read_start_state $out/eco2_start.tcl
+# The route starts from step 3, or, after an undo, from the undo's
+# database with only the nets of the changes put back.
+set from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "eco2_3_sizing"}]
 read_views
-read_db $out/eco2_3_sizing.odb
+read_db $out/$from.odb
 
 # ---- Incremental global route ----------------------------------------------------------------
 # As in release 1.2's ECO, the router is started before the nets are
@@ -35,7 +38,12 @@ remove_fillers
 # A buffer that a check put back has a new output net without wire, whose
 # pins equal the start's, so every signal net without wire is opened too.
 set changed [dict create]
-foreach net [changed_nets] { dict set changed [$net getName] $net }
+if {$from eq "eco2_5_undo"} {
+  source $out/reports/eco2_undo.tcl
+  foreach name $::eco2_route_nets { dict set changed $name [[block] findNet $name] }
+} else {
+  foreach net [changed_nets] { dict set changed [$net getName] $net }
+}
 foreach net [signal_nets] {
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     dict set changed [$net getName] $net
@@ -43,8 +51,10 @@ foreach net [signal_nets] {
 }
 set ::eco2_resized {}
 source $out/reports/eco2_sizing.tcl
-foreach entry $::eco2_resized {
-  foreach net [cell_nets [[block] findInst [lindex $entry 0]]] { dict set changed [$net getName] $net }
+if {$from ne "eco2_5_undo"} {
+  foreach entry $::eco2_resized {
+    foreach net [cell_nets [[block] findInst [lindex $entry 0]]] { dict set changed [$net getName] $net }
+  }
 }
 set signal_count [llength [signal_nets]]
 
@@ -208,6 +218,17 @@ dict for {name print} $start_wires {
   set net [[block] findNet $name]
   if {$net eq "NULL" || [wire_print $net] ne $print} { lappend moved_nets $name }
 }
+# After an undo the nets of the first route stay in the record.
+set routed_before {}
+if {$from eq "eco2_5_undo" && [file exists $out/reports/eco2_changes.txt]} {
+  set handle [open $out/reports/eco2_changes.txt]
+  foreach {- name} [regexp -all -inline -line {^net\s+(\S+)$} [read $handle]] { lappend routed_before $name }
+  close $handle
+}
+foreach name $routed_before {
+  set net [[block] findNet $name]
+  if {$net ne "NULL" && ![dict exists $changed $name]} { dict set changed $name $net }
+}
 set handle [open $out/reports/eco2_changes.txt w]
 puts $handle "cells added   [llength $added]"
 puts $handle "cells removed [llength $removed]"
@@ -229,6 +250,7 @@ check_placement -verbose
 
 file mkdir $out/final
 write_db  $out/final/$eco_name.odb
+if {$from ne "eco2_5_undo"} { file copy -force $out/final/$eco_name.odb $out/eco2_4_route.odb }
 write_def $out/final/$eco_name.def
 write_verilog $out/final/$eco_name.v
 
@@ -256,4 +278,5 @@ proc extract {odb spef} {
   if {$empty ne ""} { error "eco2: [llength $empty] nets with no connection in $spef: [lrange $empty 0 9]" }
 }
 extract $out/final/$eco_name.odb $out/final/$eco_name.spef
+if {$from ne "eco2_5_undo"} { file copy -force $out/final/$eco_name.spef $out/eco2_4_route.spef }
 puts "eco2: done"

@@ -69,7 +69,7 @@ outline is fixed at a die of 2,340 x 1,170 um. The release note (Seeder release 
 | Static IR drop | at most 3% per rail | 0.088% | 0.092% |
 | DRC (main rules) | clean | pass | pass |
 | Hand-off views load back | every view | fail on the 19 open nets | 21 of 21 |
-| CI, `bash .ci/run` on a clean clone | about 20 min | 4 passed, 931 s at commit 266fbbc, beside run r42's route | 4 passed, 28 min beside run r40 |
+| CI, `bash .ci/run` on a clean clone with an empty HOME | about 20 min | 4 passed in 776 s alone at commit 0410838 (931 s at 266fbbc beside run r42's route) | 4 passed, 28 min beside run r40 |
 
 The kit's extra DRC rules are not run by the sign-off command on a design of over 10,000 cells,
 and the SRAM macros are black boxes to DRC and LVS.
