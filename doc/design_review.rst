@@ -313,8 +313,8 @@ Before the design work of release 1.3, the plan of the power and area
 recovery ECO was reviewed in the same way, by working concrete cases
 through it. The findings are listed below with the fix, or the reason why
 there is none, and the run that covers each with its outcome. The outcomes
-are those of run r42 on the ECO's sign-off configuration, which is not
-signed off, so several findings are still open.
+are those of runs r42 and r43a on the ECO's sign-off configuration, which
+is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -338,13 +338,14 @@ signed off, so several findings are still open.
        slew within 70% of the limit. A removal whose routed result misses
        a target is undone by restoring the buffer under its own name and
        place.
-     - Open. Run r42 judged 4,793 removals and 2,362 resizes so, and its
-       checks in fresh sessions of each mode undid 19 and 201 of them.
-       Routed, setup at the slow corner read -0.414 ns on 5 endpoints and
-       15 pins read up to 1.361 ns of slew, on nets of downsized
-       wire-length buffers that were routed again longer than the wires
-       that the step was judged on. The undo after routing is not written
-       yet (run record r42, section 5).
+     - Run r42 judged 4,793 removals and 2,362 resizes so, and its checks
+       in fresh sessions of each mode undid 19 and 201 of them. Routed,
+       setup at the slow corner read -0.414 ns on 5 endpoints and 15 pins
+       up to 1.361 ns of slew, on nets of downsized wire-length buffers that
+       were routed again longer than the wires that the step was judged
+       on. The undo after routing put 280 changes back, and in run r43a
+       setup is +0.127 ns and no pin is over its slew limit (run record
+       r43).
    * - P2
      - Both modes hold ``scan_en`` and ``test_mode`` constant, so no timer
        sees the slew, load or fanout of their trees (about 900 leaf
@@ -377,9 +378,9 @@ signed off, so several findings are still open.
        together, and no cell that drives an SRAM pin is removed or
        resized.
      - Sign-off hold and removal are at least +0.038 ns at every corner
-       in both modes (shift, fast corner), with +0.141, +0.120 and +0.053
+       in both modes (shift, fast corner), with +0.140, +0.120 and +0.052
        ns in the functional mode at the slow, typical and fast corners
-       (run r42).
+       (run r43a).
    * - P5
      - The goal of no added cell beyond hold repair has no figure, and
        antenna repair on thousands of rerouted nets adds diodes. The 1.47
@@ -391,7 +392,7 @@ signed off, so several findings are still open.
        lists the diodes and restored cells within it. Flip-flops are left
        alone. The census gives the power that each step can recover.
      - The census gives under 1 mW of recoverable power for all the
-       candidates (run r41), and run r42 reached 48.40 mW, so the power
-       goal stays open. The command counts no added cell in run r42, whose
-       antenna rounds added 135 diodes by the ECO's own count, over the
-       census bound.
+       candidates (run r41), and runs r42 and r43a reached 48.40 mW, so the
+       power goal stays open. The command counts no added cell, while the
+       antenna rounds added 132 diodes by the ECO's own count, over the
+       census bound (run r43a).

@@ -9,31 +9,31 @@ Release 1.3 of the seeder block is release 1.2 with tie cells shared, data
 buffers and hold delay cells removed and cells downsized, made as an ECO on
 release 1.2's final database (Seeder specification, section 16). Its
 function, bench and design file are release 1.2's. Release 1.3 is the
-commit that carries this note, and its layout and sign-off come from run
-r42, which ran ``make eco2``, ``make eco2-gds``, the sign-off command and
-the own checks and views on a copy of run r40's build, with the step
-scripts of commit 7c5332f.
+commit that carries this note. Its layout and sign-off come from runs r42
+and r43a on a copy of run r40's build: r42 ran ``make eco2`` to the first
+route with the step scripts of commit 7c5332f, and r43a put back the
+changes on r42's routed misses and routed their nets again, with the undo
+step of commit 0fa7b61 and the fixes of run record r43.
 
 **Release 1.3 is not signed off.** Its sign-off ends as below, and every
-failed check stands in ``signoff/pending`` with its figure and cause.
+item that fails stands in ``signoff/pending`` with its figure and cause.
 
 .. code-block:: text
 
-   SIGNOFF FAIL seeder-eco2 (not signed off): 22 passed; failed: frozen, routing, antenna,
-     lvs, parasitics, slack, electrical, goals, record; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL seeder-eco2 (not signed off): 23 passed; failed: antenna, slack, electrical,
+     goals; open: routing, lvs, parasitics, record; not applicable: rebuilt, levels, faults
 
-The frozen check failed on an except list that the command did not match,
-and passes on the corrected list of this commit (``--only frozen`` on the
-same database, 8 of 8 items). Release 1.3 has not been built by one ``make
-signoff`` from a clean checkout. Release 1.2 stays the signed-off release
-for chip integration (section 6), and releases 1.1 and 1.2 stay buildable
-and signed off by themselves.
+The antenna, slack, electrical and goal checks failed only on pending
+rows with nothing left under them, which this commit removes. Release 1.3
+has not been built by one ``make signoff`` from a clean checkout. Release
+1.2 stays the signed-off release for chip integration (section 6), and
+releases 1.1 and 1.2 stay buildable and signed off by themselves.
 
 2 Build
 =======
 
-The steps of run r42 and their wall times are given below. They ran at
-eight threads.
+The steps of runs r42 and r43a and their wall times are given below. They
+ran at eight threads.
 
 ==============================================  ==============
 Steps                                           Wall time
@@ -41,14 +41,16 @@ Steps                                           Wall time
 step 1, ties, and its timing in both modes      17:48 to 17:52
 step 2, buffers, checks and timing              18:05 to 18:20
 step 3, downsizing, checks and timing           18:20 to 18:34
-route of the changed nets, fill, extraction     18:34 to 20:29
-GDS                                             20:29 to 20:30
-sign-off command, own checks and views          20:30 to 20:48
+first route, fill, extraction                   18:34 to 20:29
+GDS, sign-off, own checks and views of r42      20:29 to 20:48
+undo after routing and second route (r43a)      21:12 to 21:25
+GDS, sign-off, own checks of r43a               21:25 to 21:47
 ==============================================  ==============
 
 The census that chose the steps is run r41 (run record r41, "Census of
 release 1.2 for the recovery"), and the recovery is described in run
-record r42, "Release 1.3 recovery ECO on release 1.2".
+records r42, "Release 1.3 recovery ECO on release 1.2", and r43, "Release
+1.3 routed misses put back".
 
 3 The change
 ============
@@ -56,61 +58,63 @@ record r42, "Release 1.3 recovery ECO on release 1.2".
 The counts of the recovery are given below.
 
 =============================================  ==========
-Figure                                         Run r42
+Figure                                         Run r43a
 =============================================  ==========
 tie cells removed                              3,956
-data buffers removed                           2,358
-hold delay cells removed                       858
-cells downsized                                1,338
-changes undone by the checks before routing    220
+data buffers removed                           2,155
+hold delay cells removed                       845
+cells downsized                                1,274
+changes undone before routing                  220
+changes put back after routing                 280
 start cells moved                              0
-antenna diodes added                           135
-nets whose wires were cleared                  6,382
-nets moved by the router besides               1,209
-nets rerouted, sign-off                        14,833
+antenna diodes added                           132
+nets whose wires were cleared                  6,613
+nets rerouted, sign-off                        14,791
 =============================================  ==========
 
 The ``scan_en`` and ``test_mode`` trees keep their 1,374 cells, the port
 buffers their cells and places, and the clock trees, trunks and scan
 chains are release 1.2's. The abstract's pins and antenna areas equal
-release 1.2's.
+release 1.2's (run r42).
 
 4 Figures
 =========
 
 The figures of release 1.3 are given below against the targets of the
-recovery and the specification's limits, all from run r42.
+recovery and the specification's limits, from run r43a unless another
+run is named.
 
 ======================================================  ==========================  ==========================  ===============
-Figure                                                  Target or limit             Release 1.3, run r42        Release 1.2
+Figure                                                  Target or limit             Release 1.3                 Release 1.2
 ======================================================  ==========================  ==========================  ===============
 Power on the workload, typical corner                   at most 47.3 mW             48.40 mW                    48.77 mW
-Standard-cell area                                      at most 960,000 um2         937,555 um2                 1,007,720 um2
-Placed standard cells, fill aside                       at most 56,000              55,090                      62,127
-``clk`` setup, slow corner, derated                     at least +0.100 ns          -0.414 ns (5 endpoints)     +0.108 ns
+Standard-cell area                                      at most 960,000 um2         940,193 um2                 1,007,720 um2
+Placed standard cells, fill aside                       at most 56,000              55,303                      62,127
+``clk`` setup, slow corner, derated                     at least +0.100 ns          +0.127 ns                   +0.108 ns
 Hold and removal, every corner and mode                 at least +0.030 ns          +0.038 ns (shift, fast)     +0.040 ns
 Testbench on RTL and netlists                           all pass                    17 of 17, 24 of 24          the same
 Coverage of lines / branches                            90% / 90%                   97.98% / 98.16%             the same
 Mutants caught, all / control                           85% / 70%                   29 of 30 / 19 of 20         the same
 Equivalence with release 1.2's netlist, RTL, structure  pass                        pass                        pass
-Held to release 1.2 (frozen)                            pass                        pass on the corrected list  pass
-Data transition, slow corner                            0.9 ns                      15 pins over, 1.361 ns      pass
-Capacitance, fanout                                     no violation                pass                        pass
+Held to release 1.2 (frozen)                            pass                        pass, 8 of 8                pass
+Data transition, capacitance, fanout                    no violation                pass                        pass
 Clock port skew, clock transitions, trunks              as release 1.2              pass                        pass
-Routing, LVS, parasitics                                clean                       19 open nets                clean
-Antennas                                                none                        2 nets                      0
+Routing, LVS, parasitics                                clean                       235 open nets               clean
+Antennas                                                none                        0                           0
 Static IR drop                                          at most 3% per rail         0.088% VDD                  0.092%
 DRC (main rules)                                        clean                       pass                        pass
-Own checks                                              pass                        all but the views           pass
+Own checks                                              pass                        pass, views not finished    pass
+Hand-off views                                          every view loads back       fail on open nets (r42)     21 of 21
 ======================================================  ==========================  ==========================  ===============
 
 5 Signed off and open
 =====================
 
-Release 1.3 passes 22 checks of the sign-off command: design, bench,
+Release 1.3 passes 23 checks of the sign-off command: lock, design, bench,
 coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-placement, macros, grid, power, ir, drc, corners, clocks, sdc,
-constrained, exceptions and lock. The items below are open.
+frozen, placement, macros, grid, power, ir, drc, corners, clocks, sdc,
+constrained and exceptions, and its antenna, slack, electrical and goal
+checks find no miss but power. The items below are open.
 
 =====================================  ==============================================================
 Item                                   Cause and what follows
@@ -119,21 +123,13 @@ Power, 48.40 mW against 47.3 mW        The clock network, flip-flops and SRAMs d
                                        by the plan, and every candidate of the three steps holds
                                        under 1 mW (run r41). One attempt was made, with the planned
                                        steps.
-Setup and slew at the slow corner      Nets of removed and downsized buffers were routed longer than
-                                       the wires that the steps were judged on. The changes on the
-                                       failing paths are to be restored under their own names and
-                                       places, a step that is not written yet.
-Two antenna nets                       Two pass-through nets became single Metal3 runs after a
-                                       repeater was removed; to be restored the same way.
-19 open nets                           Output nets of buffers that a check put back had no wire and
-                                       were not routed. The route script now opens every net without
-                                       a wire, and has not run since.
-Views                                  The views fail their load-back check on the open nets. The
-                                       scan check failed for a missing chain list, which ``make
-                                       eco2`` now copies from release 1.2, and passed on the same
-                                       database when run again.
+235 open nets                          The output nets of the buffers put back after routing were
+                                       made before the incremental router started and got no route.
+                                       The undo step now puts the changes back after the router has
+                                       started (run r43b).
+Views                                  The views fail their load-back check on open nets.
 Record                                 No sign-off row for ``seeder-eco2`` until a run passes.
-Antenna diodes over the census bound   135 diodes against the bound of 100, which the command's
+Antenna diodes over the census bound   132 diodes against the bound of 100, which the command's
                                        count of added cells (0) does not show.
 Clean build                            Release 1.3 has not been built by ``make signoff`` from a
                                        clean checkout.

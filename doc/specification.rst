@@ -1182,26 +1182,28 @@ again.
 16.5 State of the recovery
 --------------------------
 
-Run r42 made the recovery on release 1.2's final database of run r40. It
-shared 3,956 ties, removed 2,358 data buffers and 858 hold delay cells and
-downsized 1,338 cells, and its results are given below against the
-targets (run record r42, "Release 1.3 recovery ECO on release 1.2").
+Run r42 made the recovery on release 1.2's final database of run r40, and
+run r43a put back the changes on r42's routed misses and routed their
+nets again. The result shares 3,956 ties, removes 2,155 data buffers and
+845 hold delay cells and downsizes 1,274 cells. Its figures are given
+below against the targets (run records r42, "Release 1.3 recovery ECO on
+release 1.2", and r43, "Release 1.3 routed misses put back").
 
 ========================================  ===================  ===================
-Figure                                    Target               Run r42
+Figure                                    Target               Run r43a
 ========================================  ===================  ===================
 Power on the workload                     at most 47.3 mW      48.40 mW
-Standard-cell area                        at most 960,000 um2  937,555 um2
-Placed standard cells, fill aside         at most 56,000       55,090
-``clk`` setup, slow corner, derated       at least +0.100 ns   -0.414 ns
+Standard-cell area                        at most 960,000 um2  940,193 um2
+Placed standard cells, fill aside         at most 56,000       55,303
+``clk`` setup, slow corner, derated       at least +0.100 ns   +0.127 ns
 Hold and removal, every corner and mode   at least +0.030 ns   +0.038 ns
 ========================================  ===================  ===================
 
 Release 1.3 is not signed off. The power target is out of reach of the
-steps, as section 16.2 gives. Routed, the setup and slew misses lie on
-nets of removed and downsized buffers that the router made longer than
-the wires that the steps were judged on, two pass-through nets broke the
-antenna rule, and 19 nets were left open by a fault of the route script,
-since fixed. The misses are to be undone by restoring the changes on the
-failing paths under their own names and places, and that step has not
-been run.
+steps, as section 16.2 gives. The first route left setup, slew and
+antenna misses on nets of removed and downsized buffers that the router
+made longer than the wires that the steps were judged on, and the undo
+after routing closed them. The output nets of the buffers that it put
+back were left without a route in run r43a, because they were made
+before the incremental router started, and the undo now puts its changes
+back after the router has started.

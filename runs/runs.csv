@@ -101,3 +101,4 @@ r40-clean-release-1.1,sign-off of release 1.1 in the clean build of ec69f09 (ext
 r40-clean-release-1.2,sign-off of release 1.2 in the same build (extracted),+0.108,0.000,+0.040,,0,1007720
 r41-census-release-1.2,census of r40's release 1.2 database with its sign-off power table,,,,,,1007720
 r42-eco2-recovery,recovery ECO on r40's release 1.2 database (sign-off seeder-eco2; extracted; not signed off),-0.414,-0.762,+0.038,,0,937555
+r43a-eco2-undo,routed misses of r42 put back and routed again (sign-off seeder-eco2; extracted; not signed off; 235 open nets),+0.127,0.000,+0.038,,0,940193

@@ -14,22 +14,22 @@ cells, removes data buffers and hold delay cells, and downsizes cells (section 1
 
 ![Routed seeder, release 1.3](runs/seeder_eco2.png)
 
-The picture is the routed layout of release 1.3 from run r42, with the 7,172 cells that the
-recovery removed marked in red at their old places, the 1,338 downsized cells in blue and the 135
+The picture is the routed layout of release 1.3 from run r43a, with the 6,956 cells that the
+recovery removed marked in red at their old places, the 1,274 downsized cells in blue and the 132
 antenna diodes in green. Metal1 is drawn in grey, Metal5 in blue and TopMetal1 in light grey, and
 the macros are the bin index and two hit banks along the north edge, two hit banks along the south
 edge and the four link banks in a column in the east half.
 
 **Release 1.3 is not signed off. Release 1.2 is, and stays the release for chip integration.**
 Run r42 made release 1.3 on release 1.2's database of run r40 (`make eco2`, with the step scripts
-of commit 7c5332f), and its sign-off ended `SIGNOFF FAIL seeder-eco2: 22 passed`. The misses stand
-in `signoff/pending`: power (the steps cannot reach the target, as the census of run r41 shows),
-setup and slew at the slow corner and two antenna nets on nets that the router made longer than
-the steps had judged them, 19 nets left open by a fault of the route script (since fixed, not run
-again) and the views that fail on them. The undo of the changes on the failing paths after routing
-is not written yet, and release 1.3 has not been built by `make signoff` from a clean checkout.
-Release 1.2's sign-off, from one `make signoff` of commit ec69f09 in an empty build folder (run
-r40), is:
+of commit 7c5332f), and run r43a put back the changes on its routed misses and routed their nets
+again (commit 0fa7b61 with the fixes of run record r43). Its sign-off ended `SIGNOFF FAIL
+seeder-eco2: 23 passed`, with area, cell count, setup, hold, slew and antennas within their targets.
+What stays open stands in `signoff/pending`: power (the steps cannot reach the target, as the
+census of run r41 shows), 235 nets that the second route left open and the checks and views that
+fail on them, and the sign-off record. The undo step has since been changed to close the open nets
+(run r43b), and release 1.3 has not been built by `make signoff` from a clean checkout. Release
+1.2's sign-off, from one `make signoff` of commit ec69f09 in an empty build folder (run r40), is:
 
     SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
@@ -37,38 +37,38 @@ r40), is:
 ## Targets and measured results
 
 The table gives the targets of release 1.3 and the specification's limits against release 1.3
-from run r42 (step scripts of commit 7c5332f, on run r40's build) and release 1.2 from run r40
-(commit ec69f09). Sign-off figures come from `signoff run signoff/seeder-eco2.toml` and
+from run r43a (on run r42's build, commit 0fa7b61 with the fixes of run record r43) and release 1.2
+from run r40 (commit ec69f09). Sign-off figures come from `signoff run signoff/seeder-eco2.toml` and
 `signoff/seeder-eco1.toml`, the others from the project's flow, testbench and own checks. The
 outline is fixed at a die of 2,340 x 1,170 um. The release note (Seeder release 1.3) gives release
 1.2's full table.
 
-| Target | Limit | Release 1.3 (r42) | Release 1.2 (r40) |
+| Target | Limit | Release 1.3 (r43a) | Release 1.2 (r40) |
 |---|---|---|---|
 | Power on the workload, typical corner | at most 47.3 mW for release 1.3 | 48.40 mW (open) | 48.77 mW |
-| Standard-cell area | at most 960,000 um2 for release 1.3 | 937,555 um2 | 1,007,720 um2 |
-| Placed standard cells, fill aside | at most 56,000 for release 1.3 (64,000 by the limits) | 55,090 | 62,127 |
-| `clk` setup at 7.30 ns, slow corner, derated, routed | at least +0.100 ns for release 1.3 | -0.414 ns on 5 endpoints (open) | +0.108 ns |
-| Hold and removal, every corner and mode | at least +0.030 ns for release 1.3 | +0.038 ns (shift, fast) | +0.040 ns |
+| Standard-cell area | at most 960,000 um2 for release 1.3 | 940,193 um2 | 1,007,720 um2 |
+| Placed standard cells, fill aside | at most 56,000 for release 1.3 (64,000 by the limits) | 55,303 | 62,127 |
+| `clk` setup at 7.30 ns, slow corner, derated, routed | at least +0.100 ns for release 1.3 | +0.127 ns (typical +1.558, fast +2.102) | +0.108 ns |
+| Hold and removal, every corner and mode | at least +0.030 ns for release 1.3 | +0.038 ns (shift, fast), +0.052 ns func | +0.040 ns |
 | Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | 17 of 17 |
 | Load and slice cycles of the workload | at most 1,024 and 6,400 | 1,024 and 5,118 | 1,024 and 5,118 |
 | Testbench on the synthesized and final netlists | all pass | 24 of 24 | 24 of 24 |
 | Coverage of RTL lines / branches | 90% / 90% | 97.98% / 98.16% | 97.98% / 98.16% |
 | Mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
 | Equivalence with the starting netlist, netlist to RTL, structure, crossings | pass | pass (with release 1.2's synthesized netlist) | pass |
-| Held to the starting release: ports, logic, pins, outline, placement, clock tree | unchanged but the listed cells | pass with the corrected except list (`--only frozen`) | pass |
-| Data transition, slow corner | 0.9 ns | 15 pins over, worst 1.361 ns (open) | pass |
+| Held to the starting release: ports, logic, pins, outline, placement, clock tree | unchanged but the listed cells | pass, 6,956 removed, 1,274 resized, 0 moved | pass |
+| Data transition, slow corner | 0.9 ns | pass | pass |
 | Capacitance, fanout 8, port buffers | no violation | pass | pass |
-| Clock port skew, register clock transition | 0.5 ns, 150 ps at typical | 0.262 ns, 34.5 ps | 0.265 ns, 34.4 ps |
-| Clock transition 0.4 ns at every tree pin, every corner and mode | no violation | 0.241 ns worst (slow, check-clock-slew) | 0.244 ns worst |
+| Clock port skew, register clock transition | 0.5 ns, 150 ps at typical | 0.262 ns, 34.5 ps (run r42) | 0.265 ns, 34.4 ps |
+| Clock transition 0.4 ns at every tree pin, every corner and mode | no violation | pass at every corner and mode (0.241 ns worst, run r42) | 0.244 ns worst |
 | Clock trunks on Metal4 and Metal5 at double width | every segment | pass, one pin stub of 3.76 um (check-trunks) | 368 of 368 |
 | Nothing on TopMetal2 | no shape | none | none |
 | Scan chains shift, control outputs known after reset | every one | 10 of 10, 4 of 4 | 10 of 10, 4 of 4 |
-| Routing, LVS, parasitics | clean | 19 open nets (open) | pass |
-| Antennas | none | 2 nets (open) | 0 |
+| Routing, LVS, parasitics | clean | 235 open nets (open) | pass |
+| Antennas | none | 0 | 0 |
 | Static IR drop | at most 3% per rail | 0.088% | 0.092% |
 | DRC (main rules) | clean | pass | pass |
-| Hand-off views load back | every view | fail on the 19 open nets | 21 of 21 |
+| Hand-off views load back | every view | fail on the open nets (run r42) | 21 of 21 |
 | CI, `bash .ci/run` on a clean clone with an empty HOME | about 20 min | 4 passed in 776 s alone at commit 0410838 (931 s at 266fbbc beside run r42's route) | 4 passed, 28 min beside run r40 |
 
 The kit's extra DRC rules are not run by the sign-off command on a design of over 10,000 cells,
