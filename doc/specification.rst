@@ -1206,4 +1206,5 @@ made longer than the wires that the steps were judged on, and the undo
 after routing closed them. The output nets of the buffers that it put
 back were left without a route in run r43a, because they were made
 before the incremental router started, and the undo now puts its changes
-back after the router has started.
+back after the router has started, with the antenna diodes that stand in
+their places removed before it starts.

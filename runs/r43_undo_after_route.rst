@@ -79,4 +79,11 @@ The undo now decides in its own session which changes go back, and the
 route session puts them back after its incremental router has started,
 as release 1.2's ECO made its new nets. In r43b the undo chose 211
 removals and 63 resizes, three diodes left a place, and the route cleared
-533 nets. R43B
+533 nets. The detailed route went 1,273, 197, 148 and 0 violations, and
+then antenna repair, on 7 nets, stopped with a segmentation fault in
+``RepairAntennas::setDiodeLoc`` reading ``dbInst::getBBox``. The three
+diodes had been removed in the same session after the router had started,
+and the repair still held them. The diodes are now removed in the undo
+session, before the router starts, and their nets are routed again with
+the changes. Run r43c, with that change, was started at 21:55 and stops
+before its sign-off, which this session could not finish. R43C

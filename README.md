@@ -28,7 +28,8 @@ seeder-eco2: 23 passed`, with area, cell count, setup, hold, slew and antennas w
 What stays open stands in `signoff/pending`: power (the steps cannot reach the target, as the
 census of run r41 shows), 235 nets that the second route left open and the checks and views that
 fail on them, and the sign-off record. The undo step has since been changed to close the open nets
-(run r43b), and release 1.3 has not been built by `make signoff` from a clean checkout. Release
+(runs r43b and r43c, run record r43), without a sign-off yet, and release 1.3 has not been built by
+`make signoff` from a clean checkout. Release
 1.2's sign-off, from one `make signoff` of commit ec69f09 in an empty build folder (run r40), is:
 
     SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
