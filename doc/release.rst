@@ -125,11 +125,11 @@ Power, 48.40 mW against 47.3 mW        The clock network, flip-flops and SRAMs d
                                        steps.
 235 open nets                          The output nets of the buffers put back after routing were
                                        made before the incremental router started and got no route.
-                                       The undo step now puts the changes back after the router has
-                                       started. Run r43b did so and reached 0 routing violations,
-                                       then stopped in antenna repair on diodes removed after the
-                                       router had started. They are now removed before it starts,
-                                       and that run (r43c) has no sign-off yet.
+                                       Putting the changes back after the router has started
+                                       instead (runs r43b and r43c) reached 0 routing violations, but
+                                       antenna repair then stopped with a segmentation fault that is
+                                       not understood yet, so the undo step of this commit does not
+                                       finish.
 Views                                  The views fail their load-back check on open nets.
 Record                                 No sign-off row for ``seeder-eco2`` until a run passes.
 Antenna diodes over the census bound   132 diodes against the bound of 100, which the command's

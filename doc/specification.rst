@@ -1205,6 +1205,7 @@ antenna misses on nets of removed and downsized buffers that the router
 made longer than the wires that the steps were judged on, and the undo
 after routing closed them. The output nets of the buffers that it put
 back were left without a route in run r43a, because they were made
-before the incremental router started, and the undo now puts its changes
-back after the router has started, with the antenna diodes that stand in
-their places removed before it starts.
+before the incremental router started. Put back after the router has
+started, the changes route to 0 violations, but the antenna repair that
+follows stops with a fault of the tool that is not understood yet (run
+record r43), so the undo does not finish.

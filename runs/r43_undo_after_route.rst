@@ -9,8 +9,9 @@ Run r43 continues run r42's build with the undo step after routing, by
 hand in the order of ``make eco2``: ``eco/eco2/undo.tcl`` on run r42's
 routed database, then ``eco/eco2/route.tcl`` from the undo's database,
 the GDS, ``signoff run signoff/seeder-eco2.toml`` and the own checks and
-views, at eight threads. It took two tries, r43a (21:06 to 21:47) and r43b
-(from 21:37).
+views, at eight threads. It took three tries: r43a (21:06 to 21:47), which
+has a sign-off, and r43b (21:37 to 21:52) and r43c (21:55 to 22:08),
+which stopped in antenna repair.
 
 The first two tries of the undo stopped at the placement check, because a
 resized cell put back to its larger start size overlapped an antenna
@@ -85,5 +86,11 @@ then antenna repair, on 7 nets, stopped with a segmentation fault in
 diodes had been removed in the same session after the router had started,
 and the repair still held them. The diodes are now removed in the undo
 session, before the router starts, and their nets are routed again with
-the changes. Run r43c, with that change, was started at 21:55 and stops
-before its sign-off, which this session could not finish. R43C
+the changes. Run r43c, with that change (21:55 to 22:08), chose the same
+changes and removed the same three diodes in the undo session. Its route
+went 1,299, 202, 155 and 0 violations, and antenna repair, on 6 nets,
+stopped with the same fault. The fault therefore comes with the changes
+put back after the router has started, not with the diodes, and is not
+understood yet. R43a, which put the changes back before the router
+started, finished its antenna rounds. The undo step of this commit is
+r43c's, and it does not finish.

@@ -27,9 +27,10 @@ again (commit 0fa7b61 with the fixes of run record r43). Its sign-off ended `SIG
 seeder-eco2: 23 passed`, with area, cell count, setup, hold, slew and antennas within their targets.
 What stays open stands in `signoff/pending`: power (the steps cannot reach the target, as the
 census of run r41 shows), 235 nets that the second route left open and the checks and views that
-fail on them, and the sign-off record. The undo step has since been changed to close the open nets
-(runs r43b and r43c, run record r43), without a sign-off yet, and release 1.3 has not been built by
-`make signoff` from a clean checkout. Release
+fail on them, and the sign-off record. An undo that puts the changes back after the router has started routes those nets too, but its
+antenna repair then stops with a segmentation fault (runs r43b and r43c, run record r43), so the
+undo step of this commit does not finish. Release 1.3 has not been built by `make signoff` from a
+clean checkout. Release
 1.2's sign-off, from one `make signoff` of commit ec69f09 in an empty build folder (run r40), is:
 
     SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
