@@ -12,12 +12,16 @@ set from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "eco2_3_s
 read_views
 read_db $out/$from.odb
 
-# ---- Incremental global route ----------------------------------------------------------------
-# As in release 1.2's ECO, the router is started before the nets are
-# opened, and the trunks lose their rule until the end of the global route.
-# The recovery steps changed the netlist in earlier sessions, so each
-# changed net, and each net of a resized cell, is opened here by taking one
-# pin off and back on.
+# ---- Global route of the changed nets -------------------------------------------------------------
+# The router of a fresh session has no nets of its own, so
+# global_route -start_incremental and -end_incremental there route nothing:
+# run r42's changed nets kept the guides of release 1.2, and the new nets
+# of r43a's put-back buffers got none and stayed open. A plain global
+# route after the changes routes every signal net without a wire, with
+# the routed wires taken off the capacity, so the wires of each changed
+# net, and of each net of a resized cell, are destroyed first. The trunks
+# lose their rule until the end of the global route, as in release 1.2's
+# ECO.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
@@ -32,11 +36,10 @@ foreach net [clock_nets] {
     $net setNonDefaultRule NULL
   }
 }
-global_route -start_incremental
 remove_fillers
 
-# A buffer that a check put back has a new output net without wire, whose
-# pins equal the start's, so every signal net without wire is opened too.
+# A buffer that a check put back has a new output net without wire, so
+# every signal net without wire is routed too.
 set changed [dict create]
 if {$from eq "eco2_5_undo"} {
   source $out/reports/eco2_undo.tcl
@@ -73,15 +76,19 @@ foreach net [signal_nets] {
 
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  set iterm [lindex [$net getITerms] end]
-  $iterm disconnect
-  $iterm connect $net
+  $net clearGuides
 }
 puts [format "eco2: wires of %d of %d signal nets cleared (%.2f%%)" [dict size $changed] $signal_count \
   [expr {100.0 * [dict size $changed] / $signal_count}]]
 
-global_route -end_incremental -allow_congestion \
+global_route -allow_congestion -verbose \
   -congestion_report_file $out/reports/eco2.congestion.rpt
+set unrouted {}
+dict for {name net} $changed {
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins > 1 && ![llength [$net getGuides]]} { lappend unrouted $name }
+}
+if {[llength $unrouted]} { error "eco2: [llength $unrouted] changed nets have no route guides: [lrange $unrouted 0 9]" }
 foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
 global_connect
 
