@@ -43,9 +43,7 @@ remove_fillers
 set changed [dict create]
 if {$from eq "eco2_5_undo"} {
   source $out/reports/eco2_undo.tcl
-  foreach name [concat [put_back $::eco2_restore $::eco2_revert] $::eco2_diode_nets] {
-    dict set changed $name [[block] findNet $name]
-  }
+  foreach name $::eco2_route_nets { dict set changed $name [[block] findNet $name] }
 } else {
   foreach net [changed_nets] { dict set changed [$net getName] $net }
 }
