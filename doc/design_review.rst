@@ -313,7 +313,7 @@ Before the design work of release 1.3, the plan of the power and area
 recovery ECO was reviewed in the same way, by working concrete cases
 through it. The findings are listed below with the fix, or the reason why
 there is none, and the run that covers each with its outcome. The outcomes
-are those of runs r42 and r43a on the ECO's sign-off configuration, which
+are those of runs r42 and r44 on the ECO's sign-off configuration, which
 is not signed off.
 
 .. list-table::
@@ -344,8 +344,12 @@ is not signed off.
        up to 1.361 ns of slew, on nets of downsized wire-length buffers that
        were routed again longer than the wires that the step was judged
        on. The undo after routing put 280 changes back, and in run r43a
-       setup is +0.127 ns and no pin is over its slew limit (run record
-       r43).
+       setup was +0.127 ns with no pin over its slew limit (run record
+       r43). In run r44, with a fresh global route of the changed nets,
+       the first route read -0.503 ns and 88 slew pins, and two undo
+       rounds put back 344 and 53 changes. Each round's route made a new
+       miss next to link bank 0, and one path at -0.177 ns and six slew
+       pins up to 1.092 ns remain (run record r44).
    * - P2
      - Both modes hold ``scan_en`` and ``test_mode`` constant, so no timer
        sees the slew, load or fanout of their trees (about 900 leaf
@@ -377,10 +381,10 @@ is not signed off.
        modes, every change is judged at the slow, typical and fast corners
        together, and no cell that drives an SRAM pin is removed or
        resized.
-     - Sign-off hold and removal are at least +0.038 ns at every corner
-       in both modes (shift, fast corner), with +0.140, +0.120 and +0.052
+     - Sign-off hold and removal are at least +0.035 ns at every corner
+       in both modes (shift, fast corner), with +0.121, +0.110 and +0.048
        ns in the functional mode at the slow, typical and fast corners
-       (run r43a).
+       (run r44).
    * - P5
      - The goal of no added cell beyond hold repair has no figure, and
        antenna repair on thousands of rerouted nets adds diodes. The 1.47
@@ -392,7 +396,7 @@ is not signed off.
        lists the diodes and restored cells within it. Flip-flops are left
        alone. The census gives the power that each step can recover.
      - The census gives under 1 mW of recoverable power for all the
-       candidates (run r41), and runs r42 and r43a reached 48.40 mW, so the
-       power goal stays open. The command counts no added cell, while the
-       antenna rounds added 132 diodes by the ECO's own count, over the
-       census bound (run r43a).
+       candidates (run r41), and runs r42 and r44 reached 48.40 and 48.45
+       mW, so the power goal stays open. The command counts no added
+       cell, while the antenna rounds added 103 diodes by the ECO's own
+       count, over the census bound (run r44).

@@ -9,48 +9,50 @@ Release 1.3 of the seeder block is release 1.2 with tie cells shared, data
 buffers and hold delay cells removed and cells downsized, made as an ECO on
 release 1.2's final database (Seeder specification, section 16). Its
 function, bench and design file are release 1.2's. Release 1.3 is the
-commit that carries this note. Its layout and sign-off come from runs r42
-and r43a on a copy of run r40's build: r42 ran ``make eco2`` to the first
-route with the step scripts of commit 7c5332f, and r43a put back the
-changes on r42's routed misses and routed their nets again, with the undo
-step of commit 0fa7b61 and the fixes of run record r43.
+commit that carries this note. Its layout and sign-off come from run r44
+on a copy of run r40's build: ``make eco2-gds`` at commit 329ca22 made
+the three steps, the first route and the first undo round, and the second
+undo round ran by hand with the scripts of this commit, in the order of
+``make eco2``.
 
 **Release 1.3 is not signed off.** Its sign-off ends as below, and every
 item that fails stands in ``signoff/pending`` with its figure and cause.
 
 .. code-block:: text
 
-   SIGNOFF FAIL seeder-eco2 (not signed off): 23 passed; failed: antenna, slack, electrical,
-     goals; open: routing, lvs, parasitics, record; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL seeder-eco2 (not signed off): 27 passed; failed: slack, electrical, goals;
+     not applicable: rebuilt, levels, faults, record
 
-The antenna, slack, electrical and goal checks failed only on pending
-rows with nothing left under them, which this commit removes. Release 1.3
-has not been built by one ``make signoff`` from a clean checkout. Release
-1.2 stays the signed-off release for chip integration (section 6), and
-releases 1.1 and 1.2 stay buildable and signed off by themselves.
+Release 1.3 has not been built by one ``make signoff`` from a clean
+checkout. Run r45, ``make signoff`` on a clean clone of commit 2944d2c,
+rebuilt and signed off releases 1.1 and 1.2 with run r40's figures to the
+last digit and was stopped in release 1.3. Release 1.2 stays the
+signed-off release for chip integration (section 6), and releases 1.1 and
+1.2 stay buildable and signed off by themselves.
 
 2 Build
 =======
 
-The steps of runs r42 and r43a and their wall times are given below. They
-ran at eight threads.
+The steps of run r44 and their wall times are given below. They ran at
+eight threads.
 
 ==============================================  ==============
 Steps                                           Wall time
 ==============================================  ==============
-step 1, ties, and its timing in both modes      17:48 to 17:52
-step 2, buffers, checks and timing              18:05 to 18:20
-step 3, downsizing, checks and timing           18:20 to 18:34
-first route, fill, extraction                   18:34 to 20:29
-GDS, sign-off, own checks and views of r42      20:29 to 20:48
-undo after routing and second route (r43a)      21:12 to 21:25
-GDS, sign-off, own checks of r43a               21:25 to 21:47
+step 1, ties, and its timing in both modes      00:22 to 00:26
+step 2, buffers, checks and timing              00:26 to 00:39
+step 3, downsizing, checks and timing           00:39 to 00:53
+first route, fill, extraction                   00:53 to 01:37
+undo round 1 and second route                   01:37 to 02:20
+undo round 2 and third route                    02:30 to 02:44
+GDS, sign-off, own checks and views             02:44 to 03:20
 ==============================================  ==============
 
 The census that chose the steps is run r41 (run record r41, "Census of
 release 1.2 for the recovery"), and the recovery is described in run
-records r42, "Release 1.3 recovery ECO on release 1.2", and r43, "Release
-1.3 routed misses put back".
+records r42, "Release 1.3 recovery ECO on release 1.2", r43, "Release 1.3
+routed misses put back", and r44, "Release 1.3 routes with a fresh global
+route".
 
 3 The change
 ============
@@ -58,18 +60,18 @@ records r42, "Release 1.3 recovery ECO on release 1.2", and r43, "Release
 The counts of the recovery are given below.
 
 =============================================  ==========
-Figure                                         Run r43a
+Figure                                         Run r44
 =============================================  ==========
 tie cells removed                              3,956
-data buffers removed                           2,155
-hold delay cells removed                       845
-cells downsized                                1,274
+data buffers removed                           2,067
+hold delay cells removed                       838
+cells downsized                                1,252
 changes undone before routing                  220
-changes put back after routing                 280
+changes put back after routing, round 1        344
+changes put back after routing, round 2        53
 start cells moved                              0
-antenna diodes added                           132
-nets whose wires were cleared                  6,613
-nets rerouted, sign-off                        14,791
+antenna diodes added                           103
+nets rerouted, sign-off                        14,535
 =============================================  ==========
 
 The ``scan_en`` and ``test_mode`` trees keep their 1,374 cells, the port
@@ -81,58 +83,57 @@ release 1.2's (run r42).
 =========
 
 The figures of release 1.3 are given below against the targets of the
-recovery and the specification's limits, from run r43a unless another
-run is named.
+recovery and the specification's limits, from run r44 unless another run
+is named.
 
 ======================================================  ==========================  ==========================  ===============
 Figure                                                  Target or limit             Release 1.3                 Release 1.2
 ======================================================  ==========================  ==========================  ===============
-Power on the workload, typical corner                   at most 47.3 mW             48.40 mW                    48.77 mW
-Standard-cell area                                      at most 960,000 um2         940,193 um2                 1,007,720 um2
-Placed standard cells, fill aside                       at most 56,000              55,303                      62,127
-``clk`` setup, slow corner, derated                     at least +0.100 ns          +0.127 ns                   +0.108 ns
-Hold and removal, every corner and mode                 at least +0.030 ns          +0.038 ns (shift, fast)     +0.040 ns
+Power on the workload, typical corner                   at most 47.3 mW             48.45 mW                    48.77 mW
+Standard-cell area                                      at most 960,000 um2         941,156 um2                 1,007,720 um2
+Placed standard cells, fill aside                       at most 56,000              55,369                      62,127
+``clk`` setup, slow corner, derated                     at least +0.100 ns          -0.177 ns (1 endpoint)      +0.108 ns
+Hold and removal, every corner and mode                 at least +0.030 ns          +0.035 ns (shift, fast)     +0.040 ns
 Testbench on RTL and netlists                           all pass                    17 of 17, 24 of 24          the same
 Coverage of lines / branches                            90% / 90%                   97.98% / 98.16%             the same
 Mutants caught, all / control                           85% / 70%                   29 of 30 / 19 of 20         the same
 Equivalence with release 1.2's netlist, RTL, structure  pass                        pass                        pass
 Held to release 1.2 (frozen)                            pass                        pass, 8 of 8                pass
-Data transition, capacitance, fanout                    no violation                pass                        pass
+Data transition, slow corner                            0.9 ns                      6 pins over, worst 1.092    pass
+Capacitance, fanout                                     no violation                pass                        pass
 Clock port skew, clock transitions, trunks              as release 1.2              pass                        pass
-Routing, LVS, parasitics                                clean                       235 open nets               clean
+Routing, LVS, parasitics                                clean                       pass                        pass
 Antennas                                                none                        0                           0
-Static IR drop                                          at most 3% per rail         0.088% VDD                  0.092%
+Static IR drop                                          at most 3% per rail         0.088%                      0.092%
 DRC (main rules)                                        clean                       pass                        pass
-Own checks                                              pass                        pass, views not finished    pass
-Hand-off views                                          every view loads back       fail on open nets (r42)     21 of 21
+Own checks                                              pass                        @@OWN@@                     pass
+Hand-off views                                          every view loads back       @@VIEWS@@                   21 of 21
 ======================================================  ==========================  ==========================  ===============
 
 5 Signed off and open
 =====================
 
-Release 1.3 passes 23 checks of the sign-off command: lock, design, bench,
-coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-frozen, placement, macros, grid, power, ir, drc, corners, clocks, sdc,
-constrained and exceptions, and its antenna, slack, electrical and goal
-checks find no miss but power. The items below are open.
+Release 1.3 passes 27 checks of the sign-off command: lock, design, size,
+structure, placement, antenna, grid, bench, crossings, parasitics,
+corners, equiv, macros, mutants, coverage, constrained, clocks,
+exceptions, sdc, gatesim, frozen, power, routing, ir, lvs, drc and rtl.
+The items below are open.
 
 =====================================  ==============================================================
 Item                                   Cause and what follows
 =====================================  ==============================================================
-Power, 48.40 mW against 47.3 mW        The clock network, flip-flops and SRAMs draw 45.4 mW and stay
+Power, 48.45 mW against 47.3 mW        The clock network, flip-flops and SRAMs draw 45.4 mW and stay
                                        by the plan, and every candidate of the three steps holds
                                        under 1 mW (run r41). One attempt was made, with the planned
                                        steps.
-235 open nets                          The output nets of the buffers put back after routing were
-                                       made before the incremental router started and got no route.
-                                       Putting the changes back after the router has started
-                                       instead (runs r43b and r43c) reached 0 routing violations, but
-                                       antenna repair then stopped with a segmentation fault that is
-                                       not understood yet, so the undo step of this commit does not
-                                       finish.
-Views                                  The views fail their load-back check on open nets.
-Record                                 No sign-off row for ``seeder-eco2`` until a run passes.
-Antenna diodes over the census bound   132 diodes against the bound of 100, which the command's
+Setup, -0.177 ns on one endpoint       ``lb_rd_data[54]`` into the B_ADDR[4] pin of link bank 0. Each
+                                       undo round put back the changes on its misses, and its route
+                                       lengthened a net next to the link bank's pins (run record
+                                       r44).
+Six pins over the slew limit           Worst 1.092 ns on the output net of ``lb_rd_data[54]``. The
+                                       second undo round left them, since none of its changes was
+                                       on their nets.
+Antenna diodes over the census bound   103 diodes against the bound of 100, which the command's
                                        count of added cells (0) does not show.
 Clean build                            Release 1.3 has not been built by ``make signoff`` from a
                                        clean checkout.

@@ -1152,14 +1152,19 @@ undid, so its result is judged again with the same margins in a fresh
 session of each mode, where every unchanged net has its extracted wires.
 Every change that misses them there is undone, from the last change back,
 and where a corner's worst slack under the margin has fallen, the changes
-on the paths below the previous worst are undone too. The changed nets, and
-the nets of every resized cell, are then routed again with the clock
-trunks held as in release 1.2, and antenna repair, fill and extraction
-follow. The routed result is then timed with its own extraction. Every
-removed buffer whose joined net holds a cell of a path under the targets,
-a pin over its slew limit or a net over the antenna ratio is put back
-under its own name, cell and place, and so is every resized cell on them,
-and the nets of these changes are routed again in the same way.
+on the paths below the previous worst are undone too. The wires of the
+changed nets, and of the nets of every resized cell, are then destroyed,
+and a global route of the nets without a wire, with the routed wires
+taken off its capacity, gives them new guides. The detailed route follows
+with the clock trunks held as in release 1.2, and antenna repair, fill and
+extraction after it. The routed result is then timed with its own
+extraction. Every removed buffer whose joined net holds a cell of a path
+under the targets, a pin over its slew limit or a net over the antenna
+ratio is put back under its own name, cell and place, and so is every
+resized cell on them, and the nets of these changes are routed again in
+the same way. This undo runs twice, the second time on the result of the
+first, because each route can lengthen nets next to the ones that it
+routes.
 
 16.4 Sign-off of the ECO
 ------------------------
@@ -1182,30 +1187,25 @@ again.
 16.5 State of the recovery
 --------------------------
 
-Run r42 made the recovery on release 1.2's final database of run r40, and
-run r43a put back the changes on r42's routed misses and routed their
-nets again. The result shares 3,956 ties, removes 2,155 data buffers and
-845 hold delay cells and downsizes 1,274 cells. Its figures are given
-below against the targets (run records r42, "Release 1.3 recovery ECO on
-release 1.2", and r43, "Release 1.3 routed misses put back").
+Run r44 made the recovery on release 1.2's final database of run r40,
+with the global route of section 16.3 and two undo rounds. The result
+shares 3,956 ties, removes 2,067 data buffers and 838 hold delay cells and
+downsizes 1,252 cells. Its figures are given below against the targets
+(run record r44, "Release 1.3 routes with a fresh global route").
 
 ========================================  ===================  ===================
-Figure                                    Target               Run r43a
+Figure                                    Target               Run r44
 ========================================  ===================  ===================
-Power on the workload                     at most 47.3 mW      48.40 mW
-Standard-cell area                        at most 960,000 um2  940,193 um2
-Placed standard cells, fill aside         at most 56,000       55,303
-``clk`` setup, slow corner, derated       at least +0.100 ns   +0.127 ns
-Hold and removal, every corner and mode   at least +0.030 ns   +0.038 ns
+Power on the workload                     at most 47.3 mW      48.45 mW
+Standard-cell area                        at most 960,000 um2  941,156 um2
+Placed standard cells, fill aside         at most 56,000       55,369
+``clk`` setup, slow corner, derated       at least +0.100 ns   -0.177 ns
+Hold and removal, every corner and mode   at least +0.030 ns   +0.035 ns
 ========================================  ===================  ===================
 
 Release 1.3 is not signed off. The power target is out of reach of the
-steps, as section 16.2 gives. The first route left setup, slew and
-antenna misses on nets of removed and downsized buffers that the router
-made longer than the wires that the steps were judged on, and the undo
-after routing closed them. The output nets of the buffers that it put
-back were left without a route in run r43a, because they were made
-before the incremental router started. Put back after the router has
-started, the changes route to 0 violations, but the antenna repair that
-follows stops with a fault of the tool that is not understood yet (run
-record r43), so the undo does not finish.
+steps, as section 16.2 gives. Routing, LVS, parasitics and antennas pass.
+Each undo round closes the misses on the changes that it puts back, but
+its route lengthens other nets next to the pins of link bank 0, so one
+setup path (-0.177 ns) and six pins over the slew limit remain after the
+second round.

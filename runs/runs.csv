@@ -102,3 +102,7 @@ r40-clean-release-1.2,sign-off of release 1.2 in the same build (extracted),+0.1
 r41-census-release-1.2,census of r40's release 1.2 database with its sign-off power table,,,,,,1007720
 r42-eco2-recovery,recovery ECO on r40's release 1.2 database (sign-off seeder-eco2; extracted; not signed off),-0.414,-0.762,+0.038,,0,937555
 r43a-eco2-undo,routed misses of r42 put back and routed again (sign-off seeder-eco2; extracted; not signed off; 235 open nets),+0.127,0.000,+0.038,,0,940193
+r44-eco2-first-route,first route of the recovery with its own global route (timing of the undo session; functional mode only; extracted),-0.503,-1.159,+0.058,0,0,
+r44b-eco2-undo-round1,undo round 1 and second route (sign-off seeder-eco2; extracted; not signed off),-0.146,-0.186,+0.035,0,0,940703
+r44c-eco2-undo-round2,undo round 2 and third route (sign-off seeder-eco2; extracted; not signed off),-0.177,-0.177,+0.035,0,0,941156
+r45-clean-releases-1.1-1.2,make signoff of a clean clone; releases 1.1 and 1.2 signed off with r40's figures; release 1.3 stopped,+0.108,0.000,+0.040,,0,1007720
