@@ -404,7 +404,7 @@ eco1-signoff: eco1-gds
 # next. The route step routes the changed nets and ends with fill and
 # extraction. After it, the changes on paths and nets that miss a target
 # with the extracted wires are put back and their nets routed again, in
-# two rounds, since a second route made new misses (run r44). The later
+# three rounds, since each route made new misses (run r44). The later
 # steps are the flow's own targets, run for the ECO's name. The scan chains
 # are release 1.2's, since no flop moves between chains.
 ECO2_NAME    := seeder-eco2
@@ -471,7 +471,7 @@ eco2: eco1-gds
 	@$(STAMP) $(ECO2_OUT)/eco2_5_undo.stamp $(ECO2_OUT)/eco2_5_undo.odb \
 	  "$(call settings,$(ECO1_SETTINGS))" \
 	  $(ECO2_OUT)/eco2_4_route.odb $(ECO2_OUT)/eco2_4_route.spef eco/eco2/undo.tcl eco/eco2/route.tcl $(ECO2_LIB) $(SDC) -- \
-	  sh -c 'for round in 1 2; do \
+	  sh -c 'for round in 1 2 3; do \
 	    $(ECO2_ENV) UNDO_ROUND=$$round $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_5_undo_$$round.log eco/eco2/undo.tcl && \
 	    $(ECO2_ENV) ROUTE_FROM=eco2_5_undo $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_5_route_$$round.log eco/eco2/route.tcl || exit 1; \
 	  done'

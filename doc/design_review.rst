@@ -346,10 +346,10 @@ is not signed off.
        on. The undo after routing put 280 changes back, and in run r43a
        setup was +0.127 ns with no pin over its slew limit (run record
        r43). In run r44, with a fresh global route of the changed nets,
-       the first route read -0.503 ns and 88 slew pins, and two undo
-       rounds put back 344 and 53 changes. Each round's route made a new
-       miss next to link bank 0, and one path at -0.177 ns and six slew
-       pins up to 1.092 ns remain (run record r44).
+       the first route read -0.503 ns and 88 slew pins, and three undo
+       rounds put back 344, 53 and 5 changes and removed two diodes on
+       misses. Setup is +0.060 ns, under the target of +0.100 ns, and no
+       pin is over its slew limit (run record r44).
    * - P2
      - Both modes hold ``scan_en`` and ``test_mode`` constant, so no timer
        sees the slew, load or fanout of their trees (about 900 leaf
@@ -396,7 +396,7 @@ is not signed off.
        lists the diodes and restored cells within it. Flip-flops are left
        alone. The census gives the power that each step can recover.
      - The census gives under 1 mW of recoverable power for all the
-       candidates (run r41), and runs r42 and r44 reached 48.40 and 48.45
+       candidates (run r41), and runs r42 and r44 reached 48.40 and 48.44
        mW, so the power goal stays open. The command counts no added
-       cell, while the antenna rounds added 103 diodes by the ECO's own
+       cell, while the antenna rounds added 101 diodes by the ECO's own
        count, over the census bound (run r44).

@@ -11,17 +11,17 @@ release 1.2's final database (Seeder specification, section 16). Its
 function, bench and design file are release 1.2's. Release 1.3 is the
 commit that carries this note. Its layout and sign-off come from run r44
 on a copy of run r40's build: ``make eco2-gds`` at commit 329ca22 made
-the three steps, the first route and the first undo round, and the second
-undo round ran by hand with the scripts of this commit, in the order of
-``make eco2``.
+the three steps, the first route and the first undo round, and the
+second and third undo rounds ran by hand in the order of ``make eco2``,
+the third with the undo of this commit.
 
 **Release 1.3 is not signed off.** Its sign-off ends as below, and every
 item that fails stands in ``signoff/pending`` with its figure and cause.
 
 .. code-block:: text
 
-   SIGNOFF FAIL seeder-eco2 (not signed off): 27 passed; failed: slack, electrical, goals;
-     not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN seeder-eco2 (not signed off): 29 passed; open: goals; not applicable: rebuilt,
+     levels, faults, record
 
 Release 1.3 has not been built by one ``make signoff`` from a clean
 checkout. Run r45, ``make signoff`` on a clean clone of commit 2944d2c,
@@ -45,7 +45,8 @@ step 3, downsizing, checks and timing           00:39 to 00:53
 first route, fill, extraction                   00:53 to 01:37
 undo round 1 and second route                   01:37 to 02:20
 undo round 2 and third route                    02:30 to 02:44
-GDS, sign-off, own checks and views             02:44 to 03:20
+undo round 3 and fourth route                   03:12 to 03:26
+GDS, sign-off, own checks and views             03:26 to 03:55
 ==============================================  ==============
 
 The census that chose the steps is run r41 (run record r41, "Census of
@@ -63,15 +64,17 @@ The counts of the recovery are given below.
 Figure                                         Run r44
 =============================================  ==========
 tie cells removed                              3,956
-data buffers removed                           2,067
+data buffers removed                           2,065
 hold delay cells removed                       838
-cells downsized                                1,252
+cells downsized                                1,249
 changes undone before routing                  220
 changes put back after routing, round 1        344
 changes put back after routing, round 2        53
+changes put back after routing, round 3        5
+diodes on misses removed, round 3              2
 start cells moved                              0
-antenna diodes added                           103
-nets rerouted, sign-off                        14,535
+antenna diodes added                           101
+nets rerouted, sign-off                        14,534
 =============================================  ==========
 
 The ``scan_en`` and ``test_mode`` trees keep their 1,374 cells, the port
@@ -89,51 +92,49 @@ is named.
 ======================================================  ==========================  ==========================  ===============
 Figure                                                  Target or limit             Release 1.3                 Release 1.2
 ======================================================  ==========================  ==========================  ===============
-Power on the workload, typical corner                   at most 47.3 mW             48.45 mW                    48.77 mW
-Standard-cell area                                      at most 960,000 um2         941,156 um2                 1,007,720 um2
+Power on the workload, typical corner                   at most 47.3 mW             48.44 mW                    48.77 mW
+Standard-cell area                                      at most 960,000 um2         941,211 um2                 1,007,720 um2
 Placed standard cells, fill aside                       at most 56,000              55,369                      62,127
-``clk`` setup, slow corner, derated                     at least +0.100 ns          -0.177 ns (1 endpoint)      +0.108 ns
+``clk`` setup, slow corner, derated                     at least +0.100 ns          +0.060 ns                   +0.108 ns
 Hold and removal, every corner and mode                 at least +0.030 ns          +0.035 ns (shift, fast)     +0.040 ns
 Testbench on RTL and netlists                           all pass                    17 of 17, 24 of 24          the same
 Coverage of lines / branches                            90% / 90%                   97.98% / 98.16%             the same
 Mutants caught, all / control                           85% / 70%                   29 of 30 / 19 of 20         the same
 Equivalence with release 1.2's netlist, RTL, structure  pass                        pass                        pass
 Held to release 1.2 (frozen)                            pass                        pass, 8 of 8                pass
-Data transition, slow corner                            0.9 ns                      6 pins over, worst 1.092    pass
+Data transition, slow corner                            0.9 ns                      pass, worst 0.869 ns        pass
 Capacitance, fanout                                     no violation                pass                        pass
 Clock port skew, clock transitions, trunks              as release 1.2              pass                        pass
 Routing, LVS, parasitics                                clean                       pass                        pass
 Antennas                                                none                        0                           0
 Static IR drop                                          at most 3% per rail         0.088%                      0.092%
 DRC (main rules)                                        clean                       pass                        pass
-Own checks                                              pass                        @@OWN@@                     pass
-Hand-off views                                          every view loads back       @@VIEWS@@                   21 of 21
+Own checks                                              pass                        pass                        pass
+Hand-off views                                          every view loads back       21 of 21                    21 of 21
 ======================================================  ==========================  ==========================  ===============
 
 5 Signed off and open
 =====================
 
-Release 1.3 passes 27 checks of the sign-off command: lock, design, size,
+Release 1.3 passes 29 checks of the sign-off command: lock, design, size,
 structure, placement, antenna, grid, bench, crossings, parasitics,
-corners, equiv, macros, mutants, coverage, constrained, clocks,
-exceptions, sdc, gatesim, frozen, power, routing, ir, lvs, drc and rtl.
+electrical, corners, slack, equiv, macros, mutants, coverage,
+constrained, clocks, exceptions, sdc, gatesim, frozen, power, routing,
+ir, lvs, drc and rtl. Its goals pass but for power and the setup target.
 The items below are open.
 
 =====================================  ==============================================================
 Item                                   Cause and what follows
 =====================================  ==============================================================
-Power, 48.45 mW against 47.3 mW        The clock network, flip-flops and SRAMs draw 45.4 mW and stay
+Power, 48.44 mW against 47.3 mW        The clock network, flip-flops and SRAMs draw 45.4 mW and stay
                                        by the plan, and every candidate of the three steps holds
                                        under 1 mW (run r41). One attempt was made, with the planned
                                        steps.
-Setup, -0.177 ns on one endpoint       ``lb_rd_data[54]`` into the B_ADDR[4] pin of link bank 0. Each
-                                       undo round put back the changes on its misses, and its route
-                                       lengthened a net next to the link bank's pins (run record
-                                       r44).
-Six pins over the slew limit           Worst 1.092 ns on the output net of ``lb_rd_data[54]``. The
-                                       second undo round left them, since none of its changes was
-                                       on their nets.
-Antenna diodes over the census bound   103 diodes against the bound of 100, which the command's
+Setup, +0.060 ns against +0.100 ns     ``lb_rd_data[9]`` to ``u_link_evolution.queue_length[44]``.
+                                       Each undo round put back the changes on its misses, and its
+                                       route lengthened nets next to the pins of link bank 0 (run
+                                       record r44). Slack and slew pass.
+Antenna diodes over the census bound   101 diodes against the bound of 100, which the command's
                                        count of added cells (0) does not show.
 Clean build                            Release 1.3 has not been built by ``make signoff`` from a
                                        clean checkout.

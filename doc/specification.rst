@@ -1162,9 +1162,10 @@ extraction. Every removed buffer whose joined net holds a cell of a path
 under the targets, a pin over its slew limit or a net over the antenna
 ratio is put back under its own name, cell and place, and so is every
 resized cell on them, and the nets of these changes are routed again in
-the same way. This undo runs twice, the second time on the result of the
-first, because each route can lengthen nets next to the ones that it
-routes.
+the same way, and an antenna diode of an earlier route that is itself on
+a miss is removed and its net routed again. This undo runs three times,
+each time on the result of the round before, because each route can
+lengthen nets next to the ones that it routes.
 
 16.4 Sign-off of the ECO
 ------------------------
@@ -1188,24 +1189,23 @@ again.
 --------------------------
 
 Run r44 made the recovery on release 1.2's final database of run r40,
-with the global route of section 16.3 and two undo rounds. The result
-shares 3,956 ties, removes 2,067 data buffers and 838 hold delay cells and
-downsizes 1,252 cells. Its figures are given below against the targets
+with the global route of section 16.3 and three undo rounds. The result
+shares 3,956 ties, removes 2,065 data buffers and 838 hold delay cells and
+downsizes 1,249 cells. Its figures are given below against the targets
 (run record r44, "Release 1.3 routes with a fresh global route").
 
 ========================================  ===================  ===================
 Figure                                    Target               Run r44
 ========================================  ===================  ===================
-Power on the workload                     at most 47.3 mW      48.45 mW
-Standard-cell area                        at most 960,000 um2  941,156 um2
+Power on the workload                     at most 47.3 mW      48.44 mW
+Standard-cell area                        at most 960,000 um2  941,211 um2
 Placed standard cells, fill aside         at most 56,000       55,369
-``clk`` setup, slow corner, derated       at least +0.100 ns   -0.177 ns
+``clk`` setup, slow corner, derated       at least +0.100 ns   +0.060 ns
 Hold and removal, every corner and mode   at least +0.030 ns   +0.035 ns
 ========================================  ===================  ===================
 
-Release 1.3 is not signed off. The power target is out of reach of the
-steps, as section 16.2 gives. Routing, LVS, parasitics and antennas pass.
-Each undo round closes the misses on the changes that it puts back, but
-its route lengthens other nets next to the pins of link bank 0, so one
-setup path (-0.177 ns) and six pins over the slew limit remain after the
-second round.
+Release 1.3 is not signed off. Its sign-off finds no miss but the power
+target, which is out of reach of the steps as section 16.2 gives, and the
+setup target of +0.100 ns, which it misses by 0.040 ns. Each undo round
+closes the misses on the changes that it puts back, and its route
+lengthens other nets next to the pins of link bank 0.

@@ -106,3 +106,4 @@ r44-eco2-first-route,first route of the recovery with its own global route (timi
 r44b-eco2-undo-round1,undo round 1 and second route (sign-off seeder-eco2; extracted; not signed off),-0.146,-0.186,+0.035,0,0,940703
 r44c-eco2-undo-round2,undo round 2 and third route (sign-off seeder-eco2; extracted; not signed off),-0.177,-0.177,+0.035,0,0,941156
 r45-clean-releases-1.1-1.2,make signoff of a clean clone; releases 1.1 and 1.2 signed off with r40's figures; release 1.3 stopped,+0.108,0.000,+0.040,,0,1007720
+r44d-eco2-undo-round3,undo round 3 with ECO diodes on misses removed (sign-off seeder-eco2; extracted; SIGNOFF OPEN on power and the setup goal),+0.060,0.000,+0.035,0,0,941211
