@@ -24,7 +24,7 @@ edge and the four link banks in a column in the east half.
 Run r44 made release 1.3 on release 1.2's database of run r40: `make eco2-gds` at commit 329ca22
 ran the steps, the first route and the first undo round, and the second and third undo rounds
 ran by hand in the order of `make eco2`, the third with the undo of the commit that records it.
-Its sign-off ended `SIGNOFF OPEN seeder-eco2: 29 passed; open: goals`. Every check passes, and
+Its sign-off ended `SIGNOFF OPEN seeder-eco2: 29 passed; open: goals`. Every other check passes, and
 two targets of the recovery stay open in `signoff/pending`: power (the steps cannot reach the
 target, as the census of run r41 shows) and setup, at +0.060 ns against +0.100 ns (run record
 r44). Release 1.3 has not been built by `make signoff` from a clean checkout. Run r45, `make
