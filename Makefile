@@ -404,7 +404,10 @@ eco1-signoff: eco1-gds
 # next. The route step routes the changed nets and ends with fill and
 # extraction. After it, the changes on paths and nets that miss a target
 # with the extracted wires are put back and their nets routed again, in
-# three rounds, since each route made new misses (run r44). The later
+# three rounds, since each route made new misses (run r44). A setup miss
+# that the rounds leave with no change on its path gets larger cells of
+# its own function in place, and their nets are routed once more (run
+# r44's third round left one such path at +0.060 ns). The later
 # steps are the flow's own targets, run for the ECO's name. The scan chains
 # are release 1.2's, since no flop moves between chains.
 ECO2_NAME    := seeder-eco2
@@ -470,11 +473,15 @@ eco2: eco1-gds
 	  $(ECO2_ENV) $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_4_route.log eco/eco2/route.tcl
 	@$(STAMP) $(ECO2_OUT)/eco2_5_undo.stamp $(ECO2_OUT)/eco2_5_undo.odb \
 	  "$(call settings,$(ECO1_SETTINGS))" \
-	  $(ECO2_OUT)/eco2_4_route.odb $(ECO2_OUT)/eco2_4_route.spef eco/eco2/undo.tcl eco/eco2/route.tcl $(ECO2_LIB) $(SDC) -- \
+	  $(ECO2_OUT)/eco2_4_route.odb $(ECO2_OUT)/eco2_4_route.spef eco/eco2/undo.tcl eco/eco2/fix.tcl eco/eco2/route.tcl $(ECO2_LIB) $(SDC) -- \
 	  sh -c 'for round in 1 2 3; do \
 	    $(ECO2_ENV) UNDO_ROUND=$$round $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_5_undo_$$round.log eco/eco2/undo.tcl && \
 	    $(ECO2_ENV) ROUTE_FROM=eco2_5_undo $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_5_route_$$round.log eco/eco2/route.tcl || exit 1; \
-	  done'
+	  done && \
+	  $(ECO2_ENV) $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_5_fix.log eco/eco2/fix.tcl && \
+	  if grep -q "^lappend" $(ECO2_OUT)/reports/eco2_fix.tcl; then \
+	    $(ECO2_ENV) ROUTE_FROM=eco2_5_undo $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_5_route_fix.log eco/eco2/route.tcl; \
+	  else echo "eco2: no cell sized up, the third round's route stays"; fi'
 
 eco2-gds: eco2
 	@$(ECO2_MAKE) gds
