@@ -481,7 +481,7 @@ eco2: eco1-gds
 	  $(ECO2_ENV) $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_5_fix.log eco/eco2/fix.tcl && \
 	  if grep -q "^lappend" $(ECO2_OUT)/reports/eco2_fix.tcl; then \
 	    $(ECO2_ENV) ROUTE_FROM=eco2_5_undo $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_5_route_fix.log eco/eco2/route.tcl; \
-	  else echo "eco2: no cell sized up, the third round's route stays"; fi'
+	  else echo "eco2: no cell sized up, the route of round 3 stays"; fi'
 
 eco2-gds: eco2
 	@$(ECO2_MAKE) gds
