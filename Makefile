@@ -287,12 +287,12 @@ timing-report:
 	test $$failed -eq 0
 
 # ---- Sign-off ----------------------------------------------------------------
-# Each release is built to GDS and signed off by the sign-off command, and
-# its own checks and views then run in the background beside the next
-# release's ECO: release 1.1, then release 1.2 on it, then release 1.3 on
-# release 1.2. Every step runs, and any failure fails. The own checks and
-# views of each release are logged in its build folder and printed at the
-# end.
+# Each release is built to GDS, and its sign-off, own checks and views then
+# run in the background beside the next release's ECO: release 1.1, then
+# release 1.2 on it, then release 1.3 on release 1.2, whose sign-off and
+# own checks run side by side at the end. Every step runs, and any failure
+# fails. Each release's sign-off and own checks are logged in its build
+# folder and printed at the end.
 OWN_CHECKS := check-outline check-scan check-reset-x check-clock-slew check-trunks check-topmetal2 timing-report
 
 .PHONY: signoff own-checks
@@ -314,21 +314,31 @@ own-checks:
 	test $$failed -eq 0
 
 OWN_LOG = $(BUILD)/$(1)/logs/own_checks.log
+SIGNOFF_LOG = $(BUILD)/$(1)/logs/signoff.log
 
 signoff: gds
 	@failed=0; \
-	echo "==== signoff run $(NAME)"; \
-	$(SIGNOFF) || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory own-checks > $(call OWN_LOG,$(NAME)) 2>&1 & release11=$$!; \
+	echo "==== release 1.1: sign-off, own checks and views in the background"; \
+	{ $(SIGNOFF) > $(call SIGNOFF_LOG,$(NAME)) 2>&1; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks > $(call OWN_LOG,$(NAME)) 2>&1 && test $$status -eq 0; } & release11=$$!; \
 	echo "==== release 1.2"; \
-	$(MAKE) --no-print-directory eco1-gds && $(ECO1_SIGNOFF) || failed=$$((failed + 1)); \
-	$(ECO1_MAKE) own-checks FLOORPLAN_ODB=$(ECO1_OUT)/final/$(ECO1_NAME).odb > $(call OWN_LOG,$(ECO1_NAME)) 2>&1 & release12=$$!; \
+	$(MAKE) --no-print-directory eco1-gds || failed=$$((failed + 1)); \
+	echo "==== release 1.2: sign-off, own checks and views in the background"; \
+	{ $(ECO1_SIGNOFF) > $(call SIGNOFF_LOG,$(ECO1_NAME)) 2>&1; status=$$?; \
+	  $(ECO1_MAKE) own-checks FLOORPLAN_ODB=$(ECO1_OUT)/final/$(ECO1_NAME).odb > $(call OWN_LOG,$(ECO1_NAME)) 2>&1 && \
+	  test $$status -eq 0; } & release12=$$!; \
 	echo "==== release 1.3"; \
-	$(MAKE) --no-print-directory eco2-gds && $(ECO2_SIGNOFF) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory eco2-gds || failed=$$((failed + 1)); \
+	echo "==== release 1.3: sign-off beside own checks and views"; \
+	$(ECO2_SIGNOFF) > $(call SIGNOFF_LOG,$(ECO2_NAME)) 2>&1 & signoff13=$$!; \
 	$(ECO2_MAKE) own-checks FLOORPLAN_ODB=$(ECO2_OUT)/final/$(ECO2_NAME).odb > $(call OWN_LOG,$(ECO2_NAME)) 2>&1 || failed=$$((failed + 1)); \
+	wait $$signoff13 || failed=$$((failed + 1)); \
 	wait $$release11 || failed=$$((failed + 1)); \
 	wait $$release12 || failed=$$((failed + 1)); \
-	for name in $(NAME) $(ECO1_NAME) $(ECO2_NAME); do cat $(BUILD)/$$name/logs/own_checks.log; done; \
+	for name in $(NAME) $(ECO1_NAME) $(ECO2_NAME); do \
+	  echo "==== signoff run $$name"; cat $(BUILD)/$$name/logs/signoff.log; \
+	  cat $(BUILD)/$$name/logs/own_checks.log; \
+	done; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 

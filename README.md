@@ -145,15 +145,15 @@ of their inputs or their settings change.
 
     make signoff
 
-builds release 1.1 to GDS and runs `signoff run signoff/seeder.toml` over both modes and every
-corner. It then builds release 1.2 (the patched copy, its synthesis, the ECO on release 1.1's final
-database and its GDS) and runs `signoff run signoff/seeder-eco1.toml`, and then release 1.3 (the
-recovery steps on release 1.2's final database and its GDS) and runs `signoff run
-signoff/seeder-eco2.toml`. The project's own checks of each release (`check-floorplan`,
-`check-outline`, `check-scan`, `check-reset-x`, `check-clock-slew`, `check-trunks`,
-`check-topmetal2`, `timing-report`) and its views (`make views`) run in the background beside the
-next release's ECO, through `make own-checks`, and their logs are printed at the end. It fails where
-any one fails. `make eco1-signoff` and `make eco2-signoff` run one release's sign-off, own checks
+builds release 1.1 to GDS, then release 1.2 (the patched copy, its synthesis, the ECO on release
+1.1's final database and its GDS), and then release 1.3 (the recovery steps on release 1.2's final
+database and its GDS). Each release's sign-off (`signoff run signoff/seeder.toml`,
+`signoff/seeder-eco1.toml`, `signoff/seeder-eco2.toml`, over both modes and every corner), its own
+checks (`check-floorplan`, `check-outline`, `check-scan`, `check-reset-x`, `check-clock-slew`,
+`check-trunks`, `check-topmetal2`, `timing-report`) and its views (`make views`) run in the
+background beside the next release's ECO; release 1.3's sign-off runs beside its own checks.
+The sign-off and own-check logs of each release are printed at the end, and it fails where any one
+fails. `make eco1-signoff` and `make eco2-signoff` run one release's sign-off, own checks
 and views alone. `make views` writes the hand-off views (GDS, abstract LEF, Liberty by corner,
 netlists, SPEF, SDC by mode, the derated timing and clock-trunk reports) into `final/views` of the
 release's build folder and loads each one back. `make eco2-census` writes the census of release
