@@ -1167,6 +1167,23 @@ a miss is removed and its net routed again. This undo runs three times,
 each time on the result of the round before, because each route can
 lengthen nets next to the ones that it routes.
 
+A path that the last round leaves under the setup target can hold no
+change of the ECO, so that no undo can reach it: its wires were lengthened
+by the routes of the rounds. Such a path gets larger cells of its own
+function as the last change on the routed database. On the path's worst
+route at the slow corner, each logic cell or data buffer that is not of a
+kept role is tried at each larger drive strength of its function, in its
+place and orientation, where the larger cell fits the free sites of its
+row. The swap that gains the path the most slack is taken, a cell at a
+time, up to six cells, until the path reaches the target and a margin of
+0.030 ns for its nets' new wires. A swap is kept only where no other
+endpoint falls under the target, no corner's worst setup or hold slack
+falls where it lies under the target or the hold limit, no slew or load
+check is added, and the paths through the cell keep a hold slack of
+0.107 ns. It is judged on the routed database's own extraction at the
+three corners of the functional mode, and the sign-off times both modes.
+The nets of the larger cells are then routed again as after an undo.
+
 16.4 Sign-off of the ECO
 ------------------------
 
