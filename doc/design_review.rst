@@ -313,8 +313,8 @@ Before the design work of release 1.3, the plan of the power and area
 recovery ECO was reviewed in the same way, by working concrete cases
 through it. The findings are listed below with the fix, or the reason why
 there is none, and the run that covers each with its outcome. The outcomes
-are those of runs r42 and r44 on the ECO's sign-off configuration, which
-is not signed off.
+are those of runs r42, r44 and r46 on the ECO's sign-off configuration,
+which is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +349,11 @@ is not signed off.
        the first route read -0.503 ns and 88 slew pins, and three undo
        rounds put back 344, 53 and 5 changes and removed two diodes on
        misses. Setup is +0.060 ns, under the target of +0.100 ns, and no
-       pin is over its slew limit (run record r44).
+       pin is over its slew limit (run record r44). In run r46, by make,
+       the route of the third round left link bank 0's B_MEN at -0.024 ns
+       and ``queue_length[44]`` at +0.060 ns; a last step sized up six
+       cells on the two paths, and the sign-off reads +0.109 ns at the
+       slow corner with no pin over its slew limit (run record r46).
    * - P2
      - Both modes hold ``scan_en`` and ``test_mode`` constant, so no timer
        sees the slew, load or fanout of their trees (about 900 leaf
@@ -382,9 +386,12 @@ is not signed off.
        together, and no cell that drives an SRAM pin is removed or
        resized.
      - Sign-off hold and removal are at least +0.035 ns at every corner
-       in both modes (shift, fast corner), with +0.121, +0.110 and +0.048
+       in both modes (shift, fast corner), with +0.122, +0.110 and +0.048
        ns in the functional mode at the slow, typical and fast corners
-       (run r44).
+       (run r46). The step that sizes up cells on the last setup misses
+       does not exclude cells that drive an SRAM pin; it keeps 0.107 ns
+       of hold on the paths through each cell instead, and none of the
+       six cells that it sized up in run r46 drives an SRAM pin.
    * - P5
      - The goal of no added cell beyond hold repair has no figure, and
        antenna repair on thousands of rerouted nets adds diodes. The 1.47
@@ -396,7 +403,8 @@ is not signed off.
        lists the diodes and restored cells within it. Flip-flops are left
        alone. The census gives the power that each step can recover.
      - The census gives under 1 mW of recoverable power for all the
-       candidates (run r41), and runs r42 and r44 reached 48.40 and 48.44
-       mW, so the power goal stays open. The command counts no added
-       cell, while the antenna rounds added 101 diodes by the ECO's own
-       count, over the census bound (run r44).
+       candidates (run r41), and runs r42, r44 and r46 reached 48.40,
+       48.44 and 48.44 mW, so the power goal stays open. The command
+       counts no added cell; the antenna rounds added 101 diodes by the
+       ECO's own count in run r44, over the census bound, and 100 in run
+       r46, at the bound.

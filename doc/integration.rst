@@ -33,7 +33,8 @@ Seeder release 1.2 note gives release 1.2's figures where they differ.
 
 Release 1.3 recovers area and power from release 1.2 by an ECO that shares
 tie cells, removes data buffers and hold delay cells and downsizes cells
-where the margins allow (Seeder specification, section 16). Its views are
+where the margins allow, and sizes up a few cells on its last setup
+misses (Seeder specification, section 16). Its views are
 written from its own final database into ``build/seeder-eco2/final/views``
 with the same file names. The following change against release 1.2: the
 timing models and SDC of each corner, the SPEF, the netlists (the cell list

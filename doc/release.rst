@@ -9,14 +9,15 @@ Release 1.3 of the seeder block is release 1.2 with tie cells shared, data
 buffers and hold delay cells removed and cells downsized, made as an ECO on
 release 1.2's final database (Seeder specification, section 16). Its
 function, bench and design file are release 1.2's. Release 1.3 is the
-commit that carries this note. Its layout and sign-off come from run r44
-on a copy of run r40's build: ``make eco2-gds`` at commit 329ca22 made
-the three steps, the first route and the first undo round, and the
-second and third undo rounds ran by hand in the order of ``make eco2``,
-the third with the undo of this commit.
+commit that carries this note. Its layout and sign-off come from run r46:
+``make eco2-gds`` at commit 05fda18 on run r44's build folder (a copy of
+run r40's build with run r44's recovery steps and first route, whose
+stamps matched) ran the three undo rounds and the step that sizes up
+cells on the last setup misses, each with its route, and the GDS.
 
-**Release 1.3 is not signed off.** Its sign-off ends as below, and every
-item that fails stands in ``signoff/pending`` with its figure and cause.
+**Release 1.3 is not signed off.** Its sign-off ends as below, and the
+one item that fails, power, stands in ``signoff/pending`` with its figure
+and cause.
 
 .. code-block:: text
 
@@ -33,27 +34,28 @@ signed-off release for chip integration (section 6), and releases 1.1 and
 2 Build
 =======
 
-The steps of run r44 and their wall times are given below. They ran at
-eight threads.
+The recovery steps and the first route are run r44's, at eight threads;
+stage 5 is run r46's, at 14 threads. Their wall times are given below.
 
 ==============================================  ==============
 Steps                                           Wall time
 ==============================================  ==============
-step 1, ties, and its timing in both modes      00:22 to 00:26
-step 2, buffers, checks and timing              00:26 to 00:39
-step 3, downsizing, checks and timing           00:39 to 00:53
-first route, fill, extraction                   00:53 to 01:37
-undo round 1 and second route                   01:37 to 02:20
-undo round 2 and third route                    02:30 to 02:44
-undo round 3 and fourth route                   03:12 to 03:26
-GDS, sign-off, own checks and views             03:26 to 03:55
+step 1, ties, and its timing in both modes      00:22 to 00:26 (r44)
+step 2, buffers, checks and timing              00:26 to 00:39 (r44)
+step 3, downsizing, checks and timing           00:39 to 00:53 (r44)
+first route, fill, extraction                   00:53 to 01:37 (r44)
+undo round 1 and its route                      04:50 to 05:24 (r46)
+undo round 2 and its route                      05:24 to 05:33 (r46)
+undo round 3 and its route                      05:33 to 05:42 (r46)
+sizing up and its route                         05:42 to 05:51 (r46)
+GDS, sign-off beside own checks and views       05:51 to 06:21 (r46)
 ==============================================  ==============
 
 The census that chose the steps is run r41 (run record r41, "Census of
 release 1.2 for the recovery"), and the recovery is described in run
 records r42, "Release 1.3 recovery ECO on release 1.2", r43, "Release 1.3
-routed misses put back", and r44, "Release 1.3 routes with a fresh global
-route".
+routed misses put back", r44, "Release 1.3 routes with a fresh global
+route", and r46, "Release 1.3 with the last setup misses sized up".
 
 3 The change
 ============
@@ -61,20 +63,23 @@ route".
 The counts of the recovery are given below.
 
 =============================================  ==========
-Figure                                         Run r44
+Figure                                         Run r46
 =============================================  ==========
 tie cells removed                              3,956
-data buffers removed                           2,065
+data buffers removed                           2,066
 hold delay cells removed                       838
-cells downsized                                1,249
+cells downsized                                1,245
 changes undone before routing                  220
 changes put back after routing, round 1        344
 changes put back after routing, round 2        53
-changes put back after routing, round 3        5
-diodes on misses removed, round 3              2
+changes put back after routing, round 3        4
+diodes on misses removed, rounds 2 and 3       2 and 1
+cells sized up on the last setup misses        6 (4 back to their
+                                               release 1.2 cell,
+                                               2 larger)
 start cells moved                              0
-antenna diodes added                           101
-nets rerouted, sign-off                        14,534
+antenna diodes added                           100
+nets rerouted, sign-off                        14,536
 =============================================  ==========
 
 The ``scan_en`` and ``test_mode`` trees keep their 1,374 cells, the port
@@ -86,16 +91,16 @@ release 1.2's (run r42).
 =========
 
 The figures of release 1.3 are given below against the targets of the
-recovery and the specification's limits, from run r44 unless another run
+recovery and the specification's limits, from run r46 unless another run
 is named.
 
 ======================================================  ==========================  ==========================  ===============
 Figure                                                  Target or limit             Release 1.3                 Release 1.2
 ======================================================  ==========================  ==========================  ===============
 Power on the workload, typical corner                   at most 47.3 mW             48.44 mW                    48.77 mW
-Standard-cell area                                      at most 960,000 um2         941,211 um2                 1,007,720 um2
-Placed standard cells, fill aside                       at most 56,000              55,369                      62,127
-``clk`` setup, slow corner, derated                     at least +0.100 ns          +0.060 ns                   +0.108 ns
+Standard-cell area                                      at most 960,000 um2         941,227 um2                 1,007,720 um2
+Placed standard cells, fill aside                       at most 56,000              55,367                      62,127
+``clk`` setup, slow corner, derated                     at least +0.100 ns          +0.109 ns                   +0.108 ns
 Hold and removal, every corner and mode                 at least +0.030 ns          +0.035 ns (shift, fast)     +0.040 ns
 Testbench on RTL and netlists                           all pass                    17 of 17, 24 of 24          the same
 Coverage of lines / branches                            90% / 90%                   97.98% / 98.16%             the same
@@ -120,22 +125,17 @@ Release 1.3 passes 29 checks of the sign-off command: lock, design, size,
 structure, placement, antenna, grid, bench, crossings, parasitics,
 electrical, corners, slack, equiv, macros, mutants, coverage,
 constrained, clocks, exceptions, sdc, gatesim, frozen, power, routing,
-ir, lvs, drc and rtl. Its goals pass but for power and the setup target.
-The items below are open.
+ir, lvs, drc and rtl. Its goals pass but for power. The items below are
+open.
 
 =====================================  ==============================================================
 Item                                   Cause and what follows
 =====================================  ==============================================================
-Power, 48.44 mW against 47.3 mW        The clock network, flip-flops and SRAMs draw 45.4 mW and stay
-                                       by the plan, and every candidate of the three steps holds
-                                       under 1 mW (run r41). One attempt was made, with the planned
-                                       steps.
-Setup, +0.060 ns against +0.100 ns     ``lb_rd_data[9]`` to ``u_link_evolution.queue_length[44]``.
-                                       Each undo round put back the changes on its misses, and its
-                                       route lengthened nets next to the pins of link bank 0 (run
-                                       record r44). Slack and slew pass.
-Antenna diodes over the census bound   101 diodes against the bound of 100, which the command's
-                                       count of added cells (0) does not show.
+Power, 48.44 mW against 47.3 mW        The clock network (17.61 mW), flip-flops (15.45 mW) and SRAMs
+                                       (12.37 mW) stay by the plan, and every candidate of the three
+                                       steps holds under 1 mW (run r41); other logic draws 3.01 mW.
+                                       One attempt was made, with the planned steps. The target needs
+                                       a change of the plan.
 Clean build                            Release 1.3 has not been built by ``make signoff`` from a
                                        clean checkout.
 =====================================  ==============================================================

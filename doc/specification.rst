@@ -1167,10 +1167,12 @@ a miss is removed and its net routed again. This undo runs three times,
 each time on the result of the round before, because each route can
 lengthen nets next to the ones that it routes.
 
-A path that the last round leaves under the setup target can hold no
-change of the ECO, so that no undo can reach it: its wires were lengthened
-by the routes of the rounds. Such a path gets larger cells of its own
-function as the last change on the routed database. On the path's worst
+A path that the route of the last round leaves under the setup target
+gets no further round, since each route can make new misses, and it may
+hold no change of the ECO at all, so that no undo can reach it (run r44's
+third round left such a path, slowed by wires of unchanged nets). Such a
+path gets larger cells of its own function as the last change on the
+routed database. On the path's worst
 route at the slow corner, each logic cell or data buffer that is not of a
 kept role is tried at each larger drive strength of its function, in its
 place and orientation, where the larger cell fits the free sites of its
@@ -1205,24 +1207,24 @@ again.
 16.5 State of the recovery
 --------------------------
 
-Run r44 made the recovery on release 1.2's final database of run r40,
-with the global route of section 16.3 and three undo rounds. The result
-shares 3,956 ties, removes 2,065 data buffers and 838 hold delay cells and
-downsizes 1,249 cells. Its figures are given below against the targets
-(run record r44, "Release 1.3 routes with a fresh global route").
+Run r46 made the recovery on release 1.2's final database of run r40,
+with the global route of section 16.3, three undo rounds and the sizing
+up of the last setup misses. The result shares 3,956 ties, removes 2,066
+data buffers and 838 hold delay cells, downsizes 1,245 cells and sizes up
+2 (run record r46, "Release 1.3 with the last setup misses sized up").
+Its figures are given below against the targets.
 
 ========================================  ===================  ===================
-Figure                                    Target               Run r44
+Figure                                    Target               Run r46
 ========================================  ===================  ===================
 Power on the workload                     at most 47.3 mW      48.44 mW
-Standard-cell area                        at most 960,000 um2  941,211 um2
-Placed standard cells, fill aside         at most 56,000       55,369
-``clk`` setup, slow corner, derated       at least +0.100 ns   +0.060 ns
+Standard-cell area                        at most 960,000 um2  941,227 um2
+Placed standard cells, fill aside         at most 56,000       55,367
+``clk`` setup, slow corner, derated       at least +0.100 ns   +0.109 ns
 Hold and removal, every corner and mode   at least +0.030 ns   +0.035 ns
 ========================================  ===================  ===================
 
 Release 1.3 is not signed off. Its sign-off finds no miss but the power
-target, which is out of reach of the steps as section 16.2 gives, and the
-setup target of +0.100 ns, which it misses by 0.040 ns. Each undo round
-closes the misses on the changes that it puts back, and its route
-lengthens other nets next to the pins of link bank 0.
+target, which is out of reach of the steps as section 16.2 gives: the
+clock network, flip-flops and SRAMs draw 45.4 mW and stay by the plan,
+and the other logic draws 3.01 mW.

@@ -107,3 +107,5 @@ r44b-eco2-undo-round1,undo round 1 and second route (sign-off seeder-eco2; extra
 r44c-eco2-undo-round2,undo round 2 and third route (sign-off seeder-eco2; extracted; not signed off),-0.177,-0.177,+0.035,0,0,941156
 r45-clean-releases-1.1-1.2,make signoff of a clean clone; releases 1.1 and 1.2 signed off with r40's figures; release 1.3 stopped,+0.108,0.000,+0.040,,0,1007720
 r44d-eco2-undo-round3,undo round 3 with ECO diodes on misses removed (sign-off seeder-eco2; extracted; SIGNOFF OPEN on power and the setup goal),+0.060,0.000,+0.035,0,0,941211
+r46-eco2-undo-round3,undo rounds 1 to 3 by make; route of round 3 (timing of the sizing-up session; functional mode only; extracted),-0.024,-0.024,+0.058,0,0,
+r46-eco2-fix,last setup misses sized up and routed (sign-off seeder-eco2; extracted; SIGNOFF OPEN on power),+0.109,0.000,+0.035,0,0,941227

@@ -14,23 +14,23 @@ cells, removes data buffers and hold delay cells, and downsizes cells (section 1
 
 ![Routed seeder, release 1.3](runs/seeder_eco2.png)
 
-The picture is the routed layout of release 1.3 from run r44, with the 6,859 cells that the
-recovery removed marked in red at their old places, the 1,249 downsized cells in blue and the 101
-antenna diodes in green. Metal1 is drawn in grey, Metal5 in blue and TopMetal1 in light grey, and
-the macros are the bin index and two hit banks along the north edge, two hit banks along the south
-edge and the four link banks in a column in the east half.
+The picture is the routed layout of release 1.3 from run r46, with the 6,860 cells that the
+recovery removed marked in red at their old places, the 1,247 resized cells (1,245 downsized, 2
+sized up) in blue and the 100 antenna diodes in green. Metal1 is drawn in grey, Metal5 in blue and
+TopMetal1 in light grey, and the macros are the bin index and two hit banks along the north edge,
+two hit banks along the south edge and the four link banks in a column in the east half.
 
 **Release 1.3 is not signed off. Release 1.2 is, and stays the release for chip integration.**
-Run r44 made release 1.3 on release 1.2's database of run r40: `make eco2-gds` at commit 329ca22
-ran the steps, the first route and the first undo round, and the second and third undo rounds
-ran by hand in the order of `make eco2`, the third with the undo of the commit that records it.
-Its sign-off ended `SIGNOFF OPEN seeder-eco2: 29 passed; open: goals`. Every other check passes, and
-two targets of the recovery stay open in `signoff/pending`: power (the steps cannot reach the
-target, as the census of run r41 shows) and setup, at +0.060 ns against +0.100 ns (run record
-r44). Release 1.3 has not been built by `make signoff` from a clean checkout. Run r45, `make
-signoff` on a clean clone of commit 2944d2c, rebuilt releases 1.1 and 1.2 with run r40's figures
-to the last digit and was stopped in release 1.3. Release 1.2's sign-off, from one `make signoff`
-of commit ec69f09 in an empty build folder (run r40), is:
+Run r46 made release 1.3 by `make eco2-gds` at commit 05fda18 on run r44's build folder, whose
+releases 1.1 and 1.2 are run r40's and whose recovery steps and first route are run r44's, with
+matching stamps: make ran the three undo rounds and the step that sizes up cells on the last setup
+misses. Its sign-off ends `SIGNOFF OPEN seeder-eco2: 29 passed; open: goals`. Every check and
+every target passes but power, 48.44 mW against 47.3 mW, which stays open in `signoff/pending`:
+the steps cannot reach it, as the census of run r41 shows (run record r46). Release 1.3 has not
+been built by one `make signoff` from a clean checkout. Run r45, `make signoff` on a clean clone of
+commit 2944d2c, rebuilt releases 1.1 and 1.2 with run r40's figures to the last digit and was
+stopped in release 1.3. Release 1.2's sign-off, from one `make signoff` of commit ec69f09 in an
+empty build folder (run r40), is:
 
     SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
@@ -38,17 +38,18 @@ of commit ec69f09 in an empty build folder (run r40), is:
 ## Targets and measured results
 
 The table gives the targets of release 1.3 and the specification's limits against release 1.3
-from run r44 (on run r40's build; steps at commit 329ca22, second and third undo rounds by hand) and release 1.2 from run r40 (commit ec69f09). Sign-off figures come
+from run r46 (on run r44's build, stage 5 by make at commit 05fda18) and release 1.2 from run r40
+(commit ec69f09). Sign-off figures come
 from `signoff run signoff/seeder-eco2.toml` and `signoff/seeder-eco1.toml`, the others from the
 project's flow, testbench and own checks. The outline is fixed at a die of 2,340 x 1,170 um. The
 release note (Seeder release 1.3) gives release 1.2's full table.
 
-| Target | Limit | Release 1.3 (r44) | Release 1.2 (r40) |
+| Target | Limit | Release 1.3 (r46) | Release 1.2 (r40) |
 |---|---|---|---|
 | Power on the workload, typical corner | at most 47.3 mW for release 1.3 | 48.44 mW (open) | 48.77 mW |
-| Standard-cell area | at most 960,000 um2 for release 1.3 | 941,211 um2 | 1,007,720 um2 |
-| Placed standard cells, fill aside | at most 56,000 for release 1.3 (64,000 by the limits) | 55,369 | 62,127 |
-| `clk` setup at 7.30 ns, slow corner, derated, routed | at least +0.100 ns for release 1.3 | +0.060 ns (open; typical +1.557, fast +2.101) | +0.108 ns |
+| Standard-cell area | at most 960,000 um2 for release 1.3 | 941,227 um2 | 1,007,720 um2 |
+| Placed standard cells, fill aside | at most 56,000 for release 1.3 (64,000 by the limits) | 55,367 | 62,127 |
+| `clk` setup at 7.30 ns, slow corner, derated, routed | at least +0.100 ns for release 1.3 | +0.109 ns (typical +1.557, fast +2.101) | +0.108 ns |
 | Hold and removal, every corner and mode | at least +0.030 ns for release 1.3 | +0.035 ns (shift, fast), +0.048 ns func | +0.040 ns |
 | Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | 17 of 17 |
 | Load and slice cycles of the workload | at most 1,024 and 6,400 | 1,024 and 5,118 | 1,024 and 5,118 |
@@ -56,7 +57,7 @@ release note (Seeder release 1.3) gives release 1.2's full table.
 | Coverage of RTL lines / branches | 90% / 90% | 97.98% / 98.16% | 97.98% / 98.16% |
 | Mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
 | Equivalence with the starting netlist, netlist to RTL, structure, crossings | pass | pass (with release 1.2's synthesized netlist) | pass |
-| Held to the starting release: ports, logic, pins, outline, placement, clock tree | unchanged but the listed cells | pass, 6,859 removed, 1,249 resized, 0 moved | pass |
+| Held to the starting release: ports, logic, pins, outline, placement, clock tree | unchanged but the listed cells | pass, 6,860 removed, 1,247 resized, 0 moved | pass |
 | Data transition, slow corner | 0.9 ns | pass, worst 0.869 ns | pass |
 | Capacitance, fanout 8, port buffers | no violation | pass | pass |
 | Clock port skew, register clock transition | 0.5 ns, 150 ps at typical | 0.271 ns, 34.5 ps | 0.265 ns, 34.4 ps |
