@@ -27,7 +27,22 @@ and cause.
 Release 1.3 has not been built by one ``make signoff`` from a clean
 checkout. Run r45, ``make signoff`` on a clean clone of commit 2944d2c,
 rebuilt and signed off releases 1.1 and 1.2 with run r40's figures to the
-last digit and was stopped in release 1.3. Release 1.2 stays the
+last digit and was stopped in release 1.3. Run r47, ``make signoff`` at
+commit e1cabd8 on run r45's build folder, held releases 1.1 and 1.2 by
+their stamps, built release 1.3 with run r46's figures to the last digit
+and ended ``signoff: 0 steps failed``, with every own check and 21 of 21
+views of each release passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN seeder-eco2 (not signed off): 29 passed; open: goals; not applicable: lock,
+     rebuilt, levels, faults
+
+One ``make signoff`` from a clean checkout is estimated at about 5 h 10
+min at 14 threads (run record r47, "make signoff of three releases on run
+r45's clean build"). Release 1.2 stays the
 signed-off release for chip integration (section 6), and releases 1.1 and
 1.2 stay buildable and signed off by themselves.
 
@@ -137,7 +152,8 @@ Power, 48.44 mW against 47.3 mW        The clock network (17.61 mW), flip-flops 
                                        One attempt was made, with the planned steps. The target needs
                                        a change of the plan.
 Clean build                            Release 1.3 has not been built by ``make signoff`` from a
-                                       clean checkout.
+                                       clean checkout; run r47 built it by ``make signoff`` on run
+                                       r45's clean build of releases 1.1 and 1.2.
 =====================================  ==============================================================
 
 6 Release 1.2

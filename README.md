@@ -29,7 +29,17 @@ every target passes but power, 48.44 mW against 47.3 mW, which stays open in `si
 the steps cannot reach it, as the census of run r41 shows (run record r46). Release 1.3 has not
 been built by one `make signoff` from a clean checkout. Run r45, `make signoff` on a clean clone of
 commit 2944d2c, rebuilt releases 1.1 and 1.2 with run r40's figures to the last digit and was
-stopped in release 1.3. Release 1.2's sign-off, from one `make signoff` of commit ec69f09 in an
+stopped in release 1.3. Run r47, `make signoff` at commit e1cabd8 on run r45's build folder, held
+releases 1.1 and 1.2 by their stamps, built release 1.3 from release 1.2's database in 2 h 08 min
+with run r46's figures to the last digit, and ended with `signoff: 0 steps failed`:
+
+    SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF OPEN seeder-eco2 (not signed off): 29 passed; open: goals; not applicable: lock, rebuilt, levels, faults
+
+The lock is not applicable in a clone, which has no lock to compare; in the checkout the lock check
+passes (run r46b). One `make signoff` from a clean checkout is estimated at about 5 h 10 min at 14
+threads (run record r47). Release 1.2's sign-off, from one `make signoff` of commit ec69f09 in an
 empty build folder (run r40), is:
 
     SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
@@ -70,7 +80,7 @@ release note (Seeder release 1.3) gives release 1.2's full table.
 | Static IR drop | at most 3% per rail | 0.088% | 0.092% |
 | DRC (main rules) | clean | pass | pass |
 | Hand-off views load back | every view | 21 of 21 | 21 of 21 |
-| CI, `bash .ci/run` on a clean clone with an empty HOME | about 20 min | 4 passed in 843 s alone at commit 932f131 (1,004 s at c3d6be8 beside run r44) | 4 passed, 28 min beside run r40 |
+| CI, `bash .ci/run` on a clean clone with an empty HOME | about 20 min | 4 passed in 1,094 s at commit 98cd905 beside run r47's recovery steps; 843 s alone at 932f131 | 4 passed, 28 min beside run r40 |
 
 The kit's extra DRC rules are not run by the sign-off command on a design of over 10,000 cells,
 and the SRAM macros are black boxes to DRC and LVS.
