@@ -24,14 +24,11 @@ and cause.
    SIGNOFF OPEN seeder-eco2 (not signed off): 29 passed; open: goals; not applicable: rebuilt,
      levels, faults, record
 
-Release 1.3 has not been built by one ``make signoff`` from a clean
-checkout. Run r45, ``make signoff`` on a clean clone of commit 2944d2c,
-rebuilt and signed off releases 1.1 and 1.2 with run r40's figures to the
-last digit and was stopped in release 1.3. Run r47, ``make signoff`` at
-commit e1cabd8 on run r45's build folder, held releases 1.1 and 1.2 by
-their stamps, built release 1.3 with run r46's figures to the last digit
-and ended ``signoff: 0 steps failed``, with every own check and 21 of 21
-views of each release passing:
+Run r48, one ``make signoff`` at 14 threads on a clean clone of commit
+78abd72 in an empty build folder, built and signed off releases 1.1, 1.2
+and 1.3 in 5 h 02 min and ended ``signoff: 0 steps failed``, with every
+own check and 21 of 21 views of each release passing (run record r48,
+"make signoff of three releases from an empty build folder"):
 
 .. code-block:: text
 
@@ -40,30 +37,34 @@ views of each release passing:
    SIGNOFF OPEN seeder-eco2 (not signed off): 29 passed; open: goals; not applicable: lock,
      rebuilt, levels, faults
 
-One ``make signoff`` from a clean checkout is estimated at about 5 h 10
-min at 14 threads (run record r47, "make signoff of three releases on run
-r45's clean build"). Release 1.2 stays the
+Its sign-off figures of release 1.3 equal run r46's to the last digit,
+and those of releases 1.1 and 1.2 equal run r40's. The lock is not
+applicable in a clone; in the checkout it passes (run r46b). The release
+commit changes only records and documents since commit 78abd72.
+Release 1.2 stays the
 signed-off release for chip integration (section 6), and releases 1.1 and
 1.2 stay buildable and signed off by themselves.
 
 2 Build
 =======
 
-The recovery steps and the first route are run r44's, at eight threads;
-stage 5 is run r46's, at 14 threads. Their wall times are given below.
+Run r48 built the three releases at 14 threads. Its wall times are
+given below.
 
 ==============================================  ==============
-Steps                                           Wall time
+Steps of run r48                                Wall time
 ==============================================  ==============
-step 1, ties, and its timing in both modes      00:22 to 00:26 (r44)
-step 2, buffers, checks and timing              00:26 to 00:39 (r44)
-step 3, downsizing, checks and timing           00:39 to 00:53 (r44)
-first route, fill, extraction                   00:53 to 01:37 (r44)
-undo round 1 and its route                      04:50 to 05:24 (r46)
-undo round 2 and its route                      05:24 to 05:33 (r46)
-undo round 3 and its route                      05:33 to 05:42 (r46)
-sizing up and its route                         05:42 to 05:51 (r46)
-GDS, sign-off beside own checks and views       05:51 to 06:21 (r46)
+release 1.1, synthesis to GDS                   09:55 to 11:36
+release 1.2, ECO and GDS                        11:36 to 12:04
+sign-offs, own checks and views of releases     11:36 to 13:07
+1.1 and 1.2, in the background
+step 1, ties, and its timing in both modes      12:04 to 12:09
+step 2, buffers, checks and timing              12:09 to 12:28
+step 3, downsizing, checks and timing           12:28 to 12:44
+first route, fill, extraction                   12:44 to 13:22
+undo rounds 1 to 3 with their routes            13:22 to 14:14
+sizing up and its route                         14:14 to 14:25
+GDS, sign-off beside own checks and views       14:25 to 14:57
 ==============================================  ==============
 
 The census that chose the steps is run r41 (run record r41, "Census of
@@ -107,7 +108,7 @@ release 1.2's (run r42).
 
 The figures of release 1.3 are given below against the targets of the
 recovery and the specification's limits, from run r46 unless another run
-is named.
+is named. Run r48's clean build gave the same figures.
 
 ======================================================  ==========================  ==========================  ===============
 Figure                                                  Target or limit             Release 1.3                 Release 1.2
@@ -151,9 +152,6 @@ Power, 48.44 mW against 47.3 mW        The clock network (17.61 mW), flip-flops 
                                        steps holds under 1 mW (run r41); other logic draws 3.01 mW.
                                        One attempt was made, with the planned steps. The target needs
                                        a change of the plan.
-Clean build                            Release 1.3 has not been built by ``make signoff`` from a
-                                       clean checkout; run r47 built it by ``make signoff`` on run
-                                       r45's clean build of releases 1.1 and 1.2.
 =====================================  ==============================================================
 
 6 Release 1.2

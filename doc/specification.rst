@@ -1212,7 +1212,8 @@ with the global route of section 16.3, three undo rounds and the sizing
 up of the last setup misses. The result shares 3,956 ties, removes 2,066
 data buffers and 838 hold delay cells, downsizes 1,245 cells and sizes up
 2 (run record r46, "Release 1.3 with the last setup misses sized up").
-Its figures are given below against the targets.
+Run r48, one ``make signoff`` from an empty build folder, rebuilt it with
+the same figures. They are given below against the targets.
 
 ========================================  ===================  ===================
 Figure                                    Target               Run r46

@@ -110,3 +110,4 @@ r44d-eco2-undo-round3,undo round 3 with ECO diodes on misses removed (sign-off s
 r46-eco2-undo-round3,undo rounds 1 to 3 by make; route of round 3 (timing of the sizing-up session; functional mode only; extracted),-0.024,-0.024,+0.058,0,0,
 r46-eco2-fix,last setup misses sized up and routed (sign-off seeder-eco2; extracted; SIGNOFF OPEN on power),+0.109,0.000,+0.035,0,0,941227
 r47-make-signoff-r45-build,make signoff on run r45's build; releases 1.1 and 1.2 held and signed off; release 1.3 built with r46's figures (SIGNOFF OPEN on power),+0.109,0.000,+0.035,0,0,941227
+r48-clean-make-signoff,make signoff of a clean clone in an empty build folder; releases 1.1 and 1.2 signed off; release 1.3 with r46's figures (SIGNOFF OPEN on power),+0.109,0.000,+0.035,0,0,941227

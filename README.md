@@ -26,21 +26,20 @@ releases 1.1 and 1.2 are run r40's and whose recovery steps and first route are 
 matching stamps: make ran the three undo rounds and the step that sizes up cells on the last setup
 misses. Its sign-off ends `SIGNOFF OPEN seeder-eco2: 29 passed; open: goals`. Every check and
 every target passes but power, 48.44 mW against 47.3 mW, which stays open in `signoff/pending`:
-the steps cannot reach it, as the census of run r41 shows (run record r46). Release 1.3 has not
-been built by one `make signoff` from a clean checkout. Run r45, `make signoff` on a clean clone of
-commit 2944d2c, rebuilt releases 1.1 and 1.2 with run r40's figures to the last digit and was
-stopped in release 1.3. Run r47, `make signoff` at commit e1cabd8 on run r45's build folder, held
-releases 1.1 and 1.2 by their stamps, built release 1.3 from release 1.2's database in 2 h 08 min
-with run r46's figures to the last digit, and ended with `signoff: 0 steps failed`:
+the steps cannot reach it, as the census of run r41 shows (run record r46). Run r48, one `make
+signoff` at 14 threads on a clean clone of commit 78abd72 in an empty build folder, built and
+signed off all three releases in 5 h 02 min, with every own check and 21 of 21 views of each
+release passing, and ended with `signoff: 0 steps failed`:
 
     SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
     SIGNOFF OPEN seeder-eco2 (not signed off): 29 passed; open: goals; not applicable: lock, rebuilt, levels, faults
 
-The lock is not applicable in a clone, which has no lock to compare; in the checkout the lock check
-passes (run r46b). One `make signoff` from a clean checkout is estimated at about 5 h 10 min at 14
-threads (run record r47). Release 1.2's sign-off, from one `make signoff` of commit ec69f09 in an
-empty build folder (run r40), is:
+Every sign-off figure equals that of run r45 (releases 1.1 and 1.2) and run r47 (release 1.3), so
+the figures below hold for the clean build (run record r48). The lock is not applicable in a clone,
+which has no lock to compare; in the checkout the lock check passes on run r46's database (run
+r46b). Commits after 78abd72 change only records and documents. Release 1.2's sign-off, from one
+`make signoff` of commit ec69f09 in an empty build folder (run r40), is:
 
     SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
@@ -48,7 +47,8 @@ empty build folder (run r40), is:
 ## Targets and measured results
 
 The table gives the targets of release 1.3 and the specification's limits against release 1.3
-from run r46 (on run r44's build, stage 5 by make at commit 05fda18) and release 1.2 from run r40
+from run r46 (on run r44's build, stage 5 by make at commit 05fda18), equal in run r48's clean
+build, and release 1.2 from run r40
 (commit ec69f09). Sign-off figures come
 from `signoff run signoff/seeder-eco2.toml` and `signoff/seeder-eco1.toml`, the others from the
 project's flow, testbench and own checks. The outline is fixed at a die of 2,340 x 1,170 um. The
