@@ -80,7 +80,7 @@ release note (Seeder release 1.3) gives release 1.2's full table.
 | Static IR drop | at most 3% per rail | 0.088% | 0.092% |
 | DRC (main rules) | clean | pass | pass |
 | Hand-off views load back | every view | 21 of 21 | 21 of 21 |
-| CI, `bash .ci/run` on a clean clone with an empty HOME | about 20 min | 4 passed in 1,067 s alone at commit fcd7cb6 (1,094 s at 98cd905 beside run r47; 843 s alone at 932f131) | 4 passed, 28 min beside run r40 |
+| CI, `bash .ci/run` on a clean clone with an empty HOME | about 20 min | 4 passed in 1,154 s alone at commit 5a503e6 (1,067 s alone at fcd7cb6; 1,094 s at 98cd905 beside run r47) | 4 passed, 28 min beside run r40 |
 
 The kit's extra DRC rules are not run by the sign-off command on a design of over 10,000 cells,
 and the SRAM macros are black boxes to DRC and LVS.
