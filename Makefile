@@ -380,7 +380,7 @@ ECO1_SETTINGS := $(ECO_SETTINGS) FILL_CELLS
 eco1: eco1-synth final
 	@$(STAMP) $(ECO1_OUT)/eco1.stamp $(ECO1_OUT)/final/$(ECO1_NAME).odb \
 	  "$(call settings,$(ECO1_SETTINGS))" \
-	  $(FINAL_ODB) $(OUT)/reports/scan_chains.txt $(OUT)/1_synth.v $(ECO1_OUT)/1_synth.v eco/eco1/eco.tcl eco/eco1/cones.py \
+	  $(FINAL_ODB) $(OUT)/reports/scan_chains.txt $(OUT)/1_synth.v $(ECO1_OUT)/1_synth.v eco/eco1/eco.tcl eco/eco1/cones.py eco/trunks.tcl \
 	  $(LIBRARY) $(SDC) constraints/shift.sdc -- \
 	  env BASE_ODB=$(FINAL_ODB) BASE_CHAINS=$(OUT)/reports/scan_chains.txt ECO_NETLIST=$(ECO1_OUT)/1_synth.v \
 	  OUT=$(ECO1_OUT) NAME=$(ECO1_NAME) \
@@ -435,7 +435,7 @@ ECO2_TIMING   = for mode in $(MODES); do \
 # Loads of one constant within this distance share a tie cell.
 TIE_DISTANCE := 40
 
-.PHONY: eco2-census eco2-census-after eco2 eco2-gds eco2-signoff eco2-picture
+.PHONY: eco2-census eco2-census-after eco2-tree-census eco2-tree-census-after eco2 eco2-gds eco2-signoff eco2-picture
 
 # Cells and power of release 1.2 by role, group and unit, with the power
 # table of release 1.2's sign-off (make eco1-signoff).
@@ -457,6 +457,29 @@ eco2-census-after:
 	  CENSUS=$(ECO2_OUT)/reports/eco2_census_after.txt \
 	  $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_census_after.log eco/eco2/census.tcl
 
+# Clock-tree cells of release 1.2 by level, cell by cell with loads,
+# delays and slews, the insertion delays, and the power that a smaller
+# master on the leaf and sram cells could save, with release 1.2's
+# sign-off power table.
+eco2-tree-census:
+	@mkdir -p $(ECO2_OUT)/logs $(ECO2_OUT)/reports
+	@test -f $(BUILD)/signoff/$(ECO1_NAME)/power/instances.tsv || \
+	  { echo "eco2-tree-census: release 1.2's sign-off has not written its power table"; exit 1; }
+	@$(ECO2_ENV) POWER_TABLE=$(BUILD)/signoff/$(ECO1_NAME)/power/instances.tsv \
+	  CENSUS=$(ECO2_OUT)/reports/eco2_tree_census.txt \
+	  $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_tree_census.log eco/eco2/tree_census.tcl
+
+# The same of release 1.3's final database and its extraction, with the
+# power table of its own sign-off.
+eco2-tree-census-after:
+	@mkdir -p $(ECO2_OUT)/logs $(ECO2_OUT)/reports
+	@test -f $(BUILD)/signoff/$(ECO2_NAME)/power/instances.tsv || \
+	  { echo "eco2-tree-census-after: release 1.3's sign-off has not written its power table"; exit 1; }
+	@$(ECO2_ENV) BASE_ODB=$(ECO2_OUT)/final/$(ECO2_NAME).odb BASE_SPEF=$(ECO2_OUT)/final/$(ECO2_NAME).spef \
+	  POWER_TABLE=$(BUILD)/signoff/$(ECO2_NAME)/power/instances.tsv \
+	  CENSUS=$(ECO2_OUT)/reports/eco2_tree_census_after.txt \
+	  $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_tree_census_after.log eco/eco2/tree_census.tcl
+
 eco2: eco1-gds
 	@mkdir -p $(ECO2_OUT)/logs $(ECO2_OUT)/reports
 	@cp $(ECO1_OUT)/reports/scan_chains.txt $(ECO2_OUT)/reports/scan_chains.txt
@@ -465,11 +488,16 @@ eco2: eco1-gds
 	  $(ECO2_BASE).odb $(ECO2_BASE).spef eco/eco2/ties.tcl eco/eco2/timing.tcl $(ECO2_LIB) $(SDC) constraints/shift.sdc -- \
 	  sh -c '$(ECO2_ENV) $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_1_ties.log eco/eco2/ties.tcl && \
 	    $(call ECO2_TIMING,eco2_1_ties)'
+	@$(STAMP) $(ECO2_OUT)/eco2_1_tree.stamp $(ECO2_OUT)/eco2_1_tree.odb "" \
+	  $(ECO2_OUT)/eco2_1_ties.odb eco/eco2/tree.tcl eco/eco2/tree_lib.tcl eco/eco2/tree_wires.tcl eco/eco2/timing.tcl $(ECO2_LIB) $(SDC) constraints/shift.sdc -- \
+	  sh -c '$(ECO2_ENV) MODE=func $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_1_tree_func.log eco/eco2/tree.tcl && \
+	    $(ECO2_ENV) MODE=shift $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_1_tree_shift.log eco/eco2/tree.tcl && \
+	    $(call ECO2_TIMING,eco2_1_tree)'
 	@$(STAMP) $(ECO2_OUT)/eco2_2_buffers.stamp $(ECO2_OUT)/eco2_2_buffers.odb "" \
-	  $(ECO2_OUT)/eco2_1_ties.odb eco/eco2/buffers.tcl eco/eco2/check.tcl eco/eco2/timing.tcl $(ECO2_LIB) $(SDC) constraints/shift.sdc -- \
+	  $(ECO2_OUT)/eco2_1_tree.odb eco/eco2/buffers.tcl eco/eco2/check.tcl eco/eco2/timing.tcl $(ECO2_LIB) $(SDC) constraints/shift.sdc -- \
 	  sh -c '$(ECO2_ENV) $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_2_buffers_func.log eco/eco2/buffers.tcl && \
-	    $(ECO2_ENV) STEP=eco2_2_buffers PREVIOUS=eco2_1_ties MODE=func $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_2_buffers_check_func.log eco/eco2/check.tcl && \
-	    $(ECO2_ENV) STEP=eco2_2_buffers PREVIOUS=eco2_1_ties MODE=shift $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_2_buffers_check_shift.log eco/eco2/check.tcl && \
+	    $(ECO2_ENV) STEP=eco2_2_buffers PREVIOUS=eco2_1_tree MODE=func $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_2_buffers_check_func.log eco/eco2/check.tcl && \
+	    $(ECO2_ENV) STEP=eco2_2_buffers PREVIOUS=eco2_1_tree MODE=shift $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_2_buffers_check_shift.log eco/eco2/check.tcl && \
 	    $(call ECO2_TIMING,eco2_2_buffers)'
 	@$(STAMP) $(ECO2_OUT)/eco2_3_sizing.stamp $(ECO2_OUT)/eco2_3_sizing.odb "" \
 	  $(ECO2_OUT)/eco2_2_buffers.odb eco/eco2/sizing.tcl eco/eco2/check.tcl eco/eco2/timing.tcl $(ECO2_LIB) $(SDC) constraints/shift.sdc -- \
@@ -479,16 +507,18 @@ eco2: eco1-gds
 	    $(call ECO2_TIMING,eco2_3_sizing)'
 	@$(STAMP) $(ECO2_OUT)/eco2_4_route.stamp $(ECO2_OUT)/final/$(ECO2_NAME).odb \
 	  "$(call settings,$(ECO1_SETTINGS))" \
-	  $(ECO2_OUT)/eco2_3_sizing.odb eco/eco2/route.tcl $(ECO2_LIB) -- \
+	  $(ECO2_OUT)/eco2_3_sizing.odb eco/eco2/route.tcl eco/trunks.tcl $(ECO2_LIB) -- \
 	  $(ECO2_ENV) $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_4_route.log eco/eco2/route.tcl
 	@$(STAMP) $(ECO2_OUT)/eco2_5_undo.stamp $(ECO2_OUT)/eco2_5_undo.odb \
 	  "$(call settings,$(ECO1_SETTINGS))" \
-	  $(ECO2_OUT)/eco2_4_route.odb $(ECO2_OUT)/eco2_4_route.spef eco/eco2/undo.tcl eco/eco2/fix.tcl eco/eco2/route.tcl $(ECO2_LIB) $(SDC) -- \
+	  $(ECO2_OUT)/eco2_4_route.odb $(ECO2_OUT)/eco2_4_route.spef eco/eco2/undo.tcl eco/eco2/fix.tcl eco/eco2/fix_shift.tcl eco/eco2/route.tcl eco/trunks.tcl $(ECO2_LIB) $(SDC) -- \
 	  sh -c 'for round in 1 2 3; do \
-	    $(ECO2_ENV) UNDO_ROUND=$$round $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_5_undo_$$round.log eco/eco2/undo.tcl && \
+	    $(ECO2_ENV) UNDO_ROUND=$$round MODE=shift $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_5_undo_$${round}_shift.log eco/eco2/undo.tcl && \
+	    $(ECO2_ENV) UNDO_ROUND=$$round MODE=func $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_5_undo_$$round.log eco/eco2/undo.tcl && \
 	    $(ECO2_ENV) ROUTE_FROM=eco2_5_undo $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_5_route_$$round.log eco/eco2/route.tcl || exit 1; \
 	  done && \
 	  $(ECO2_ENV) $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_5_fix.log eco/eco2/fix.tcl && \
+	  $(ECO2_ENV) $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_5_fix_shift.log eco/eco2/fix_shift.tcl && \
 	  if grep -q "^lappend" $(ECO2_OUT)/reports/eco2_fix.tcl; then \
 	    $(ECO2_ENV) ROUTE_FROM=eco2_5_undo $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_5_route_fix.log eco/eco2/route.tcl; \
 	  else echo "eco2: no cell sized up, the route of round 3 stays"; fi'
@@ -500,7 +530,8 @@ eco2-gds: eco2
 eco2-picture:
 	@mkdir -p $(ECO2_OUT)/images
 	@$(PYTHON) eco/eco2/picture.py $(ECO2_OUT)/final/$(ECO2_NAME).gds $(ECO1_OUT)/final/$(ECO1_NAME).def \
-	  $(ECO2_OUT)/final/$(ECO2_NAME).def $(ECO2_OUT)/reports/eco2_changes.txt $(ECO2_OUT)/images/eco2_marked.png
+	  $(ECO2_OUT)/final/$(ECO2_NAME).def $(ECO2_OUT)/reports/eco2_changes.txt $(ECO2_OUT)/reports/eco2_tree.tcl \
+	  $(ECO2_OUT)/images/eco2_marked.png
 
 # The ECO's sign-off, the project's own checks on its database and its
 # hand-off views. Every step runs, and any failure fails.

@@ -31,8 +31,14 @@ except = [
   "u_bin_index.u_macro", "u_hit_bank_0.u_macro", "u_hit_bank_1.u_macro", "u_hit_bank_2.u_macro",
   "u_hit_bank_3.u_macro", "u_link_bank_0.u_macro", "u_link_bank_1.u_macro", "u_link_bank_2.u_macro",
   "u_link_bank_3.u_macro",
+  # Clock-tree leaves resized in place: the tree builder's leaf buffers,
+  # the last level of the sc_clk and pass-through trees, the buffers that
+  # the flow gave single registers and far registers, and the SRAM clock
+  # buffers
+  "clkbuf_leaf_*", "clkbuf_*__f_sc_clk", "clkbuf_*__f_u_raw_passthrough.stage*_clk",
+  "clkbuf_clknet_*_register_*", "clkbuf_clknet_*_far_*", "clkbuf_sram_*",
 ]
-reason = "tie cells whose loads joined a nearby tie of the same constant, data buffers and hold delay cells of the repair steps whose joined nets keep the margins, and the SRAMs, whose tie-off pins joined shared ties while their clock pins stay (Seeder specification, section 16)"
+reason = "tie cells whose loads joined a nearby tie of the same constant, data buffers and hold delay cells of the repair steps whose joined nets keep the margins, the SRAMs, whose tie-off pins joined shared ties while their clock pins stay, and the clock-tree leaf and SRAM clock buffers, which keep their place, input net and sinks and take a smaller buffer (Seeder specification, section 16)"
 
 # ---- Goals of the ECO -------------------------------------------------------------
 [[goal]]

@@ -4,11 +4,12 @@
 # ============================================================================
 """Draw the recovery's GDS with a mark on every cell that it changed.
 
-    picture.py GDS START_DEF DEF CHANGES PICTURE [WIDTH]
+    picture.py GDS START_DEF DEF CHANGES TREE PICTURE [WIDTH]
 
 CHANGES is the recovery's change report. Its "removed" cells are marked in
 red at their places in START_DEF, and its "resized" and "added" cells in
-blue and green at their places in DEF.
+blue and green at their places in DEF. The clock-tree cells that TREE, the
+tree step's record, names are resized cells too and are marked in magenta.
 """
 
 import re
@@ -26,13 +27,22 @@ MARK = (1000, 0)
 MARK_SIZE_UM = 6.0
 
 
-KINDS = {"removed": 0xff2020, "resized": 0x2040ff, "added": 0x20a020}
+KINDS = {"removed": 0xff2020, "resized": 0x2040ff, "added": 0x20a020, "tree": 0xe020e0}
 
 
 def changed_cells(path, kind):
     names = set()
     for line in open(path):
         match = re.match(kind + r"\s+(\S+)", line)
+        if match:
+            names.add(match.group(1).replace("\\", ""))
+    return names
+
+
+def tree_cells(path):
+    names = set()
+    for line in open(path):
+        match = re.match(r"lappend ::eco2_tree \{(\S+) ", line)
         if match:
             names.add(match.group(1).replace("\\", ""))
     return names
@@ -55,13 +65,22 @@ def places(path, names):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) not in (6, 7):
+    if len(sys.argv) not in (7, 8):
         raise SystemExit(__doc__)
-    gds, start_def, def_path, changes, picture = sys.argv[1:6]
-    width = int(sys.argv[6]) if len(sys.argv) == 7 else 1800
+    gds, start_def, def_path, changes, tree, picture = sys.argv[1:7]
+    width = int(sys.argv[7]) if len(sys.argv) == 8 else 1800
+    tree_names = tree_cells(tree)
+    resized = changed_cells(changes, "resized")
+    if tree_names - resized:
+        raise SystemExit("picture: %d tree cells are not resized in %s" % (len(tree_names - resized), changes))
     points = {}
     for kind in KINDS:
-        names = changed_cells(changes, kind)
+        if kind == "tree":
+            names = tree_names
+        elif kind == "resized":
+            names = resized - tree_names
+        else:
+            names = changed_cells(changes, kind)
         points[kind] = places(start_def if kind == "removed" else def_path, names) if names else {}
     if not points["removed"] and not points["resized"]:
         raise SystemExit("picture: no removed or resized cell in %s" % changes)

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/eco2_lib.tcl
+source [file dirname [info script]]/../trunks.tcl
 
 set eco_name $::env(NAME)
 read_start_state $out/eco2_start.tcl
@@ -59,6 +60,18 @@ if {$from ne "eco2_5_undo"} {
     foreach net [cell_nets [[block] findInst [lindex $entry 0]]] { dict set changed [$net getName] $net }
   }
 }
+
+# A resized tree cell's output pin moved. Its input pin was joined to the
+# held trunk by the tree step, so only the output net is routed again.
+set ::eco2_tree {}
+source $out/reports/eco2_tree.tcl
+if {$from ne "eco2_5_undo"} {
+  foreach entry $::eco2_tree {
+    set net [[[[block] findInst [lindex $entry 0]] findITerm X] getNet]
+    if {[$net getNonDefaultRule] ne "NULL"} { error "eco2: [lindex $entry 0] drives trunk [$net getName]" }
+    dict set changed [$net getName] $net
+  }
+}
 set signal_count [llength [signal_nets]]
 
 proc wire_print {net} {
@@ -93,80 +106,7 @@ global_connect
 set stage eco2
 
 # ---- Trunks held ---------------------------------------------------------------------
-# The detailed router, reading the routed block back, breaks wires of the
-# trunk rule: with no net cleared it turned the Metal4 segment at the
-# link_clk port into a point, and after a round that rerouted only the
-# clock roots 72 trunk nets had partial parasitics (run r29). Routed again,
-# they came out with more wire below Metal4. Each unchanged trunk is held
-# instead as a special net of its shapes, lengthened for the min-area
-# patches and widened for the rule as in the detailed route, and its wire
-# is put back after routing. The pin access of the routed
-# block is dropped, since the router crashed writing it back for held
-# nets.
-foreach inst [[block] getInsts] {
-  foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
-}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        set patterns [llength [$mpin getPinAccess]]
-        for {set index 0} {$index < $patterns} {incr index} { $mpin clearPinAccess $index }
-      }
-    }
-  }
-}
-set trunk_layers {Metal4 Metal5}
-set spacing [expr {round(($::env(TRUNK_SPACING) - [[[ord::get_db_tech] findLayer Metal4] getSpacing] \
-                          / double([[block] getDbUnitsPerMicron])) * [[block] getDbUnitsPerMicron])}]
-set patch [expr {round(0.6 * [[block] getDbUnitsPerMicron])}]
-set held [dict create]
-foreach net [[block] getNets] {
-  if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  set path  [odb::dbWirePath]
-  set step  [odb::dbWirePathShape]
-  set shapes {}
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $step]} {
-      set shape [odb::dbWirePathShape_shape_get $step]
-      if {[$shape isVia]} {
-        set point [odb::dbWirePathShape_point_get $step]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-        foreach box [$via getBoxes] {
-          set layer [$box getTechLayer]
-          if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
-          lappend shapes $layer [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
-            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]
-        }
-      } else {
-        set box [$shape getBox]
-        lappend shapes [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-  }
-  foreach {layer x0 y0 x1 y1} $shapes {
-    set grow [expr {[$layer getName] in $trunk_layers ? $spacing : 0}]
-    if {[$layer getDirection] eq "HORIZONTAL"} {
-      set dx [expr {$grow + $patch}]
-      set dy $grow
-    } else {
-      set dx $grow
-      set dy [expr {$grow + $patch}]
-    }
-    odb::dbSBox_create $swire $layer [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}] NONE
-  }
-  $wire detach
-  dict set held $net $wire
-  $net clearGuides
-  $net setSpecial
-}
-puts "eco2: [dict size $held] trunk nets held"
+set held [hold_trunks $stage]
 
 # ---- Detailed routing ------------------------------------------------------------------
 proc route_changes {stage} {
@@ -188,12 +128,7 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr ro
     -allow_congestion
   route_changes $stage
 }
-dict for {net wire} $held {
-  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} { error "eco2: [$net getName] was routed again" }
-  $wire attach $net
-}
+release_trunks $stage $held
 check_antennas -report_file $out/reports/$stage.antenna.rpt
 global_connect
 
