@@ -92,3 +92,47 @@ proc sram_pairs {levels} {
   }
   return $pairs
 }
+
+# ---- Gates of a level -------------------------------------------------------------------
+# A pin under a gate may not lose slack, and a pin over it may not fall
+# under it, against the start of the level.
+set ::setup_gate 0.120
+set ::hold_gate  0.050
+
+# Endpoint slacks under a bound at every corner, from the timer's end
+# report, to judge the whole level.
+proc gate_ends {} {
+  set ends [dict create]
+  foreach corner $::flow_corners {
+    foreach {kind bound} {max 0.260 min 0.200} {
+      set file $::out/reports/eco2_tree_ends.txt
+      report_checks -path_delay $kind -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $bound -format end -digits 4 > $file
+      set handle [open $file]
+      set text [read $handle]
+      close $handle
+      set read 0
+      foreach line [split $text \n] {
+        if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)$} $line -> pin slack]} {
+          dict set ends "$corner $kind $pin" $slack
+          incr read
+        }
+      }
+      if {!$read && ![regexp {No paths found} $text]} { error "tree: no endpoint read from $file" }
+    }
+  }
+  return $ends
+}
+
+# Endpoints that lost slack under a gate or fell under it, against the
+# start of the level. One beyond the start's bound counts at the bound.
+proc level_misses {start now} {
+  set misses {}
+  dict for {key slack} $now {
+    set gate [expr {[lindex $key 1] eq "max" ? $::setup_gate : $::hold_gate}]
+    set bound [expr {[lindex $key 1] eq "max" ? 0.260 : 0.200}]
+    set old [expr {[dict exists $start $key] ? [dict get $start $key] : $bound}]
+    if {$old < $gate ? $slack < $old - 0.0005 : $slack < $gate} { lappend misses [list {*}$key $old $slack] }
+  }
+  return $misses
+}
