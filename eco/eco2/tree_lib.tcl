@@ -136,3 +136,105 @@ proc level_misses {start now} {
   }
   return $misses
 }
+
+# ---- Port budgets -------------------------------------------------------------------------
+# The SDC times the ports against the register nearest each clock's mean
+# arrival, which the sign-off's at_mean_arrival picks when the SDC is read.
+# A resize moves the mean and the registers' arrivals, so a fresh session
+# can pick another register, and every port budget of that clock then
+# moves by the difference of the two registers' arrivals: 0.057 ns at the
+# fast corner on the input ports of clk, when the picks of run r50 made a
+# gated find_clk register the nearest. The new pick is read here with the
+# same procedure, and the port paths are judged with the move added.
+proc reference_pins {} {
+  set found [dict create]
+  foreach key [array names ::clock_arrival::chosen] {
+    dict set found [lindex [split $key ,] 0] $::clock_arrival::chosen($key)
+  }
+  return $found
+}
+
+proc next_reference {clock} {
+  set saved [array get ::clock_arrival::chosen]
+  set words [at_mean_arrival $clock]
+  array unset ::clock_arrival::chosen
+  array set ::clock_arrival::chosen $saved
+  return [lindex $words 3]
+}
+
+# Early and late rise arrival of a register clock pin at each corner (ns)
+proc clock_arrivals {pin clock} {
+  sta::worst_slack -max
+  set vertex [lindex [$pin vertices] 0]
+  set times [dict create]
+  foreach side {min max} {
+    dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+      lassign $key key_clock corner edge
+      if {$key_clock eq $clock && $edge eq "rise"} { dict set times $corner $side [expr {$time * 1e9}] }
+    }
+  }
+  return $times
+}
+
+# Slack of every path from an input port under the bounds, by corner,
+# check and endpoint
+proc port_ends {} {
+  set ends [dict create]
+  foreach corner $::flow_corners {
+    foreach {kind bound} {max 0.260 min 0.200} {
+      set file $::out/reports/eco2_tree_port_ends.txt
+      report_checks -from [all_inputs -no_clocks] -path_delay $kind -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $bound -format end -digits 4 > $file
+      set handle [open $file]
+      set text [read $handle]
+      close $handle
+      set read 0
+      foreach line [split $text \n] {
+        if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)$} $line -> pin slack]} {
+          dict set ends "$corner $kind $pin" $slack
+          incr read
+        }
+      }
+      if {!$read && ![regexp {No paths found} $text]} { error "tree: no endpoint read from $file" }
+    }
+  }
+  return $ends
+}
+
+# The move of each clock's input budgets at each corner, hold (early) and
+# setup (late), where a fresh session would pick another register. Gives
+# {clock {pin early late}} for the clocks whose pick moves.
+proc reference_moves {start_references} {
+  set moves [dict create]
+  dict for {clock old} $start_references {
+    set new [next_reference $clock]
+    if {$new eq $old} continue
+    set before [clock_arrivals $old $clock]
+    set after [clock_arrivals $new $clock]
+    set early [dict create]
+    set late [dict create]
+    dict for {corner times} $after {
+      dict set early $corner [expr {[dict get $times min] - [dict get $before $corner min]}]
+      dict set late $corner [expr {[dict get $times max] - [dict get $before $corner max]}]
+    }
+    dict set moves $clock [list $new $early $late]
+  }
+  return $moves
+}
+
+# Port paths against the gates with the worst move of any clock added:
+# an earlier reference takes hold from the input ports, a later one setup.
+proc port_misses {start_ports moves} {
+  set now [port_ends]
+  dict for {key slack} $now {
+    lassign $key corner kind
+    set worst 0.0
+    dict for {clock move} $moves {
+      lassign $move pin early late
+      set shift [expr {$kind eq "min" ? [dict get $early $corner] : -[dict get $late $corner]}]
+      set worst [expr {min($worst, $shift)}]
+    }
+    dict set now $key [expr {$slack + $worst}]
+  }
+  return [level_misses $start_ports $now]
+}

@@ -617,6 +617,25 @@ proc trunk_pin_plan {inst old_master {ignore ""}} {
   # up to four tracks off it, with Metal4 at both ends.
   set skipped [box_words $removed_boxes]
   set offsets {0 1 -1 2 -2 3 -3 4 -4}
+
+  # Vias that the kept wire already has. A new stack that lands on the
+  # point of one of them takes that via instead of a second one, since two
+  # cuts of one via on the same point read as a cut short at sign-off (run
+  # r50, two Via4 on the Metal4 to Metal5 junction of a trunk).
+  set existing_vias [dict create]
+  set index -1
+  foreach path $paths {
+    incr index
+    if {$index in $removed} continue
+    set x ""
+    set y ""
+    foreach step [lindex $path 4] {
+      switch [lindex $step 0] {
+        point { lassign [lrange $step 1 2] x y }
+        via   { dict set existing_vias "[[lindex $step 1] getName] $x $y" 1 }
+      }
+    }
+  }
   set candidates {}
   if {[llength $m5]} { lappend candidates [list Metal5 $old_y {*}$m5 1] }
   foreach path $paths {
@@ -659,6 +678,12 @@ proc trunk_pin_plan {inst old_master {ignore ""}} {
       lappend items [list via [dict get $masters Metal4] $metal4_rule $new_x $jog_y]
       if {$jog_y != $new_y} { lappend items [list wire $metal4 $metal4_rule $new_x $jog_y $new_x $new_y] }
       foreach name {Metal3 Metal2 Metal1} { lappend items [list via [dict get $masters $name] NULL $new_x $new_y] }
+      set kept_items {}
+      foreach item $items {
+        if {[lindex $item 0] eq "via" && [dict exists $existing_vias "[[lindex $item 1] getName] [lindex $item 3] [lindex $item 4]"]} continue
+        lappend kept_items $item
+      }
+      set items $kept_items
       set block [items_obstacle $net $ignore $items $half $skipped]
 
       # Patches, each layer on its own
