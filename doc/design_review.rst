@@ -408,3 +408,121 @@ which is not signed off.
        counts no added cell; the antenna rounds added 101 diodes by the
        ECO's own count in run r44, over the census bound, and 100 in run
        r46, at the bound.
+
+5 Review of the clock-tree step of release 1.3
+==============================================
+
+The census of run r41 showed that the first plan of release 1.3 could not
+reach its power target, and the plan gained a step that resizes clock-tree
+buffers in place. The finding on the first plan and the review of the new
+step are listed below in the same way. The outcomes are those of run r50,
+which built release 1.3 with the step on run r48's releases 1.1 and 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by, outcome
+   * - P6
+     - The first plan expected the 1.47 mW from 18.8 mW of logic, buffers
+       and flip-flop data activity. The census of release 1.2 gives the
+       sequential group 15.39 mW, of which 15.03 mW is internal power at
+       the clock pin, and the combinational group 3.38 mW, so every
+       candidate of the three steps is worth under 1 mW, and the first
+       build reached 48.44 mW (runs r46 and r48).
+     - serious
+     - A fourth step resizes the clock-tree leaves in place, since the
+       tree draws 17.63 mW with every buffer a ``sg13g2_buf_16`` and its
+       worst transition at 0.244 ns against 0.4 ns.
+     - The tree census (run r49) bounds the saving at 4.3 mW with every
+       leaf at ``sg13g2_buf_8``. Run r50 resized 108 of them and reached
+       47.98 mW against 47.3 mW, so the power goal stays open (run r50).
+   * - C1
+     - Release 1.2's worst setup is +0.108 ns and worst hold +0.040 ns,
+       both under the step's gates of +0.120 and +0.050 ns, so a gate on
+       the worst slack fails the first level with nothing changed. With
+       both leaves of the worst path at ``sg13g2_buf_2``, launch moves
+       0.090 ns and capture 0.077 ns, and the slack falls to +0.095 ns.
+     - serious
+     - Each sibling group is judged by what it changes on the registers
+       and macros below it: no pin under +0.120 ns of setup or +0.050 ns
+       of hold or removal loses slack, and no pin falls under those
+       figures. The whole level is judged the same way on every endpoint
+       under +0.260 ns of setup and +0.200 ns of hold at the three corners,
+       in each mode.
+     - In run r50 the step's own sessions found no endpoint against the
+       gates in either mode. Fresh sessions on the same database found 5
+       functional and 7 shift endpoints against them, all on ``rst_n``
+       and ``scan_in`` paths, because the SDC read again picks another
+       reference register for the port budgets (run r51). The step now
+       predicts that move and reports it. The sign-off reads +0.101 ns of
+       setup and +0.040 ns of hold (run r50).
+   * - C2
+     - Leaf L is resized, so register R captures 0.077 ns later. Buffer
+       removal spends that slack and the routed path misses at +0.085 ns.
+       Putting L back removes the 0.077 ns and deepens the miss, and L's
+       other seven registers launch 0.030 ns earlier at the fast corner,
+       taking a shift link from +0.055 to +0.025 ns, with nothing left to
+       catch it in the last round.
+     - serious
+     - No tree cell is put back in any round or by the sizing-up step,
+       since a put-back would move its via stack back on the routed trunk,
+       which is not scripted. Each round lists the resized tree cells on
+       the side that a put-back would help, launch for setup and capture
+       for hold, and the rounds and the sizing-up step judge the shift
+       mode too. The put-back itself, with its sinks timed in both modes,
+       is not built.
+     - Run r50's rounds listed no resized tree cell on the helping side of
+       their 56, 11 and 1 functional misses and 3 shift misses, so no
+       put-back was needed.
+   * - C3
+     - From 4 to 42 fF at the slow corner, ``sg13g2_buf_16`` delay moves
+       from 0.136 to 0.147 ns but ``sg13g2_buf_2`` from 0.140 to 0.228
+       ns. A link-bank clock buffer (18 fF) and its 42 fF read-register
+       leaf at one master drift from 7 to 57 ps apart, and hold from a
+       one-register buffer into its 8-register sibling loses 0.034 ns at
+       the fast corner.
+     - serious
+     - Siblings on one input net, SRAM clock buffers with the leaf of
+       their read registers among them, take masters whose rise-delay
+       changes spread over at most 10 ps at the slow corner (late) and the
+       fast corner (early). A register on the input net itself counts
+       with no change.
+     - The 58 groups with a resized member spread by at most 10.0 ps late
+       and 4.1 ps early, and the sign-off reads 93.6 ps of register clock
+       transition at the typical corner against 150 ps (run r50).
+   * - C4
+     - A resize keeps the origin, but pin A moves 7.9 to 9.8 um, and every
+       leaf's input net is a trunk. A held trunk keeps its old wire and
+       leaves the new pin open, and a lower-metal stub from the old via
+       stack uses most of the 10 um allowance.
+     - serious
+     - The tree step removes the old via stack and extends the trunk on
+       the trunk rule to above the new pin, then stacks down to it, with
+       every new shape at the trunk spacing from other nets. A member with
+       no free ruled track takes a larger buffer. The route step holds the
+       joined trunks like every other trunk and routes only the output
+       nets of the resized cells again.
+     - On run r50's database the trunk check passes with 368 trunk nets
+       and one pin stub of 3.76 um, and the sign-off's routing check finds
+       two cut shorts, second Via4 cuts that the step drew on trunk
+       junctions. The release commit takes the existing via there, and
+       its tree stage leaves no duplicate via and passes the trunk check
+       (run r51).
+   * - C5
+     - The input gate area falls from 1.4508 um2 (``sg13g2_buf_16``) to
+       0.2132 um2 (``sg13g2_buf_2``), so a 125 um run of a kept trunk to a
+       ``sg13g2_buf_2`` leaf reads a ratio of 235 against 200, and the
+       ECO route holds kept trunks as special nets during antenna repair,
+       so no diode is placed.
+     - serious
+     - Each joined input net is checked by the kit's antenna rules with
+       the new gate, and every ratio must stay within 70% of its limit
+       (the flow's antenna margin of 30%), or the member takes a larger
+       buffer.
+     - No joined pin was refused for its antenna ratio in run r50, and the
+       sign-off's antenna check passes.

@@ -32,19 +32,24 @@ supplies. The tables of these notes are those of release 1.1, and the
 Seeder release 1.2 note gives release 1.2's figures where they differ.
 
 Release 1.3 recovers area and power from release 1.2 by an ECO that shares
-tie cells, removes data buffers and hold delay cells and downsizes cells
-where the margins allow, and sizes up a few cells on its last setup
-misses (Seeder specification, section 16). Its views are
-written from its own final database into ``build/seeder-eco2/final/views``
-with the same file names. The following change against release 1.2: the
-timing models and SDC of each corner, the SPEF, the netlists (the cell list
-and the nets of the changed cells) and the GDS inside the outline. The
-following do not change: the ports, pins and pin order, the outline, the
-abstract's pin shapes, obstructions and antenna gate areas, because every
-port buffer keeps its cell and place, the supply pins and straps, the
-clock trees and trunks, the scan chains and the ``scan_en`` and
-``test_mode`` buffer trees. The Seeder release 1.3 note gives the figures
-of release 1.3.
+tie cells, resizes clock-tree leaf and SRAM clock buffers, removes data
+buffers and hold delay cells and downsizes cells where the margins allow,
+and sizes up a few cells on its last setup misses (Seeder specification,
+section 16). Its views are written from its own final database into
+``build/seeder-eco2/final/views`` with the same file names. The following
+change against release 1.2: the timing models and SDC of each corner, the
+clock arrivals in them and so each clock's insertion delay and port skew,
+the power, the SPEF, the netlists (the cell list, the masters of the
+resized tree cells and the nets of the changed cells) and the GDS inside
+the outline, where the joined trunks carry short Metal5 extensions and
+jogs to the moved pins. The following do not change: the ports, pins and
+pin order, the outline, the abstract's pin shapes, obstructions and
+antenna gate areas, because every port buffer keeps its cell and place,
+the supply pins and straps, the clock-tree topology, the places of every
+tree cell and the trunk layers and rule, the scan chains and the
+``scan_en`` and ``test_mode`` buffer trees. The Seeder release 1.3 note
+gives the figures of release 1.3, with each clock's insertion delay and
+port skew before and after.
 
 
 2 Outline and pins

@@ -1186,7 +1186,107 @@ check is added, and the paths through the cell keep a hold slack of
 three corners of the functional mode, and the sign-off times both modes.
 The nets of the larger cells are then routed again as after an undo.
 
-16.4 Sign-off of the ECO
+16.4 Clock-tree leaves
+----------------------
+
+The clock network is the largest power group of release 1.2. The tree
+census of run r49 counts 1,785 tree cells drawing 17.63 mW on the
+workload, every buffer of them a ``sg13g2_buf_16``, since the tree builder
+used the root buffer at every level. The leaves alone draw 10.03 mW. The
+census gives the power by level below.
+
+========  =======  ==========
+Level     Cells    Power (mW)
+========  =======  ==========
+root      5        0.139
+trunk     344      6.009
+split     10       0.032
+gate      6        0.021
+leaf      1,083    10.033
+SRAM      9        0.196
+load      328      1.200
+========  =======  ==========
+
+A ``sg13g2_buf_16`` input is 17.3 fF against 8.7 fF for ``sg13g2_buf_8``
+and 2.5 fF for ``sg13g2_buf_2``, and the register clock pins see 34 ps of
+transition at the typical corner against the 150 ps of sign-off. With
+every leaf and SRAM clock buffer at ``sg13g2_buf_8``, ``sg13g2_buf_4`` or
+``sg13g2_buf_2``, the census estimates a saving of 4.3, 6.6 or 7.5 mW on
+the workload. The timer's own figures are 2.8 times higher, because it
+propagates the clock's full rate through the clock gates, so each cell's
+saving is scaled by its power in the sign-off table over its power in the
+timer.
+
+The tree step runs after tie sharing and before buffer removal, so it is
+judged on release 1.2's extraction, and the later steps see the final
+clock arrivals. Its candidates are the leaf buffers and the SRAM clock
+buffers, whose output nets have the default rule. The trunk and split
+buffers drive trunks, whose wires stay, and the root buffers and clock
+gates stay as well. Each SRAM clock buffer shares its input net with the
+leaf of its read registers, so the two are siblings.
+
+Each candidate takes the smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4``
+and ``sg13g2_buf_8`` whose output keeps at most 0.30 ns of transition at
+the slow corner at every pin that it drives and at most 120 ps at every
+sink at the typical corner. The siblings on one input net must then agree:
+the change of each tree cell's rise delay against its start, at the slow
+corner (late) and the fast corner (early), may spread over at most 10 ps,
+where a register on the input net itself counts with no change. Until
+they do, the sibling with the largest late change takes the next larger
+buffer. A group is then judged by what it changes, on the registers and
+macros below its input net: no data or reset pin under +0.120 ns of setup
+or +0.050 ns of hold or removal may lose slack, and no pin may fall under
+those figures. A group that fails moves the members that clock the
+failing register up a size, and goes back to its start after twelve tries.
+Before the first change, every endpoint under +0.260 ns of setup and
++0.200 ns of hold is read at the three corners, and the same gates are
+applied to the whole level afterwards. The functional mode makes the
+picks, and a second session in the shift mode applies them and judges
+them again in the same way. The load limits are checked once for the
+level. The result is timed once more in a fresh session of each mode,
+and the endpoints that break the gates against the start of the step are
+listed there. That last judgement cuts nothing back.
+
+The port budgets count from the register nearest each clock's mean
+arrival, which the SDC picks when it is read (Seeder integration notes,
+section 6). A step's own session keeps the pick of its start, but a fresh session,
+as the sign-off's, picks again on the new arrivals. About 20 registers lie
+within a picosecond of the ``clk`` mean, so any change of the ``clk`` tree
+picks another register, and registers of the gated trees arrive up to
+0.07 ns earlier at the fast corner than their mean-level neighbours (run
+r51). Every input port of ``clk`` then loses that much hold. The step
+reads the new pick with the sign-off's own procedure, adds the move of
+the two registers' arrivals to every port path, and reports the port
+paths that would break the gates. It cuts nothing back for them, because
+taking groups back one at a time did not bring the pick back (run r51).
+
+A resize keeps the cell's origin, so its input pin moves 7.9 to 9.8 um
+west or east, and each candidate's input net is a trunk. The functional
+session takes a smaller buffer only where the pin can be joined to its
+trunk as given below, and the shift session joins each moved pin to its
+trunk before the later steps start. The old
+via stack is removed, and the trunk is extended on the trunk rule to above
+the new pin, by lengthening a Metal5 trunk, by a Metal5 jog from a Metal4
+trunk on the pin's track or up to four tracks off it, or by a Metal4 leg
+from another Metal5 segment of the net, and stacked down to the pin. Every
+new shape keeps the trunk spacing of 0.42 um on Metal4 and Metal5 and the
+layer's spacing below from every other shape on its layer, the output nets
+of the group's resized members aside, since those alone are routed again. A member with no
+such track takes the next larger buffer, and its siblings agree again. The
+input net must also keep every antenna ratio within 70% of its limit with
+the smaller gate, by the flow's antenna margin of 30%. The joined trunks
+are held in the route step as every other trunk, and only the output nets
+of the resized cells are routed again.
+
+The undo rounds after routing put back no tree cell, since a put-back
+would need the via stack moved back on the routed trunk, which is not
+scripted. Each round lists the resized tree cells that a put-back could
+help: on a setup miss those on the launch clock path below the common
+point, on a hold or removal miss those on the capture clock path. The
+undo rounds and the step that sizes up cells on the last setup misses
+judge the shift mode as well as the functional mode.
+
+16.5 Sign-off of the ECO
 ------------------------
 
 ``signoff/seeder-eco2.toml`` includes the same locked limits and power
@@ -1198,34 +1298,50 @@ listed under ``except`` by role: the tie cells, named after the flip-flop
 or SRAM pin that they held, and the data buffers and hold delay cells,
 named after the repair step that made them. The nine SRAMs are listed as
 well, because the clock-tree item counts a macro's tie-off pins among its
-connections. The goals are the targets of section 16.1, no start
+connections, and so are the resized tree cells by role: the tree
+builder's leaf buffers, the last level of the ``sc_clk`` and pass-through
+trees, the buffers of single and far registers and the SRAM clock buffers,
+because the clock-tree item counts a changed master. Those cells keep
+their places, which the route step checks by itself, since the except
+list also lifts the placement item for them. The goals are the targets of section 16.1, no start
 cell moved, and at most 100 added cells. Only antenna diodes and restored
 cells may be added, and the bound is three times release 1.1's diode rate
 (261 diodes on 62,030 signal nets) on the nets that the ECO may route
 again.
 
-16.5 State of the recovery
+16.6 State of the recovery
 --------------------------
 
-Run r46 made the recovery on release 1.2's final database of run r40,
-with the global route of section 16.3, three undo rounds and the sizing
-up of the last setup misses. The result shares 3,956 ties, removes 2,066
-data buffers and 838 hold delay cells, downsizes 1,245 cells and sizes up
-2 (run record r46, "Release 1.3 with the last setup misses sized up").
-Run r48, one ``make signoff`` from an empty build folder, rebuilt it with
-the same figures. They are given below against the targets.
+Run r46 made the first build of the recovery on release 1.2's final
+database of run r40, with the global route of section 16.3, three undo
+rounds and the sizing up of the last setup misses. It shares 3,956 ties,
+removes 2,066 data buffers and 838 hold delay cells, downsizes 1,245
+cells and sizes up 2 (run record r46, "Release 1.3 with the last setup
+misses sized up"), and run r48, one ``make signoff`` from an empty build
+folder, rebuilt it with the same figures. Run r50 rebuilt release 1.3
+with the tree step of section 16.4 at commit 754cc89 on run r48's
+releases 1.1 and 1.2. It resizes 101 leaves and 7 SRAM clock buffers,
+removes 2,960 data buffers and hold delay cells and downsizes 1,265 cells
+(run record r50, "Release 1.3 with the clock-tree step"). The figures of
+both builds are given below against the targets.
 
-========================================  ===================  ===================
-Figure                                    Target               Run r46
-========================================  ===================  ===================
-Power on the workload                     at most 47.3 mW      48.44 mW
-Standard-cell area                        at most 960,000 um2  941,227 um2
-Placed standard cells, fill aside         at most 56,000       55,367
-``clk`` setup, slow corner, derated       at least +0.100 ns   +0.109 ns
-Hold and removal, every corner and mode   at least +0.030 ns   +0.035 ns
-========================================  ===================  ===================
+========================================  ===================  ===================  ===================
+Figure                                    Target               Run r46              Run r50
+========================================  ===================  ===================  ===================
+Power on the workload                     at most 47.3 mW      48.44 mW             47.98 mW
+Standard-cell area                        at most 960,000 um2  941,227 um2          937,880 um2
+Placed standard cells, fill aside         at most 56,000       55,367               55,310
+``clk`` setup, slow corner, derated       at least +0.100 ns   +0.109 ns            +0.101 ns
+Hold and removal, every corner and mode   at least +0.030 ns   +0.035 ns            +0.040 ns
+========================================  ===================  ===================  ===================
 
-Release 1.3 is not signed off. Its sign-off finds no miss but the power
-target, which is out of reach of the steps as section 16.2 gives: the
-clock network, flip-flops and SRAMs draw 45.4 mW and stay by the plan,
-and the other logic draws 3.01 mW.
+Release 1.3 is not signed off. The power target is missed by 0.68 mW.
+The tree step keeps 108 of its 1,092 candidates: most moved pins have no
+free ruled track to their trunk, where release 1.2's signal routing holds
+the Metal5 jog or the Metal4 landing pad, and a group whose member keeps
+its master can resize its other members only where their delays stay
+within 10 ps of it. The trunk and split buffers, which draw 6.0 mW, are
+not candidates, because their outputs are trunks too. Run r50's sign-off
+also fails routing on two second Via4 cuts that its version of the tree
+step drew, which the release commit's version no longer draws (run
+record r51, "Clock-tree step trials on release 1.2").

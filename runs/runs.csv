@@ -111,3 +111,6 @@ r46-eco2-undo-round3,undo rounds 1 to 3 by make; route of round 3 (timing of the
 r46-eco2-fix,last setup misses sized up and routed (sign-off seeder-eco2; extracted; SIGNOFF OPEN on power),+0.109,0.000,+0.035,0,0,941227
 r47-make-signoff-r45-build,make signoff on run r45's build; releases 1.1 and 1.2 held and signed off; release 1.3 built with r46's figures (SIGNOFF OPEN on power),+0.109,0.000,+0.035,0,0,941227
 r48-clean-make-signoff,make signoff of a clean clone in an empty build folder; releases 1.1 and 1.2 signed off; release 1.3 with r46's figures (SIGNOFF OPEN on power),+0.109,0.000,+0.035,0,0,941227
+r49-tree-census,clock-tree census of release 1.2 (run r48's database; power from release 1.2's sign-off table),,,,,,
+r50-eco2-tree,release 1.3 with the clock-tree step at 754cc89 on run r48's releases 1.1 and 1.2 (sign-off seeder-eco2; extracted; SIGNOFF FAIL on two duplicate Via4 cuts; open on power 47.983 mW),+0.101,0.000,+0.040,0,2,937880
+r51-tree-trials,tree step alone on run r48's start after tie sharing (estimates on release 1.2's extraction; 147 tree cells kept in r51d),,,,,,
