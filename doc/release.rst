@@ -5,153 +5,178 @@ Seeder release 1.3
 1 Release
 =========
 
-Release 1.3 of the seeder block is release 1.2 with tie cells shared, data
-buffers and hold delay cells removed and cells downsized, made as an ECO on
-release 1.2's final database (Seeder specification, section 16). Its
-function, bench and design file are release 1.2's. Release 1.3 is the
-commit that carries this note. Its layout and sign-off come from run r46:
-``make eco2-gds`` at commit 05fda18 on run r44's build folder (a copy of
-run r40's build with run r44's recovery steps and first route, whose
-stamps matched) ran the three undo rounds and the step that sizes up
-cells on the last setup misses, each with its route, and the GDS.
+Release 1.3 of the seeder block is release 1.2 with tie cells shared,
+clock-tree leaf and SRAM clock buffers resized in place, data buffers and
+hold delay cells removed and cells downsized, made as an ECO on release
+1.2's final database (Seeder specification, section 16). Its function,
+bench and design file are release 1.2's. Release 1.3 is the commit that
+carries this note. Its latest layout and sign-off come from run r50:
+``make eco2-gds`` at 14 threads at commit 754cc89 on run r48's releases
+1.1 and 1.2, which rebuilt every step of release 1.3, the new tree step
+among them, and the GDS.
 
-**Release 1.3 is not signed off.** Its sign-off ends as below, and the
-one item that fails, power, stands in ``signoff/pending`` with its figure
-and cause.
+**Release 1.3 is not signed off.** Its sign-off ends as below.
 
 .. code-block:: text
 
-   SIGNOFF OPEN seeder-eco2 (not signed off): 29 passed; open: goals; not applicable: rebuilt,
-     levels, faults, record
+   SIGNOFF FAIL seeder-eco2 (not signed off): 28 passed; failed: routing; open: goals; not applicable:
+     lock, rebuilt, levels, faults
 
-Run r48, one ``make signoff`` at 14 threads on a clean clone of commit
-78abd72 in an empty build folder, built and signed off releases 1.1, 1.2
-and 1.3 in 5 h 02 min and ended ``signoff: 0 steps failed``, with every
-own check and 21 of 21 views of each release passing (run record r48,
-"make signoff of three releases from an empty build folder"):
+Power, at 47.98 mW against 47.3 mW, stands in ``signoff/pending`` with
+the best figure of each attempt and its cause. Routing fails on two
+second Via4 cuts that the tree step of commit 754cc89 drew on the junction
+of a trunk (section 5). The release commit's tree step differs from run
+r50's in three points, found by run r51: it takes an existing via where a
+new stack lands on one, passes the output nets that a trunk plan may cross
+by name, and judges the port budgets on the reference register that a
+fresh session would pick. That version has run on the tree stage alone,
+not routed or signed off, and no ``make signoff`` of the release commit
+has run. Run r50b removed the two duplicate via paths from run r50's final
+database with a script, wrote its GDS again and ran the sign-off on it,
+which then ends ``SIGNOFF OPEN seeder-eco2 (not signed off): 29 passed;
+open: goals`` with the same figures.
 
-.. code-block:: text
-
-   SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-   SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
-   SIGNOFF OPEN seeder-eco2 (not signed off): 29 passed; open: goals; not applicable: lock,
-     rebuilt, levels, faults
-
-Its sign-off figures of release 1.3 equal run r46's to the last digit,
-and those of releases 1.1 and 1.2 equal run r40's. The lock is not
-applicable in a clone; in the checkout it passes (run r46b). The release
-commit changes only records and documents since commit 78abd72.
-Release 1.2 stays the
-signed-off release for chip integration (section 6), and releases 1.1 and
-1.2 stay buildable and signed off by themselves.
+Release 1.3's first build, with the three planned steps, ended ``SIGNOFF
+OPEN seeder-eco2`` with power at 48.44 mW as its only open item (run r46,
+and run r48 in one ``make signoff`` from an empty build folder). Release
+1.2 stays the signed-off release for chip integration (section 6), and
+releases 1.1 and 1.2 stay buildable and signed off by themselves.
 
 2 Build
 =======
 
-Run r48 built the three releases at 14 threads. Its wall times are
-given below.
+Run r50 built release 1.3 at 14 threads on a build folder with run r48's
+releases 1.1 and 1.2. Its wall times are given below.
 
 ==============================================  ==============
-Steps of run r48                                Wall time
+Steps of run r50                                Wall time
 ==============================================  ==============
-release 1.1, synthesis to GDS                   09:55 to 11:36
-release 1.2, ECO and GDS                        11:36 to 12:04
-sign-offs, own checks and views of releases     11:36 to 13:07
-1.1 and 1.2, in the background
-step 1, ties, and its timing in both modes      12:04 to 12:09
-step 2, buffers, checks and timing              12:09 to 12:28
-step 3, downsizing, checks and timing           12:28 to 12:44
-first route, fill, extraction                   12:44 to 13:22
-undo rounds 1 to 3 with their routes            13:22 to 14:14
-sizing up and its route                         14:14 to 14:25
-GDS, sign-off beside own checks and views       14:25 to 14:57
+step 1, ties, and its timing in both modes      17:25 to 17:29
+step 1b, tree leaves, both sessions, timing     17:29 to 17:41
+step 2, buffers, checks and timing              17:41 to 17:54
+step 3, downsizing, checks and timing           17:54 to 18:06
+first route, fill, extraction                   18:06 to 18:36
+undo rounds 1 to 3, both modes, with routes     18:36 to 19:15
+sizing up, judged in both modes (no cell)       19:15 to 19:18
+GDS                                             19:18
+sign-off beside own checks and views            19:18 to 19:43
 ==============================================  ==============
 
-The census that chose the steps is run r41 (run record r41, "Census of
-release 1.2 for the recovery"), and the recovery is described in run
-records r42, "Release 1.3 recovery ECO on release 1.2", r43, "Release 1.3
-routed misses put back", r44, "Release 1.3 routes with a fresh global
-route", and r46, "Release 1.3 with the last setup misses sized up".
+The census of release 1.2's clock tree is run r49 (run record r49,
+"Clock-tree census of release 1.2"), the tree step is described in run
+records r50, "Release 1.3 with the clock-tree step", and r51,
+"Clock-tree step trials on release 1.2", and the first build in run
+records r42 to r48.
 
 3 The change
 ============
 
-The counts of the recovery are given below.
+The counts of the recovery are given below against the first build.
 
-=============================================  ==========
-Figure                                         Run r46
-=============================================  ==========
-tie cells removed                              3,956
-data buffers removed                           2,066
-hold delay cells removed                       838
-cells downsized                                1,245
-changes undone before routing                  220
-changes put back after routing, round 1        344
-changes put back after routing, round 2        53
-changes put back after routing, round 3        4
-diodes on misses removed, rounds 2 and 3       2 and 1
-cells sized up on the last setup misses        6 (4 back to their
-                                               release 1.2 cell,
-                                               2 larger)
-start cells moved                              0
-antenna diodes added                           100
-nets rerouted, sign-off                        14,536
-=============================================  ==========
+=============================================  ==========  ==========
+Figure                                         Run r50     Run r46
+=============================================  ==========  ==========
+tie cells removed                              3,956       3,956
+clock-tree leaves resized                      101         0
+SRAM clock buffers resized                     7           0
+data buffers and hold delay cells removed      2,960       2,904
+cells downsized                                1,265       1,245
+changes put back after routing, round 1        309         344
+changes put back after routing, round 2        29          53
+changes put back after routing, round 3        0           4
+tree cells put back                            0           0
+cells sized up on the last setup misses        0           6
+start cells moved                              0           0
+antenna diodes added                           99          100
+nets rerouted for the changes                  6,774
+=============================================  ==========  ==========
 
-The ``scan_en`` and ``test_mode`` trees keep their 1,374 cells, the port
-buffers their cells and places, and the clock trees, trunks and scan
-chains are release 1.2's. The abstract's pins and antenna areas equal
-release 1.2's (run r42).
+Of the 101 leaves, 76 took ``sg13g2_buf_8``, 10 ``sg13g2_buf_4`` and 15
+``sg13g2_buf_2``, and the seven SRAM clock buffers ``sg13g2_buf_8``. The
+``scan_en`` and ``test_mode`` trees keep their 1,374 cells, the port
+buffers their cells and places, and every tree cell its place, input net
+and sinks. The trunks keep their layers and rule, with short Metal5
+extensions and jogs to the moved pins of the resized cells.
 
 4 Figures
 =========
 
 The figures of release 1.3 are given below against the targets of the
-recovery and the specification's limits, from run r46 unless another run
-is named. Run r48's clean build gave the same figures.
+recovery and the specification's limits, from run r50 and from the first
+build (run r46, equal in run r48).
 
-======================================================  ==========================  ==========================  ===============
-Figure                                                  Target or limit             Release 1.3                 Release 1.2
-======================================================  ==========================  ==========================  ===============
-Power on the workload, typical corner                   at most 47.3 mW             48.44 mW                    48.77 mW
-Standard-cell area                                      at most 960,000 um2         941,227 um2                 1,007,720 um2
-Placed standard cells, fill aside                       at most 56,000              55,367                      62,127
-``clk`` setup, slow corner, derated                     at least +0.100 ns          +0.109 ns                   +0.108 ns
-Hold and removal, every corner and mode                 at least +0.030 ns          +0.035 ns (shift, fast)     +0.040 ns
-Testbench on RTL and netlists                           all pass                    17 of 17, 24 of 24          the same
-Coverage of lines / branches                            90% / 90%                   97.98% / 98.16%             the same
-Mutants caught, all / control                           85% / 70%                   29 of 30 / 19 of 20         the same
-Equivalence with release 1.2's netlist, RTL, structure  pass                        pass                        pass
-Held to release 1.2 (frozen)                            pass                        pass, 8 of 8                pass
-Data transition, slow corner                            0.9 ns                      pass, worst 0.869 ns        pass
-Capacitance, fanout                                     no violation                pass                        pass
-Clock port skew, clock transitions, trunks              as release 1.2              pass                        pass
-Routing, LVS, parasitics                                clean                       pass                        pass
-Antennas                                                none                        0                           0
-Static IR drop                                          at most 3% per rail         0.088%                      0.092%
-DRC (main rules)                                        clean                       pass                        pass
-Own checks                                              pass                        pass                        pass
-Hand-off views                                          every view loads back       21 of 21                    21 of 21
-======================================================  ==========================  ==========================  ===============
+======================================================  ==========================  ==========================  ==========================  ===============
+Figure                                                  Target or limit             Release 1.3, run r50        First build, run r46        Release 1.2
+======================================================  ==========================  ==========================  ==========================  ===============
+Power on the workload, typical corner                   at most 47.3 mW             47.98 mW                    48.44 mW                    48.77 mW
+Standard-cell area                                      at most 960,000 um2         937,880 um2                 941,227 um2                 1,007,720 um2
+Placed standard cells, fill aside                       at most 56,000              55,310                      55,367                      62,127
+``clk`` setup, slow corner, derated                     at least +0.100 ns          +0.101 ns                   +0.109 ns                   +0.108 ns
+Hold and removal, every corner and mode                 at least +0.030 ns          +0.040 ns (shift, fast)     +0.035 ns (shift, fast)     +0.040 ns
+Testbench on RTL and netlists                           all pass                    17 of 17, 24 of 24          the same                    the same
+Coverage of lines / branches                            90% / 90%                   97.98% / 98.16%             the same                    the same
+Mutants caught, all / control                           85% / 70%                   29 of 30 / 19 of 20         the same                    the same
+Equivalence with release 1.2's netlist, RTL, structure  pass                        pass                        pass                        pass
+Held to release 1.2 (frozen)                            pass                        pass, 8 of 8                pass, 8 of 8                pass
+Data transition, slow corner                            0.9 ns                      pass, worst 0.852 ns        pass, worst 0.869 ns        pass
+Capacitance, fanout                                     no violation                pass                        pass                        pass
+Clock port skew, slow corner                            at most 0.5 ns              0.282 ns                    0.271 ns                    0.265 ns
+Register clock transition, typical corner               at most 150 ps              93.6 ps                     34.5 ps                     34.4 ps
+Clock transitions, trunks                               as release 1.2              pass                        pass                        pass
+Routing                                                 clean                       2 Via4 cut shorts           pass                        pass
+LVS, parasitics                                         clean                       pass                        pass                        pass
+Antennas                                                none                        0                           0                           0
+Static IR drop                                          at most 3% per rail         0.087%                      0.088%                      0.092%
+DRC (main rules)                                        clean                       pass                        pass                        pass
+Own checks                                              pass                        pass                        pass                        pass
+Hand-off views                                          every view loads back       21 of 21                    21 of 21                    21 of 21
+======================================================  ==========================  ==========================  ==========================  ===============
+
+Each clock's insertion delay, the rise arrival at its register clock
+pins on late paths at the slow corner, and the sign-off's port skew at
+the slow corner are given below for release 1.2 (runs r49 and r48) and
+release 1.3 (run r50).
+
+============  ======================  ======================  ==============  ==============
+Clock         Insertion, 1.2          Insertion, 1.3          Port skew, 1.2  Port skew, 1.3
+============  ======================  ======================  ==============  ==============
+``clk``       1.906 to 2.233 ns       1.899 to 2.272 ns       0.113 ns        0.092 ns
+``link_clk``  1.400 to 1.710 ns       1.375 to 1.702 ns       0.265 ns        0.282 ns
+``sc_clk``    0.526 to 0.549 ns       0.512 to 0.538 ns       0.011 ns        0.012 ns
+============  ======================  ======================  ==============  ==============
+
+The clock group draws 17.16 mW against 17.63 mW in release 1.2.
 
 5 Signed off and open
 =====================
 
-Release 1.3 passes 29 checks of the sign-off command: lock, design, size,
-structure, placement, antenna, grid, bench, crossings, parasitics,
+Release 1.3 passes 28 checks of the sign-off command in run r50: design,
+size, structure, placement, antenna, grid, bench, crossings, parasitics,
 electrical, corners, slack, equiv, macros, mutants, coverage,
-constrained, clocks, exceptions, sdc, gatesim, frozen, power, routing,
-ir, lvs, drc and rtl. Its goals pass but for power. The items below are
-open.
+constrained, clocks, exceptions, sdc, gatesim, frozen, power, ir, lvs, drc,
+rtl and record. The lock is not applicable in the build's clone. The items
+below are open.
 
 =====================================  ==============================================================
 Item                                   Cause and what follows
 =====================================  ==============================================================
-Power, 48.44 mW against 47.3 mW        The clock network (17.61 mW), flip-flops (15.45 mW) and SRAMs
-                                       (12.37 mW) stay by the plan, and every candidate of the three
-                                       steps holds under 1 mW (run r41); other logic draws 3.01 mW.
-                                       One attempt was made, with the planned steps. The target needs
-                                       a change of the plan.
+Power, 47.98 mW against 47.3 mW        Two attempts were made. The three planned steps gave 48.44
+                                       mW, since every candidate of them holds under 1 mW (run r41).
+                                       The tree step added to them gave 47.98 mW. It kept 108 of its
+                                       1,092 candidates, because a moved input pin needs a free ruled
+                                       track to its trunk, which release 1.2's signal routing holds
+                                       for most leaves, and its siblings must keep their delays
+                                       within 10 ps. The trunk and split buffers, whose outputs are
+                                       trunks, are not resized.
+Routing, 2 Via4 cut shorts (r50)       The tree step of commit 754cc89 drew a second Via4 where a
+                                       new stack landed on a trunk's junction. The release commit
+                                       takes the existing via there (run r51).
+                                       Without the two, routing passes (run
+                                       r50b).
+No ``make signoff`` at the release     The release commit's tree step has run on the tree stage
+commit                                 alone (run r51).
+Tree cells put back by side            The undo rounds list the resized tree cells on the helping
+                                       side of each routed miss (none in run r50) but put none back.
 =====================================  ==============================================================
 
 6 Release 1.2

@@ -1158,9 +1158,9 @@ and a global route of the nets without a wire, with the routed wires
 taken off its capacity, gives them new guides. The detailed route follows
 with the clock trunks held as in release 1.2, and antenna repair, fill and
 extraction after it. The routed result is then timed with its own
-extraction. Every removed buffer whose joined net holds a cell of a path
-under the targets, a pin over its slew limit or a net over the antenna
-ratio is put back under its own name, cell and place, and so is every
+extraction, in a session of each mode. Every removed buffer whose joined
+net holds a cell of a path under the targets, a pin over its slew limit or
+a net over the antenna ratio is put back under its own name, cell and place, and so is every
 resized cell on them, and the nets of these changes are routed again in
 the same way, and an antenna diode of an earlier route that is itself on
 a miss is removed and its net routed again. This undo runs three times,
@@ -1183,7 +1183,8 @@ endpoint falls under the target, no corner's worst setup or hold slack
 falls where it lies under the target or the hold limit, no slew or load
 check is added, and the paths through the cell keep a hold slack of
 0.107 ns. It is judged on the routed database's own extraction at the
-three corners of the functional mode, and the sign-off times both modes.
+three corners of the functional mode, and a session of the shift mode
+then undoes any swap whose paths keep less than 0.107 ns of hold there.
 The nets of the larger cells are then routed again as after an undo.
 
 16.4 Clock-tree leaves

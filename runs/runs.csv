@@ -114,3 +114,4 @@ r48-clean-make-signoff,make signoff of a clean clone in an empty build folder; r
 r49-tree-census,clock-tree census of release 1.2 (run r48's database; power from release 1.2's sign-off table),,,,,,
 r50-eco2-tree,release 1.3 with the clock-tree step at 754cc89 on run r48's releases 1.1 and 1.2 (sign-off seeder-eco2; extracted; SIGNOFF FAIL on two duplicate Via4 cuts; open on power 47.983 mW),+0.101,0.000,+0.040,0,2,937880
 r51-tree-trials,tree step alone on run r48's start after tie sharing (estimates on release 1.2's extraction; 147 tree cells kept in r51d),,,,,,
+r50b-eco2-dedupe,run r50's final database with its two duplicate via paths removed by a script and its GDS written again (sign-off seeder-eco2 in a clone at a98f4be; SIGNOFF OPEN on power),+0.101,0.000,+0.040,0,0,937880
