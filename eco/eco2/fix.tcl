@@ -14,17 +14,7 @@ read_start_state $out/eco2_start.tcl
 # +0.060 ns, 0.048 ns under release 1.2, with no removed buffer or
 # resized cell on the path. Such a path gets larger cells of its own
 # function, in place, as the last ECO on the routed database.
-define_corners {*}$::flow_corners
-foreach {corner cell_corner sram_corner} {
-  slow    slow_1p08V_125C slow_1p08V_125C
-  typical typ_1p20V_25C   typ_1p20V_25C
-  fast    fast_1p32V_m40C fast_1p32V_m55C
-} {
-  read_liberty -corner $corner $::env(CELL_LIB_DIR)/sg13g2_stdcell_${cell_corner}.lib
-  foreach macro $::env(MACROS) {
-    read_liberty -corner $corner $::env(SRAM_DIR)/lib/${macro}_${sram_corner}.lib
-  }
-}
+read_corner_libraries
 set routed $out/final/$::env(NAME)
 read_db $routed.odb
 set ::env(FLOW_CORNER) slow

@@ -10,17 +10,7 @@ source [file dirname [info script]]/tree_lib.tcl
 # database given: open_timing estimates the nets that differ from release
 # 1.2, which would be wrong for a later final database. The scaled copies
 # are deleted once read, since each run writes its own.
-define_corners {*}$::flow_corners
-foreach {corner cell_corner sram_corner} {
-  slow    slow_1p08V_125C slow_1p08V_125C
-  typical typ_1p20V_25C   typ_1p20V_25C
-  fast    fast_1p32V_m40C fast_1p32V_m55C
-} {
-  read_liberty -corner $corner $::env(CELL_LIB_DIR)/sg13g2_stdcell_${cell_corner}.lib
-  foreach macro $::env(MACROS) {
-    read_liberty -corner $corner $::env(SRAM_DIR)/lib/${macro}_${sram_corner}.lib
-  }
-}
+read_corner_libraries
 read_db $::env(BASE_ODB)
 set ::env(FLOW_CORNER) slow
 set ::clock_tree_built 1

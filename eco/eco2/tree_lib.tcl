@@ -100,13 +100,14 @@ set ::setup_gate 0.120
 set ::hold_gate  0.050
 
 # Endpoint slacks under a bound at every corner, from the timer's end
-# report, to judge the whole level.
-proc gate_ends {} {
+# report, of every path or of the paths from the given start points
+proc gate_ends {{from {}}} {
   set ends [dict create]
+  set start [expr {[llength $from] ? [list -from $from] : {}}]
   foreach corner $::flow_corners {
     foreach {kind bound} {max 0.260 min 0.200} {
       set file $::out/reports/eco2_tree_ends.txt
-      report_checks -path_delay $kind -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+      report_checks {*}$start -path_delay $kind -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $bound -format end -digits 4 > $file
       set handle [open $file]
       set text [read $handle]
@@ -176,29 +177,9 @@ proc clock_arrivals {pin clock} {
   return $times
 }
 
-# Slack of every path from an input port under the bounds, by corner,
-# check and endpoint
+# Slack of every path from an input port under the bounds
 proc port_ends {} {
-  set ends [dict create]
-  foreach corner $::flow_corners {
-    foreach {kind bound} {max 0.260 min 0.200} {
-      set file $::out/reports/eco2_tree_port_ends.txt
-      report_checks -from [all_inputs -no_clocks] -path_delay $kind -corner $corner -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max $bound -format end -digits 4 > $file
-      set handle [open $file]
-      set text [read $handle]
-      close $handle
-      set read 0
-      foreach line [split $text \n] {
-        if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)$} $line -> pin slack]} {
-          dict set ends "$corner $kind $pin" $slack
-          incr read
-        }
-      }
-      if {!$read && ![regexp {No paths found} $text]} { error "tree: no endpoint read from $file" }
-    }
-  }
-  return $ends
+  return [gate_ends [all_inputs -no_clocks]]
 }
 
 # The move of each clock's input budgets at each corner, hold (early) and
