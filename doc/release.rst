@@ -179,6 +179,22 @@ Tree cells put back by side            The undo rounds list the resized tree cel
                                        side of each routed miss (none in run r50) but put none back.
 =====================================  ==============================================================
 
+The following limits of the checks are known. The tree step's own
+sessions cannot see the reference register that a fresh session picks for
+the port budgets. The step predicts the move and reports the port paths
+that it reaches, but cuts nothing back for them, and its prediction, which
+adds the worst clock's move to every port path, read 0.008 ns where the
+fresh session read 0.021 ns for the worst path (run r51). The fresh
+session's list holds slow-corner hold entries equal to their fast-corner
+ones, which was not looked into. The except list of the frozen check
+names the resized tree cells, so the check's placement item does not
+judge them, and the route step's own check that no start cell moved
+stands in for it. The undo rounds and the sizing-up step judge the shift
+mode in sessions of their own, and the sizing-up step's shift check keeps
+0.107 ns of hold on the paths through each swapped cell. Glitch power is
+left out, the kit's extra DRC rules are not run, and the SRAMs are black
+boxes to DRC and LVS.
+
 6 Release 1.2
 =============
 

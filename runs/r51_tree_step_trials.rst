@@ -118,6 +118,11 @@ passes:
 Run r50's final database has two duplicate vias by the same count, the
 two of its sign-off's routing failure, so the count finds them.
 
+After the libraries of the three corners were read by one procedure and
+the port paths by the same end report as the other endpoints (r51f), the
+functional session gave the same 150 picks and the tree census the same
+report as run r49.
+
 5. Not checked
 ==============
 
