@@ -62,12 +62,20 @@ if {$from ne "eco2_5_undo"} {
 }
 
 # A resized tree cell's output pin moved. Its input pin was joined to the
-# held trunk by the tree step, so only the output net is routed again.
+# held trunk by the tree step, so only the output net is routed again. A
+# resized dummy load drives nothing, and its input net is routed again
+# unless it is a trunk, which the tree step joined.
 set ::eco2_tree {}
 source $out/reports/eco2_tree.tcl
 if {$from ne "eco2_5_undo"} {
   foreach entry $::eco2_tree {
-    set net [[[[block] findInst [lindex $entry 0]] findITerm X] getNet]
+    set inst [[block] findInst [lindex $entry 0]]
+    if {[lindex $entry 3] eq "load"} {
+      set net [[$inst findITerm A] getNet]
+      if {[$net getNonDefaultRule] eq "NULL"} { dict set changed [$net getName] $net }
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
     if {[$net getNonDefaultRule] ne "NULL"} { error "eco2: [lindex $entry 0] drives trunk [$net getName]" }
     dict set changed [$net getName] $net
   }

@@ -7,9 +7,10 @@ source [file dirname [info script]]/tree_lib.tcl
 source [file dirname [info script]]/tree_wires.tcl
 
 # The functional session picks a master for every leaf and SRAM clock
-# buffer. The shift session starts again from the shared ties, applies
-# those picks, cuts back what shift timing refuses, connects the moved
-# input pins to their trunks and writes the step's database.
+# buffer and for the dummy loads that are buffers. The shift session
+# starts again from the shared ties, applies those picks, cuts back what
+# shift timing refuses, connects the moved input pins to their trunks and
+# writes the step's database.
 set mode $::env(MODE)
 read_start_state $out/eco2_start.tcl
 open_timing $out/eco2_1_ties.odb $mode $::env(BASE_SPEF)
@@ -23,6 +24,7 @@ set typical_transition 0.120
 set delay_agreement    0.010
 set smaller_buffers    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set start_buffer       sg13g2_buf_16
+set load_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # ---- Groups of siblings -----------------------------------------------------------------------
 # Leaves and SRAM clock buffers are the candidates. Trunk and split
@@ -49,6 +51,29 @@ dict for {sram leaf} $pair_of {
   if {$net_sram ne $net_leaf} { error "tree: $sram and $leaf do not share an input net" }
 }
 puts "tree: [dict size $groups] sibling groups, [llength [concat {*}[dict values $groups]]] candidates"
+
+# Dummy loads
+# The tree builder's dummy loads drive nothing, and those that are
+# buffers draw nearly a leaf's internal power (a sg13g2_buf_16 load about
+# 8 uW on the workload, run r49). A smaller load speeds up only its
+# driver, so each load is judged by its driver's delay change against the
+# driver's siblings. Loads are grouped by the driver's input net.
+set load_start [dict create]
+set load_groups [dict create]
+dict for {name level} $levels {
+  if {$level ne "load"} continue
+  set inst [[block] findInst $name]
+  set master [[$inst getMaster] getName]
+  if {$master ni $load_buffers || $master eq [lindex $load_buffers 0]} continue
+  set driver ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} continue
+  dict set load_start $name $master
+  dict lappend load_groups [[[$driver findITerm A] getNet] getName] $name
+}
+puts "tree: [dict size $load_groups] driver groups, [dict size $load_start] dummy loads that are buffers"
 
 # ---- Timer queries ----------------------------------------------------------------------------
 proc arc_delays {name} {
@@ -246,7 +271,9 @@ set picks [dict create]
 if {$mode ne "func"} {
   set ::eco2_tree {}
   source $out/reports/eco2_tree.tcl
-  foreach entry $::eco2_tree { dict set picks [lindex $entry 0] [lindex $entry 2] }
+  foreach entry $::eco2_tree {
+    if {[lindex $entry 3] ne "load"} { dict set picks [lindex $entry 0] [lindex $entry 2] }
+  }
 }
 # Every group's start delays and pin slacks are read before the first
 # change, so that each group is judged against the level's start.
@@ -262,6 +289,18 @@ foreach net_name [lsort [dict keys $groups]] {
   set pins [sink_timing_pins [group_sinks $net]]
   dict set group_pins $net_name $pins
   dict set group_slacks $net_name [slacks_of $pins]
+}
+set load_delays [dict create]
+set load_pins [dict create]
+set load_slacks [dict create]
+foreach net_name [lsort [dict keys $load_groups]] {
+  set net [[block] findNet $net_name]
+  set start_delays [dict create]
+  foreach name [tree_cells_on $net] { dict set start_delays $name [arc_delays $name] }
+  dict set load_delays $net_name $start_delays
+  set pins [sink_timing_pins [group_sinks $net]]
+  dict set load_pins $net_name $pins
+  dict set load_slacks $net_name [slacks_of $pins]
 }
 set start_ends [gate_ends]
 set handle [open $out/reports/eco2_tree_start_$mode.tcl w]
@@ -462,6 +501,198 @@ if {$mode ne "func"} {
   dict for {reason count} $refused { puts [format "tree: refused %5d  %s" $count $reason] }
 }
 
+# ---- Dummy loads ---------------------------------------------------------------------------------
+# After the leaves, each dummy load that is a buffer takes the smallest
+# smaller buffer that keeps its driver's delay change within 10 ps of the
+# changes of the driver's siblings, at the slow and the fast corner, and
+# the gates of the driver's sinks. A load on a leaf net is routed again
+# by the route step. A load on a trunk needs a trunk plan, as a leaf
+# does, and in the shift session the plan is drawn and the antenna ratio
+# of the drawn net checked; a load whose drawing fails keeps its master.
+proc load_driver {name} {
+  foreach iterm [[[[[block] findInst $name] findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+  }
+  return ""
+}
+
+proc load_on_trunk {name} {
+  set net [[[[block] findInst $name] findITerm A] getNet]
+  set rule [$net getNonDefaultRule]
+  return [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"}]
+}
+
+proc load_larger {name master} {
+  set start [dict get $::load_start $name]
+  set at [lsearch $::load_buffers $master]
+  return [lindex $::load_buffers [expr {min($at + 1, [lsearch $::load_buffers $start])}]]
+}
+
+# Output nets of the resized leaf and SRAM clock buffers and input nets of
+# the resized loads off trunks: the route step routes all of them again,
+# so a load's trunk plan may cross them.
+proc rerouted_nets {} {
+  set nets {}
+  dict for {name master} $::picks {
+    if {$master eq $::start_buffer} continue
+    set net [[[[block] findInst $name] findITerm X] getNet]
+    if {$net ne "NULL"} { lappend nets [$net getName] }
+  }
+  dict for {name master} $::load_picks {
+    if {$master eq [dict get $::load_start $name] || [load_on_trunk $name]} continue
+    lappend nets [[[[[block] findInst $name] findITerm A] getNet] getName]
+  }
+  return $nets
+}
+
+proc load_planned {name} {
+  if {![load_on_trunk $name]} { return 1 }
+  set inst [[block] findInst $name]
+  if {[[$inst getMaster] getName] eq [dict get $::load_start $name]} { return 1 }
+  return [expr {[trunk_pin_plan $inst [dict get $::load_start $name] [rerouted_nets]] ne ""}]
+}
+
+# The load whose driver has moved earliest takes the next larger master,
+# until the drivers on the net agree. Gives 0 when every load is back at
+# its start.
+proc agree_loads {net members chosen_name start_delays} {
+  upvar $chosen_name chosen
+  while 1 {
+    lassign [delay_spread $net $start_delays] late_spread early_spread
+    if {$late_spread <= $::delay_agreement && $early_spread <= $::delay_agreement} { return 1 }
+    set earliest ""
+    set earliest_change 1e9
+    foreach name $members {
+      if {[dict get $chosen $name] eq [dict get $::load_start $name]} continue
+      set driver [load_driver $name]
+      if {![dict exists $start_delays $driver]} continue
+      lassign [dict get $start_delays $driver] slow
+      set change [expr {[lindex [arc_delays $driver] 0] - $slow}]
+      if {$change < $earliest_change} { set earliest $name; set earliest_change $change }
+    }
+    if {$earliest eq ""} { return 0 }
+    dict set chosen $earliest [load_larger $earliest [dict get $chosen $earliest]]
+    set_master $earliest [dict get $chosen $earliest]
+  }
+}
+
+proc restore_loads {members} {
+  foreach name $members { set_master $name [dict get $::load_start $name] }
+}
+
+set load_picks [dict create]
+if {$mode ne "func"} {
+  foreach entry $::eco2_tree {
+    if {[lindex $entry 3] eq "load"} { dict set load_picks [lindex $entry 0] [lindex $entry 2] }
+  }
+}
+dict for {name start} $load_start {
+  if {![dict exists $load_picks $name]} { dict set load_picks $name $start }
+}
+
+# Groups whose loads hang on leaf nets go first, so that the trunk plans
+# of the others may cross the leaf nets that are routed again.
+set load_order {}
+foreach pass {0 1} {
+  foreach net_name [lsort [dict keys $load_groups]] {
+    set on_trunk 0
+    foreach name [dict get $load_groups $net_name] { if {[load_on_trunk $name]} { set on_trunk 1 } }
+    if {$on_trunk == $pass} { lappend load_order $net_name }
+  }
+}
+set load_refused [dict create]
+foreach net_name $load_order {
+  set members [lsort [dict get $load_groups $net_name]]
+  set net [[block] findNet $net_name]
+  set start_delays [dict get $load_delays $net_name]
+  set pins [dict get $load_pins $net_name]
+  set before [dict get $load_slacks $net_name]
+
+  set chosen [dict create]
+  foreach name $members {
+    set start [dict get $load_start $name]
+    if {$mode eq "func"} {
+      set taken $start
+      foreach master [lrange $load_buffers 0 [lsearch $load_buffers $start]-1] {
+        set_master $name $master
+        if {[load_planned $name]} {
+          set taken $master
+          break
+        }
+        dict incr load_refused "plan: $::trunk_reason"
+      }
+    } else {
+      set taken [dict get $load_picks $name]
+    }
+    set_master $name $taken
+    dict set chosen $name $taken
+  }
+
+  set kept [agree_loads $net $members chosen $start_delays]
+  for {set round 0} {$kept && $round < 8} {incr round} {
+    if {![llength [gate_misses $pins $before]]} break
+    set moved 0
+    foreach name $members {
+      if {[dict get $chosen $name] eq [dict get $load_start $name]} continue
+      dict set chosen $name [load_larger $name [dict get $chosen $name]]
+      set_master $name [dict get $chosen $name]
+      set moved 1
+    }
+    if {!$moved} break
+    set kept [agree_loads $net $members chosen $start_delays]
+  }
+
+  # Loads on trunks are drawn one at a time from their start masters, as
+  # the leaves are, against the trunk as the leaves left it.
+  if {$kept && $mode ne "func"} {
+    set drawn_nets [dict create]
+    set on_trunk {}
+    foreach name $members {
+      if {[dict get $chosen $name] ne [dict get $load_start $name] && [load_on_trunk $name]} { lappend on_trunk $name }
+    }
+    foreach name $on_trunk { set_master $name [dict get $load_start $name] }
+    foreach name $on_trunk {
+      set inst [[block] findInst $name]
+      set input [[$inst findITerm A] getNet]
+      set paths [wire_paths [wire_steps [$input getWire]]]
+      set_master $name [dict get $chosen $name]
+      set reason ""
+      if {![trunk_pin_reconnect $inst [dict get $load_start $name] [rerouted_nets]]} {
+        set reason "draw: $::trunk_reason"
+      } elseif {![input_antenna_ok $inst $::env(ANTENNA_MARGIN)]} {
+        set reason "antenna: $::antenna_worst"
+        restore_wire $input $paths
+      }
+      if {$reason ne ""} {
+        dict incr load_refused $reason
+        set_master $name [dict get $load_start $name]
+        dict set chosen $name [dict get $load_start $name]
+        continue
+      }
+      if {![dict exists $drawn_nets [$input getName]]} { dict set drawn_nets [$input getName] $paths }
+    }
+    lassign [delay_spread $net $start_delays] late_spread early_spread
+    if {$late_spread > $delay_agreement || $early_spread > $delay_agreement || [llength [gate_misses $pins $before]]} {
+      dict for {input_name paths} $drawn_nets { restore_wire [[block] findNet $input_name] $paths }
+      set kept 0
+    }
+  }
+  if {!$kept || [llength [gate_misses $pins $before]]} {
+    restore_loads $members
+    foreach name $members { dict set chosen $name [dict get $load_start $name] }
+  }
+  foreach name $members {
+    if {$mode ne "func" && [load_on_trunk $name] && ![wire_connected [[[[block] findInst $name] findITerm A] getNet]]} {
+      error "tree: trunk of $name left open"
+    }
+    dict set load_picks $name [dict get $chosen $name]
+  }
+}
+set resized_loads 0
+dict for {name master} $load_picks { if {$master ne [dict get $load_start $name]} { incr resized_loads } }
+puts "tree: $mode, $resized_loads of [dict size $load_start] dummy loads resized"
+dict for {reason count} $load_refused { puts [format "tree: loads refused %5d  %s" $count $reason] }
+
 # ---- Port budgets against the gates ----------------------------------------------------------------
 # A fresh session reads the SDC again and picks each clock's reference
 # register on the new arrivals. Registers lie about 20 to the picosecond
@@ -511,6 +742,14 @@ foreach name [lsort [dict keys $picks]] {
   set net [[[[block] findInst $name] findITerm A] getNet]
   puts $handle [list lappend ::eco2_tree [list $name $start_buffer $master $level [$net getName]]]
 }
+foreach name [lsort [dict keys $load_picks]] {
+  set master [dict get $load_picks $name]
+  set start [dict get $load_start $name]
+  if {$master eq $start} continue
+  dict incr count "load $start to $master"
+  set net [[[[block] findInst $name] findITerm A] getNet]
+  puts $handle [list lappend ::eco2_tree [list $name $start $master load [$net getName]]]
+}
 close $handle
 dict for {key value} $count { puts "tree: $mode, $key: $value" }
 
@@ -526,6 +765,15 @@ foreach net_name [lsort [dict keys $groups]] {
   lassign [delay_spread [[block] findNet $net_name] [dict get $group_delays $net_name]] late_spread early_spread late
   puts $handle [format "%-40s %7d %7d %9.1f %9.1f %9.1f" $net_name [llength $members] $resized \
     [expr {1000 * $late_spread}] [expr {1000 * $early_spread}] [expr {1000 * [tcl::mathfunc::max 0 {*}$late]}]]
+}
+puts $handle [format "%-40s %7s %7s %9s %9s %9s" driver_net loads resized late_ps early_ps min_late]
+foreach net_name [lsort [dict keys $load_groups]] {
+  set members [dict get $load_groups $net_name]
+  set resized 0
+  foreach name $members { if {[dict get $load_picks $name] ne [dict get $load_start $name]} { incr resized } }
+  lassign [delay_spread [[block] findNet $net_name] [dict get $load_delays $net_name]] late_spread early_spread late
+  puts $handle [format "%-40s %7d %7d %9.1f %9.1f %9.1f" $net_name [llength $members] $resized \
+    [expr {1000 * $late_spread}] [expr {1000 * $early_spread}] [expr {1000 * [tcl::mathfunc::min 0 {*}$late]}]]
 }
 close $handle
 
