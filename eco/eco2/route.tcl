@@ -72,13 +72,17 @@ if {$from ne "eco2_5_undo"} {
     set inst [[block] findInst [lindex $entry 0]]
     if {[lindex $entry 3] eq "load"} {
       set net [[$inst findITerm A] getNet]
-      if {[$net getNonDefaultRule] eq "NULL"} { dict set changed [$net getName] $net }
+      if {$net ni $trunk_nets} { dict set changed [$net getName] $net }
       continue
     }
     set net [[$inst findITerm X] getNet]
-    if {[$net getNonDefaultRule] ne "NULL"} { error "eco2: [lindex $entry 0] drives trunk [$net getName]" }
+    if {$net in $trunk_nets} { error "eco2: [lindex $entry 0] drives trunk [$net getName]" }
     dict set changed [$net getName] $net
   }
+}
+# A trunk that lost its wire here would be routed as a data net.
+foreach net $trunk_nets {
+  if {[dict exists $changed [$net getName]]} { error "eco2: trunk [$net getName] is among the nets to route again" }
 }
 set signal_count [llength [signal_nets]]
 
@@ -115,6 +119,9 @@ set stage eco2
 
 # ---- Trunks held ---------------------------------------------------------------------
 set held [hold_trunks $stage]
+if {[dict size $held] != [llength $trunk_nets]} {
+  error "eco2: [dict size $held] of [llength $trunk_nets] trunk nets held"
+}
 
 # ---- Detailed routing ------------------------------------------------------------------
 proc route_changes {stage} {
