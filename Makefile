@@ -490,8 +490,8 @@ eco2: eco1-gds
 	    $(call ECO2_TIMING,eco2_1_ties)'
 	@$(STAMP) $(ECO2_OUT)/eco2_1_tree.stamp $(ECO2_OUT)/eco2_1_tree.odb "" \
 	  $(ECO2_OUT)/eco2_1_ties.odb eco/eco2/tree.tcl eco/eco2/tree_lib.tcl eco/eco2/tree_wires.tcl eco/eco2/timing.tcl $(ECO2_LIB) $(SDC) constraints/shift.sdc -- \
-	  sh -c '$(ECO2_ENV) MODE=func $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_1_tree_func.log eco/eco2/tree.tcl && \
-	    $(ECO2_ENV) MODE=shift $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_1_tree_shift.log eco/eco2/tree.tcl && \
+	  sh -c '$(ECO2_ENV) MODE=func $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_1_tree_step_func.log eco/eco2/tree.tcl && \
+	    $(ECO2_ENV) MODE=shift $(OPENROAD) -log $(ECO2_OUT)/logs/eco2_1_tree_step_shift.log eco/eco2/tree.tcl && \
 	    $(call ECO2_TIMING,eco2_1_tree)'
 	@$(STAMP) $(ECO2_OUT)/eco2_2_buffers.stamp $(ECO2_OUT)/eco2_2_buffers.odb "" \
 	  $(ECO2_OUT)/eco2_1_tree.odb eco/eco2/buffers.tcl eco/eco2/check.tcl eco/eco2/timing.tcl $(ECO2_LIB) $(SDC) constraints/shift.sdc -- \

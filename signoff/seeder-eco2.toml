@@ -37,10 +37,8 @@ except = [
   # buffers
   "clkbuf_leaf_*", "clkbuf_*__f_sc_clk", "clkbuf_*__f_u_raw_passthrough.stage*_clk",
   "clkbuf_clknet_*_register_*", "clkbuf_clknet_*_far_*", "clkbuf_sram_*",
-  # The tree builder's dummy loads, resized in place
-  "clkload*",
 ]
-reason = "tie cells whose loads joined a nearby tie of the same constant, data buffers and hold delay cells of the repair steps whose joined nets keep the margins, the SRAMs, whose tie-off pins joined shared ties while their clock pins stay, the clock-tree leaf and SRAM clock buffers, which keep their place, input net and sinks and take a smaller buffer, and the tree builder's dummy loads, which keep their place and input net, drive nothing and take a smaller buffer (Seeder specification, section 16)"
+reason = "tie cells whose loads joined a nearby tie of the same constant, data buffers and hold delay cells of the repair steps whose joined nets keep the margins, the SRAMs, whose tie-off pins joined shared ties while their clock pins stay, and the clock-tree leaf and SRAM clock buffers, which keep their place, input net and sinks and take a smaller buffer (Seeder specification, section 16)"
 
 # ---- Goals of the ECO -------------------------------------------------------------
 [[goal]]
