@@ -31,16 +31,16 @@ seeder-eco1,timed_endpoints,37254
 seeder-eco1,wire_length_um,4.06263e+06
 seeder-eco2,bench_load_cycles,1024
 seeder-eco2,bench_slice_cycles,5118
-seeder-eco2,cell_area_um2,941227
+seeder-eco2,cell_area_um2,934207
 seeder-eco2,core_area_um2,2.65701e+06
 seeder-eco2,die_area_um2,2.7378e+06
 seeder-eco2,excepted_endpoints,500
 seeder-eco2,exceptions,16
-seeder-eco2,hold_slack_ns,0.035162
+seeder-eco2,hold_slack_ns,0.043765
 seeder-eco2,max_delays_ns,63.537
 seeder-eco2,period_ns,7.3
-seeder-eco2,power_mw,48.4431
-seeder-eco2,setup_slack_ns,0.108821
+seeder-eco2,power_mw,46.9911
+seeder-eco2,setup_slack_ns,0.122803
 seeder-eco2,synth_cells,55577
 seeder-eco2,timed_endpoints,37254
-seeder-eco2,wire_length_um,3.9571e+06
+seeder-eco2,wire_length_um,3.95622e+06
