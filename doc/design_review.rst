@@ -415,8 +415,9 @@ which is not signed off.
 The census of run r41 showed that the first plan of release 1.3 could not
 reach its power target, and the plan gained a step that resizes clock-tree
 buffers in place. The finding on the first plan and the review of the new
-step are listed below in the same way. The outcomes are those of run r50,
-which built release 1.3 with the step on run r48's releases 1.1 and 1.2.
+step are listed below in the same way. The outcomes are those of run r53,
+which built release 1.3 with the step, the dummy loads among its
+candidates, on run r48's releases 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -439,8 +440,10 @@ which built release 1.3 with the step on run r48's releases 1.1 and 1.2.
        tree draws 17.63 mW with every buffer a ``sg13g2_buf_16`` and its
        worst transition at 0.244 ns against 0.4 ns.
      - The tree census (run r49) bounds the saving at 4.3 mW with every
-       leaf at ``sg13g2_buf_8``. Run r50 resized 108 of them and reached
-       47.98 mW against 47.3 mW, so the power goal stays open (run r50).
+       leaf at ``sg13g2_buf_8``. The leaves alone gave 47.98 mW (run r50)
+       and 47.84 mW (run r52). With 147 leaf and SRAM clock buffers and
+       120 of the tree builder's dummy loads resized, run r53 reads
+       46.99 mW against 47.3 mW, and the power goal passes.
    * - C1
      - Release 1.2's worst setup is +0.108 ns and worst hold +0.040 ns,
        both under the step's gates of +0.120 and +0.050 ns, so a gate on
@@ -454,13 +457,13 @@ which built release 1.3 with the step on run r48's releases 1.1 and 1.2.
        figures. The whole level is judged the same way on every endpoint
        under +0.260 ns of setup and +0.200 ns of hold at the three corners,
        in each mode.
-     - In run r50 the step's own sessions found no endpoint against the
+     - In run r53 the step's own sessions found no endpoint against the
        gates in either mode. Fresh sessions on the same database found 5
-       functional and 7 shift endpoints against them, all on ``rst_n``
-       and ``scan_in`` paths, because the SDC read again picks another
-       reference register for the port budgets (run r51). The step now
-       predicts that move and reports it. The sign-off reads +0.101 ns of
-       setup and +0.040 ns of hold (run r50).
+       functional and 7 shift endpoints against them, on ``rst_n``,
+       ``scan_in`` and ``hit_data`` paths, because the SDC read again
+       picks another reference register for the port budgets (run r51).
+       The step predicts that move and reports it. The sign-off reads
+       +0.123 ns of setup and +0.044 ns of hold (run r53).
    * - C2
      - Leaf L is resized, so register R captures 0.077 ns later. Buffer
        removal spends that slack and the routed path misses at +0.085 ns.
@@ -476,9 +479,9 @@ which built release 1.3 with the step on run r48's releases 1.1 and 1.2.
        for hold, and the rounds and the sizing-up step judge the shift
        mode too. The put-back itself, with its sinks timed in both modes,
        is not built.
-     - Run r50's rounds listed no resized tree cell on the helping side of
-       their 56, 11 and 1 functional misses and 3 shift misses, so no
-       put-back was needed.
+     - Run r53's rounds listed no resized tree cell on the helping side of
+       their 80, 13 and 1 functional misses and 3 shift misses each, so
+       no put-back was needed.
    * - C3
      - From 4 to 42 fF at the slow corner, ``sg13g2_buf_16`` delay moves
        from 0.136 to 0.147 ns but ``sg13g2_buf_2`` from 0.140 to 0.228
@@ -492,9 +495,13 @@ which built release 1.3 with the step on run r48's releases 1.1 and 1.2.
        changes spread over at most 10 ps at the slow corner (late) and the
        fast corner (early). A register on the input net itself counts
        with no change.
-     - The 58 groups with a resized member spread by at most 10.0 ps late
-       and 4.1 ps early, and the sign-off reads 93.6 ps of register clock
-       transition at the typical corner against 150 ps (run r50).
+     - In run r50 the 58 groups with a resized member spread by at most
+       10.0 ps late and 4.1 ps early. In run r53 the 92 driver groups with
+       a resized dummy load spread by at most 9.9 ps late and 4.3 ps
+       early, and the sign-off reads 99.3 ps of register clock transition
+       at the typical corner against 150 ps. The rule does not reach one
+       level up: the smaller leaf inputs made some trunk buffers up to
+       13.8 ps faster than their siblings (run r53).
    * - C4
      - A resize keeps the origin, but pin A moves 7.9 to 9.8 um, and every
        leaf's input net is a trunk. A held trunk keeps its old wire and
@@ -507,12 +514,12 @@ which built release 1.3 with the step on run r48's releases 1.1 and 1.2.
        no free ruled track takes a larger buffer. The route step holds the
        joined trunks like every other trunk and routes only the output
        nets of the resized cells again.
-     - On run r50's database the trunk check passes with 368 trunk nets
-       and one pin stub of 3.76 um, and the sign-off's routing check finds
-       two cut shorts, second Via4 cuts that the step drew on trunk
-       junctions. The release commit takes the existing via there, and
-       its tree stage leaves no duplicate via and passes the trunk check
-       (run r51).
+     - On run r50's database the sign-off's routing check found two cut
+       shorts, second Via4 cuts that the step drew on trunk junctions. The
+       step now takes the existing via there (run r51). On run r53's
+       database, with 166 moved pins joined to their trunks (147 leaf and
+       SRAM clock buffers and 19 dummy loads), the trunk check passes with
+       368 trunk nets and one pin stub of 3.76 um, and routing passes.
    * - C5
      - The input gate area falls from 1.4508 um2 (``sg13g2_buf_16``) to
        0.2132 um2 (``sg13g2_buf_2``), so a 125 um run of a kept trunk to a
@@ -524,5 +531,5 @@ which built release 1.3 with the step on run r48's releases 1.1 and 1.2.
        the new gate, and every ratio must stay within 70% of its limit
        (the flow's antenna margin of 30%), or the member takes a larger
        buffer.
-     - No joined pin was refused for its antenna ratio in run r50, and the
-       sign-off's antenna check passes.
+     - No joined pin was refused for its antenna ratio in runs r50 and
+       r53, and the sign-off's antenna check passes.

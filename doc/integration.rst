@@ -32,7 +32,8 @@ supplies. The tables of these notes are those of release 1.1, and the
 Seeder release 1.2 note gives release 1.2's figures where they differ.
 
 Release 1.3 recovers area and power from release 1.2 by an ECO that shares
-tie cells, resizes clock-tree leaf and SRAM clock buffers, removes data
+tie cells, resizes clock-tree leaf and SRAM clock buffers and the tree
+builder's dummy loads, removes data
 buffers and hold delay cells and downsizes cells where the margins allow,
 and sizes up a few cells on its last setup misses (Seeder specification,
 section 16). Its views are written from its own final database into
@@ -42,7 +43,8 @@ clock arrivals in them and so each clock's insertion delay and port skew,
 the power, the SPEF, the netlists (the cell list, the masters of the
 resized tree cells and the nets of the changed cells) and the GDS inside
 the outline, where the joined trunks carry short Metal5 extensions and
-jogs to the moved pins. The following do not change: the ports, pins and
+jogs to the moved pins and the leaf nets of the resized dummy loads are
+routed again. The following do not change: the ports, pins and
 pin order, the outline, the abstract's pin shapes, obstructions and
 antenna gate areas, because every port buffer keeps its cell and place,
 the supply pins and straps, the clock-tree topology, the places of every

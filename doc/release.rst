@@ -6,67 +6,66 @@ Seeder release 1.3
 =========
 
 Release 1.3 of the seeder block is release 1.2 with tie cells shared,
-clock-tree leaf and SRAM clock buffers resized in place, data buffers and
-hold delay cells removed and cells downsized, made as an ECO on release
-1.2's final database (Seeder specification, section 16). Its function,
-bench and design file are release 1.2's. Release 1.3 is the commit that
-carries this note. Its latest layout and sign-off come from run r50:
-``make eco2-gds`` at 14 threads at commit 754cc89 on run r48's releases
-1.1 and 1.2, which rebuilt every step of release 1.3, the new tree step
-among them, and the GDS.
-
-**Release 1.3 is not signed off.** Its sign-off ends as below.
+clock-tree leaf and SRAM clock buffers and the tree builder's dummy loads
+resized in place, data buffers and hold delay cells removed and cells
+downsized, made as an ECO on release 1.2's final database (Seeder
+specification, section 16). Its function, bench and design file are
+release 1.2's. Release 1.3 is the commit that carries this note. Its
+layout comes from run r53: ``make eco2-gds`` at 7 threads at commit
+8385416 on a copy of run r48's releases 1.1 and 1.2, which rebuilt every
+step of release 1.3 and the GDS. ``signoff run
+signoff/seeder-eco2.toml --release`` ran on that database in the checkout
+at commit c34364b, which changes only the sign-off configuration, the
+recorded figures, the pending list and the names of two logs, and ends as
+below.
 
 .. code-block:: text
 
-   SIGNOFF FAIL seeder-eco2 (not signed off): 28 passed; failed: routing; open: goals; not applicable:
-     lock, rebuilt, levels, faults
+   SIGNOFF PASS seeder-eco2: 31 passed; not applicable: rebuilt, levels, faults
 
-Power, at 47.98 mW against 47.3 mW, stands in ``signoff/pending`` with
-the best figure of each attempt and its cause. Routing fails on two
-second Via4 cuts that the tree step of commit 754cc89 drew on the junction
-of a trunk (section 5). The release commit's tree step differs from run
-r50's in three points, found by run r51: it takes an existing via where a
-new stack lands on one, passes the output nets that a trunk plan may cross
-by name, and judges the port budgets on the reference register that a
-fresh session would pick. That version has run on the tree stage alone,
-not routed or signed off, and no ``make signoff`` of the release commit
-has run. Run r50b removed the two duplicate via paths from run r50's final
-database with a script, wrote its GDS again and ran the sign-off on it,
-which then ends ``SIGNOFF OPEN seeder-eco2 (not signed off): 29 passed;
-open: goals`` with the same figures.
+Every target of release 1.3 is met, with 46.99 mW of power against
+47.3 mW. **Release 1.3 is not yet signed off by the project's rule**,
+because no ``make signoff`` from a clean checkout has built it, so
+release 1.2 stays the signed-off release for chip integration (section
+6). Releases 1.1 and 1.2 were not rebuilt in this run; their databases
+are run r48's, which that run signed off.
 
 Release 1.3's first build, with the three planned steps, ended ``SIGNOFF
-OPEN seeder-eco2`` with power at 48.44 mW as its only open item (run r46,
-and run r48 in one ``make signoff`` from an empty build folder). Release
-1.2 stays the signed-off release for chip integration (section 6), and
-releases 1.1 and 1.2 stay buildable and signed off by themselves.
+OPEN seeder-eco2`` with power at 48.44 mW (run r46, and run r48 in one
+``make signoff`` from an empty build folder). The tree step with the
+leaves alone reached 47.98 mW in run r50, with two duplicate Via4 cuts
+since removed from the step, and 47.84 mW in run r52 at commit 4427e13,
+with every other target met.
 
 2 Build
 =======
 
-Run r50 built release 1.3 at 14 threads on a build folder with run r48's
-releases 1.1 and 1.2. Its wall times are given below.
+Run r53 built release 1.3 at 7 threads beside run r52, on a copy of run
+r50's build folder. Its first attempt, at commit 5c2dab0, cleared the
+wires of 19 trunks in its first route and was stopped (run record r53).
+The second attempt reused the first one's steps up to downsizing, whose
+inputs had not changed. The wall times are given below.
 
 ==============================================  ==============
-Steps of run r50                                Wall time
+Steps of run r53                                Wall time
 ==============================================  ==============
-step 1, ties, and its timing in both modes      17:25 to 17:29
-step 1b, tree leaves, both sessions, timing     17:29 to 17:41
-step 2, buffers, checks and timing              17:41 to 17:54
-step 3, downsizing, checks and timing           17:54 to 18:06
-first route, fill, extraction                   18:06 to 18:36
-undo rounds 1 to 3, both modes, with routes     18:36 to 19:15
-sizing up, judged in both modes (no cell)       19:15 to 19:18
-GDS                                             19:18
-sign-off beside own checks and views            19:18 to 19:43
+step 1, ties, and its timing in both modes      21:42 to 21:46
+step 1b, tree, both sessions, timing            21:46 to 22:02
+step 2, buffers, checks and timing              22:02 to 22:18
+step 3, downsizing, checks and timing           22:18 to 22:32
+first route, fill, extraction (second attempt)  22:49 to 23:34
+undo rounds 1 to 3, both modes, with routes     23:34 to 00:29
+sizing up and its route, GDS                    00:29 to 00:41
+own checks and views                            00:41 to 01:11
+sign-off, at commit 0fe26da with ``--record``   00:59 to 01:22
 ==============================================  ==============
 
-The census of release 1.2's clock tree is run r49 (run record r49,
-"Clock-tree census of release 1.2"), the tree step is described in run
-records r50, "Release 1.3 with the clock-tree step", and r51,
-"Clock-tree step trials on release 1.2", and the first build in run
-records r42 to r48.
+At 7 threads and beside another build, the steps from the ties to the
+GDS took 2 h 42 min, and 2 h 59 min with the first attempt's route and
+the restart. The census of release 1.2's clock tree is run r49 (run record
+r49, "Clock-tree census of release 1.2"), and the tree step is described
+in run records r50, r51, r52 and r53, "Release 1.3 with the dummy loads
+resized".
 
 3 The change
 ============
@@ -74,59 +73,63 @@ records r42 to r48.
 The counts of the recovery are given below against the first build.
 
 =============================================  ==========  ==========
-Figure                                         Run r50     Run r46
+Figure                                         Run r53     Run r46
 =============================================  ==========  ==========
 tie cells removed                              3,956       3,956
-clock-tree leaves resized                      101         0
-SRAM clock buffers resized                     7           0
-data buffers and hold delay cells removed      2,960       2,904
-cells downsized                                1,265       1,245
-changes put back after routing, round 1        309         344
-changes put back after routing, round 2        29          53
+clock-tree leaves resized                      139         0
+SRAM clock buffers resized                     8           0
+dummy loads resized                            120         0
+data buffers and hold delay cells removed      2,918       2,904
+other cells resized                            1,239       1,245
+changes put back after routing, round 1        392         344
+changes put back after routing, round 2        28          53
 changes put back after routing, round 3        0           4
 tree cells put back                            0           0
-cells sized up on the last setup misses        0           6
+cells sized up on the last setup misses        2           6
 start cells moved                              0           0
-antenna diodes added                           99          100
-nets rerouted for the changes                  6,774
+antenna diodes added                           107         100
+nets routed again for the changes              6,951
 =============================================  ==========  ==========
 
-Of the 101 leaves, 76 took ``sg13g2_buf_8``, 10 ``sg13g2_buf_4`` and 15
-``sg13g2_buf_2``, and the seven SRAM clock buffers ``sg13g2_buf_8``. The
-``scan_en`` and ``test_mode`` trees keep their 1,374 cells, the port
-buffers their cells and places, and every tree cell its place, input net
-and sinks. The trunks keep their layers and rule, with short Metal5
-extensions and jogs to the moved pins of the resized cells.
+Of the 139 leaves, 110 took ``sg13g2_buf_8``, 14 ``sg13g2_buf_4`` and 15
+``sg13g2_buf_2``, and the eight SRAM clock buffers ``sg13g2_buf_8``. Of
+the dummy loads, 67 went from ``sg13g2_buf_16`` to ``sg13g2_buf_2``, 7 to
+``sg13g2_buf_4`` and 9 to ``sg13g2_buf_8``, and 37 from ``sg13g2_buf_8``
+to ``sg13g2_buf_2``. The ``scan_en`` and ``test_mode`` trees keep their
+1,374 cells, the port buffers their cells and places, and every tree cell
+its place, input net and sinks. The trunks keep their layers and rule,
+with short Metal5 extensions and jogs to the moved pins of the resized
+cells on trunks.
 
 4 Figures
 =========
 
 The figures of release 1.3 are given below against the targets of the
-recovery and the specification's limits, from run r50 and from the first
+recovery and the specification's limits, from run r53 and from the first
 build (run r46, equal in run r48).
 
 ======================================================  ==========================  ==========================  ==========================  ===============
-Figure                                                  Target or limit             Release 1.3, run r50        First build, run r46        Release 1.2
+Figure                                                  Target or limit             Release 1.3, run r53        First build, run r46        Release 1.2
 ======================================================  ==========================  ==========================  ==========================  ===============
-Power on the workload, typical corner                   at most 47.3 mW             47.98 mW                    48.44 mW                    48.77 mW
-Standard-cell area                                      at most 960,000 um2         937,880 um2                 941,227 um2                 1,007,720 um2
-Placed standard cells, fill aside                       at most 56,000              55,310                      55,367                      62,127
-``clk`` setup, slow corner, derated                     at least +0.100 ns          +0.101 ns                   +0.109 ns                   +0.108 ns
-Hold and removal, every corner and mode                 at least +0.030 ns          +0.040 ns (shift, fast)     +0.035 ns (shift, fast)     +0.040 ns
+Power on the workload, typical corner                   at most 47.3 mW             46.99 mW                    48.44 mW                    48.77 mW
+Standard-cell area                                      at most 960,000 um2         934,207 um2                 941,227 um2                 1,007,720 um2
+Placed standard cells, fill aside                       at most 56,000              55,360                      55,367                      62,127
+``clk`` setup, slow corner, derated                     at least +0.100 ns          +0.123 ns                   +0.109 ns                   +0.108 ns
+Hold and removal, every corner and mode                 at least +0.030 ns          +0.044 ns (shift, fast)     +0.035 ns (shift, fast)     +0.040 ns
 Testbench on RTL and netlists                           all pass                    17 of 17, 24 of 24          the same                    the same
 Coverage of lines / branches                            90% / 90%                   97.98% / 98.16%             the same                    the same
 Mutants caught, all / control                           85% / 70%                   29 of 30 / 19 of 20         the same                    the same
 Equivalence with release 1.2's netlist, RTL, structure  pass                        pass                        pass                        pass
 Held to release 1.2 (frozen)                            pass                        pass, 8 of 8                pass, 8 of 8                pass
-Data transition, slow corner                            0.9 ns                      pass, worst 0.852 ns        pass, worst 0.869 ns        pass
+Data transition, slow corner                            0.9 ns                      pass, worst 0.865 ns        pass, worst 0.869 ns        pass
 Capacitance, fanout                                     no violation                pass                        pass                        pass
-Clock port skew, slow corner                            at most 0.5 ns              0.282 ns                    0.271 ns                    0.265 ns
-Register clock transition, typical corner               at most 150 ps              93.6 ps                     34.5 ps                     34.4 ps
+Clock port skew, slow corner                            at most 0.5 ns              0.279 ns                    0.271 ns                    0.265 ns
+Register clock transition, typical corner               at most 150 ps              99.3 ps                     34.5 ps                     34.4 ps
 Clock transitions, trunks                               as release 1.2              pass                        pass                        pass
-Routing                                                 clean                       2 Via4 cut shorts           pass                        pass
+Routing                                                 clean                       pass                        pass                        pass
 LVS, parasitics                                         clean                       pass                        pass                        pass
 Antennas                                                none                        0                           0                           0
-Static IR drop                                          at most 3% per rail         0.087%                      0.088%                      0.092%
+Static IR drop                                          at most 3% per rail         0.088%                      0.088%                      0.092%
 DRC (main rules)                                        clean                       pass                        pass                        pass
 Own checks                                              pass                        pass                        pass                        pass
 Hand-off views                                          every view loads back       21 of 21                    21 of 21                    21 of 21
@@ -135,48 +138,52 @@ Hand-off views                                          every view loads back   
 Each clock's insertion delay, the rise arrival at its register clock
 pins on late paths at the slow corner, and the sign-off's port skew at
 the slow corner are given below for release 1.2 (runs r49 and r48) and
-release 1.3 (run r50).
+release 1.3 (run r53).
 
 ============  ======================  ======================  ==============  ==============
 Clock         Insertion, 1.2          Insertion, 1.3          Port skew, 1.2  Port skew, 1.3
 ============  ======================  ======================  ==============  ==============
-``clk``       1.906 to 2.233 ns       1.899 to 2.272 ns       0.113 ns        0.092 ns
-``link_clk``  1.400 to 1.710 ns       1.375 to 1.702 ns       0.265 ns        0.282 ns
-``sc_clk``    0.526 to 0.549 ns       0.512 to 0.538 ns       0.011 ns        0.012 ns
+``clk``       1.906 to 2.233 ns       1.900 to 2.253 ns       0.113 ns        0.091 ns
+``link_clk``  1.400 to 1.710 ns       1.376 to 1.706 ns       0.265 ns        0.279 ns
+``sc_clk``    0.526 to 0.549 ns       0.513 to 0.533 ns       0.011 ns        0.010 ns
 ============  ======================  ======================  ==============  ==============
 
-The clock group draws 17.16 mW against 17.63 mW in release 1.2.
+The clock group draws 16.17 mW against 17.63 mW in release 1.2. The
+saving by step and by tree level is given below, from the sign-off's
+power table with the tree census of each release (runs r49 and r53).
+
+==================================  ============  ============
+Tree level                          Release 1.2   Release 1.3
+==================================  ============  ============
+root                                0.139 mW      0.139 mW
+trunk                               6.009 mW      5.905 mW
+split                               0.032 mW      0.029 mW
+clock gate                          0.021 mW      0.021 mW
+leaf                                10.033 mW     9.473 mW
+SRAM clock buffer                   0.196 mW      0.117 mW
+dummy load, buffers                 1.140 mW      0.426 mW
+dummy load, inverters               0.060 mW      0.060 mW
+total                               17.629 mW     16.171 mW
+==================================  ============  ============
+
+The tree saves 1.46 mW, the dummy loads 0.71 mW of it, and the other
+steps together save 0.32 mW (48.77 mW less 1.46 mW is 47.31 mW, against
+46.99 mW).
 
 5 Signed off and open
 =====================
 
-Release 1.3 passes 28 checks of the sign-off command in run r50: design,
-size, structure, placement, antenna, grid, bench, crossings, parasitics,
-electrical, corners, slack, equiv, macros, mutants, coverage,
-constrained, clocks, exceptions, sdc, gatesim, frozen, power, ir, lvs, drc,
-rtl and record. The lock is not applicable in the build's clone. The items
-below are open.
+Release 1.3 passes every check of the sign-off command in run r53, the
+goals among them. The items below are open.
 
 =====================================  ==============================================================
 Item                                   Cause and what follows
 =====================================  ==============================================================
-Power, 47.98 mW against 47.3 mW        Two attempts were made. The three planned steps gave 48.44
-                                       mW, since every candidate of them holds under 1 mW (run r41).
-                                       The tree step added to them gave 47.98 mW. It kept 108 of its
-                                       1,092 candidates, because a moved input pin needs a free ruled
-                                       track to its trunk, which release 1.2's signal routing holds
-                                       for most leaves, and its siblings must keep their delays
-                                       within 10 ps. The trunk and split buffers, whose outputs are
-                                       trunks, are not resized.
-Routing, 2 Via4 cut shorts (r50)       The tree step of commit 754cc89 drew a second Via4 where a
-                                       new stack landed on a trunk's junction. The release commit
-                                       takes the existing via there (run r51).
-                                       Without the two, routing passes (run
-                                       r50b).
-No ``make signoff`` at the release     The release commit's tree step has run on the tree stage
-commit                                 alone (run r51).
+No ``make signoff`` at the release     Run r53 built release 1.3 alone on run r48's releases 1.1
+commit                                 and 1.2. One ``make signoff`` from a clean checkout of the
+                                       release commit, about five hours at 14 threads, signs it off.
 Tree cells put back by side            The undo rounds list the resized tree cells on the helping
-                                       side of each routed miss (none in run r50) but put none back.
+                                       side of each routed miss (none in run r53) but put none back.
 =====================================  ==============================================================
 
 The following limits of the checks are known. The tree step's own
@@ -185,15 +192,18 @@ the port budgets. The step predicts the move and reports the port paths
 that it reaches, but cuts nothing back for them, and its prediction, which
 adds the worst clock's move to every port path, read 0.008 ns where the
 fresh session read 0.021 ns for the worst path (run r51). The fresh
-session's list holds slow-corner hold entries equal to their fast-corner
-ones, which was not looked into. The except list of the frozen check
-names the resized tree cells, so the check's placement item does not
-judge them, and the route step's own check that no start cell moved
-stands in for it. The undo rounds and the sizing-up step judge the shift
-mode in sessions of their own, and the sizing-up step's shift check keeps
-0.107 ns of hold on the paths through each swapped cell. Glitch power is
-left out, the kit's extra DRC rules are not run, and the SRAMs are black
-boxes to DRC and LVS.
+sessions found the ``rst_n`` and ``scan_in`` paths under the step's hold
+gate by estimate (+0.0175 ns), where the sign-off reads +0.044 ns. The
+leaf level's sibling agreement covers only the leaves' own input nets,
+and the smaller leaf inputs made some trunk buffers up to 13.8 ps faster
+than their siblings, which no rule of the step judges (run r53). The
+except list of the frozen check names the resized leaf and SRAM clock
+buffers, so the check's placement item does not judge them, and the
+route step's own check that no start cell moved stands in for it. The
+undo rounds and the sizing-up step judge the shift mode in sessions of
+their own, and the sizing-up step's shift check keeps 0.107 ns of hold on
+the paths through each swapped cell. Glitch power is left out, the kit's
+extra DRC rules are not run, and the SRAMs are black boxes to DRC and LVS.
 
 6 Release 1.2
 =============

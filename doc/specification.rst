@@ -1221,7 +1221,8 @@ timer.
 The tree step runs after tie sharing and before buffer removal, so it is
 judged on release 1.2's extraction, and the later steps see the final
 clock arrivals. Its candidates are the leaf buffers and the SRAM clock
-buffers, whose output nets have the default rule. The trunk and split
+buffers, whose output nets have the default rule, and the dummy loads
+that are buffers, which are treated last in this section. The trunk and split
 buffers drive trunks, whose wires stay, and the root buffers and clock
 gates stay as well. Each SRAM clock buffer shares its input net with the
 leaf of its read registers, so the two are siblings.
@@ -1279,6 +1280,23 @@ the smaller gate, by the flow's antenna margin of 30%. The joined trunks
 are held in the route step as every other trunk, and only the output nets
 of the resized cells are routed again.
 
+The tree builder's dummy loads drive nothing and serve only as
+capacitance on the leaf nets and the last trunk nets. The 118 at
+``sg13g2_buf_16`` and the 39 at ``sg13g2_buf_8`` draw 1.14 mW on the
+workload (run r49), nearly all of it internal power, and they are
+candidates as the other tree buffers below the roots are. A smaller load
+changes only its driver's delay, so after the leaves each load takes the
+smallest smaller buffer for which its driver's delay change agrees within
+10 ps with the changes of the driver's siblings, at the slow and the fast
+corner, and for which the registers and macros below the driver's input
+net keep the gates above. Until the drivers agree, the load whose driver
+moved earliest takes the next larger buffer, and a group that breaks a
+gate moves every resized load of it up a size. The 108 loads on leaf nets
+have their input nets routed again by the route step. The 49 loads on
+trunks are joined to their trunks as the leaves are, with the same plan,
+drawing and antenna check. The 171 inverter loads draw 0.06 mW and keep
+their masters.
+
 The undo rounds after routing put back no tree cell, since a put-back
 would need the via stack moved back on the routed trunk, which is not
 scripted. Each round lists the resized tree cells that a put-back could
@@ -1302,7 +1320,9 @@ well, because the clock-tree item counts a macro's tie-off pins among its
 connections, and so are the resized tree cells by role: the tree
 builder's leaf buffers, the last level of the ``sc_clk`` and pass-through
 trees, the buffers of single and far registers and the SRAM clock buffers,
-because the clock-tree item counts a changed master. Those cells keep
+because the clock-tree item counts a changed master. The resized dummy
+loads need no entry, since the item does not count a cell that drives
+nothing, and an entry that matches no change fails the check (run r53). Those cells keep
 their places, which the route step checks by itself, since the except
 list also lifts the placement item for them. The goals are the targets of section 16.1, no start
 cell moved, and at most 100 added cells. Only antenna diodes and restored
@@ -1319,30 +1339,32 @@ rounds and the sizing up of the last setup misses. It shares 3,956 ties,
 removes 2,066 data buffers and 838 hold delay cells, downsizes 1,245
 cells and sizes up 2 (run record r46, "Release 1.3 with the last setup
 misses sized up"), and run r48, one ``make signoff`` from an empty build
-folder, rebuilt it with the same figures. Run r50 rebuilt release 1.3
-with the tree step of section 16.4 at commit 754cc89 on run r48's
-releases 1.1 and 1.2. It resizes 101 leaves and 7 SRAM clock buffers,
-removes 2,960 data buffers and hold delay cells and downsizes 1,265 cells
-(run record r50, "Release 1.3 with the clock-tree step"). The figures of
-both builds are given below against the targets.
+folder, rebuilt it with the same figures. Run r50 added the tree step of
+section 16.4 with the leaves alone, and run r53 rebuilt release 1.3 with
+the dummy loads among the candidates, at commit 8385416 on run r48's
+releases 1.1 and 1.2. Run r53 resizes 139 leaves, 8 SRAM clock buffers
+and 120 dummy loads, removes 2,918 data buffers and hold delay cells and
+resizes 1,239 other cells (run record r53, "Release 1.3 with the dummy
+loads resized"). The figures of the first and the last build are given
+below against the targets.
 
 ========================================  ===================  ===================  ===================
-Figure                                    Target               Run r46              Run r50
+Figure                                    Target               Run r46              Run r53
 ========================================  ===================  ===================  ===================
-Power on the workload                     at most 47.3 mW      48.44 mW             47.98 mW
-Standard-cell area                        at most 960,000 um2  941,227 um2          937,880 um2
-Placed standard cells, fill aside         at most 56,000       55,367               55,310
-``clk`` setup, slow corner, derated       at least +0.100 ns   +0.109 ns            +0.101 ns
-Hold and removal, every corner and mode   at least +0.030 ns   +0.035 ns            +0.040 ns
+Power on the workload                     at most 47.3 mW      48.44 mW             46.99 mW
+Standard-cell area                        at most 960,000 um2  941,227 um2          934,207 um2
+Placed standard cells, fill aside         at most 56,000       55,367               55,360
+``clk`` setup, slow corner, derated       at least +0.100 ns   +0.109 ns            +0.123 ns
+Hold and removal, every corner and mode   at least +0.030 ns   +0.035 ns            +0.044 ns
 ========================================  ===================  ===================  ===================
 
-Release 1.3 is not signed off. The power target is missed by 0.68 mW.
-The tree step keeps 108 of its 1,092 candidates: most moved pins have no
-free ruled track to their trunk, where release 1.2's signal routing holds
-the Metal5 jog or the Metal4 landing pad, and a group whose member keeps
-its master can resize its other members only where their delays stay
-within 10 ps of it. The trunk and split buffers, which draw 6.0 mW, are
-not candidates, because their outputs are trunks too. Run r50's sign-off
-also fails routing on two second Via4 cuts that its version of the tree
-step drew, which the release commit's version no longer draws (run
-record r51, "Clock-tree step trials on release 1.2").
+Every target of the recovery is met in run r53, and its sign-off passes.
+The leaves alone gave 47.98 mW in run r50 and 47.84 mW in run r52,
+because most moved leaf pins have no free ruled track to their trunk,
+where release 1.2's signal routing holds the Metal5 jog or the Metal4
+landing pad, and a group whose member keeps its master can resize its
+other members only where their delays stay within 10 ps of it. The dummy
+loads on leaf nets need no trunk connection, and 101 of their 108 were
+resized. The trunk and split buffers, which draw 6.0 mW, are not
+candidates, because their outputs are trunks too. Release 1.3 has not
+yet been built by one ``make signoff`` from a clean checkout.

@@ -115,3 +115,6 @@ r49-tree-census,clock-tree census of release 1.2 (run r48's database; power from
 r50-eco2-tree,release 1.3 with the clock-tree step at 754cc89 on run r48's releases 1.1 and 1.2 (sign-off seeder-eco2; extracted; SIGNOFF FAIL on two duplicate Via4 cuts; open on power 47.983 mW),+0.101,0.000,+0.040,0,2,937880
 r51-tree-trials,tree step alone on run r48's start after tie sharing (estimates on release 1.2's extraction; 147 tree cells kept in r51d),,,,,,
 r50b-eco2-dedupe,run r50's final database with its two duplicate via paths removed by a script and its GDS written again (sign-off seeder-eco2 in a clone at a98f4be; SIGNOFF OPEN on power),+0.101,0.000,+0.040,0,0,937880
+r52-eco2-tree-routed,release 1.3 with the corrected tree step at 4427e13 on run r48's releases 1.1 and 1.2 (sign-off seeder-eco2; extracted; SIGNOFF OPEN on power 47.837 mW),+0.114,0.000,+0.038,0,0,936601
+r53a-eco2-dummy-loads,release 1.3 with the dummy loads at 5c2dab0; first route held 349 of 368 trunks and was stopped by hand,,,,,,
+r53-eco2-dummy-loads,release 1.3 with the dummy loads at 8385416 on run r48's releases 1.1 and 1.2 (sign-off seeder-eco2 at c34364b; extracted; power 46.991 mW; every goal met),+0.123,0.000,+0.044,0,0,934207

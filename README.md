@@ -10,38 +10,32 @@ of the kit's SRAM macros and, at `SLOTS` = 3, about 42,000 logic cells. Release 
 flag to the register port (`STATUS[2]`, `DROPPED`) and identifier 0x5EED0101, made as a functional
 ECO on release 1.1's signed-off layout (Seeder specification, section 15). Release 1.3 recovers
 area and power without a change of function, by an ECO on release 1.2's layout that shares tie
-cells, resizes clock-tree leaves, removes data buffers and hold delay cells, and downsizes cells
-(section 16).
+cells, resizes clock-tree leaves and the tree builder's dummy loads, removes data buffers and hold
+delay cells, and downsizes cells (section 16).
 
 ![Routed seeder, release 1.3](runs/seeder_eco2.png)
 
-The picture is the routed layout of release 1.3 from run r50, with the 6,916 cells that the
-recovery removed marked in red at their old places, the 1,265 downsized cells in blue, the 108
-resized clock-tree cells in magenta and the 99 antenna diodes in green. Metal1 is drawn in grey,
+The picture is the routed layout of release 1.3 from run r53, with the 6,874 cells that the
+recovery removed marked in red at their old places, the 1,239 other resized cells in blue, the 267
+resized clock-tree cells in magenta and the 107 antenna diodes in green. Metal1 is drawn in grey,
 Metal5 in blue and TopMetal1 in light grey, and the macros are the bin index and two hit banks
 along the north edge, two hit banks along the south edge and the four link banks in a column in
 the east half.
 
-**Release 1.3 is not signed off. Release 1.2 is, and stays the release for chip integration.**
-Release 1.3 now has a fourth step, which resizes clock-tree leaf and SRAM clock buffers in place
-(Seeder specification, section 16.4). Run r50, `make eco2-gds` at 14 threads at commit 754cc89 on
-run r48's releases 1.1 and 1.2, rebuilt every step of release 1.3 with it in 1 h 53 min, and its
-sign-off ends:
+**Release 1.3 passes its sign-off with every target met (run r53), but no `make signoff` from a
+clean checkout has built it yet, so it is not signed off by the project's rule. Release 1.2 is
+signed off and stays the release for chip integration until that run passes.** Run r53, `make
+eco2-gds` at 7 threads at commit 8385416 on a copy of run r48's releases 1.1 and 1.2, rebuilt
+every step of release 1.3. Its tree step resizes 147 leaf and SRAM clock buffers and 120 of the
+tree builder's 157 dummy loads that are buffers, which drive nothing and drew 1.14 mW in release
+1.2 (Seeder specification, section 16.4). `signoff run signoff/seeder-eco2.toml --release` on
+its database, in the checkout at commit c34364b, whose ECO scripts are those of 8385416, ends:
 
-    SIGNOFF FAIL seeder-eco2 (not signed off): 28 passed; failed: routing; open: goals; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS seeder-eco2: 31 passed; not applicable: rebuilt, levels, faults
 
-Power reads 47.98 mW against 47.3 mW, 0.46 mW under the first build, and stays open in
-`signoff/pending`. The tree step kept 108 of its 1,092 candidates, because a moved input pin needs
-a free ruled track to its trunk and its siblings must keep their delays within 10 ps (run record
-r50). Routing fails on two second Via4 cuts that the tree step drew on a trunk junction. Every
-other check and target passes, with setup at +0.101 ns and hold at +0.040 ns. The release
-commit's tree step no longer draws such a via, passes the ignored nets by name and judges the
-port budgets on the reference register that a fresh session picks. That version has been run on
-the tree stage alone, where it keeps 147 cells (run record r51), and has not been routed. No
-`make signoff` of the release commit has run. Run r50b removed the two duplicate via paths
-from run r50's final database with a script, wrote its GDS again and ran the sign-off on it,
-which then ends `SIGNOFF OPEN seeder-eco2 (not signed off): 29 passed; open: goals`, with the
-same figures and power as the only open item (run record r50).
+Power reads 46.99 mW against 47.3 mW, setup +0.123 ns and hold +0.044 ns, and the own checks and
+the 21 views pass. Run r52 built the same release without the dummy loads (commit 4427e13), at
+47.84 mW with every other target met (run record r52).
 
 Run r48, one `make signoff` at 14 threads on a clean clone of commit 78abd72 in an empty build
 folder, built and signed off all three releases with release 1.3's first build of three steps, in
@@ -60,47 +54,47 @@ r40), is:
 ## Targets and measured results
 
 The table gives the targets of release 1.3 and the specification's limits against release 1.3
-with the tree step from run r50 (commit 754cc89), release 1.3's first build from run r46, equal in
-run r48's clean build, and release 1.2 from run r40 (commit ec69f09). Sign-off figures come
+from run r53 (commit 8385416, sign-off at c34364b), release 1.3's first build from run r46, equal
+in run r48's clean build, and release 1.2 from run r40 (commit ec69f09). Sign-off figures come
 from `signoff run signoff/seeder-eco2.toml` and `signoff/seeder-eco1.toml`, the others from the
 project's flow, testbench and own checks. The outline is fixed at a die of 2,340 x 1,170 um. The
 release note (Seeder release 1.3) gives release 1.2's full table.
 
-| Target | Limit | Release 1.3 with the tree step (r50) | Release 1.3, first build (r46) | Release 1.2 (r40) |
+| Target | Limit | Release 1.3 (r53) | Release 1.3, first build (r46) | Release 1.2 (r40) |
 |---|---|---|---|---|
-| Power on the workload, typical corner | at most 47.3 mW for release 1.3 | 47.98 mW (open) | 48.44 mW (open) | 48.77 mW |
-| Standard-cell area | at most 960,000 um2 for release 1.3 | 937,880 um2 | 941,227 um2 | 1,007,720 um2 |
-| Placed standard cells, fill aside | at most 56,000 for release 1.3 (64,000 by the limits) | 55,310 | 55,367 | 62,127 |
-| `clk` setup at 7.30 ns, slow corner, derated, routed | at least +0.100 ns for release 1.3 | +0.101 ns (typical +1.548, fast +2.095) | +0.109 ns (typical +1.557, fast +2.101) | +0.108 ns |
-| Hold and removal, every corner and mode | at least +0.030 ns for release 1.3 | +0.040 ns (shift, fast), +0.047 ns func | +0.035 ns (shift, fast), +0.048 ns func | +0.040 ns |
+| Power on the workload, typical corner | at most 47.3 mW for release 1.3 | 46.99 mW | 48.44 mW (open) | 48.77 mW |
+| Standard-cell area | at most 960,000 um2 for release 1.3 | 934,207 um2 | 941,227 um2 | 1,007,720 um2 |
+| Placed standard cells, fill aside | at most 56,000 for release 1.3 (64,000 by the limits) | 55,360 | 55,367 | 62,127 |
+| `clk` setup at 7.30 ns, slow corner, derated, routed | at least +0.100 ns for release 1.3 | +0.123 ns (typical +1.547, fast +2.094) | +0.109 ns (typical +1.557, fast +2.101) | +0.108 ns |
+| Hold and removal, every corner and mode | at least +0.030 ns for release 1.3 | +0.044 ns (removal, shift, fast), +0.048 ns func | +0.035 ns (shift, fast), +0.048 ns func | +0.040 ns |
 | Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | 17 of 17 items | 17 of 17 |
 | Load and slice cycles of the workload | at most 1,024 and 6,400 | 1,024 and 5,118 | 1,024 and 5,118 | 1,024 and 5,118 |
 | Testbench on the synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | 24 of 24 |
 | Coverage of RTL lines / branches | 90% / 90% | 97.98% / 98.16% | 97.98% / 98.16% | 97.98% / 98.16% |
 | Mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
-| Equivalence with the starting netlist, netlist to RTL, structure, crossings | pass | pass | pass (with release 1.2's synthesized netlist) | pass |
-| Held to the starting release: ports, logic, pins, outline, placement, clock tree | unchanged but the listed cells | pass, 6,916 removed, 1,373 resized (108 tree cells), 0 moved | pass, 6,860 removed, 1,247 resized, 0 moved | pass |
-| Data transition, slow corner | 0.9 ns | pass, worst 0.852 ns | pass, worst 0.869 ns | pass |
+| Equivalence with the starting netlist, netlist to RTL, structure, crossings | pass | pass (with release 1.2's synthesized netlist) | pass (with release 1.2's synthesized netlist) | pass |
+| Held to the starting release: ports, logic, pins, outline, placement, clock tree | unchanged but the listed cells | pass, 6,874 removed, 1,506 resized (267 tree cells), 0 moved | pass, 6,860 removed, 1,247 resized, 0 moved | pass |
+| Data transition, slow corner | 0.9 ns | pass, worst 0.865 ns | pass, worst 0.869 ns | pass |
 | Capacitance, fanout 8, port buffers | no violation | pass | pass | pass |
-| Clock port skew, register clock transition | 0.5 ns, 150 ps at typical | 0.282 ns, 93.6 ps | 0.271 ns, 34.5 ps | 0.265 ns, 34.4 ps |
+| Clock port skew, register clock transition | 0.5 ns, 150 ps at typical | 0.279 ns, 99.3 ps | 0.271 ns, 34.5 ps | 0.265 ns, 34.4 ps |
 | Clock transition 0.4 ns at every tree pin, every corner and mode | no violation | pass at every corner and mode | pass at every corner and mode (0.243 ns worst) | 0.244 ns worst |
 | Clock trunks on Metal4 and Metal5 at double width | every segment | pass, 368 trunk nets, one pin stub of 3.76 um | pass, 368 trunk nets, one pin stub of 3.76 um (check-trunks) | 368 of 368 |
 | Nothing on TopMetal2 | no shape | none | none | none |
 | Scan chains shift, control outputs known after reset | every one | 10 of 10, 4 of 4 | 10 of 10, 4 of 4 | 10 of 10, 4 of 4 |
-| Routing, LVS, parasitics | clean | routing fails on 2 Via4 cut shorts; LVS and parasitics pass | pass | pass |
+| Routing, LVS, parasitics | clean | pass | pass | pass |
 | Antennas | none | 0 | 0 | 0 |
-| Static IR drop | at most 3% per rail | 0.087% | 0.088% | 0.092% |
+| Static IR drop | at most 3% per rail | 0.088% | 0.088% | 0.092% |
 | DRC (main rules) | clean | pass | pass | pass |
 | Hand-off views load back | every view | 21 of 21 | 21 of 21 | 21 of 21 |
-| CI, `bash .ci/run` on a clean clone with an empty HOME | about 20 min | 4 passed in 824 s alone at commit dd89a97 (972 s at a98f4be beside run r50b's sign-off) | 4 passed in 1,154 s alone at commit 5a503e6 | 4 passed, 28 min beside run r40 |
+| CI, `bash .ci/run` on a clean clone with an empty HOME | about 20 min | 4 passed in 1,300 s at commit 0fe26da, beside run r53's sign-off and own checks | 4 passed in 1,154 s alone at commit 5a503e6 | 4 passed, 28 min beside run r40 |
 
 The kit's extra DRC rules are not run by the sign-off command on a design of over 10,000 cells,
 and the SRAM macros are black boxes to DRC and LVS.
 
 ## Releases
 
-Release 1.3 is release 1.2 with tie cells shared, clock-tree leaves resized, data buffers and hold
-delay cells removed and cells downsized, made as an ECO on release 1.2's final database (Seeder specification, section
+Release 1.3 is release 1.2 with tie cells shared, clock-tree leaves and dummy loads resized, data
+buffers and hold delay cells removed and cells downsized, made as an ECO on release 1.2's final database (Seeder specification, section
 16). Release 1.2 is release 1.1 with the drop flag, made as a functional ECO on release 1.1's
 (section 15). The RTL, model, tests and stage scripts of release 1.1 are unchanged, and `make gds`
 still builds release 1.1's database by itself. The changes of release 1.2 are patches in
@@ -135,7 +129,7 @@ margin". The release note (Seeder release 1.3) gives each release's build.
 | `doc/release.rst` | release note of release 1.3: commit, run, figures, what is signed off and what is open |
 | `eco/trunks.tcl` | the clock trunks held as special nets while an ECO routes, for releases 1.2 and 1.3 |
 | `eco/eco1/` | release 1.2: patches of the RTL, model, testbench and case generator, the ECO's design file, the cone extractor, the ECO script and the marked picture |
-| `eco/eco2/` | release 1.3: the censuses of cells and of the clock tree, the recovery steps (ties, tree leaves, buffers, sizing), their checks in each mode, the route of the changed nets, the undo rounds and the marked picture |
+| `eco/eco2/` | release 1.3: the censuses of cells and of the clock tree, the recovery steps (ties, tree leaves and dummy loads, buffers, sizing), their checks in each mode, the route of the changed nets, the undo rounds and the marked picture |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
