@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size: about 32,000 standard cells; a ceiling of twice that
-cells = 64000
+# Planned size: about 32,000 standard cells (the sign-off allows 1.5 times this in the synthesized netlist)
+cells = 32000
 
 [limits]
 ir_drop_pct = 3.0
