@@ -113,6 +113,7 @@ Figure                                                  Target or limit         
 ======================================================  ==========================  ==========================  ==========================  ===============
 Power on the workload, typical corner                   at most 47.3 mW             46.99 mW                    48.44 mW                    48.77 mW
 Standard-cell area                                      at most 960,000 um2         934,207 um2                 941,227 um2                 1,007,720 um2
+Synthesized cells, buffers and ties aside               at most 48,000              42,892                      42,892                      42,892
 Placed standard cells, fill aside                       at most 56,000              55,360                      55,367                      62,127
 ``clk`` setup, slow corner, derated                     at least +0.100 ns          +0.123 ns                   +0.109 ns                   +0.108 ns
 Hold and removal, every corner and mode                 at least +0.030 ns          +0.044 ns (shift, fast)     +0.035 ns (shift, fast)     +0.040 ns
@@ -320,8 +321,8 @@ Coverage of lines / branches                            90% / 90%               
 Mutants caught, all / control                           85% / 70%                   29 of 30 / 19 of 20
 Equivalence with the ECO's netlist, RTL, structure      pass                        pass
 Held to release 1.1 (frozen), goals of the ECO          pass                        pass, 0 moved, 24 removed, 374 rerouted
-Logic cells, buffers and ties aside                     at most 64,000              42,892 (planned about 32,000)
-Placed standard cells, fill aside                       at most 64,000              62,127
+Synthesized cells, buffers and ties aside               at most 48,000              42,892 (planned about 32,000)
+Placed standard cells, fill aside                       measured                    62,127
 Starting utilization                                    52%                         51.9% (60.9% routed)
 Die                                                     2:1, fixed                  2,340 x 1,170 um
 ``clk`` setup at 7.30 ns, slow corner, derated          no violation                +0.108 ns (typical +1.545, fast +2.093)
@@ -401,8 +402,8 @@ Flag hand-over without a spare cycle   The next slice's fitting flag is loaded a
                                        ``STATUS[2]`` takes the earlier slice's, and no assertion
                                        guards the order (Seeder verification plan, section 6.6).
 Cells over the plan                    42,892 logic cells in the ECO's netlist against about 32,000
-                                       planned, within the limit of 64,000 (Seeder specification,
-                                       section 1).
+                                       planned. The size check allows 48,000, 1.5 times the plan,
+                                       and passes (Seeder specification, section 1).
 =====================================  ==============================================================
 
 6.8 Hand-off views

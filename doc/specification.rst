@@ -84,14 +84,29 @@ SLOTS  Logic cells
 5      38,148
 =====  ===========
 
-The design has since grown to 39,929 logic cells at ``SLOTS`` 3 (flow run
-r10), about 7,900 above the planned 32,000. The growth is in the finder's
-stream queues, which hold the row reads while the pair evaluation lags
+The design has since grown to 42,892 logic cells at ``SLOTS`` 3 (table
+below), about 10,900 above the planned 32,000. Most of the growth is in the
+finder's stream queues, which hold the row reads while the pair evaluation lags
 behind them (section 4.2), and it is accepted because the rate needs it.
 With queues of 8 entries and side windows of SLOTS + 3 hits the finder
 takes about 16,100 cells instead of 20,300, but the workload then loads in
 1,045 cycles, over the limit of 1,024 (finder simulated alone on the
 workload case, commit 8a4abd4 with the smaller depths).
+
+The planned size is about 32,000 standard cells. The sign-off's size check
+allows 1.5 times that, 48,000 cells, in the synthesized netlist, and counts
+the netlist's cells with buffers and ties aside. The synthesized netlists
+are measured below (``signoff run --only size`` on each, at commit
+ffb1800). The check passes in every release. The buffers come from the
+synthesis mapping step and are removed by the floorplan step before
+placement.
+
+===========  ============  =======  ====  ==========  ======================
+Release      Logic cells   Buffers  Ties  All cells   Size check (48,000)
+===========  ============  =======  ====  ==========  ======================
+1.1          42,571        12,747   2     55,320      pass
+1.2 and 1.3  42,892        12,683   2     55,577      pass
+===========  ============  =======  ====  ==========  ======================
 
 
 2 Data formats

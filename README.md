@@ -51,6 +51,11 @@ r40), is:
     SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
 
+These verdicts were given under the earlier limits, whose size bar was 96,000 cells. The limits now
+plan 32,000 cells, so the size check allows 48,000 in the synthesized netlist, buffers and ties
+aside. `signoff run --only size` at commit ffb1800 reads 42,571 cells for release 1.1 and 42,892
+for releases 1.2 and 1.3, which pass, and the limits change nothing else.
+
 ## Targets and measured results
 
 The table gives the targets of release 1.3 and the specification's limits against release 1.3
@@ -64,7 +69,8 @@ release note (Seeder release 1.3) gives release 1.2's full table.
 |---|---|---|---|---|
 | Power on the workload, typical corner | at most 47.3 mW for release 1.3 | 46.99 mW | 48.44 mW (open) | 48.77 mW |
 | Standard-cell area | at most 960,000 um2 for release 1.3 | 934,207 um2 | 941,227 um2 | 1,007,720 um2 |
-| Placed standard cells, fill aside | at most 56,000 for release 1.3 (64,000 by the limits) | 55,360 | 55,367 | 62,127 |
+| Synthesized cells, buffers and ties aside (size check) | at most 48,000, 1.5 times the planned 32,000 | 42,892 | 42,892 | 42,892 |
+| Placed standard cells, fill aside | at most 56,000 for release 1.3 | 55,360 | 55,367 | 62,127 |
 | `clk` setup at 7.30 ns, slow corner, derated, routed | at least +0.100 ns for release 1.3 | +0.123 ns (typical +1.547, fast +2.094) | +0.109 ns (typical +1.557, fast +2.101) | +0.108 ns |
 | Hold and removal, every corner and mode | at least +0.030 ns for release 1.3 | +0.044 ns (removal, shift, fast), +0.048 ns func | +0.035 ns (shift, fast), +0.048 ns func | +0.040 ns |
 | Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | 17 of 17 items | 17 of 17 |
