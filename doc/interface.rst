@@ -59,9 +59,9 @@ sections 2.1 and 3. Once ``hit_valid`` is raised, ``hit_valid`` and
 Every accepted word is either stored or dropped, and each increments exactly
 one of ``HIT_COUNT`` and ``DROP_COUNT``. The order rules compare with the
 previous in-order hit, which includes a hit dropped because its bank was
-full. After such a drop of a row k hit, a later hit of a row below k is
-dropped too, so every stored hit belongs to a row that the finder has not
-yet passed.
+full, unless it is also out of order. After such a drop of a row k hit, a
+later hit of a row below k is dropped too, so every stored hit belongs to a
+row that the finder has not yet passed.
 
 ``hit_ready`` is low while ``rst_n`` or its synchronizer holds the core in
 reset, while the finder lags the loader by the rules of the Seeder
@@ -98,12 +98,13 @@ values and reaches no other logic.
 4 Pass-through
 ==============
 
-A word offered with ``raw_in_valid`` high at ``link_clk`` edge k appears on
-``raw_out_data`` with ``raw_out_valid`` high after edge k+2. A word is never
-lost, repeated or reordered, for bursts of any length and with gaps of any
-length. There is no ready signal, so the path accepts one word at every edge.
-``raw_out_data`` is defined only while ``raw_out_valid`` is high. The
-pass-through is independent of ``rst_n`` and ``sc_rst_n``.
+A word sampled with ``raw_in_valid`` high at ``link_clk`` edge k is driven
+on ``raw_out_data`` with ``raw_out_valid`` high after edge k+1, so the
+receiver samples it at edge k+2. A word is never lost, repeated or
+reordered, for bursts of any length and with gaps of any length. There is no
+ready signal, so the path accepts one word at every edge. ``raw_out_data``
+is defined only while ``raw_out_valid`` is high. The pass-through is
+independent of ``rst_n`` and ``sc_rst_n``.
 
 
 5 Register port handshake
@@ -205,7 +206,8 @@ Bits   Content
 =====  ==============================================================================
 1:0    phase of slice control: 0 load, 1 evolve, 2 sweep, 3 fit
 2      reads 0
-3      1 while a slice is between the acceptance of its first hit and its finish
+3      1 while a slice is between the acceptance of its first hit and its finish,
+       rising at edge F+2 where F is the edge that accepts the slice's first hit
 4      1 when ``BIN_DATA`` holds the entry at ``BIN_ADDR``
 =====  ==============================================================================
 
@@ -216,7 +218,7 @@ the bin index leaves its port idle. ``BIN_DATA`` then holds the entry and
 holds the bin directory of the slice, and after the sweep the start list in
 the entries from 0 to the number of tops less one. Software reads
 ``BIN_DATA`` after it has seen ``STATUS[4]`` set, and writes ``BIN_ADDR``
-again only then.
+again only then, or when it has not written it since ``rst_n``.
 
 The counters are 32 bits, wrap, and are cleared only by ``rst_n``. Their
 increments are made as follows:
@@ -224,13 +226,16 @@ increments are made as follows:
 =================  ==================================================================
 Counter            Increment
 =================  ==================================================================
-``HIT_COUNT``      one at the acceptance of each stored hit
-``DROP_COUNT``     one at the acceptance of each dropped hit
+``HIT_COUNT``      one when the loader stores a hit, four edges after its acceptance, later
+                   by the cycles that the loader stalls
+``DROP_COUNT``     one when the loader drops a hit, four edges after its acceptance, later
+                   by the cycles that the loader stalls
 ``OVER_COUNT``     one when the finder handles a center hit over its slots
 ``LINK_COUNT``     one for each link kept during the last pass of a slice
 ``SEED_COUNT``     one at each seed transfer
 ``SLICE_COUNT``    one when the last seed of a slice is taken, or when its fit ends
-                   without a seed
+                   without a seed. Slices are counted in the order in which they were
+                   loaded.
 =================  ==================================================================
 
 The counter values after a slice has finished depend only on the hit words,
@@ -261,7 +266,9 @@ Reset alone       Cleared                                                  Unaff
 ================  =======================================================  ==================================================
 
 The memories are not cleared. Every entry that a slice reads is written by
-that slice first, so no content survives a reset in a visible way.
+that slice first, so no content survives a reset in the seeds. A
+``BIN_DATA`` read of an entry that no slice has written since ``rst_n``
+returns its old content, which is unknown after power-up.
 
 7.2 Minimum reset lengths
 -------------------------
@@ -328,7 +335,7 @@ Reset             First access
 ``sc_rst_n``      ``sc_ack`` stays low until the ``sc_clk`` synchronizer has released (edge e+1) and the
                   ``clk`` side has released its synchronized clear. A request raised earlier is then
                   served once.
-``link_rst_n``    Words offered at edges e and e+1 are discarded. From edge e+2 every word passes.
+``link_rst_n``    Words sampled at edges e and e+1 are discarded. From edge e+2 every word passes.
 ================  =====================================================================================
 
 After ``rst_n`` a register request is served in the same way once both sides
@@ -365,8 +372,8 @@ reads the hit banks                      has issued its last memory read. Its se
                                          is accepted only once the fitter has issued its last read, which may
                                          wait for ``seed_ready``. Nothing is lost, and the register port and
                                          pass-through keep working.
-Write to ``BIN_ADDR`` before             Not allowed. Software waits for ``STATUS[4]``.
-``STATUS[4]`` is set
+Write to ``BIN_ADDR`` before             Not allowed, except for the first write after ``rst_n``. Software waits
+``STATUS[4]`` is set                     for ``STATUS[4]``.
 Each reset alone during a transfer       As given in section 7.3.
 =======================================  ===========================================================================
 
@@ -375,20 +382,21 @@ Each reset alone during a transfer       As given in section 7.3.
 ====================
 
 With ``test_mode`` high the reset synchronizers pass the reset inputs
-straight through and the clock gates are enabled by their test input. With
+straight through and the clock gates are enabled by their test input. The
+first-access edges of section 7.4 then do not apply, and a first transfer
+can be taken at any edge at which the reset input is high. With
 ``test_mode`` high and ``scan_en`` low the block works as in functional
 mode, except that every gated register is clocked on every edge. The
 pass-through data stages then load on every ``link_clk`` edge, whatever
 ``raw_in_valid``, while ``raw_out_valid`` still follows ``raw_in_valid`` two
-edges later. The register port, the seeding and the seeds are unchanged. With
-``scan_en`` high as well, every flop shifts. Chains 0 to 7 hold the ``clk``
-flops, chain 8 the ``link_clk`` flops and chain 9 the ``sc_clk`` flops, each
-from ``scan_in[i]`` to ``scan_out[i]`` and shifted by its own clock at up to
-20 MHz. In the RTL the chain outputs are tied low, and the flow stitches the
-chains.
-The chain lengths of a build stand in the flow's chain file
-(``reports/scan_chains.txt``), one line a flop with its chain, position,
-instance and clock.
+edges later. The register port, the seeding and the seeds are unchanged.
+With ``scan_en`` high as well, every flop shifts. Chains 0 to 7 hold the
+``clk`` flops, chain 8 the ``link_clk`` flops and chain 9 the ``sc_clk``
+flops, each from ``scan_in[i]`` to ``scan_out[i]`` and shifted by its own
+clock at up to 20 MHz. In the RTL the chain outputs are tied low, and the
+flow stitches the chains. The chain lengths of a build stand in the flow's
+chain file (``reports/scan_chains.txt``), one line a flop with its chain,
+position, instance and clock.
 
 
 10 Integration
@@ -448,7 +456,8 @@ Bits   Content
 2      ``DROPPED``: 1 when the slice last counted in ``SLICE_COUNT`` dropped at least
        one hit, 0 when it dropped none or when no slice has been counted since
        ``rst_n``
-3      1 while a slice is between the acceptance of its first hit and its finish
+3      1 while a slice is between the acceptance of its first hit and its finish,
+       rising at edge F+2 where F is the edge that accepts the slice's first hit
 4      1 when ``BIN_DATA`` holds the entry at ``BIN_ADDR``
 =====  ==============================================================================
 
@@ -492,8 +501,8 @@ cycle begins at edge K or later sees the new ``SLICE_COUNT`` and the new
 values of both. A read taken right after the last seed's transfer may thus
 still see the previous slice's count and flag.
 
-``STATUS[3]`` falls at edge T+2, two edges before K, unless the next
-slice's first hit has already been accepted, so a read whose access cycle
+``STATUS[3]`` falls at edge T+2, two edges before K, unless the next slice's
+first hit was accepted at edge T or earlier, so a read whose access cycle
 begins at T+2 or T+3 shows the slice as finished while ``STATUS[2]`` and
 ``SLICE_COUNT`` still hold the previous slice's values. Software must use
 the read sequence of section 11.4, not ``STATUS[3]``, to decide which slice

@@ -239,8 +239,9 @@ following holds:
 
 The previous in-order hit is the latest accepted hit of the slice that was
 not dropped for its order. A hit dropped because its bank is full still
-counts as in order, so its row is taken as reached and a later hit of a
-lower row is dropped. A dropped hit marked last still ends the slice.
+counts as in order, unless it is also out of order, so its row is taken as
+reached and a later hit of a lower row is dropped. A dropped hit marked last
+still ends the slice.
 
 The loader keeps the hit count of every row (the row table, 32 entries of
 9 bits) and the fill level of each bank for the later phases.
@@ -322,7 +323,7 @@ As an example, take one isolated track with hits in rows 10 to 13 at pads
 100, 102, 104 and 106 and equal times. The row 10 hit gets only an up
 pointer, the row 13 hit only a down pointer, and the hits of rows 11 and 12
 both. After evolution the row 13 hit is an uncovered top of length 4, which
-gives one seed of length 4 with a pad slope of 128 (2.0 pads per row).
+gives one seed of length 4 with a pad slope of 0, since x is 47 in every row.
 
 4.2 Rate and slots
 ------------------
@@ -467,7 +468,9 @@ Seeds are produced in start-list order. Two walkers take alternate entries
 their results in the same alternation. A walker follows the chain from its
 top T (row R, bank b, address a, length n) along the down pointers for n
 hits, reading the stored hit and the link entry of each. Each walker issues
-one read every two cycles, and the two together walk one hit per cycle.
+one read every two cycles, so a pair of entries takes two cycles for each
+hit of its longer chain. The two walkers together walk one hit per cycle
+only where alternate chains are of equal length.
 
 7.2 Fit arithmetic
 ------------------
@@ -489,8 +492,10 @@ and the slope is computed in exact integers as
 
     slope = floor((P + 2^17) / 2^18), saturated to -2048 to 2047.
 
-The same is done for the time with St and Bt. The result is the
-least-squares slope of x against the row in Q5.6, rounded half up. For n
+The same is done for the time with St and Bt. Below saturation the result
+lies within one unit of the least-squares slope of x against the row in
+Q5.6, and can differ from that slope rounded half up where the exact value
+lies near a half. For n
 from 4 to 32 \|P\| stays below 2^34, and K(4) = 3,355,443 and
 K'(4) = 5,033,165 are the largest constants. The shared pipelined multiplier
 does the four multiplies of a chain and none per hit, and works on one chain
@@ -606,43 +611,54 @@ been taken, so the seeds of each slice leave in order.
 The budget runs from the acceptance of a slice's last hit to the acceptance
 of its last seed, for a slice of at most 1,024 hits with no hit over its
 slots, four passes and ``seed_ready`` high. It must not exceed 6,400
-cycles. The worst case has 256 hits in each of rows 28 to 31, which form
+cycles. Three slices are budgeted below. The slowest known slice has 28
+chains of 32 hits alternating in the start list with 28 chains of four hits
+in rows 28 to 31, and the four free places of each bank are taken by
+unlinked hits of rows 28 to 31, so rows 28 to 31 hold 60 hits each and
+every other row 28. A slice with 256 hits in each of rows 28 to 31 forms
 256 chains of four hits. The workload has 32 rows of 32 hits and 20 chains
 of 32 hits. The phases are derived from the design below, and only the
 totals are measured by the testbench.
 
-=============  ==============================================  =================================  ==========================  ==================
-Phase          Rate                                            Worst case                         Workload                    Measured
-=============  ==============================================  =================================  ==========================  ==================
-Finder tail    center rows 30 and 31, about 20 of pipeline     256 + 256 + 20 = 532               32 + 32 + 20 = 84           not yet measured
-Evolution      one hit a cycle, 8 of setup and drain           4 x 1,024 + 8 = 4,104              4,104                       not yet measured
-Top sweep      one address a cycle, 4 of pipeline              256 + 4 = 260                      260                         not yet measured
-Fitter walks   one walked hit a cycle, 6 of pipeline           1,024 + 6 = 1,030                  640 + 6 = 646               not yet measured
-Seed output    fit of the last chain, output register          about 11                           about 11                    not yet measured
-Total                                                          about 5,937                        about 5,105                 see below
-=============  ==============================================  =================================  ==========================  ==================
+=============  ==================================================  ====================  =====================  ================
+Phase          Rate                                                Slowest slice         Rows 28 to 31 full     Workload
+=============  ==================================================  ====================  =====================  ================
+Finder tail    center rows 30 and 31, about 20 of pipeline         60 + 60 + 20 = 140    256 + 256 + 20 = 532   32 + 32 + 20 = 84
+Evolution      one hit a cycle, 8 of setup and drain               4 x 1,024 + 8         4,104                  4,104
+                                                                   = 4,104
+Top sweep      one address a cycle, 4 of pipeline                  256 + 4 = 260         260                    260
+Fitter walks   two cycles for each hit of the longer chain of a    28 x 64 + 6 = 1,798   128 x 8 + 6 = 1,030    10 x 64 + 6 = 646
+               pair of entries, 6 of pipeline
+Seed output    fit of the last chain, output register              about 11              about 11               about 11
+Total                                                              about 6,313           about 5,937            about 5,105
+=============  ==================================================  ====================  =====================  ================
 
 The totals are measured by the testbench in the bench check of the sign-off
 command, from commit 6a44276 onward. The figures below are the latest. The
 slice figure of each case grew by one cycle with the seed output register
 (commit f52e59b) and by one more with the hit input register (commit
-b9700a3). The worst case loads 26 cycles slower from commit d9f6554, because
-the finder enters the 28 empty rows at one slot per two cycles.
+b9700a3). The slice with full rows 28 to 31 loads 26 cycles slower from
+commit d9f6554, because the finder enters the 28 empty rows at one slot
+per two cycles. The slowest slice is not among the testbench's cases.
 
 ========================  ===========  =====================  =======================
 Case                      Load cycles  Last hit to last seed  Run
 ========================  ===========  =====================  =======================
 Workload                  1,024        5,118                  ``+test=workload``
-Worst case                1,207        5,945                  ``+test=uneven``
+Rows 28 to 31 full        1,207        5,945                  ``+test=uneven``
 Uneven rows (28 and 36)   1,136        4,993 to 4,999         ``+test=uneven``
 ========================  ===========  =====================  =======================
 
 The phase sums fall short of the totals by about 10 cycles, which are spent
-in the phase changes of slice control. The worst case leaves 455 cycles of
-the 6,400. The evolution's own-read stalls (section 5.3) add at most one
-cycle for each skipped row in each pass, 124 cycles for four passes, which
-the margin covers. In the worst case center row 30 can start only after the
-last hit, and center row 31 follows it, so the tail holds 512 center hits.
+in the phase changes of slice control, so the slowest slice takes about
+6,320 cycles and leaves about 80 of the 6,400. The evolution's own-read
+stalls (section 5.3) add at most one cycle for each skipped row in each
+pass, 124 cycles for four passes. The slowest slice has a hit in every row
+and so no such stall. A slice with empty rows has no chain across them, so
+its longest chains, and with them its walks, are shorter. This bound on
+slices with empty rows rests on that reasoning, not on a run. With 256 hits
+in each of rows 28 to 31, center row 30 can start only after the last hit,
+and center row 31 follows it, so the tail holds 512 center hits.
 
 The testbench's workload run prints ``FIGURE slice_cycles N``, the cycles
 from the acceptance of the slice's last hit to that of its last seed, and
@@ -782,8 +798,10 @@ Clock         Period                 Setup        Sinks
 ``sc_clk``    24.95 ns (40.08 MHz)   0.50 ns      register port front end
 ============  =====================  ===========  ==========================================
 
-Hold uncertainty is 50 ps on each clock. Mode ``func`` runs the clocks
-above. Mode ``shift`` runs every clock at 50 ns (20 MHz) with ``scan_en``
+Hold uncertainty is 50 ps on each clock. A clock may stop. The seeding
+needs only ``clk``, the pass-through only ``link_clk``, and a register
+access waits until both ``clk`` and ``sc_clk`` run. Mode ``func`` runs the
+clocks above. Mode ``shift`` runs every clock at 50 ns (20 MHz) with ``scan_en``
 and ``test_mode`` high.
 
 Slow-corner setup carries the long-life derate. Late cell delays are derated
