@@ -339,19 +339,22 @@ signoff: gds
 	  echo "==== signoff run $$name"; cat $(BUILD)/$$name/logs/signoff.log; \
 	  cat $(BUILD)/$$name/logs/own_checks.log; \
 	done; \
+	echo "==== load rate"; \
+	$(MAKE) --no-print-directory load-rate || failed=$$((failed + 1)); \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
 # ---- Release 1.2: drop flag by functional ECO on release 1.1 ---------------------
 # The patches of eco/eco1 apply to a copy of the frozen sources, in which
-# the test cases are written again by the patched model. The copy is
+# the test cases are written again by the patched model. The patches of
+# bench/ follow them: slices added to the bench after release 1.2. The copy is
 # synthesized by the frozen script, and eco/eco1/eco.tcl turns release
 # 1.1's final database into the ECO's. The later steps are the flow's own
 # targets, run for the ECO's name with the stages before them held.
 ECO1_NAME    := seeder-eco1
 ECO1_OUT     := $(BUILD)/$(ECO1_NAME)
 ECO1_SOURCE  := $(ECO1_OUT)/source
-ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch)) bench/tb.patch bench/tb_cases.patch
 ECO1_RTL      = $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
 ECO1_MAKE     = $(MAKE) --no-print-directory NAME=$(ECO1_NAME) START_ODB=$(OUT)/4_pdn.odb -o final
 ECO1_SIGNOFF := signoff run signoff/$(ECO1_NAME).toml
@@ -404,6 +407,14 @@ eco1-signoff: eco1-gds
 	$(ECO1_MAKE) own-checks FLOORPLAN_ODB=$(ECO1_OUT)/final/$(ECO1_NAME).odb || failed=$$((failed + 1)); \
 	echo "eco1-signoff: $$failed steps failed"; \
 	test $$failed -eq 0
+
+# The finder's load rate on the bench's rate slices, on release 1.2's RTL
+# and bench but apart from its runs (signoff/seeder-rate.toml). It misses
+# its target and stands in the pending list.
+.PHONY: load-rate
+load-rate: eco1-source
+	@mkdir -p $(ECO1_OUT)/checks
+	signoff run signoff/seeder-rate.toml --only design,bench --out $(ECO1_OUT)/checks/load_rate
 
 # ---- Release 1.3: power and area recovery by ECO on release 1.2 -------------------
 # eco/eco2 turns release 1.2's final database into release 1.3's in steps,
@@ -570,8 +581,8 @@ check-floorplan:
 # two lanes side by side, and each step's output is printed when both
 # lanes have ended.
 CI_OUT   := $(BUILD)/ci
-CI_LANES := "ci-bench ci-mutants" "ci-flow ci-early"
-CI_STEPS := ci-bench ci-mutants ci-flow ci-early
+CI_LANES := "ci-bench ci-mutants ci-rate" "ci-flow ci-early"
+CI_STEPS := ci-bench ci-mutants ci-rate ci-flow ci-early
 SIGNOFF  := signoff run signoff/$(NAME).toml
 
 .PHONY: ci $(CI_STEPS)
@@ -600,7 +611,8 @@ ci:
 	test $$failed -eq 0
 
 # Release 1.1's RTL and tests are frozen, so the bench, coverage and
-# mutants run on release 1.2's patched copy.
+# mutants run on release 1.2's patched copy, and the rate slices beside
+# them.
 ci-bench: eco1-source
 	@mkdir -p $(CI_OUT)
 	$(ECO1_SIGNOFF) --only lock,design,bench,coverage --out $(CI_OUT)/bench
@@ -608,6 +620,10 @@ ci-bench: eco1-source
 ci-mutants: eco1-source
 	@mkdir -p $(CI_OUT)
 	$(ECO1_SIGNOFF) --only mutants --out $(CI_OUT)/mutants
+
+ci-rate: eco1-source
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/seeder-rate.toml --only design,bench --out $(CI_OUT)/rate
 
 ci-early: global-place
 	@mkdir -p $(CI_OUT)
