@@ -533,3 +533,40 @@ candidates, on run r48's releases 1.1 and 1.2.
        buffer.
      - No joined pin was refused for its antenna ratio in runs r50 and
        r53, and the sign-off's antenna check passes.
+
+
+6 Finder rate with neighbor rows at unlike pads
+===============================================
+
+A case found after release 1.3 shows that the rate rule of finding R1 does
+not hold for every pad distribution. It is listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by, outcome
+   * - F1
+     - 32 rows of 32 hits, none over its slots, with rows 0 mod 4 at pads
+       0 to 62, rows 2 mod 4 at pads 192 to 254 and the odd rows at every
+       eighth pad. Each row is read three times, the four single-port
+       banks are busy in every cycle, and a center whose candidates lie
+       late in a neighbor row waits for them. The slice loads in 1,641
+       cycles instead of 1,024, and slices of random pads in 1,034 to
+       1,042.
+     - serious
+     - None within the nine macros and the size check's 48,000 cells.
+       Deeper queues, faster passing and more read-ahead shorten the load,
+       but no variant tried reaches 1,024 cycles on every such slice below
+       48,000 cells (run record r54). A fix needs each row read once into
+       row stores that serve all three roles, or more read bandwidth, which
+       changes the plan's memories. The rule and the slices that miss it
+       are stated (section 4.2).
+     - The bench's rate run, signed off apart from release 1.2's runs.
+       Open: 1,641, 1,036, 1,034 and 1,042 load cycles against 1,024. The
+       slowest slice of the cycle budget, in ``+test=uneven``, passes in
+       6,319 cycles against 6,400.

@@ -67,8 +67,11 @@ row that the finder has not yet passed.
 reset, while the finder lags the loader by the rules of the Seeder
 specification, section 3, and from the acceptance of a word marked last
 until the fitter of that slice has issued its last memory read. A slice of
-32 rows of 32 hits, none over its slots, is accepted in 1,024 consecutive
-cycles.
+32 rows of 32 hits, none over its slots, whose neighboring rows hold their
+hits at like pads (the workload) is accepted in 1,024 consecutive cycles.
+Where the hits of a neighboring row lie at other pads, ``hit_ready`` falls
+for runs of cycles and the load takes longer (Seeder specification, section
+4.2).
 
 ``hit_valid`` and ``hit_data`` go only into an input register. An accepted
 word reaches the loader's head register one edge later at the earliest, and

@@ -185,6 +185,11 @@ commit                                 and 1.2. One ``make signoff`` from a clea
                                        release commit, about five hours at 14 threads, signs it off.
 Tree cells put back by side            The undo rounds list the resized tree cells on the helping
                                        side of each routed miss (none in run r53) but put none back.
+Finder rate at unlike pads             Slices of 32 rows of 32 hits, none over its slots, load in
+                                       1,641 cycles (neighbor rows at far-apart pads) and 1,034 to
+                                       1,042 (random pads) against 1,024, in every release. The bench's
+                                       rate run shows it, signed off apart and listed as pending
+                                       (Seeder specification, section 4.2, run record r54).
 =====================================  ==============================================================
 
 The following limits of the checks are known. The tree step's own

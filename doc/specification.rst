@@ -329,16 +329,37 @@ gives one seed of length 4 with a pad slope of 0, since x is 47 in every row.
 ------------------
 
 Each side window slides along its pad-sorted row by one read per cycle. A
-center row c of n(c) hits takes max(2, n(c-1), n(c), n(c+1)) cycles, which is
-one center hit per cycle when the rows are equal. A slice of 32 rows of 32
-hits with no hit over its slots loads in exactly 1,024 cycles without a
-loader stall.
+center row c of n(c) hits takes at least max(2, n(c-1), n(c), n(c+1))
+cycles, and exactly that where the candidates of each center arrive in step
+with the center, as in the workload, whose neighboring rows hold their hits
+at like pads. Such a slice of 32 rows of 32 hits with no hit over its slots
+loads in 1,024 cycles without a loader stall.
 
-The reads of rows c-1, c and c+1 enter three stream queues of 14 entries,
-and each side window holds SLOTS + 4 hits. The queues hold the row reads
-while the pair evaluation lags behind them, which it does wherever
-neighboring rows differ in density, and their depth is what keeps the
-workload at one center hit a cycle.
+The rule does not hold for every pad distribution. Each row is read three
+times, once for each role, and in a slice of rows of 32 hits the four
+single-port banks are then busy in every cycle, so the reads of a row fall
+in its own slot at one hit a cycle. A center whose candidates lie later in
+a neighboring row than the center lies in its own row waits for them. The
+reads of rows c-1, c and c+1 enter three stream queues of 14 entries, each
+side window holds SLOTS + 4 hits and passes over at most two hits a cycle,
+and the streams run at most one slot ahead of the centers, which hides
+short waits only. The slices below have no hit over its slots and load
+slower than the rule.
+
+==============================================  ===========================  ==================
+Slice, 32 rows of 32 hits                       Load cycles                  Source
+==============================================  ===========================  ==================
+Rows 0 mod 4 at pads 0 to 62, rows 2 mod 4 at   1,641 at ``SLOTS`` 3, 1,619  bench, rate run;
+192 to 254, odd rows at every eighth pad,       at 4, 1,597 at 5             run record r54
+``PAD_WINDOW`` 2
+Random pads, ``PAD_WINDOW`` 0, 1 and 2          1,036, 1,034 and 1,042       bench, rate run
+==============================================  ===========================  ==================
+
+Deeper queues, faster passing and more read-ahead shorten these loads, but
+in the trials of run record r54 none reached 1,024 cycles on every such
+slice within the size check's 48,000 cells. The rate on these slices is
+open. Their seeds and counters are those of the model, and their cycles
+from the last hit to the last seed stay within the budget of section 11.2.
 
 The pair array evaluates SLOTS up candidates against SLOTS down candidates
 in one cycle. A center hit is over its slots when more than SLOTS hits of
@@ -639,26 +660,27 @@ slice figure of each case grew by one cycle with the seed output register
 (commit f52e59b) and by one more with the hit input register (commit
 b9700a3). The slice with full rows 28 to 31 loads 26 cycles slower from
 commit d9f6554, because the finder enters the 28 empty rows at one slot
-per two cycles. The slowest slice is not among the testbench's cases.
+per two cycles. The slowest slice joined the bench after release 1.2.
 
 ========================  ===========  =====================  =======================
 Case                      Load cycles  Last hit to last seed  Run
 ========================  ===========  =====================  =======================
 Workload                  1,024        5,118                  ``+test=workload``
 Rows 28 to 31 full        1,207        5,945                  ``+test=uneven``
+Slowest slice             1,024        6,319                  ``+test=uneven``
 Uneven rows (28 and 36)   1,136        4,993 to 4,999         ``+test=uneven``
 ========================  ===========  =====================  =======================
 
 The phase sums fall short of the totals by about 10 cycles, which are spent
-in the phase changes of slice control, so the slowest slice takes about
-6,320 cycles and leaves about 80 of the 6,400. The evolution's own-read
-stalls (section 5.3) add at most one cycle for each skipped row in each
-pass, 124 cycles for four passes. The slowest slice has a hit in every row
-and so no such stall. A slice with empty rows has no chain across them, so
-its longest chains, and with them its walks, are shorter. This bound on
-slices with empty rows rests on that reasoning, not on a run. With 256 hits
-in each of rows 28 to 31, center row 30 can start only after the last hit,
-and center row 31 follows it, so the tail holds 512 center hits.
+in the phase changes of slice control, so the slowest slice takes 6,319
+cycles and leaves 81 of the 6,400. The evolution's own-read stalls (section
+5.3) add at most one cycle for each skipped row in each pass, 124 cycles for
+four passes. The slowest slice has a hit in every row and so no such stall.
+A slice with empty rows has no chain across them, so its longest chains, and
+with them its walks, are shorter. This bound on slices with empty rows rests
+on that reasoning, not on a run. With 256 hits in each of rows 28 to 31,
+center row 30 can start only after the last hit, and center row 31 follows
+it, so the tail holds 512 center hits.
 
 The testbench's workload run prints ``FIGURE slice_cycles N``, the cycles
 from the acceptance of the slice's last hit to that of its last seed, and

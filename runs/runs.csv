@@ -118,3 +118,4 @@ r50b-eco2-dedupe,run r50's final database with its two duplicate via paths remov
 r52-eco2-tree-routed,release 1.3 with the corrected tree step at 4427e13 on run r48's releases 1.1 and 1.2 (sign-off seeder-eco2; extracted; SIGNOFF OPEN on power 47.837 mW),+0.114,0.000,+0.038,0,0,936601
 r53a-eco2-dummy-loads,release 1.3 with the dummy loads at 5c2dab0; first route held 349 of 368 trunks and was stopped by hand,,,,,,
 r53-eco2-dummy-loads,release 1.3 with the dummy loads at 8385416 on run r48's releases 1.1 and 1.2 (sign-off seeder-eco2 at c34364b; extracted; power 46.991 mW; every goal met),+0.123,0.000,+0.044,0,0,934207
+r54-finder-rate-trials,finder RTL trials on scratch copies of release 1.2 (queue depth, skip and read-ahead; load of 32 x 32 slices; none reaches 1,024 cycles within 48,000 cells),,,,,,

@@ -37,6 +37,14 @@ Power reads 46.99 mW against 47.3 mW, setup +0.123 ns and hold +0.044 ns, and th
 the 21 views pass. Run r52 built the same release without the dummy loads (commit 4427e13), at
 47.84 mW with every other target met (run record r52).
 
+**The finder misses its rate of one center hit a cycle on slices whose neighbor rows hold their
+hits at unlike pads.** A slice of 32 rows of 32 hits, none over its slots, loads in 1,641 cycles
+when the neighbor rows lie at far-apart pads and in 1,034 to 1,042 cycles at random pads, against
+1,024 (Seeder specification, section 4.2). The workload loads in 1,024. The bench's rate run shows
+the miss, signed off apart by `signoff/seeder-rate.toml` and open in the pending list. Trials of
+deeper queues, faster passing and more read-ahead did not reach 1,024 on every such slice within
+the size check's 48,000 cells (run record r54), and a fix would change the plan's memories.
+
 Run r48, one `make signoff` at 14 threads on a clean clone of commit 78abd72 in an empty build
 folder, built and signed off all three releases with release 1.3's first build of three steps, in
 5 h 02 min (run record r48):
@@ -75,6 +83,8 @@ release note (Seeder release 1.3) gives release 1.2's full table.
 | Hold and removal, every corner and mode | at least +0.030 ns for release 1.3 | +0.044 ns (removal, shift, fast), +0.048 ns func | +0.035 ns (shift, fast), +0.048 ns func | +0.040 ns |
 | Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | 17 of 17 items | 17 of 17 |
 | Load and slice cycles of the workload | at most 1,024 and 6,400 | 1,024 and 5,118 | 1,024 and 5,118 | 1,024 and 5,118 |
+| Slowest known slice, last hit to last seed | at most 6,400 | 6,319 (bench at 9801993) | the same | the same |
+| Load of 32 rows of 32 hits, none over its slots, at any pads | 1,024 | **1,641 for far-apart neighbor rows, 1,034 to 1,042 at random pads (open, rate run at 9801993)** | the same | the same |
 | Testbench on the synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | 24 of 24 |
 | Coverage of RTL lines / branches | 90% / 90% | 97.98% / 98.16% | 97.98% / 98.16% | 97.98% / 98.16% |
 | Mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
@@ -129,7 +139,8 @@ margin". The release note (Seeder release 1.3) gives each release's build.
 | `constraints/` | SDC by mode (`func`, `shift`), electrical limits and the long-life derate |
 | `flow/` | Tcl flow by stage: synthesis, floorplan, scan, power grid, placement, clock trees, repair, global routing with repair, detailed routing, routed ECO, fill, views |
 | `scripts/` | the project's own checks: floorplan and scan targets, outline, scan shift and four-state simulations, clock transitions, clock trunks, TopMetal2, derated timing report, feed points |
-| `signoff/` | sign-off configurations of release 1.1 (`seeder.toml`), release 1.2 (`seeder-eco1.toml`) and release 1.3 (`seeder-eco2.toml`), the specification's limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.1 (`seeder.toml`), release 1.2 (`seeder-eco1.toml`), release 1.3 (`seeder-eco2.toml`) and the finder's rate run (`seeder-rate.toml`), the specification's limits and the pending list |
+| `bench/` | slices added to the bench after release 1.2, as patches applied after the drop flag's, and the design file of the rate run |
 | `doc/` | specification, interface, design review and verification plan |
 | `doc/integration.rst` | integration notes of the hand-off views, with tables from `make integration-tables` in `doc/generated/` |
 | `doc/release.rst` | release note of release 1.3: commit, run, figures, what is signed off and what is open |
@@ -152,7 +163,8 @@ The landing checks, which CI runs through `.ci/run`, are:
 
 They run the lock, design, bench and coverage checks and the mutant check of release 1.2's
 configuration, on the patched copy that `make eco1-source` writes, since release 1.1's RTL and
-tests are frozen and release 1.3 runs release 1.2's bench. Beside them, in a second lane, they run
+tests are frozen and release 1.3 runs release 1.2's bench, and then the finder's rate run
+(`make load-rate`), which is open in the pending list and so passes as open. Beside them, in a second lane, they run
 release 1.1's flow through global placement with its own checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections, floorplan and scan targets),
 and the early sign-off on the placed database. Each step's output and wall time are printed when
@@ -176,8 +188,8 @@ database and its GDS). Each release's sign-off (`signoff run signoff/seeder.toml
 checks (`check-floorplan`, `check-outline`, `check-scan`, `check-reset-x`, `check-clock-slew`,
 `check-trunks`, `check-topmetal2`, `timing-report`) and its views (`make views`) run in the
 background beside the next release's ECO; release 1.3's sign-off runs beside its own checks.
-The sign-off and own-check logs of each release are printed at the end, and it fails where any one
-fails. `make eco1-signoff` and `make eco2-signoff` run one release's sign-off, own checks
+The sign-off and own-check logs of each release are printed at the end, then the finder's rate
+run, and it fails where any one fails. `make eco1-signoff` and `make eco2-signoff` run one release's sign-off, own checks
 and views alone. `make views` writes the hand-off views (GDS, abstract LEF, Liberty by corner,
 netlists, SPEF, SDC by mode, the derated timing and clock-trunk reports) into `final/views` of the
 release's build folder and loads each one back. `make eco2-census` writes the census of release
