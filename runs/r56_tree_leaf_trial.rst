@@ -1,6 +1,6 @@
-==========================================================
+============================================================
 r56 Clock-tree leaves of a smaller buffer, trial to the tree
-==========================================================
+============================================================
 
 1. Run
 ======
