@@ -119,4 +119,5 @@ r52-eco2-tree-routed,release 1.3 with the corrected tree step at 4427e13 on run 
 r53a-eco2-dummy-loads,release 1.3 with the dummy loads at 5c2dab0; first route held 349 of 368 trunks and was stopped by hand,,,,,,
 r53-eco2-dummy-loads,release 1.3 with the dummy loads at 8385416 on run r48's releases 1.1 and 1.2 (sign-off seeder-eco2 at c34364b; extracted; power 46.991 mW; every goal met),+0.123,0.000,+0.044,0,0,934207
 r54-finder-rate-trials,finder RTL trials on scratch copies of release 1.2 (queue depth, skip and read-ahead; load of 32 x 32 slices; none reaches 1,024 cycles within 48,000 cells),,,,,,
+r55-make-signoff,make signoff of releases 1.1 to 1.3 at 9801993 from an empty build folder (all three sign-offs pass; own outline check failed on the planned-size figure read as a ceiling; rate run open),+0.123,0.000,+0.044,0,0,934207
 r56-tree-leaf-trial,tree stage of release 1.2 with sg13g2_buf_8 leaves and no dummy loads in scratch clones (estimated clock power 47.6 -> 32.5 mW at default activity; not taken),-0.076,,,,,
