@@ -15,27 +15,29 @@ delay cells, and downsizes cells (section 16).
 
 ![Routed seeder, release 1.3](runs/seeder_eco2.png)
 
-The picture is the routed layout of release 1.3 from run r53, with the 6,874 cells that the
+The picture is the routed layout of release 1.3 from run r57, with the 6,874 cells that the
 recovery removed marked in red at their old places, the 1,239 other resized cells in blue, the 267
 resized clock-tree cells in magenta and the 107 antenna diodes in green. Metal1 is drawn in grey,
 Metal5 in blue and TopMetal1 in light grey, and the macros are the bin index and two hit banks
 along the north edge, two hit banks along the south edge and the four link banks in a column in
 the east half.
 
-**Release 1.3 passes its sign-off with every target met (run r53), but no `make signoff` from a
-clean checkout has built it yet, so it is not signed off by the project's rule. Release 1.2 is
-signed off and stays the release for chip integration until that run passes.** Run r53, `make
-eco2-gds` at 7 threads at commit 8385416 on a copy of run r48's releases 1.1 and 1.2, rebuilt
-every step of release 1.3. Its tree step resizes 147 leaf and SRAM clock buffers and 120 of the
-tree builder's 157 dummy loads that are buffers, which drive nothing and drew 1.14 mW in release
-1.2 (Seeder specification, section 16.4). `signoff run signoff/seeder-eco2.toml --release` on
-its database, in the checkout at commit c34364b, whose ECO scripts are those of 8385416, ends:
+**Release 1.3 is signed off, apart from the finder's rate at unlike pads (below), and is the
+release for chip integration.** Run r57, one `make signoff` at 12 threads on a clean clone of
+commit e6e1a54 in an empty build folder, built releases 1.1, 1.2 and 1.3 in 2 h 42 min and ended:
 
-    SIGNOFF PASS seeder-eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS seeder-eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+    signoff: 0 steps failed
 
-Power reads 46.99 mW against 47.3 mW, setup +0.123 ns and hold +0.044 ns, and the own checks and
-the 21 views pass. Run r52 built the same release without the dummy loads (commit 4427e13), at
-47.84 mW with every other target met (run record r52).
+Every own check of each release passes in the same run, and each release's 21 views load back.
+Release 1.3 reads 46.99 mW against 47.3 mW, setup +0.123 ns and hold +0.044 ns (run record r57).
+Its tree step resizes 147 leaf and SRAM clock buffers and 120 of the tree builder's 157 dummy
+loads that are buffers, which drive nothing and drew 1.14 mW in release 1.2 (Seeder
+specification, section 16.4). The limits plan 32,000 cells, so the size check allows 48,000 in the
+synthesized netlist, buffers and ties aside. It reads 42,571 cells for release 1.1 and 42,892 for
+releases 1.2 and 1.3.
 
 **The finder misses its rate of one center hit a cycle on slices whose neighbor rows hold their
 hits at unlike pads.** A slice of 32 rows of 32 hits, none over its slots, loads in 1,641 cycles
@@ -45,64 +47,44 @@ the miss, signed off apart by `signoff/seeder-rate.toml` and open in the pending
 deeper queues, faster passing and more read-ahead did not reach 1,024 on every such slice within
 the size check's 48,000 cells (run record r54), and a fix would change the plan's memories.
 
-Run r48, one `make signoff` at 14 threads on a clean clone of commit 78abd72 in an empty build
-folder, built and signed off all three releases with release 1.3's first build of three steps, in
-5 h 02 min (run record r48):
-
-    SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
-    SIGNOFF OPEN seeder-eco2 (not signed off): 29 passed; open: goals; not applicable: lock, rebuilt, levels, faults
-
-Release 1.2's sign-off, from one `make signoff` of commit ec69f09 in an empty build folder (run
-r40), is:
-
-    SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
-
-These verdicts were given under the earlier limits, whose size bar was 96,000 cells. The limits now
-plan 32,000 cells, so the size check allows 48,000 in the synthesized netlist, buffers and ties
-aside. `signoff run --only size` at commit ffb1800 reads 42,571 cells for release 1.1 and 42,892
-for releases 1.2 and 1.3, which pass, and the limits change nothing else.
-
 ## Targets and measured results
 
-The table gives the targets of release 1.3 and the specification's limits against release 1.3
-from run r53 (commit 8385416, sign-off at c34364b), release 1.3's first build from run r46, equal
-in run r48's clean build, and release 1.2 from run r40 (commit ec69f09). Sign-off figures come
-from `signoff run signoff/seeder-eco2.toml` and `signoff/seeder-eco1.toml`, the others from the
-project's flow, testbench and own checks. The outline is fixed at a die of 2,340 x 1,170 um. The
-release note (Seeder release 1.3) gives release 1.2's full table.
+The table gives the targets of release 1.3 and the specification's limits against releases 1.3
+and 1.2 from run r57 (commit e6e1a54). Sign-off figures come from `signoff run
+signoff/seeder-eco2.toml` and `signoff/seeder-eco1.toml`, the others from the project's flow,
+testbench and own checks. The outline is fixed at a die of 2,340 x 1,170 um. The release note
+(Seeder release 1.3) gives release 1.2's full table.
 
-| Target | Limit | Release 1.3 (r53) | Release 1.3, first build (r46) | Release 1.2 (r40) |
-|---|---|---|---|---|
-| Power on the workload, typical corner | at most 47.3 mW for release 1.3 | 46.99 mW | 48.44 mW (open) | 48.77 mW |
-| Standard-cell area | at most 960,000 um2 for release 1.3 | 934,207 um2 | 941,227 um2 | 1,007,720 um2 |
-| Synthesized cells, buffers and ties aside (size check) | at most 48,000, 1.5 times the planned 32,000 | 42,892 | 42,892 | 42,892 |
-| Placed standard cells, fill aside | at most 56,000 for release 1.3 | 55,360 | 55,367 | 62,127 |
-| `clk` setup at 7.30 ns, slow corner, derated, routed | at least +0.100 ns for release 1.3 | +0.123 ns (typical +1.547, fast +2.094) | +0.109 ns (typical +1.557, fast +2.101) | +0.108 ns |
-| Hold and removal, every corner and mode | at least +0.030 ns for release 1.3 | +0.044 ns (removal, shift, fast), +0.048 ns func | +0.035 ns (shift, fast), +0.048 ns func | +0.040 ns |
-| Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | 17 of 17 items | 17 of 17 |
-| Load and slice cycles of the workload | at most 1,024 and 6,400 | 1,024 and 5,118 | 1,024 and 5,118 | 1,024 and 5,118 |
-| Slowest known slice, last hit to last seed | at most 6,400 | 6,319 (bench at 9801993) | the same | the same |
-| Load of 32 rows of 32 hits, none over its slots, at any pads | 1,024 | **1,641 for far-apart neighbor rows, 1,034 to 1,042 at random pads (open, rate run at 9801993)** | the same | the same |
-| Testbench on the synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | 24 of 24 |
-| Coverage of RTL lines / branches | 90% / 90% | 97.98% / 98.16% | 97.98% / 98.16% | 97.98% / 98.16% |
-| Mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
-| Equivalence with the starting netlist, netlist to RTL, structure, crossings | pass | pass (with release 1.2's synthesized netlist) | pass (with release 1.2's synthesized netlist) | pass |
-| Held to the starting release: ports, logic, pins, outline, placement, clock tree | unchanged but the listed cells | pass, 6,874 removed, 1,506 resized (267 tree cells), 0 moved | pass, 6,860 removed, 1,247 resized, 0 moved | pass |
-| Data transition, slow corner | 0.9 ns | pass, worst 0.865 ns | pass, worst 0.869 ns | pass |
-| Capacitance, fanout 8, port buffers | no violation | pass | pass | pass |
-| Clock port skew, register clock transition | 0.5 ns, 150 ps at typical | 0.279 ns, 99.3 ps | 0.271 ns, 34.5 ps | 0.265 ns, 34.4 ps |
-| Clock transition 0.4 ns at every tree pin, every corner and mode | no violation | pass at every corner and mode | pass at every corner and mode (0.243 ns worst) | 0.244 ns worst |
-| Clock trunks on Metal4 and Metal5 at double width | every segment | pass, 368 trunk nets, one pin stub of 3.76 um | pass, 368 trunk nets, one pin stub of 3.76 um (check-trunks) | 368 of 368 |
-| Nothing on TopMetal2 | no shape | none | none | none |
-| Scan chains shift, control outputs known after reset | every one | 10 of 10, 4 of 4 | 10 of 10, 4 of 4 | 10 of 10, 4 of 4 |
-| Routing, LVS, parasitics | clean | pass | pass | pass |
-| Antennas | none | 0 | 0 | 0 |
-| Static IR drop | at most 3% per rail | 0.088% | 0.088% | 0.092% |
-| DRC (main rules) | clean | pass | pass | pass |
-| Hand-off views load back | every view | 21 of 21 | 21 of 21 | 21 of 21 |
-| CI, `bash .ci/run` on a clean clone with an empty HOME | about 20 min | 5 passed in 639 s at commit afffb02 beside run r55, the rate run passing as open (4 passed in 943 s alone at ab854b7) | 4 passed in 1,154 s alone at commit 5a503e6 | 4 passed, 28 min beside run r40 |
+| Target | Limit | Release 1.3 (r57) | Release 1.2 (r57) |
+|---|---|---|---|
+| Power on the workload, typical corner | at most 47.3 mW for release 1.3 | 46.99 mW | 48.77 mW |
+| Standard-cell area | at most 960,000 um2 for release 1.3 | 934,207 um2 | 1,007,720 um2 |
+| Synthesized cells, buffers and ties aside (size check) | at most 48,000, 1.5 times the planned 32,000 | 42,892 | 42,892 |
+| Placed standard cells, fill aside | at most 56,000 for release 1.3 | 55,360 | 62,127 |
+| `clk` setup at 7.30 ns, slow corner, derated, routed | at least +0.100 ns for release 1.3 | +0.123 ns (typical +1.547, fast +2.094) | +0.108 ns |
+| Hold and removal, every corner and mode | at least +0.030 ns for release 1.3 | +0.044 ns (removal, shift, fast), +0.048 ns func | +0.040 ns |
+| Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | 17 of 17 |
+| Load and slice cycles of the workload | at most 1,024 and 6,400 | 1,024 and 5,118 | 1,024 and 5,118 |
+| Slowest known slice, last hit to last seed | at most 6,400 | 6,319 (bench at 9801993) | the same |
+| Load of 32 rows of 32 hits, none over its slots, at any pads | 1,024 | **1,641 for far-apart neighbor rows, 1,034 to 1,042 at random pads (open, rate run at 9801993)** | the same |
+| Testbench on the synthesized and final netlists | all pass | 24 of 24 | 24 of 24 |
+| Coverage of RTL lines / branches | 90% / 90% | 97.98% / 98.16% | 97.98% / 98.16% |
+| Mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
+| Equivalence with the starting netlist, netlist to RTL, structure, crossings | pass | pass (with release 1.2's synthesized netlist) | pass |
+| Held to the starting release: ports, logic, pins, outline, placement, clock tree | unchanged but the listed cells | pass, 6,874 removed, 1,506 resized (267 tree cells), 0 moved | pass |
+| Data transition, slow corner | 0.9 ns | pass, worst 0.865 ns | pass |
+| Capacitance, fanout 8, port buffers | no violation | pass | pass |
+| Clock port skew, register clock transition | 0.5 ns, 150 ps at typical | 0.279 ns, 99.3 ps | 0.265 ns, 34.4 ps |
+| Clock transition 0.4 ns at every tree pin, every corner and mode | no violation | pass at every corner and mode | 0.244 ns worst |
+| Clock trunks on Metal4 and Metal5 at double width | every segment | pass, 368 trunk nets, one pin stub of 3.76 um | 368 of 368 |
+| Nothing on TopMetal2 | no shape | none | none |
+| Scan chains shift, control outputs known after reset | every one | 10 of 10, 4 of 4 | 10 of 10, 4 of 4 |
+| Routing, LVS, parasitics | clean | pass | pass |
+| Antennas | none | 0 | 0 |
+| Static IR drop | at most 3% per rail | 0.088% | 0.092% |
+| DRC (main rules) | clean | pass | pass |
+| Hand-off views load back | every view | 21 of 21 | 21 of 21 |
+| CI, `bash .ci/run` on a clean clone with an empty HOME | about 20 min | 5 passed in 639 s at commit afffb02 beside run r55, the rate run passing as open (4 passed in 943 s alone at ab854b7) | 4 passed, 28 min beside run r40 |
 
 The kit's extra DRC rules are not run by the sign-off command on a design of over 10,000 cells,
 and the SRAM macros are black boxes to DRC and LVS.
