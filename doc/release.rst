@@ -10,62 +10,54 @@ clock-tree leaf and SRAM clock buffers and the tree builder's dummy loads
 resized in place, data buffers and hold delay cells removed and cells
 downsized, made as an ECO on release 1.2's final database (Seeder
 specification, section 16). Its function, bench and design file are
-release 1.2's. Release 1.3 is the commit that carries this note. Its
-layout comes from run r53: ``make eco2-gds`` at 7 threads at commit
-8385416 on a copy of run r48's releases 1.1 and 1.2, which rebuilt every
-step of release 1.3 and the GDS. ``signoff run
-signoff/seeder-eco2.toml --release`` ran on that database in the checkout
-at commit c34364b, which changes only the sign-off configuration, the
-recorded figures, the pending list and the names of two logs, and ends as
-below.
+release 1.2's. Release 1.3 is the commit that carries this note. Its layout, views and
+sign-off come from run r57, one ``make signoff`` at 12 threads from a
+clean checkout of commit e6e1a54 into an empty build folder, which built
+and signed off release 1.1, release 1.2 and release 1.3 in turn. The
+release commit changes only records and documents since then. The
+sign-off command ends in the lines below.
 
 .. code-block:: text
 
-   SIGNOFF PASS seeder-eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS seeder-eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 Every target of release 1.3 is met, with 46.99 mW of power against
-47.3 mW. **Release 1.3 is not yet signed off by the project's rule**,
-because no ``make signoff`` from a clean checkout has built it, so
-release 1.2 stays the signed-off release for chip integration (section
-6). Releases 1.1 and 1.2 were not rebuilt in this run; their databases
-are run r48's, which that run signed off.
-
-Release 1.3's first build, with the three planned steps, ended ``SIGNOFF
-OPEN seeder-eco2`` with power at 48.44 mW (run r46, and run r48 in one
-``make signoff`` from an empty build folder). The tree step with the
-leaves alone reached 47.98 mW in run r50, with two duplicate Via4 cuts
-since removed from the step, and 47.84 mW in run r52 at commit 4427e13,
-with every other target met.
+47.3 mW, and every own check of the project and ``make views`` pass on
+each release's database in the same run. Release 1.3 is signed off and is
+the release for chip integration. The finder's rate on slices whose
+neighbor rows hold their hits at unlike pads is open in every release
+(section 5). The lock check has nothing to compare in a checkout that
+stands alone, no view is listed for the rebuilt check, and the block has
+no hardened sub-block or planted fault.
 
 2 Build
 =======
 
-Run r53 built release 1.3 at 7 threads beside run r52, on a copy of run
-r50's build folder. Its first attempt, at commit 5c2dab0, cleared the
-wires of 19 trunks in its first route and was stopped (run record r53).
-The second attempt reused the first one's steps up to downsizing, whose
-inputs had not changed. The wall times are given below.
+Run r57 ran at twelve threads with nothing else on the machine. Release
+1.3's steps are given below with their wall times.
 
 ==============================================  ==============
-Steps of run r53                                Wall time
+Steps of run r57                                Wall time
 ==============================================  ==============
-step 1, ties, and its timing in both modes      21:42 to 21:46
-step 1b, tree, both sessions, timing            21:46 to 22:02
-step 2, buffers, checks and timing              22:02 to 22:18
-step 3, downsizing, checks and timing           22:18 to 22:32
-first route, fill, extraction (second attempt)  22:49 to 23:34
-undo rounds 1 to 3, both modes, with routes     23:34 to 00:29
-sizing up and its route, GDS                    00:29 to 00:41
-own checks and views                            00:41 to 01:11
-sign-off, at commit 0fe26da with ``--record``   00:59 to 01:22
+release 1.1, synthesis to GDS                   15:02 to 15:59
+release 1.2, ECO and GDS                        15:59 to 16:10
+step 1, ties, and its timing in both modes      16:10 to 16:14
+step 1b, tree, both sessions, timing            16:14 to 16:23
+step 2, buffers, checks and timing              16:23 to 16:32
+step 3, downsizing, checks and timing           16:32 to 16:40
+first route, fill, extraction                   16:40 to 16:55
+undo rounds 1 to 3, both modes, with routes     16:55 to 17:16
+sizing up and its route, GDS                    17:16 to 17:23
+sign-off beside own checks and views            17:23 to 17:44
 ==============================================  ==============
 
-At 7 threads and beside another build, the steps from the ties to the
-GDS took 2 h 42 min, and 2 h 59 min with the first attempt's route and
-the restart. The census of release 1.2's clock tree is run r49 (run record
-r49, "Clock-tree census of release 1.2"), and the tree step is described
-in run records r50, r51, r52 and r53, "Release 1.3 with the dummy loads
-resized".
+The sign-offs, own checks and views of releases 1.1 and 1.2 ran in the
+background beside the next release's steps. The whole run took 2 h 42 min
+(run record r57). The census of release 1.2's clock tree is run r49 (run
+record r49, "Clock-tree census of release 1.2"), and the tree step is
+described in run records r50 to r53.
 
 3 The change
 ============
@@ -73,7 +65,7 @@ resized".
 The counts of the recovery are given below against the first build.
 
 =============================================  ==========  ==========
-Figure                                         Run r53     Run r46
+Figure                                         Run r57     Run r46
 =============================================  ==========  ==========
 tie cells removed                              3,956       3,956
 clock-tree leaves resized                      139         0
@@ -105,11 +97,12 @@ cells on trunks.
 =========
 
 The figures of release 1.3 are given below against the targets of the
-recovery and the specification's limits, from run r53 and from the first
-build (run r46, equal in run r48).
+recovery and the specification's limits, from run r57 and from the first
+build (run r46, equal in run r48). Release 1.2's figures are those of
+runs r40 and r57, which are equal.
 
 ======================================================  ==========================  ==========================  ==========================  ===============
-Figure                                                  Target or limit             Release 1.3, run r53        First build, run r46        Release 1.2
+Figure                                                  Target or limit             Release 1.3, run r57        First build, run r46        Release 1.2
 ======================================================  ==========================  ==========================  ==========================  ===============
 Power on the workload, typical corner                   at most 47.3 mW             46.99 mW                    48.44 mW                    48.77 mW
 Standard-cell area                                      at most 960,000 um2         934,207 um2                 941,227 um2                 1,007,720 um2
@@ -174,17 +167,14 @@ steps together save 0.32 mW (48.77 mW less 1.46 mW is 47.31 mW, against
 5 Signed off and open
 =====================
 
-Release 1.3 passes every check of the sign-off command in run r53, the
-goals among them. The items below are open.
+Release 1.3 passes every check of the sign-off command and every own
+check in run r57, the goals among them. The items below are open.
 
 =====================================  ==============================================================
 Item                                   Cause and what follows
 =====================================  ==============================================================
-No ``make signoff`` at the release     Run r53 built release 1.3 alone on run r48's releases 1.1
-commit                                 and 1.2. One ``make signoff`` from a clean checkout of the
-                                       release commit, about five hours at 14 threads, signs it off.
 Tree cells put back by side            The undo rounds list the resized tree cells on the helping
-                                       side of each routed miss (none in run r53) but put none back.
+                                       side of each routed miss (none in run r57) but put none back.
 Finder rate at unlike pads             Slices of 32 rows of 32 hits, none over its slots, load in
                                        1,641 cycles (neighbor rows at far-apart pads) and 1,034 to
                                        1,042 (random pads) against 1,024, in every release. The bench's
@@ -214,7 +204,8 @@ extra DRC rules are not run, and the SRAMs are black boxes to DRC and LVS.
 6 Release 1.2
 =============
 
-Release 1.2 is the signed-off release of the block. Its note is given
+Release 1.2 was the release for chip integration until release 1.3, and
+run r57 signs it off again with the figures of run r40. Its note is given
 below as it was released.
 
 

@@ -1421,5 +1421,6 @@ landing pad, and a group whose member keeps its master can resize its
 other members only where their delays stay within 10 ps of it. The dummy
 loads on leaf nets need no trunk connection, and 101 of their 108 were
 resized. The trunk and split buffers, which draw 6.0 mW, are not
-candidates, because their outputs are trunks too. Release 1.3 has not
-yet been built by one ``make signoff`` from a clean checkout.
+candidates, because their outputs are trunks too. Run r57, one ``make
+signoff`` from a clean checkout, built release 1.3 with the figures of run
+r53 and signed it off.
