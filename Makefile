@@ -409,12 +409,31 @@ eco1-signoff: eco1-gds
 	test $$failed -eq 0
 
 # The finder's load rate on the bench's rate slices, on release 1.2's RTL
-# and bench but apart from its runs (signoff/seeder-rate.toml). It misses
-# its target and stands in the pending list.
-.PHONY: load-rate
-load-rate: eco1-source
+# and bench but apart from its runs (signoff/seeder-rate.toml), and on
+# copies of that RTL at the other slot counts that the specification
+# allows (signoff/seeder-rate4.toml and seeder-rate5.toml). The rate slices
+# have no hit over their slots at any of them, so the copies keep the cases
+# of 3 slots. Each misses its target and stands in the pending list.
+RATE_SLOTS := 4 5
+
+.PHONY: load-rate rate-sources
+rate-sources: eco1-source
+	@for slots in $(RATE_SLOTS); do \
+	  source=$(BUILD)/seeder-rate$$slots/source; \
+	  rm -rf $$source && mkdir -p $$source && cp -r $(ECO1_SOURCE)/. $$source/; \
+	  sed -i "s/^    parameter SLOTS = 3$$/    parameter SLOTS = $$slots/" $$source/rtl/seeder.v; \
+	  grep -q "^    parameter SLOTS = $$slots$$" $$source/rtl/seeder.v \
+	    || { echo "rate-sources: SLOTS of $$source/rtl/seeder.v not set to $$slots"; exit 1; }; \
+	done
+
+load-rate: rate-sources
 	@mkdir -p $(ECO1_OUT)/checks
-	signoff run signoff/seeder-rate.toml --only design,bench --out $(ECO1_OUT)/checks/load_rate
+	@failed=0; \
+	signoff run signoff/seeder-rate.toml --only design,bench --out $(ECO1_OUT)/checks/load_rate || failed=$$((failed + 1)); \
+	for slots in $(RATE_SLOTS); do \
+	  signoff run signoff/seeder-rate$$slots.toml --only design,bench --out $(ECO1_OUT)/checks/load_rate$$slots || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
 
 # ---- Release 1.3: power and area recovery by ECO on release 1.2 -------------------
 # eco/eco2 turns release 1.2's final database into release 1.3's in steps,
@@ -621,9 +640,14 @@ ci-mutants: eco1-source
 	@mkdir -p $(CI_OUT)
 	$(ECO1_SIGNOFF) --only mutants --out $(CI_OUT)/mutants
 
-ci-rate: eco1-source
+ci-rate: rate-sources
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/seeder-rate.toml --only design,bench --out $(CI_OUT)/rate
+	@failed=0; \
+	signoff run signoff/seeder-rate.toml --only design,bench --out $(CI_OUT)/rate || failed=$$((failed + 1)); \
+	for slots in $(RATE_SLOTS); do \
+	  signoff run signoff/seeder-rate$$slots.toml --only design,bench --out $(CI_OUT)/rate$$slots || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
 
 ci-early: global-place
 	@mkdir -p $(CI_OUT)

@@ -559,14 +559,20 @@ not hold for every pad distribution. It is listed below in the same form.
        cycles instead of 1,024, and slices of random pads in 1,034 to
        1,042.
      - serious
-     - None within the nine macros and the size check's 48,000 cells.
-       Deeper queues, faster passing and more read-ahead shorten the load,
-       but no variant tried reaches 1,024 cycles on every such slice below
-       48,000 cells (run record r54). A fix needs each row read once into
-       row stores that serve all three roles, or more read bandwidth, which
-       changes the plan's memories. The rule and the slices that miss it
-       are stated (section 4.2).
-     - The bench's rate run, signed off apart from release 1.2's runs.
-       Open: 1,641, 1,036, 1,034 and 1,042 load cycles against 1,024. The
-       slowest slice of the cycle budget, in ``+test=uneven``, passes in
-       6,319 cycles against 6,400.
+     - None found within the nine macros and the size check's 48,000
+       cells. Deeper queues, faster passing and more read-ahead of the
+       present finder do not reach 1,024 cycles on every such slice below
+       48,000 cells (run record r54). Row stores that serve the three roles
+       must give any center its window in one cycle, so they are
+       registers, and a row holds up to 256 hits. The three rows of a slot
+       and the row being loaded then take 18,432 flip-flops, and a trial
+       of such stores with two window ports synthesizes to 109,180
+       cells (run record r58). A copy in the SRAMs gives one word a cycle,
+       as the banks do, and in a slice of rows 4 to 7 at 256 hits no word
+       is free for row 6 while row 7 is the center. The rule and the
+       slices that miss it are stated (section 4.2).
+     - The bench's rate runs at 3, 4 and 5 slots, run apart from release
+       1.2's runs. Open: 1,641, 1,036, 1,034 and 1,042 load cycles against
+       1,024 at 3 slots, and 1,597 to 1,619 and 1,030 to 1,035 at 4 and 5
+       (run record r58). The slowest slice of the cycle budget, in
+       ``+test=uneven``, passes in 6,319 cycles against 6,400.

@@ -343,22 +343,23 @@ a neighboring row than the center lies in its own row waits for them. The
 reads of rows c-1, c and c+1 enter three stream queues of 14 entries, each
 side window holds SLOTS + 4 hits and passes over at most two hits a cycle,
 and the streams run at most one slot ahead of the centers, which hides
-short waits only. The slices below have no hit over its slots and load
-slower than the rule.
+short waits only. The slices below have no hit over their slots and load
+slower than the rule, in the bench's rate runs at each allowed ``SLOTS``
+(run record r58).
 
-==============================================  ===========================  ==================
-Slice, 32 rows of 32 hits                       Load cycles                  Source
-==============================================  ===========================  ==================
-Rows 0 mod 4 at pads 0 to 62, rows 2 mod 4 at   1,641 at ``SLOTS`` 3, 1,619  bench, rate run;
-192 to 254, odd rows at every eighth pad,       at 4, 1,597 at 5             run record r54
+==============================================  ============  ============  ============
+Slice, 32 rows of 32 hits                       ``SLOTS`` 3   ``SLOTS`` 4   ``SLOTS`` 5
+==============================================  ============  ============  ============
+Rows 0 mod 4 at pads 0 to 62, rows 2 mod 4 at   1,641         1,619         1,597
+192 to 254, odd rows at every eighth pad,
 ``PAD_WINDOW`` 2
-Random pads, ``PAD_WINDOW`` 0, 1 and 2          1,036, 1,034 and 1,042       bench, rate run
-==============================================  ===========================  ==================
+Random pads, ``PAD_WINDOW`` 0                   1,036         1,032         1,030
+Random pads, ``PAD_WINDOW`` 1                   1,034         1,031         1,030
+Random pads, ``PAD_WINDOW`` 2                   1,042         1,035         1,032
+==============================================  ============  ============  ============
 
-Deeper queues, faster passing and more read-ahead shorten these loads, but
-in the trials of run record r54 none reached 1,024 cycles on every such
-slice within the size check's 48,000 cells. The rate on these slices is
-open. Their seeds and counters are those of the model, and their cycles
+The rate on these slices is open and stands in the pending list. Their
+seeds and counters are those of the model, and their cycles
 from the last hit to the last seed stay within the budget of section 11.2.
 
 The pair array evaluates SLOTS up candidates against SLOTS down candidates
@@ -1423,4 +1424,5 @@ loads on leaf nets need no trunk connection, and 101 of their 108 were
 resized. The trunk and split buffers, which draw 6.0 mW, are not
 candidates, because their outputs are trunks too. Run r57, one ``make
 signoff`` from a clean checkout, built release 1.3 with the figures of run
-r53 and signed it off.
+r53, and its configuration passes. Release 1.3 is not signed off, because
+the finder's rate miss of section 4.2 stands in the pending list.

@@ -122,3 +122,4 @@ r54-finder-rate-trials,finder RTL trials on scratch copies of release 1.2 (queue
 r55-make-signoff,make signoff of releases 1.1 to 1.3 at 9801993 from an empty build folder (all three sign-offs pass; own outline check failed on the planned-size figure read as a ceiling; rate run open),+0.123,0.000,+0.044,0,0,934207
 r56-tree-leaf-trial,tree stage of release 1.2 with sg13g2_buf_8 leaves and no dummy loads in scratch clones (estimated clock power 47.6 -> 32.5 mW at default activity; not taken),-0.076,,,,,
 r57-make-signoff,make signoff of releases 1.1 to 1.3 at e6e1a54 from an empty build folder (every sign-off and own check passes; release 1.3 at 46.991 mW; rate run open),+0.123,0.000,+0.044,0,0,934207
+r58-rate-slots-row-stores,bench rate runs at 4 and 5 slots (1597 to 1619 and 1030 to 1035 load cycles against 1024; open) and a synthesis trial of register row stores (13994 cells at 32 hits a row; 109180 at 256; not taken),,,,,,
