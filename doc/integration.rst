@@ -16,9 +16,11 @@ hand-off view is made and read.
 Every figure names the run that made it. The views and the figures of
 these notes come from run r38, the build of release 1.1, and from run r38b,
 which ran the sign-off, the own checks and the views again on the same
-build with an empty pending list. The block is signed off: the sign-off
-command ends in ``SIGNOFF PASS``, and every own check of the project
-passes. Setup at the slow corner, with the long-life derate, is met by
+build with an empty pending list. The sign-off command ends in
+``SIGNOFF PASS`` there, and every own check of the project passes. The
+block is not signed off, because the finder's rate miss on slices whose
+neighbor rows hold their hits at unlike pads stands in the pending list
+(Seeder specification, section 4.2). Setup at the slow corner, with the long-life derate, is met by
 +0.108 ns.
 
 The tables of sections 2, 3 and 4 are generated from the final database by

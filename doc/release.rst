@@ -13,8 +13,8 @@ specification, section 16). Its function, bench and design file are
 release 1.2's. Release 1.3 is the commit that carries this note. Its layout, views and
 sign-off come from run r57, one ``make signoff`` at 12 threads from a
 clean checkout of commit e6e1a54 into an empty build folder, which built
-and signed off release 1.1, release 1.2 and release 1.3 in turn. The
-release commit changes only records and documents since then. The
+and ran the sign-off of release 1.1, release 1.2 and release 1.3 in turn.
+The release commit changes only records and documents since then. The
 sign-off command ends in the lines below.
 
 .. code-block:: text
@@ -22,13 +22,15 @@ sign-off command ends in the lines below.
    SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
    SIGNOFF PASS seeder-eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PARTIAL seeder-rate (not signed off): 1 passed; open: bench; ...
 
-Every target of release 1.3 is met, with 46.99 mW of power against
-47.3 mW, and every own check of the project and ``make views`` pass on
-each release's database in the same run. Release 1.3 is signed off and is
-the release for chip integration. The finder's rate on slices whose
-neighbor rows hold their hits at unlike pads is open in every release
-(section 5). The lock check has nothing to compare in a checkout that
+Release 1.3 is not signed off. The finder misses its rate on slices whose
+neighbor rows hold their hits at unlike pads, in every release, and the
+rate run stands in the pending list (section 5). Every other target of
+release 1.3 is met, with 46.99 mW of power against 47.3 mW, and every own
+check of the project and ``make views`` pass on each release's database
+in the same run. Release 1.3 is the release handed to chip integration,
+with the rate miss. The lock check has nothing to compare in a checkout that
 stands alone, no view is listed for the rebuilt check, and the block has
 no hardened sub-block or planted fault.
 
@@ -164,11 +166,12 @@ The tree saves 1.46 mW, the dummy loads 0.71 mW of it, and the other
 steps together save 0.32 mW (48.77 mW less 1.46 mW is 47.31 mW, against
 46.99 mW).
 
-5 Signed off and open
-=====================
+5 Passed and open
+=================
 
-Release 1.3 passes every check of the sign-off command and every own
-check in run r57, the goals among them. The items below are open.
+Release 1.3 passes every check of its configuration and every own check
+in run r57, the goals among them. The items below are open, so release
+1.3 is not signed off.
 
 =====================================  ==============================================================
 Item                                   Cause and what follows
@@ -177,9 +180,9 @@ Tree cells put back by side            The undo rounds list the resized tree cel
                                        side of each routed miss (none in run r57) but put none back.
 Finder rate at unlike pads             Slices of 32 rows of 32 hits, none over its slots, load in
                                        1,641 cycles (neighbor rows at far-apart pads) and 1,034 to
-                                       1,042 (random pads) against 1,024, in every release. The bench's
-                                       rate run shows it, signed off apart and listed as pending
-                                       (Seeder specification, section 4.2, run record r54).
+                                       1,042 (random pads) against 1,024, in every release, and as
+                                       slowly at 4 and 5 slots. The bench's rate runs show it and
+                                       stand in the pending list (Seeder specification, section 4.2).
 =====================================  ==============================================================
 
 The following limits of the checks are known. The tree step's own
@@ -219,10 +222,11 @@ signed-off database (Seeder specification, section 15), so its pins,
 outline, placement, clock trees and trunks are those of release 1.1.
 Release 1.2 is the commit that carries this note. Its layout, views and
 sign-off come from run r40, one ``make signoff`` from a clean checkout of
-commit ec69f09 into an empty build folder, which built and signed off
-release 1.1 and then release 1.2. The release commit changes only records
-and documents since then. Both releases are signed off. The sign-off
-command ends in the lines below.
+commit ec69f09 into an empty build folder, which built and ran the
+sign-off of release 1.1 and then release 1.2. The release commit changes
+only records and documents since then. Both releases pass their
+configurations, and both carry the finder's rate miss of section 5, so
+neither is signed off. The sign-off command ends in the lines below.
 
 .. code-block:: text
 
@@ -239,7 +243,7 @@ ECO database, whose DEF equals that of run r40 (run r39c, ``SIGNOFF PASS
 seeder-eco1: 31 passed``, where the lock check found the project's copy of
 the limits equal).
 
-Release 1.1 stays buildable and signed off by itself. Its RTL, model,
+Release 1.1 stays buildable and passes its configuration by itself. Its RTL, model,
 tests, stage scripts and sign-off configuration are unchanged, ``make
 gds`` builds its database alone, and its figures are those of its own
 release note, repeated by run r40 (section 6.6).
@@ -338,8 +342,8 @@ DRC (main rules), LVS                                   clean                   
 Hand-off views                                          every view loads back       21 of 21 present, loaded back
 ======================================================  ==========================  ===============================================
 
-6.5 Signed off
---------------
+6.5 Passed
+----------
 
 Every check of the sign-off command that applies passes on release 1.2:
 design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
@@ -417,9 +421,9 @@ leaves as they were except where section 6.4 gives new figures.
 6.9 Earlier releases
 --------------------
 
-Release 1.1 came from run r38 and was the first release signed off
-(``SIGNOFF PASS seeder: 29 passed``). Release 1.0 came from run r32 and was
-not signed off. It ended in ``SIGNOFF OPEN``, with 28 data pins over their
+Release 1.1 came from run r38 and was the first release to pass its
+configuration (``SIGNOFF PASS seeder: 29 passed``). Release 1.0 came from
+run r32 and did not. It ended in ``SIGNOFF OPEN``, with 28 data pins over their
 transition limit at the slow corner and 90 of 368 clock trunks with wire
 below Metal4, and mutant 12 was not settled. Release 1.1 closed each of
 these items.

@@ -22,14 +22,21 @@ Metal5 in blue and TopMetal1 in light grey, and the macros are the bin index and
 along the north edge, two hit banks along the south edge and the four link banks in a column in
 the east half.
 
-**Release 1.3 is signed off, apart from the finder's rate at unlike pads (below), and is the
-release for chip integration.** Run r57, one `make signoff` at 12 threads on a clean clone of
-commit e6e1a54 in an empty build folder, built releases 1.1, 1.2 and 1.3 in 2 h 42 min and ended:
+**Release 1.3 is not signed off.** The finder misses its rate of one center hit a cycle on
+slices whose neighbor rows hold their hits at unlike pads, and the bench's rate run, which shows the
+miss, stands in the pending list. A slice of 32 rows of 32 hits, none over its slots, loads in 1,641
+cycles when the neighbor rows lie at far-apart pads and in 1,034 to 1,042 cycles at random pads,
+against 1,024 (Seeder specification, section 4.2). The workload loads in 1,024. Release 1.3 is the
+release handed to chip integration, with this miss.
+
+Run r57, one `make signoff` at 12 threads on a clean clone of commit e6e1a54 in an empty build
+folder, built releases 1.1, 1.2 and 1.3 in 2 h 42 min. Each release's configuration passes, and the
+rate run is open:
 
     SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
     SIGNOFF PASS seeder-eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
-    signoff: 0 steps failed
+    SIGNOFF PARTIAL seeder-rate (not signed off): 1 passed; open: bench; not run: lock, ...
 
 Every own check of each release passes in the same run, and each release's 21 views load back.
 Release 1.3 reads 46.99 mW against 47.3 mW, setup +0.123 ns and hold +0.044 ns (run record r57).
@@ -38,14 +45,6 @@ loads that are buffers, which drive nothing and drew 1.14 mW in release 1.2 (See
 specification, section 16.4). The limits plan 32,000 cells, so the size check allows 48,000 in the
 synthesized netlist, buffers and ties aside. It reads 42,571 cells for release 1.1 and 42,892 for
 releases 1.2 and 1.3.
-
-**The finder misses its rate of one center hit a cycle on slices whose neighbor rows hold their
-hits at unlike pads.** A slice of 32 rows of 32 hits, none over its slots, loads in 1,641 cycles
-when the neighbor rows lie at far-apart pads and in 1,034 to 1,042 cycles at random pads, against
-1,024 (Seeder specification, section 4.2). The workload loads in 1,024. The bench's rate run shows
-the miss, signed off apart by `signoff/seeder-rate.toml` and open in the pending list. Trials of
-deeper queues, faster passing and more read-ahead did not reach 1,024 on every such slice within
-the size check's 48,000 cells (run record r54), and a fix would change the plan's memories.
 
 ## Targets and measured results
 
@@ -66,7 +65,7 @@ testbench and own checks. The outline is fixed at a die of 2,340 x 1,170 um. The
 | Function, testbench on RTL (12 runs) | all pass | 17 of 17 items | 17 of 17 |
 | Load and slice cycles of the workload | at most 1,024 and 6,400 | 1,024 and 5,118 | 1,024 and 5,118 |
 | Slowest known slice, last hit to last seed | at most 6,400 | 6,319 (bench at 9801993) | the same |
-| Load of 32 rows of 32 hits, none over its slots, at any pads | 1,024 | **1,641 for far-apart neighbor rows, 1,034 to 1,042 at random pads (open, rate run at 9801993)** | the same |
+| Load of 32 rows of 32 hits, none over its slots, at any pads | 1,024 | **1,641 for far-apart neighbor rows, 1,034 to 1,042 at random pads (open, rate run of r57); 1,597 to 1,619 and 1,030 to 1,035 at `SLOTS` 4 and 5 (run record r58)** | the same |
 | Testbench on the synthesized and final netlists | all pass | 24 of 24 | 24 of 24 |
 | Coverage of RTL lines / branches | 90% / 90% | 97.98% / 98.16% | 97.98% / 98.16% |
 | Mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
@@ -101,10 +100,10 @@ release 1.1's final database into release 1.2's, which `make eco1-gds` builds. R
 patch: its bench, design file and function are release 1.2's, and the steps in `eco/eco2/` turn
 release 1.2's final database into release 1.3's (`make eco2-gds`). `signoff/seeder.toml` signs
 off release 1.1, `signoff/seeder-eco1.toml` release 1.2 and `signoff/seeder-eco2.toml` release
-1.3, with the same locked limits. Releases 1.1 and 1.2 stay buildable and signed off by
-themselves.
+1.3, with the same locked limits. Releases 1.1 and 1.2 stay buildable by themselves, and each
+passes its own configuration. The finder's rate miss is in every release.
 
-Release 1.1 came from run r38 and was the first release signed off. Release 1.0 came from run r32
+Release 1.1 came from run r38 and was the first release to pass its configuration. Release 1.0 came from run r32
 and was not signed off: 28 data pins exceeded their transition limit at the slow corner, and 90 of
 368 clock trunks had wire below Metal4. The changes that closed these are described in run records
 r34, "Slew margin, trunks first, ECO in the chain", and r38, "Clean build with the ECO setup
@@ -121,11 +120,11 @@ margin". The release note (Seeder release 1.3) gives each release's build.
 | `constraints/` | SDC by mode (`func`, `shift`), electrical limits and the long-life derate |
 | `flow/` | Tcl flow by stage: synthesis, floorplan, scan, power grid, placement, clock trees, repair, global routing with repair, detailed routing, routed ECO, fill, views |
 | `scripts/` | the project's own checks: floorplan and scan targets, outline, scan shift and four-state simulations, clock transitions, clock trunks, TopMetal2, derated timing report, feed points |
-| `signoff/` | sign-off configurations of release 1.1 (`seeder.toml`), release 1.2 (`seeder-eco1.toml`), release 1.3 (`seeder-eco2.toml`) and the finder's rate run (`seeder-rate.toml`), the specification's limits and the pending list |
-| `bench/` | slices added to the bench after release 1.2, as patches applied after the drop flag's, and the design file of the rate run |
+| `signoff/` | sign-off configurations of release 1.1 (`seeder.toml`), release 1.2 (`seeder-eco1.toml`), release 1.3 (`seeder-eco2.toml`) and the finder's rate runs (`seeder-rate.toml`, and `seeder-rate4.toml` and `seeder-rate5.toml` at 4 and 5 slots), the specification's limits and the pending list |
+| `bench/` | slices added to the bench after release 1.2, as patches applied after the drop flag's, and the design files of the rate runs |
 | `doc/` | specification, interface, design review and verification plan |
 | `doc/integration.rst` | integration notes of the hand-off views, with tables from `make integration-tables` in `doc/generated/` |
-| `doc/release.rst` | release note of release 1.3: commit, run, figures, what is signed off and what is open |
+| `doc/release.rst` | release note of release 1.3: commit, run, figures, what passes and what is open |
 | `eco/trunks.tcl` | the clock trunks held as special nets while an ECO routes, for releases 1.2 and 1.3 |
 | `eco/eco1/` | release 1.2: patches of the RTL, model, testbench and case generator, the ECO's design file, the cone extractor, the ECO script and the marked picture |
 | `eco/eco2/` | release 1.3: the censuses of cells and of the clock tree, the recovery steps (ties, tree leaves and dummy loads, buffers, sizing), their checks in each mode, the route of the changed nets, the undo rounds and the marked picture |
@@ -145,8 +144,9 @@ The landing checks, which CI runs through `.ci/run`, are:
 
 They run the lock, design, bench and coverage checks and the mutant check of release 1.2's
 configuration, on the patched copy that `make eco1-source` writes, since release 1.1's RTL and
-tests are frozen and release 1.3 runs release 1.2's bench, and then the finder's rate run
-(`make load-rate`), which is open in the pending list and so passes as open. Beside them, in a second lane, they run
+tests are frozen and release 1.3 runs release 1.2's bench, and then the finder's rate runs
+(`make load-rate`) at 3, 4 and 5 slots, which are open in the pending list and so pass as open.
+`make rate-sources` writes the copies of release 1.2's RTL at 4 and 5 slots. Beside them, in a second lane, they run
 release 1.1's flow through global placement with its own checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections, floorplan and scan targets),
 and the early sign-off on the placed database. Each step's output and wall time are printed when
@@ -171,7 +171,7 @@ checks (`check-floorplan`, `check-outline`, `check-scan`, `check-reset-x`, `chec
 `check-trunks`, `check-topmetal2`, `timing-report`) and its views (`make views`) run in the
 background beside the next release's ECO; release 1.3's sign-off runs beside its own checks.
 The sign-off and own-check logs of each release are printed at the end, then the finder's rate
-run, and it fails where any one fails. `make eco1-signoff` and `make eco2-signoff` run one release's sign-off, own checks
+runs, and it fails where any one fails. `make eco1-signoff` and `make eco2-signoff` run one release's sign-off, own checks
 and views alone. `make views` writes the hand-off views (GDS, abstract LEF, Liberty by corner,
 netlists, SPEF, SDC by mode, the derated timing and clock-trunk reports) into `final/views` of the
 release's build folder and loads each one back. `make eco2-census` writes the census of release
