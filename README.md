@@ -8,7 +8,7 @@ for the track follower. A 128-bit raw-cluster bus passes through the block in tw
 stages, and a slow-control register port holds the configuration and counters. The design uses nine
 of the kit's SRAM macros and, at `SLOTS` = 3, about 42,000 logic cells. Release 1.2 adds a drop
 flag to the register port (`STATUS[2]`, `DROPPED`) and identifier 0x5EED0101, made as a functional
-ECO on release 1.1's signed-off layout (Seeder specification, section 15). Release 1.3 recovers
+ECO on release 1.1's layout (Seeder specification, section 15). Release 1.3 recovers
 area and power without a change of function, by an ECO on release 1.2's layout that shares tie
 cells, resizes clock-tree leaves and the tree builder's dummy loads, removes data buffers and hold
 delay cells, and downsizes cells (section 16).
@@ -23,10 +23,11 @@ along the north edge, two hit banks along the south edge and the four link banks
 the east half.
 
 **Release 1.3 is not signed off.** The finder misses its rate of one center hit a cycle on
-slices whose neighbor rows hold their hits at unlike pads, and the bench's rate run, which shows the
-miss, stands in the pending list. A slice of 32 rows of 32 hits, none over its slots, loads in 1,641
+slices whose neighbor rows hold their hits at unlike pads, and the bench's rate runs, which show the
+miss, stand in the pending list. A slice of 32 rows of 32 hits, none over its slots, loads in 1,641
 cycles when the neighbor rows lie at far-apart pads and in 1,034 to 1,042 cycles at random pads,
-against 1,024 (Seeder specification, section 4.2). The workload loads in 1,024. Release 1.3 is the
+against 1,024 (Seeder specification, section 4.2, rate run of r57), and about as slowly at 4 and 5
+slots (run record r58). The workload loads in 1,024. Release 1.3 is the
 release handed to chip integration, with this miss.
 
 Run r57, one `make signoff` at 12 threads on a clean clone of commit e6e1a54 in an empty build
