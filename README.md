@@ -84,7 +84,7 @@ testbench and own checks. The outline is fixed at a die of 2,340 x 1,170 um. The
 | Static IR drop | at most 3% per rail | 0.088% | 0.092% |
 | DRC (main rules) | clean | pass | pass |
 | Hand-off views load back | every view | 21 of 21 | 21 of 21 |
-| CI, `bash .ci/run` on a clean clone with an empty HOME | about 20 min | 5 passed in 554 s alone at commit 76c35cb, the rate run passing as open | 4 passed, 28 min beside run r40 |
+| CI, `bash .ci/run` on a clean clone with an empty HOME | about 20 min | 5 passed in 490 s alone at commit 469ebe0, the rate runs at 3, 4 and 5 slots passing as open | 4 passed, 28 min beside run r40 |
 
 The kit's extra DRC rules are not run by the sign-off command on a design of over 10,000 cells,
 and the SRAM macros are black boxes to DRC and LVS.
