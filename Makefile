@@ -277,6 +277,40 @@ check-trunks:
 check-topmetal2:
 	@$(PYTHON) scripts/check_no_topmetal2.py $(FINAL)/$(NAME).gds $(TOP)
 
+# The kit's antenna deck counts a diode or driver that only a higher metal
+# joins, and the sign-off's antenna check sees no wire or gate inside an
+# SRAM. A copy of the deck, written at run time, counts a diode only from
+# the metal that joins it, and runs on the GDS with the SRAMs' own layout.
+ANTENNA_DECKS  := $(KIT)/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_STRICT := s/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(\#{var})/area(d) > 0.16 ? 0 : &/
+ANTENNA_DIR     = $(abspath $(CHECKS)/antennas)
+
+.PHONY: check-antennas check-antennas-case antenna-deck
+antenna-deck:
+	@mkdir -p $(ANTENNA_DIR)
+	@sed -e '$(ANTENNA_STRICT)' -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	  $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@test "$$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc | grep -c '^>')" -eq 4 || \
+	  { echo "antenna-deck: the kit's antenna deck no longer takes the four changes"; exit 1; }
+
+check-antennas: antenna-deck
+	@klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(FINAL)/$(NAME).gds) -rd topcell=$(TOP) \
+	  -rd report=$(ANTENNA_DIR)/$(NAME).lyrdb -rd threads=$(NUM_THREADS) > $(ANTENNA_DIR)/$(NAME).log 2>&1
+	@$(PYTHON) scripts/check_antennas.py $(ANTENNA_DIR)/$(NAME).lyrdb $(ANTENNA_DIR)/$(NAME).log \
+	  $(FINAL)/$(NAME).def $(SRAM_DIR)/lef > $(ANTENNA_DIR)/$(NAME).txt; status=$$?; \
+	  cat $(ANTENNA_DIR)/$(NAME).txt; exit $$status
+
+# The check must fail on the case's first gate alone.
+check-antennas-case: antenna-deck
+	@$(PYTHON) tests/cases/antenna_case.py $(ANTENNA_DIR)/antenna_case.gds
+	@klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_DIR)/antenna_case.gds -rd topcell=antenna_case \
+	  -rd report=$(ANTENNA_DIR)/antenna_case.lyrdb -rd threads=1 > $(ANTENNA_DIR)/antenna_case.log 2>&1
+	@! $(PYTHON) scripts/check_antennas.py $(ANTENNA_DIR)/antenna_case.lyrdb $(ANTENNA_DIR)/antenna_case.log - - \
+	  > $(ANTENNA_DIR)/antenna_case.txt
+	@cat $(ANTENNA_DIR)/antenna_case.txt
+	@grep -q "1 gates over the limit, 1 failing" $(ANTENNA_DIR)/antenna_case.txt && \
+	  grep -q "ratio    250.0 against 200, gate at (0.25, 0.50)" $(ANTENNA_DIR)/antenna_case.txt
+
 timing-report:
 	@failed=0; \
 	for mode in $(MODES); do for corner in slow fast; do \
@@ -293,7 +327,7 @@ timing-report:
 # own checks run side by side at the end. Every step runs, and any failure
 # fails. Each release's sign-off and own checks are logged in its build
 # folder and printed at the end.
-OWN_CHECKS := check-outline check-scan check-reset-x check-clock-slew check-trunks check-topmetal2 timing-report
+OWN_CHECKS := check-outline check-scan check-reset-x check-clock-slew check-trunks check-topmetal2 check-antennas-case check-antennas timing-report
 
 .PHONY: signoff own-checks
 

@@ -8,6 +8,67 @@ open_stage_corners 6_3_shift_hold
 set ::clock_tree_built 1
 read_constraints
 
+# ---- Diodes at the SRAMs ---------------------------------------------------------------
+# The router's antenna check counts neither the wire inside an SRAM, up to
+# 41% of the limit at an input, nor a driver that only a higher metal
+# joins, and SRAM address nets broke the rule in the layout. Each SRAM
+# input that a cell drives gets a diode in the first row past the halo in
+# front of its pin, and each gate that an SRAM output drives gets one
+# beside it. A tie-held input already has its tie cell there, whose own
+# diffusion is above the kit's 0.16 um2 step.
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+set halo [dbu $::env(MACRO_HALO)]
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set diode_count 0
+
+proc add_diode {net x y} {
+  set name sram_diode_$::diode_count
+  incr ::diode_count
+  set inst [odb::dbInst_create [block] $::diode_master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+proc tie_held {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+set tie_inputs 0
+foreach macro [[block] getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      if {[tie_held $net]} { incr tie_inputs; continue }
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+        set y [expr {[$box yMin] - $halo - $row_height}]
+      } else {
+        set y [expr {[$box yMax] + $halo}]
+      }
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || [$load isOutputSignal]} continue
+        set cell [$load getInst]
+        if {[[$cell getMaster] isBlock]} continue
+        lassign [$cell getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "SRAM diodes: $diode_count placed, $tie_inputs tie-held inputs left to their ties"
+detailed_placement
+check_placement -verbose
+global_connect
+
 # ---- Layers --------------------------------------------------------------------------
 # Clock nets keep to Metal4 and Metal5. Metal2 carries the cells' pin
 # access and Metal3 the SRAM pin fans, so both give up more capacity.

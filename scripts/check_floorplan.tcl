@@ -136,7 +136,8 @@ foreach inst [concat $north $south $column] {
 # ---- SRAM read registers ---------------------------------------------------------
 # Every macro output is captured by a register at its pin, or by one
 # buffer there. The distance runs from the output pin to the input pin
-# of the first cell, along x and y.
+# of the first cell, along x and y. The antenna diodes beside those cells
+# read nothing and are left out.
 set read_bound $::env(READ_DISTANCE)
 set read_pins 0
 set read_worst 0.0
@@ -147,6 +148,7 @@ foreach inst [concat $north $south $column] {
     lassign [$iterm getAvgXY] ok x y
     foreach load [[$iterm getNet] getITerms] {
       if {$load eq $iterm || [$load isOutputSignal]} continue
+      if {[string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} continue
       lassign [$load getAvgXY] ok lx ly
       set distance [um [expr {abs($lx - $x) + abs($ly - $y)}]]
       set read_worst [expr {max($read_worst, $distance)}]
