@@ -47,11 +47,27 @@ foreach net $others {
   $net clearGuides
   $net setSpecial
 }
+
+# The global router can take a trunk down to Metal2 or Metal3 for a few
+# cells of its path. Such a stretch is given to Metal4 and Metal5 instead,
+# or the upper guides on either side fall apart and the router stops with
+# DRT-0229 (run r59). Square guides of one cell are the pins' via stacks.
+set lifted 0
 foreach net $trunks {
   foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] ni $trunk_layers} { odb::dbGuide_destroy $guide }
+    if {[[$guide getLayer] getName] in $trunk_layers} continue
+    set box [$guide getBox]
+    if {[$box dx] != [$box dy]} {
+      foreach layer $trunk_layers {
+        odb::dbGuide_create $net [[ord::get_db_tech] findLayer $layer] NULL \
+          [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
+      }
+      incr lifted
+    }
+    odb::dbGuide_destroy $guide
   }
 }
+puts "trunk route: $lifted lower stretches of trunks lifted to [join $trunk_layers { and }]"
 puts "trunk route: [llength $trunks] trunk nets, [llength $others] other nets held"
 
 # ---- Routing -----------------------------------------------------------------------
