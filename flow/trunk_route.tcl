@@ -52,6 +52,7 @@ foreach net $others {
 # cells of its path. Such a stretch is given to Metal4 and Metal5 instead,
 # or the upper guides on either side fall apart and the router stops with
 # DRT-0229 (run r59). Square guides of one cell are the pins' via stacks.
+set upper_layer [[ord::get_db_tech] findLayer [lindex $trunk_layers end]]
 set lifted 0
 foreach net $trunks {
   foreach guide [$net getGuides] {
@@ -59,7 +60,7 @@ foreach net $trunks {
     set box [$guide getBox]
     if {[$box dx] != [$box dy]} {
       foreach layer $trunk_layers {
-        odb::dbGuide_create $net [[ord::get_db_tech] findLayer $layer] NULL \
+        odb::dbGuide_create $net [[ord::get_db_tech] findLayer $layer] $upper_layer \
           [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
       }
       incr lifted
