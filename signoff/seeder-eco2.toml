@@ -25,8 +25,9 @@ except = [
   "*$_*DFF*__*", "u_*.u_macro_*",
   # Data buffers and hold delay cells, named after the repair step that made
   # them: timing-driven placement, wire length, setup repair, load repair,
-  # release 1.1's routed ECO round and hold repair
-  "place*", "wire*", "rebuffer*", "load*", "eco*", "hold*",
+  # release 1.1's routed ECO round and hold repair, and the buffers that
+  # load repair puts on a net over the fanout limit
+  "place*", "wire*", "rebuffer*", "load*", "fanout*", "eco*", "hold*",
   # The SRAMs are clock sinks, and their tie-off pins joined shared ties
   "u_bin_index.u_macro", "u_hit_bank_0.u_macro", "u_hit_bank_1.u_macro", "u_hit_bank_2.u_macro",
   "u_hit_bank_3.u_macro", "u_link_bank_0.u_macro", "u_link_bank_1.u_macro", "u_link_bank_2.u_macro",
