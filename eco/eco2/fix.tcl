@@ -34,9 +34,13 @@ report_step "fix func, routed" $out/reports/eco2_timing.txt
 
 # ---- Targets ---------------------------------------------------------------------------------
 # The setup target of the slow corner, and the margin over it that a fixed
-# path must reach, for the wires that the fix routes again.
+# path must reach, for the wires that the fix routes again. Endpoints
+# within the guard over the target are taken too, because the route of
+# the swapped cells' nets and the sign-off's own extraction move a slack
+# by some picoseconds.
 set target 0.100
 set margin 0.030
+set guard 0.010
 set ::hold_floor 0.107
 set max_swaps 6
 
@@ -63,9 +67,9 @@ proc end_slack {pin} {
   return [lindex [pin_slacks $found] 0]
 }
 
-# Every endpoint under the target after a swap was under it before.
+# Every endpoint under the guard after a swap was under it before.
 proc no_new_misses {before} {
-  foreach pin [setup_misses $::target] { if {$pin ni $before} { return 0 } }
+  foreach pin [setup_misses [expr {$::target + $::guard}]] { if {$pin ni $before} { return 0 } }
   return 1
 }
 
@@ -144,12 +148,12 @@ proc fits_in_place {inst master} {
 # On each missed path, the larger cell that gains the path the most slack
 # is taken, a cell at a time, until the path reaches the target and its
 # margin. A cell of a kept role is not touched. A swap is kept only where
-# no other endpoint falls under the target, no corner's worst setup or
+# no other endpoint falls under the guard, no corner's worst setup or
 # hold slack falls where it lies under its floor, no slew or load check
 # is added, and the paths through the cell keep the hold margin.
 set roles [cell_roles]
-set misses [setup_misses $target]
-puts "eco2: fix, [llength $misses] setup endpoints under $target ns at the slow corner: $misses"
+set misses [setup_misses [expr {$target + $guard}]]
+puts "eco2: fix, [llength $misses] setup endpoints under [expr {$target + $guard}] ns at the slow corner: $misses"
 set upsized {}
 set route_nets [dict create]
 foreach pin $misses {
