@@ -26,6 +26,12 @@ neighbor rows hold their hits at unlike pads stands in the pending list
 The tables of sections 2, 3 and 4 are generated from the final database by
 ``make integration-tables RUN=rNN``, and each says so in its first line.
 
+Since run r59 every release carries 732 antenna diodes at the SRAM pins
+(Seeder specification, section 12.2), so that release 1.1 holds 62,698
+placed standard cells, fill aside, release 1.2 62,847 and release 1.3
+56,066 (runs r59 and r59c). The diodes join no port net. The tables of
+these notes were not generated again from those runs' databases.
+
 Release 1.2 adds the drop flag as a functional ECO that keeps release 1.1's
 pins, outline, placement, clock trees and trunks (Seeder specification,
 section 15). Its views are written from its own final database into

@@ -10,122 +10,127 @@ clock-tree leaf and SRAM clock buffers and the tree builder's dummy loads
 resized in place, data buffers and hold delay cells removed and cells
 downsized, made as an ECO on release 1.2's final database (Seeder
 specification, section 16). Its function, bench and design file are
-release 1.2's. Release 1.3 is the commit that carries this note. Its layout, views and
-sign-off come from run r57, one ``make signoff`` at 12 threads from a
-clean checkout of commit e6e1a54 into an empty build folder, which built
-and ran the sign-off of release 1.1, release 1.2 and release 1.3 in turn.
-The release commit changes only records and documents since then. The
+release 1.2's. Every release carries an antenna diode at each SRAM input
+that a cell drives and at each cell input that an SRAM output drives
+(Seeder specification, section 12.2). Release 1.3 is the commit that
+carries this note. Releases 1.1 and 1.2 come from run r59, ``make
+signoff`` at 12 threads at commit cb0d55b, and release 1.3 from run r59c,
+which built release 1.3's undo and sizing-up stage again on run r59's
+route at commit 2a1c90a and ran its sign-off, own checks and views. The
+release commit changes only records and documents since then. The
 sign-off command ends in the lines below.
 
 .. code-block:: text
 
-   SIGNOFF PASS seeder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-   SIGNOFF PASS seeder-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
-   SIGNOFF PASS seeder-eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
-   SIGNOFF PARTIAL seeder-rate (not signed off): 1 passed; open: bench; ...
+   SIGNOFF PASS seeder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS seeder-eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN seeder-eco2 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
 
-Release 1.3 is not signed off. The finder misses its rate on slices whose
-neighbor rows hold their hits at unlike pads, in every release, and the
-rate run stands in the pending list (section 5). Every other target of
-release 1.3 is met, with 46.99 mW of power against 47.3 mW, and every own
-check of the project and ``make views`` pass on each release's database
-in the same run. Release 1.3 is the release handed to chip integration,
-with the rate miss. The lock check has nothing to compare in a checkout that
-stands alone, no view is listed for the rebuilt check, and the block has
-no hardened sub-block or planted fault.
+Release 1.3 is not signed off. It places 56,066 standard cells against its
+target of 56,000, since the 732 diodes at the SRAM pins are among them,
+and the finder misses its rate on slices whose neighbor rows hold their
+hits at unlike pads, in every release. Both stand in the pending list
+(section 5). Every other target of release 1.3 is met, with 46.99 mW of
+power against 47.3 mW, and every own check of the project and ``make
+views`` pass on each release's database. Release 1.3 is the release
+handed to chip integration, with these misses. No view is listed for the
+rebuilt check, and the block has no hardened sub-block or planted fault.
 
 2 Build
 =======
 
-Run r57 ran at twelve threads with nothing else on the machine. Release
-1.3's steps are given below with their wall times.
+Run r59 ran at twelve threads. Its global route, with the diodes, came
+from an earlier make of the same sources in the same build folder, and
+release 1.3's steps ran beside a build of the earlier commit at three
+threads until 07:28. The steps are given below with their wall times.
 
 ==============================================  ==============
-Steps of run r57                                Wall time
+Steps of runs r59 and r59c                      Wall time
 ==============================================  ==============
-release 1.1, synthesis to GDS                   15:02 to 15:59
-release 1.2, ECO and GDS                        15:59 to 16:10
-step 1, ties, and its timing in both modes      16:10 to 16:14
-step 1b, tree, both sessions, timing            16:14 to 16:23
-step 2, buffers, checks and timing              16:23 to 16:32
-step 3, downsizing, checks and timing           16:32 to 16:40
-first route, fill, extraction                   16:40 to 16:55
-undo rounds 1 to 3, both modes, with routes     16:55 to 17:16
-sizing up and its route, GDS                    17:16 to 17:23
-sign-off beside own checks and views            17:23 to 17:44
+release 1.1, trunk route to GDS                 03:04 to 04:38
+release 1.2, ECO and GDS                        04:38 to 05:08
+step 1, ties, and its timing in both modes      05:08 to 05:14
+step 1b, tree, both sessions, timing            05:14 to 05:32
+step 2, buffers, checks and timing              05:32 to 05:46
+step 3, downsizing, checks and timing           05:46 to 06:02
+first route, fill, extraction                   06:02 to 06:45
+undo rounds, sizing up, GDS (run r59c)          14:57 to 15:54
+sign-off beside own checks and views (r59c)     15:54 to 16:37
 ==============================================  ==============
 
 The sign-offs, own checks and views of releases 1.1 and 1.2 ran in the
-background beside the next release's steps. The whole run took 2 h 42 min
-(run record r57). The census of release 1.2's clock tree is run r49 (run
-record r49, "Clock-tree census of release 1.2"), and the tree step is
-described in run records r50 to r53.
+background beside the next release's steps and ended at 06:31 (run record
+r59, "Antenna diodes at the SRAM pins"). The census of release 1.2's clock
+tree is run r49 (run record r49, "Clock-tree census of release 1.2"), and
+the tree step is described in run records r50 to r53.
 
 3 The change
 ============
 
-The counts of the recovery are given below against the first build.
+The counts of the recovery are given below against run r57, which had no
+diodes at the SRAM pins.
 
 =============================================  ==========  ==========
-Figure                                         Run r57     Run r46
+Figure                                         Run r59c    Run r57
 =============================================  ==========  ==========
 tie cells removed                              3,956       3,956
-clock-tree leaves resized                      139         0
-SRAM clock buffers resized                     8           0
-dummy loads resized                            120         0
-data buffers and hold delay cells removed      2,918       2,904
-other cells resized                            1,239       1,245
-changes put back after routing, round 1        392         344
-changes put back after routing, round 2        28          53
-changes put back after routing, round 3        0           4
+clock-tree leaves resized                      143         139
+SRAM clock buffers resized                     3           8
+dummy loads resized                            123         120
+data buffers and hold delay cells removed      2,930       2,918
+other cells resized                            1,228       1,239
+changes put back after routing, round 1        362         392
+changes put back after routing, round 2        42          28
+changes put back after routing, round 3        0           0
 tree cells put back                            0           0
-cells sized up on the last setup misses        2           6
+cells sized up on the last setup misses        3           2
 start cells moved                              0           0
-antenna diodes added                           107         100
-nets routed again for the changes              6,951
+antenna diodes added                           105         107
+nets routed again for the changes              6,967       6,951
 =============================================  ==========  ==========
 
-Of the 139 leaves, 110 took ``sg13g2_buf_8``, 14 ``sg13g2_buf_4`` and 15
-``sg13g2_buf_2``, and the eight SRAM clock buffers ``sg13g2_buf_8``. Of
-the dummy loads, 67 went from ``sg13g2_buf_16`` to ``sg13g2_buf_2``, 7 to
-``sg13g2_buf_4`` and 9 to ``sg13g2_buf_8``, and 37 from ``sg13g2_buf_8``
-to ``sg13g2_buf_2``. The ``scan_en`` and ``test_mode`` trees keep their
-1,374 cells, the port buffers their cells and places, and every tree cell
-its place, input net and sinks. The trunks keep their layers and rule,
-with short Metal5 extensions and jogs to the moved pins of the resized
-cells on trunks.
+Of the 143 leaves, 114 took ``sg13g2_buf_8``, 13 ``sg13g2_buf_4`` and 16
+``sg13g2_buf_2``, and the three SRAM clock buffers ``sg13g2_buf_8``. Of
+the dummy loads, 69 went from ``sg13g2_buf_16`` to ``sg13g2_buf_2``, 8 to
+``sg13g2_buf_4`` and 9 to ``sg13g2_buf_8``, and 36 from ``sg13g2_buf_8``
+to ``sg13g2_buf_2`` and 1 to ``sg13g2_buf_4``. The ``scan_en`` and
+``test_mode`` trees keep their cells, the port buffers their cells and
+places, every tree cell its place, input net and sinks, and every SRAM
+diode its place. The trunks keep their layers and rule, with short Metal5
+extensions and jogs to the moved pins of the resized cells on trunks.
 
 4 Figures
 =========
 
 The figures of release 1.3 are given below against the targets of the
-recovery and the specification's limits, from run r57 and from the first
-build (run r46, equal in run r48). Release 1.2's figures are those of
-runs r40 and r57, which are equal.
+recovery and the specification's limits, from run r59c and from run r57,
+which had no diodes at the SRAM pins. Release 1.2's figures are those of
+run r59.
 
 ======================================================  ==========================  ==========================  ==========================  ===============
-Figure                                                  Target or limit             Release 1.3, run r57        First build, run r46        Release 1.2
+Figure                                                  Target or limit             Release 1.3, run r59c       Release 1.3, run r57        Release 1.2
 ======================================================  ==========================  ==========================  ==========================  ===============
-Power on the workload, typical corner                   at most 47.3 mW             46.99 mW                    48.44 mW                    48.77 mW
-Standard-cell area                                      at most 960,000 um2         934,207 um2                 941,227 um2                 1,007,720 um2
+Power on the workload, typical corner                   at most 47.3 mW             46.99 mW                    46.99 mW                    48.79 mW
+Standard-cell area                                      at most 960,000 um2         938,397 um2                 934,207 um2                 1,011,829 um2
 Synthesized cells, buffers and ties aside               at most 48,000              42,892                      42,892                      42,892
-Placed standard cells, fill aside                       at most 56,000              55,360                      55,367                      62,127
-``clk`` setup, slow corner, derated                     at least +0.100 ns          +0.123 ns                   +0.109 ns                   +0.108 ns
-Hold and removal, every corner and mode                 at least +0.030 ns          +0.044 ns (shift, fast)     +0.035 ns (shift, fast)     +0.040 ns
+Placed standard cells, fill aside                       at most 56,000              56,066 (open)               55,360                      62,847
+``clk`` setup, slow corner, derated                     at least +0.100 ns          +0.105 ns                   +0.123 ns                   +0.126 ns
+Hold and removal, every corner and mode                 at least +0.030 ns          +0.033 ns (shift, fast)     +0.044 ns (shift, fast)     +0.027 ns
 Testbench on RTL and netlists                           all pass                    17 of 17, 24 of 24          the same                    the same
 Coverage of lines / branches                            90% / 90%                   97.98% / 98.16%             the same                    the same
 Mutants caught, all / control                           85% / 70%                   29 of 30 / 19 of 20         the same                    the same
 Equivalence with release 1.2's netlist, RTL, structure  pass                        pass                        pass                        pass
 Held to release 1.2 (frozen)                            pass                        pass, 8 of 8                pass, 8 of 8                pass
-Data transition, slow corner                            0.9 ns                      pass, worst 0.865 ns        pass, worst 0.869 ns        pass
+Data transition, SRAM input closest to its limit        0.595 ns, slow corner       0.564 ns                    not recorded                0.528 ns
 Capacitance, fanout                                     no violation                pass                        pass                        pass
-Clock port skew, slow corner                            at most 0.5 ns              0.279 ns                    0.271 ns                    0.265 ns
-Register clock transition, typical corner               at most 150 ps              99.3 ps                     34.5 ps                     34.4 ps
+Clock port skew, slow corner                            at most 0.5 ns              0.301 ns                    0.279 ns                    0.321 ns
+Register clock transition, typical corner               at most 150 ps              85.5 ps                     99.3 ps                     34.2 ps
 Clock transitions, trunks                               as release 1.2              pass                        pass                        pass
 Routing                                                 clean                       pass                        pass                        pass
 LVS, parasitics                                         clean                       pass                        pass                        pass
-Antennas                                                none                        0                           0                           0
-Static IR drop                                          at most 3% per rail         0.088%                      0.088%                      0.092%
+Antennas, sign-off check                                none                        0                           0                           0
+Antennas, own check on the GDS                          at most 200, 220 stands     201.7, stands               not run                     201.7, stands
+Static IR drop                                          at most 3% per rail         0.072%                      0.088%                      0.077%
 DRC (main rules)                                        clean                       pass                        pass                        pass
 Own checks                                              pass                        pass                        pass                        pass
 Hand-off views                                          every view loads back       21 of 21                    21 of 21                    21 of 21
@@ -134,7 +139,7 @@ Hand-off views                                          every view loads back   
 Each clock's insertion delay, the rise arrival at its register clock
 pins on late paths at the slow corner, and the sign-off's port skew at
 the slow corner are given below for release 1.2 (runs r49 and r48) and
-release 1.3 (run r53).
+release 1.3 (run r53), both without the diodes at the SRAM pins.
 
 ============  ======================  ======================  ==============  ==============
 Clock         Insertion, 1.2          Insertion, 1.3          Port skew, 1.2  Port skew, 1.3
@@ -144,7 +149,8 @@ Clock         Insertion, 1.2          Insertion, 1.3          Port skew, 1.2  Po
 ``sc_clk``    0.526 to 0.549 ns       0.513 to 0.533 ns       0.011 ns        0.010 ns
 ============  ======================  ======================  ==============  ==============
 
-The clock group draws 16.17 mW against 17.63 mW in release 1.2. The
+The clock group draws 16.17 mW against 17.63 mW in release 1.2 (run r53,
+and 16.15 mW in run r59c). The
 saving by step and by tree level is given below, from the sign-off's
 power table with the tree census of each release (runs r49 and r53).
 
@@ -169,47 +175,60 @@ steps together save 0.32 mW (48.77 mW less 1.46 mW is 47.31 mW, against
 5 Passed and open
 =================
 
-Release 1.3 passes every check of its configuration and every own check
-in run r57, the goals among them. The items below are open, so release
-1.3 is not signed off.
+Release 1.3 passes every check of its configuration but one goal, and
+every own check, in run r59c. The items below are open, so release 1.3 is
+not signed off.
 
 =====================================  ==============================================================
 Item                                   Cause and what follows
 =====================================  ==============================================================
-Tree cells put back by side            The undo rounds list the resized tree cells on the helping
-                                       side of each routed miss (none in run r57) but put none back.
+Placed cells                           56,066 standard cells against the recovery's target of 56,000.
+                                       The 732 diodes at the SRAM pins are among them, and run r57
+                                       placed 55,360 without them. The goal stands in the pending
+                                       list.
 Finder rate at unlike pads             Slices of 32 rows of 32 hits, none over its slots, load in
                                        1,641 cycles (neighbor rows at far-apart pads) and 1,034 to
                                        1,042 (random pads) against 1,024, in every release, and as
                                        slowly at 4 and 5 slots. The bench's rate runs show it and
                                        stand in the pending list (Seeder specification, section 4.2).
+Bit-mask pins without a diode          23 ``A_BM`` pins of the link banks, on 12 nets, have no diode
+                                       on their own net, because the global route's repair buffered
+                                       their nets after the diodes were placed. The own antenna
+                                       check passes them in every release.
+Tree cells put back by side            The undo rounds list the resized tree cells on the helping
+                                       side of each routed miss (none in run r59c) but put none back.
 =====================================  ==============================================================
 
-The following limits of the checks are known. The tree step's own
+The following limits of the checks are known. The own antenna check
+counts a diode or a driver only from the metal that joins it, lets a
+ratio up to 220 stand, and reads two gates at 201.7 in each release, the
+input of hold delay cell ``hold28989``. The input diodes stand 34 um from
+their pins on average and 84 um at most, and the 1,414 tie-held SRAM
+inputs have no diode of their own. The tree step's own
 sessions cannot see the reference register that a fresh session picks for
 the port budgets. The step predicts the move and reports the port paths
 that it reaches, but cuts nothing back for them, and its prediction, which
 adds the worst clock's move to every port path, read 0.008 ns where the
-fresh session read 0.021 ns for the worst path (run r51). The fresh
-sessions found the ``rst_n`` and ``scan_in`` paths under the step's hold
-gate by estimate (+0.0175 ns), where the sign-off reads +0.044 ns. The
-leaf level's sibling agreement covers only the leaves' own input nets,
-and the smaller leaf inputs made some trunk buffers up to 13.8 ps faster
-than their siblings, which no rule of the step judges (run r53). The
-except list of the frozen check names the resized leaf and SRAM clock
-buffers, so the check's placement item does not judge them, and the
-route step's own check that no start cell moved stands in for it. The
-undo rounds and the sizing-up step judge the shift mode in sessions of
-their own, and the sizing-up step's shift check keeps 0.107 ns of hold on
-the paths through each swapped cell. Glitch power is left out, the kit's
-extra DRC rules are not run, and the SRAMs are black boxes to DRC and LVS.
+fresh session read 0.021 ns for the worst path (run r51). The leaf
+level's sibling agreement covers only the leaves' own input nets, and the
+smaller leaf inputs made some trunk buffers up to 13.8 ps faster than
+their siblings, which no rule of the step judges (run r53). The except
+list of the frozen check names the resized leaf and SRAM clock buffers,
+so the check's placement item does not judge them, and the route step's
+own check that no start cell moved stands in for it. The undo rounds and
+the sizing-up step judge the shift mode in sessions of their own, and the
+sizing-up step's shift check keeps 0.107 ns of hold on the paths through
+each swapped cell. The sign-off reads 0 added cells for release 1.3, where
+the recovery adds 105 diodes. Glitch power is left out, the kit's extra
+DRC rules are not run, and the SRAMs are black boxes to DRC and LVS.
 
 6 Release 1.2
 =============
 
 Release 1.2 was the release for chip integration until release 1.3, and
-run r57 signs it off again with the figures of run r40. Its note is given
-below as it was released.
+run r59 signs it off again with the diodes at the SRAM pins and the
+figures of section 4. Its note is given below as it was released, with run
+r40's layout, which had no such diodes.
 
 
 6.1 Release

@@ -766,6 +766,30 @@ drives, along x and y, and fails beyond 60 um: the halo, four rows of
 placed without this step, the farthest read register stood 1,200 um from
 its pin, and three link bank outputs drove more than their 64 fF limit.
 
+Each SRAM input that a cell drives has an antenna diode
+(``sg13g2_antennanp``) in the first row outside the halo in front of its
+pin, and each cell input that an SRAM output drives has one beside its
+cell. At ``SLOTS`` = 3 these are 524 diodes at SRAM inputs, the 13 clock
+pins among them, and 208 at read registers, added before global routing
+and legalized with the other cells. The router's antenna check and the
+sign-off's do not see the wire and gates inside a macro, and the SRAM
+views give the macro's own wire up to 82 of the ratio limit of 200
+(``A_ADDR[7]`` of the two-port macro), so a net that passes those checks
+can break the rule in the GDS. The global route's repair then buffers 12
+bit-mask nets of the link banks for slew and fanout, and the diodes of
+their 23 ``A_BM`` pins stay on the buffers' input side, so that these
+pins have no diode on their own net (run r59). The input diodes stand
+34 um from their pins' centers on average and 84 um at most, and the
+register diodes 10 um and 56 um (run r59, release 1.1). The 1,414 inputs
+that tie cells hold have no diode of their own, because a tie's output
+diffusion of 0.30 or 0.39 um2 is above the kit's step of 0.16 um2, as a
+diode's is. In releases 1.1 and 1.2 each tie stands beside its pins, and
+in release 1.3 a shared tie lies within 40 um of each of its loads
+(section 16.3). The project's antenna check runs the
+kit's antenna deck on the GDS with the macros' own layout, and counts a
+diode or a driver only from the metal layer at which it joins the gate.
+A ratio up to 220 stands, and one over it fails.
+
 12.3 Pins
 ---------
 
@@ -1227,15 +1251,17 @@ A path that the route of the last round leaves under the setup target
 gets no further round, since each route can make new misses, and it may
 hold no change of the ECO at all, so that no undo can reach it (run r44's
 third round left such a path, slowed by wires of unchanged nets). Such a
-path gets larger cells of its own function as the last change on the
-routed database. On the path's worst
+path, and every path within a guard of 0.010 ns over the target, gets
+larger cells of its own function as the last change on the routed
+database. The guard covers the route of the swapped cells' nets and the
+sign-off's own extraction, which move a slack by some picoseconds. On the path's worst
 route at the slow corner, each logic cell or data buffer that is not of a
 kept role is tried at each larger drive strength of its function, in its
 place and orientation, where the larger cell fits the free sites of its
 row. The swap that gains the path the most slack is taken, a cell at a
 time, up to six cells, until the path reaches the target and a margin of
 0.030 ns for its nets' new wires. A swap is kept only where no other
-endpoint falls under the target, no corner's worst setup or hold slack
+endpoint falls under the target and its guard, no corner's worst setup or hold slack
 falls where it lies under the target or the hold limit, no slew or load
 check is added, and the paths through the cell keep a hold slack of
 0.107 ns. It is judged on the routed database's own extraction at the
@@ -1401,18 +1427,20 @@ the dummy loads among the candidates, at commit 8385416 on run r48's
 releases 1.1 and 1.2. Run r53 resizes 139 leaves, 8 SRAM clock buffers
 and 120 dummy loads, removes 2,918 data buffers and hold delay cells and
 resizes 1,239 other cells (run record r53, "Release 1.3 with the dummy
-loads resized"). The figures of the first and the last build are given
-below against the targets.
+loads resized"). Run r59c built release 1.3 on releases 1.1 and 1.2 with
+the antenna diodes at the SRAM pins of section 12.2 (run record r59). The
+figures of the first build, of run r53 and of run r59c are given below
+against the targets.
 
-========================================  ===================  ===================  ===================
-Figure                                    Target               Run r46              Run r53
-========================================  ===================  ===================  ===================
-Power on the workload                     at most 47.3 mW      48.44 mW             46.99 mW
-Standard-cell area                        at most 960,000 um2  941,227 um2          934,207 um2
-Placed standard cells, fill aside         at most 56,000       55,367               55,360
-``clk`` setup, slow corner, derated       at least +0.100 ns   +0.109 ns            +0.123 ns
-Hold and removal, every corner and mode   at least +0.030 ns   +0.035 ns            +0.044 ns
-========================================  ===================  ===================  ===================
+========================================  ===================  ===================  ===================  ===================
+Figure                                    Target               Run r46              Run r53              Run r59c
+========================================  ===================  ===================  ===================  ===================
+Power on the workload                     at most 47.3 mW      48.44 mW             46.99 mW             46.99 mW
+Standard-cell area                        at most 960,000 um2  941,227 um2          934,207 um2          938,397 um2
+Placed standard cells, fill aside         at most 56,000       55,367               55,360               56,066
+``clk`` setup, slow corner, derated       at least +0.100 ns   +0.109 ns            +0.123 ns            +0.105 ns
+Hold and removal, every corner and mode   at least +0.030 ns   +0.035 ns            +0.044 ns            +0.033 ns
+========================================  ===================  ===================  ===================  ===================
 
 Every target of the recovery is met in run r53, and its sign-off passes.
 The leaves alone gave 47.98 mW in run r50 and 47.84 mW in run r52,
@@ -1424,5 +1452,7 @@ loads on leaf nets need no trunk connection, and 101 of their 108 were
 resized. The trunk and split buffers, which draw 6.0 mW, are not
 candidates, because their outputs are trunks too. Run r57, one ``make
 signoff`` from a clean checkout, built release 1.3 with the figures of run
-r53, and its configuration passes. Release 1.3 is not signed off, because
-the finder's rate miss of section 4.2 stands in the pending list.
+r53. In run r59c every target but the placed cells is met. The 732 diodes
+at the SRAM pins are among the 56,066 cells, and this goal stands in the
+pending list. Release 1.3 is not signed off, because of it and because
+the finder's rate miss of section 4.2 stands in the pending list too.

@@ -123,3 +123,5 @@ r55-make-signoff,make signoff of releases 1.1 to 1.3 at 9801993 from an empty bu
 r56-tree-leaf-trial,tree stage of release 1.2 with sg13g2_buf_8 leaves and no dummy loads in scratch clones (estimated clock power 47.6 -> 32.5 mW at default activity; not taken),-0.076,,,,,
 r57-make-signoff,make signoff of releases 1.1 to 1.3 at e6e1a54 from an empty build folder (every sign-off and own check passes; release 1.3 at 46.991 mW; rate run open),+0.123,0.000,+0.044,0,0,934207
 r58-rate-slots-row-stores,bench rate runs at 4 and 5 slots (1597 to 1619 and 1030 to 1035 load cycles against 1024; open) and a synthesis trial of register row stores (13994 cells at 32 hits a row; 109180 at 256; not taken),,,,,,
+r59a-release-1-1-without-diodes,release 1.1 of 14b18c7 rebuilt at 3 threads and the project's antenna check on its GDS (3 SRAM address nets over 200: 252.7; 234.3; 223.4),,,,,,
+r59-sram-antenna-diodes,make signoff at cb0d55b with 732 SRAM antenna diodes; release 1.3 redone at 2a1c90a as r59c (antenna check passes in every release at 201.7 worst; release 1.3 SIGNOFF OPEN on 56066 placed cells),+0.105,0.000,+0.033,0,0,938397
