@@ -43,7 +43,7 @@ Releases 1.1 and 1.2 pass their configurations, and release 1.3 is open on its p
     SIGNOFF OPEN seeder-eco2 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
 
 Every own check of each release passes in the same runs, and each release's 21 views load back.
-The rate runs were last made by CI at commit 469ebe0 (open). Release 1.3 reads 46.99 mW against
+CI on a clean clone of commit 631b78b ran the rate runs, which read the same load cycles as before and stay open. Release 1.3 reads 46.99 mW against
 47.3 mW, setup +0.105 ns and hold +0.033 ns (run r59c). Its tree step resizes 146 leaf and SRAM
 clock buffers and 123 of the tree builder's 157 dummy loads that are buffers, which drive nothing
 and drew 1.14 mW in release 1.2 (Seeder specification, section 16.4). The limits plan 32,000 cells, so the size check allows 48,000 in the
@@ -88,7 +88,7 @@ The release note (Seeder release 1.3) gives release 1.2's full table.
 | Static IR drop | at most 3% per rail | 0.072% | 0.077% |
 | DRC (main rules) | clean | pass | pass |
 | Hand-off views load back | every view | 21 of 21 | 21 of 21 |
-| CI, `bash .ci/run` on a clean clone with an empty HOME | about 20 min | 5 passed in 490 s alone at commit 469ebe0, the rate runs at 3, 4 and 5 slots passing as open | 4 passed, 28 min beside run r40 |
+| CI, `bash .ci/run` on a clean clone with an empty HOME | about 20 min | 5 passed in 795 s at commit 631b78b, with nothing else running, the rate runs at 3, 4 and 5 slots passing as open | 4 passed, 28 min beside run r40 |
 
 The kit's extra DRC rules are not run by the sign-off command on a design of over 10,000 cells,
 and the SRAM macros are black boxes to DRC and LVS. The sign-off's antenna check reads the SRAMs'
